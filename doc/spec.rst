@@ -1,0 +1,654 @@
+Jubail-EMT specification
+========================
+
+Jubail-EMT is one exact-match lookup pool of the switch ASIC. Two ingress
+pipelines each offer up to one 96-bit key per cycle, and the pool answers
+every key, in request order per port, with hit or miss and a 24-bit action.
+A lookup hashes its key to a bucket and an 18-bit digest, finds candidate
+entries by digest in a hash bank, and confirms a candidate by comparing the
+whole key in a key-store bank. The tables are held in eight identical hardened
+partitions (``emt_part``, placed as ``u_part0`` to ``u_part7``). The top
+(``emt_pool``) holds the lookup ports, the hash, the two crossbars, the
+in-flight stores, the clock controller and the register ring. The kit is ASAP7.
+
+Ports, registers, table formats and the ordering rules are specified in
+doc/interface.rst and are not repeated here. Test clocking is specified in
+doc/clocking.rst, and the models of the flow-control protocol are described
+in doc/protocol_model.rst.
+
+Targets
+-------
+
+No target is relaxed. The last column names the check that measures each
+one.
+
+===========================  =============================================  ============================
+Target                       Value                                          Checked by
+===========================  =============================================  ============================
+Core clock ``clk``           1.1 GHz (0.909 ns) at SS, 0.63 V, 100 C with   sign-off, every mode
+                             5% OCV, hold also at FF
+Ring clock ``ring_clk``      200 MHz (5.0 ns), asynchronous to ``clk``      sign-off
+Shift clocks                 137.5 MHz (7.273 ns), ``clk`` divided by 8     sign-off, ``shift`` mode
+Clock uncertainty            27 ps setup, 8 ps hold                         sign-off
+Lookup and result ports      410 ps input and output delay                  sign-off
+Ring ports                   2.5 ns input and output delay                  sign-off
+Clock insertion delay        600 ps at most from the pool's ``clk`` pin to  own script, flat design
+                             any flop or SRAM clock pin (700 ps for shift
+                             clocks)
+Clock skew                   100 ps at most                                 own script, flat design
+SLVT cells                   32% of cells at most, at each level            own script
+Hold buffers                 under 8% of cell area                          own script
+Partition utilization        53%                                            CI floorplan check
+Channels between partitions  12 um at most                                  CI floorplan check
+Routing layers               partitions M1 to M6, top M1 to M7, M8 and M9   CI floorplan check
+                             for power
+Static IR drop               3% per rail at most, at 1.25 times the         sign-off (functional), own
+                             workload's power and in shift with every       script (shift)
+                             chain toggling at 50%
+Throughput                   1.8 lookups per cycle at least, with uniform   bench run ``workload``
+                             random keys
+Latency                      24 cycles at most, without bank conflicts or   bench run ``latency``
+                             false hits
+Scan chains                  300 flops at most, each chain within one       CI chain check, scan shift
+                             stagger group                                  simulation
+===========================  =============================================  ============================
+
+Levels and sizes
+----------------
+
+===================  ======  =============================  =========================
+Level                Placed  Cells                          Macros
+===================  ======  =============================  =========================
+``emt_part``         8       about 20,000 each              6 ``fakeram_256x128`` each
+``emt_pool`` own     1       16,000 planned, about 20,000   6 ``fakeregfile_64x64``
+                             recomputed below
+Pool                         about 176,000 planned          54
+===================  ======  =============================  =========================
+
+The partition's 20,000 cells is the specification's estimate, which puts
+about five cells around each of its 4,000 flops (see `Scan`_). The top's
+planned 16,000 cells is too low for its flops. It holds about 7,400, most of
+them storage with a load enable and a read multiplexer. With the two CRC
+trees and the response sinks we expect about 2.5 to 3 cells per flop, so
+about 20,000 cells, and the pool then comes to about 180,000. The first
+synthesis of ``emt_pool`` settles the figure, and its run record in runs/
+gives the count.
+
+The parameter that moves size most is ``QUEUE_DEPTH``, the depth of each
+per-port request queue at each bank. It is planned at 8, and any value from 4
+to 16 is accepted. It lives in the package ``emt_pkg`` with ``RESP_CREDITS``
+and ``INFLIGHT``, because a hardened partition is instantiated without
+parameter overrides. Each partition learns its number from the 3-bit strap
+``part_id``, tied at the top.
+
+Lookup flow
+-----------
+
+A lookup is accepted when ``lkpN_valid`` and ``lkpN_ready`` are both high. The
+top gives it the next in-flight index of its port (6 bits, allocated in
+order), writes the key into that port's in-flight store, and computes the
+CRC-32C of the key. The CRC names the hash partition, the bucket and the
+digest, as doc/interface.rst defines.
+
+The first trip is a hash request on the port's crossbar-1 bus, which reaches
+all eight partitions. The partition whose ``part_id`` matches queues it, reads
+the bucket (both hash SRAMs at one address, 256 bits), and returns the lowest
+matching slot, its pointer and whether a further slot matches. A response
+without a hit completes the lookup as a miss.
+
+The second trip reads the key back from the in-flight store and sends it, with
+the pointer and index, on the port's crossbar-2 bus. The partition named by
+pointer bits 12:10 reads the entry, corrects it with the SEC-DED code,
+compares keys, and returns hit, action and an uncorrectable-error flag. A
+verify miss with a further digest match sends a new hash request whose mask
+excludes the slots already verified false. The top retires each port's
+lookups in allocation order and presents each result for one cycle.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+Every crossing between the top and a partition is one cycle, from a launch
+register at one end to a capture register at the other. The longest crossing
+runs about 465 um, from the middle of the strip to the far pins of
+``u_part0`` or ``u_part7`` (see `Floorplan`_). That is about 0.3 ns of
+buffered wire at the slow corner, which leaves the stage about 0.3 ns of slack
+after the flops, the uncertainty and OCV. We chose one flop per crossing
+rather than two because the response credit loop grows by two cycles with
+each extra flop pair (see `Flow control`_).
+
+========================================================  ======
+Step                                                      Cycles
+========================================================  ======
+Input register, CRC, hash request launch                  2
+Crossing to the partition                                 1
+Queue bypass, arbitration, SRAM read                      1
+Slot compare and response register                        1
+Crossing to the top                                       1
+Response sink, key read, verify launch                    2
+Crossing to the partition                                 1
+Arbitration and SRAM read                                 1
+SEC-DED correction, key compare, response register        2
+Crossing to the top                                       1
+Result store write, read at retire, output register       3
+Total                                                     16
+========================================================  ======
+
+The specification allows 24 cycles from the accepting edge to the edge that
+presents the result, so the plan keeps 8 cycles in hand for stages that
+timing closure may add. A miss without a digest match ends after the first
+response, but it still retires in order behind older lookups of its port.
+Each false hit adds one hash and one verify trip, about 12 cycles. The bench
+run ``latency`` measures the figure, including same-port bursts to one
+partition, and reports it as ``bench_latency_cycles``.
+
+Flow control
+------------
+
+Request credits
+~~~~~~~~~~~~~~~
+
+Each partition has four request queues, one for each bank and port, each
+``QUEUE_DEPTH`` entries deep. The top holds a credit counter for every
+partition, bank and port (32 in all), which starts at ``QUEUE_DEPTH``. It
+sends a request only with a credit, and the partition pulses a credit back
+for every entry that leaves a queue. Hash requests leave a port in allocation
+order, and retries go ahead of new hash requests of the same port.
+
+The request credit loop is about five cycles: the launch register, the
+crossing, the queue exit in the bank's first cycle, the credit register, and
+the crossing back into the counter. One port therefore needs about five
+credits before it can keep a bank busy on its own. Depth 4 falls short of the
+loop, and depth 8 covers it with three entries to spare for waiting behind the
+other port or a table access.
+
+Response credits
+~~~~~~~~~~~~~~~~
+
+Responses also use credits, so that the top never has to refuse one. The top
+keeps ``RESP_CREDITS`` = 3 response slots for each partition, port and trip.
+The partition spends a credit when it loads its response register at edge
+*t*. The top captures the response at *t* + 1 and, taking it at once,
+registers the credit at *t* + 2, and the partition captures the credit at
+*t* + 3, in time to load the next response. Three credits are therefore
+exactly enough for one partition to return a response every cycle. With two
+flops on each crossing the loop would take five cycles and three credits
+would throttle a burst to one partition.
+
+The top takes at most one hash response and one verify response per port per
+cycle, round-robin over the partitions, and returns a credit for each. A hash
+response with a hit moves its index and pointer into the port's verify queue,
+from which verify requests leave oldest first when the key read port and a
+key-store credit are free. The top returns a hash-response credit only while
+the verify queue has room, so a pointer always has a place to wait. Verify
+responses only write entries that were allocated at accept, so they always
+drain, and the loop through the in-flight store cannot deadlock. The protocol
+with retries, both kinds of credit, the verify queue and in-order retire is
+model-checked, as described in doc/protocol_model.rst.
+
+Throughput
+~~~~~~~~~~
+
+Both ports at full rate offer two lookups per cycle. The CRC spreads uniform
+random keys evenly, so each hash bank receives 2 / 8 = 0.25 requests per
+cycle, and each key-store bank at most the same on the verify trip, because
+only digest matches are verified. A bank serves one request per cycle, so the
+banks are a quarter busy. False hits hardly add to this. With 18-bit digests
+and at most eight slots to match, a lookup meets one with a probability of
+about 8 / 2^18, or 3 in 100,000.
+
+What limits throughput is the top. For each port it takes one hash response,
+issues one verify and takes one verify response per cycle, which is exactly
+the rate at which the port accepts lookups, and it issues hash requests in
+allocation order. When random keys bunch several requests of one port at one
+bank, or several responses at one sink, the backlog waits in that bank's
+queue and in the response slots. When a queue's credits run out, the port's
+hash issue stops behind the blocked request, and ``lkpN_ready`` falls once
+the issue queue fills. The backlog that one bank and port can absorb is
+``QUEUE_DEPTH`` plus ``RESP_CREDITS``, so deeper queues lose fewer cycles.
+
+The specification expects at least 1.8 lookups per cycle at depth 8 and about
+1.6 at depth 4. Depth 16 costs 2,400 more flops in each partition for little
+gain, because the banks are lightly loaded. The bench run ``workload``
+measures the figure at the chosen depth and reports it as
+``bench_lookups_per_kcycle``. Depths 4 and 16 are not measured.
+
+In-flight store
+---------------
+
+Each port can hold 64 lookups in flight (``INFLIGHT``). At 0.9 lookups per
+cycle and a latency near 20 cycles, a port has about 18 in flight, so the
+store fills and ``lkpN_ready`` falls only when queueing stretches the average
+latency beyond about 70 cycles.
+
+The store of each port uses three ``fakeregfile_64x64`` register files, each
+written once and read once per cycle.
+
+===========  ======================================  ======================  ======================
+File         Contents                                Written                 Read
+===========  ======================================  ======================  ======================
+key low      key 63:0                                at accept               verify issue, retry
+key high     key 95:64, hash fields 28:0 of the CRC  one cycle after         verify issue, retry
+                                                     accept, with the CRC
+result       hit, action                             verify response that    retire
+                                                     completes the lookup
+===========  ======================================  ======================  ======================
+
+The files are numbered ``3*N + k`` for port ``N``, as the BIST registers in
+doc/interface.rst expect.
+
+Some state of each entry is kept in flops instead, because it is written at
+accept and at completion in the same cycle, which a single write port can't
+serve. This holds the tag (7 bits), the entry state, the retry mask (8 bits)
+and the error flag. The error flag is sticky. It clears at accept, is set by
+every uncorrectable verify of the lookup, including one that a retry follows,
+and drives ``resN_error`` at retire. The result file holds no error bit, so a
+later verify hit can't erase it.
+
+Table writes and commands
+-------------------------
+
+Table writes and reads come from the register ring. The ring node sits at the
+south end of the strip and crosses each access to ``clk`` with a four-phase
+handshake. The top then sends it to the partitions on a 32-bit configuration
+bus, one access at a time. ``fakeram_256x128`` has no write mask, so a slot
+write is a read-modify-write of one 128-bit row, done in one step in the bank.
+A key-store entry is collected from four bus words in a staging register and
+written as one row with fresh check bits, so no lookup can return the action
+of another key. A bank serves a table access before any queued lookup. The
+outcomes when a lookup meets a write, and the fence that software uses to move
+a key, are given in doc/interface.rst.
+
+The top's command sequencer runs BIST and table clear. Both close the lookup
+ports, wait for both in-flight stores to drain, start the partitions' engines
+through ``PCONTROL``, and reopen the ports when every engine reports done. We
+drain first because a lookup that met a half-cleared table could match an
+all-zero row, which is a valid codeword.
+
+Memories
+--------
+
+=======================  ========================  ===============  ==============================
+Wrapper                  Macro                     Size (um)        Use
+=======================  ========================  ===============  ==============================
+``emt_sram_256x128``     ``fakeram_256x128``       16.72 x 84       2 per hash bank, 4 per
+                                                                    key-store bank
+``emt_rf_64x64``         ``fakeregfile_64x64``     8.36 x 28        3 per port, in-flight store
+=======================  ========================  ===============  ==============================
+
+Every wrapper contains the BIST multiplexer for its memory. Each partition has
+a March C- engine that tests its six SRAMs in parallel, and the top has one
+for its six register files. The bench run ``commands`` starts BIST from the
+ring, and sign-off repeats the bench on the final netlist.
+
+The kit's timing views for both macros are typical only (0.7 V, 25 C). The
+SRAM gives read data 218 ps after its clock and needs 50 ps of setup and
+50 ps of hold. Sign-off derates the typical view at the slow and fast corners,
+and every slack figure on a path to or from a macro is an estimate for that
+reason. The register file's read and write ports have clock pins of their own
+(``rclk``, ``wclk``), and both are driven by the group clock. The shipped
+simulation model of ``fakeregfile_64x64`` does not match its ports, so the
+project has its own model.
+
+Floorplan
+---------
+
+The partitions form one column of eight, ``u_part0`` at the south and
+``u_part7`` at the north. The top's own logic is a strip 60 um wide along the
+west edge of the die, and every partition faces it with its west edge, where
+all its functional pins are. A column keeps every partition beside the strip,
+so no crossbar wire has to pass through a channel between partitions.
+
+.. code-block:: text
+
+         60 um         220 um
+      +--------+   +------------------------------+
+      |        |   | u_part7                      |
+      |        |   +------------------------------+
+      |        |   +------------------------------+
+      |        |   | u_part6                      |
+      |        |   +------------------------------+
+      |        |   +------------------------------+
+      |        |   | u_part5                      |
+      |        |   +------------------------------+
+      |        |   +------------------------------+
+      |        |   | u_part4                      |
+      | hub    |   +------------------------------+
+      |        |   +------------------------------+
+      |        |   | u_part3                      |
+      |        |   +------------------------------+
+      |        |   +------------------------------+
+      |        |   | u_part2                      |
+      |        |   +------------------------------+
+      |        |   +------------------------------+
+      |        |   | u_part1                      |
+      |        |   +------------------------------+
+      |        |   +------------------------------+
+      | ring   |   | u_part0                      |
+      +--------+   +------------------------------+
+
+The lookup, result and clock pins are on the west edge beside the hub, the
+ring pins on the south edge under the ring node, and the partition scan pins
+on the east edge beside each partition.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+We size the partition from its cells and SRAMs at the specified 53%
+utilization. An ASAP7 scan flop (``SDFHx1``) takes 1.35 x 0.27 um, or
+0.36 um², and the common gates take about 0.09 um² (``NAND2xp5`` 0.06,
+``AOI22xp5`` 0.09, ``XOR2xp5`` 0.13). With about 4,000 flops among 20,000
+cells the average is about 0.15 um² per cell.
+
+====================================  =============
+Item                                  Area (um²)
+====================================  =============
+Cells, 20,000 x 0.15                  3,000
+SRAMs, 6 x 16.72 x 84                 8,427
+Total                                 11,427
+Outline at 53% (11,427 / 0.53)        21,560
+Chosen outline, 220 x 100             22,000
+====================================  =============
+
+The height follows from the 84 um SRAMs with a few rows above and below them,
+and the width from the 160 um SRAM row plus about 60 um of queues and
+pipeline registers west of it. The first placement of ``emt_part`` gives the
+real utilization, and the CI floorplan check holds it.
+
+SRAM row
+~~~~~~~~
+
+The six SRAMs stand in a row about 160 um long on the east side of the
+partition, in three pairs. Within a pair the two macros face each other with
+their pin edges (all 267 signal pins are on M4 on one long edge) across a
+channel of 20 um, so one macro of each pair is mirrored. A pair is therefore
+16.72 + 20 + 16.72 = 53.4 um wide, and three pairs make 160 um.
+
+.. code-block:: text
+
+    +-----------+------+------+------+------+------+------+------+------+------+
+    | west pins |      |      |      |      |      |      |      |      |      |
+    | queues,   | SRAM | hash | SRAM | SRAM | key  | SRAM | SRAM | key  | SRAM |
+    | pipeline  |  0 > | path | < 1  |  2 > | path | < 3  |  4 > | path | < 5  |
+    | registers |      |      |      |      |      |      |      |      |      |
+    +-----------+------+------+------+------+------+------+------+------+------+
+       ~60 um    16.7    20    16.7
+
+The arrows mark the pin edges. Memories 0 and 1 are the hash bank and 2 to 5
+the key-store bank, numbered as in doc/interface.rst.
+
+Each macro blocks M1 to M4, so a net from the logic west of the row to a pair
+channel crosses the macros on M6, with M5 to drop into the channel. Over the
+84 um macro height M6 (64 nm pitch) has 1,312 tracks, and about 1,220 remain
+after the partition's supply straps. If the bank logic sat west of the row,
+every SRAM pin net would cross it: about 1,240 nets, counting the shared
+address and write-data nets, which is more than the tracks. We therefore
+place the bank datapath (slot compare, read select, SEC-DED, key compare and
+the write-data register) in the pair channels, which is why they are 20 um
+wide. The nets that cross the row are then only the bank interfaces: the hash
+request and response, the verify request with its 96-bit key, the verify
+responses, the configuration write and read data, and the BIST, scan, reset
+and clock nets. These come to about 540, under half of the usable tracks. The
+global route of ``emt_part`` confirms it, with its congestion map in runs/.
+
+The queues and pipeline registers sit between the macros and the west pins.
+The partition's 24 scan inputs and 24 scan outputs are on its east edge,
+beside the pool's ``pscan`` pins.
+
+Strip width
+~~~~~~~~~~~
+
+The port registers, CRC, in-flight stores and clock controller sit at
+mid-height in the strip, beside the lookup, result and clock pins. The
+crossbar buses run north and south from there, and each partition's return
+wires join them beside its own pins. The busiest cut of the strip is just
+north or south of this hub, where it carries the broadcast buses and the
+returns of four partitions.
+
+=====================  =====  ====================================================
+Wires                  Count  Make-up
+=====================  =====  ====================================================
+Hash request buses     88     2 ports x 44 (valid, index, partition, bucket,
+                              digest, mask)
+Verify request buses   232    2 ports x 116 (valid, index 6, pointer 13, key 96)
+Configuration bus      50     valid, write, address 16, write data 32
+Partition returns      632    4 partitions x 158
+Total                  1,002
+=====================  =====  ====================================================
+
+A partition's 158 return wires are its hash responses (2 x 25), verify
+responses (2 x 33), four queue credits, four response credits, the
+configuration read (33) and its reset.
+
+The buses run north-south on the vertical layers M5 and M7. The technology
+LEF gives M5 a pitch of 48 nm and M7 a pitch of 64 nm, so 60 um holds 1,250
+tracks on M5 and 937 on M7, 2,187 in all. The buses take 46% of them, which
+leaves the rest for the strip's own logic, repeater access and the M7 supply
+straps. M6 (64 nm, horizontal) carries the turns from the partition pins into
+the strip, and M3 stays with the strip's cells. A strip of 60 um holds the
+top's cells with room to spare (about 3,000 um² of cells and 1,400 um² of
+register files in 52,000 um²), so wiring sets its width.
+
+Die
+~~~
+
+===========================================  ========================
+Dimension                                    Size
+===========================================  ========================
+Strip width                                  60 um
+Gap between strip and partitions             5 um
+Partition                                    220 x 100 um
+Channels between partitions                  10 um (12 um allowed)
+Column height, 8 x 100 + 7 x 10              870 um
+Die                                          about 290 x 890 um
+===========================================  ========================
+
+The channels carry no signals, only the top's supply straps. We keep them at
+10 um so that the partitions' outlines can snap to the placement grid and
+still meet the 12 um limit.
+
+The longest crossing runs from the hub at mid-height (about 445 um) to the
+far pins of ``u_part7``, about 435 um north and 30 um east, so about 465 um.
+
+Pins
+~~~~
+
+=====  =====  ===============================================================
+Edge   Count  Pins of ``emt_pool``
+=====  =====  ===============================================================
+west   68     ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
+              ``scan_out``
+west   210    ``lkp0_*``, ``lkp1_*``
+west   68     ``res0_*``, ``res1_*``
+south  68     ``ring_*``
+east   384    ``pscan_in``, ``pscan_out``, 48 beside each partition
+=====  =====  ===============================================================
+
+Each partition has 534 pins on its west edge and 48 on its east edge. On
+100 um of edge with M4 (48 nm) and M6 (64 nm) available, 534 pins need
+about one pin every 0.19 um, which is easily placed. The pin order is written
+by the pin placement script and handed over with the views.
+
+Clocks and modes
+----------------
+
+================  =========================  ==========  ==============================
+Clock             Source                     Period      Modes
+================  =========================  ==========  ==============================
+``clk``           port ``clk``               0.909 ns    every mode
+``ring_clk``      port ``ring_clk``          5.0 ns      ``func``, ``capture``
+``shift_clkN``    divider in the clock       7.273 ns    ``shift``
+                  controller
+``shift_clk``     partition port ``clk``     7.273 ns    ``shift``, at the partition
+================  =========================  ==========  ==============================
+
+The modes are ``func``, ``shift`` and ``capture``, each closed at both
+corners. The clock controller drives four group clocks, one for each pair of
+partitions, and group 0 also clocks the top.
+
+=====  ===============================  ======  ==============  ===========
+Group  Contents                         func    shift           capture
+=====  ===============================  ======  ==============  ===========
+0      top, ``u_part0``, ``u_part1``    clk     ``shift_clk0``  gated clk
+1      ``u_part2``, ``u_part3``         clk     ``shift_clk1``  gated clk
+2      ``u_part4``, ``u_part5``         clk     ``shift_clk2``  gated clk
+3      ``u_part6``, ``u_part7``         clk     ``shift_clk3``  gated clk
+=====  ===============================  ======  ==============  ===========
+
+``shift_clkN`` rises two ``clk`` cycles (1.818 ns) after ``shift_clkN-1``. We
+stagger the groups so that only a quarter of the chains switch at any edge,
+which cuts the peak shift current. The ring domain takes ``ring_clk`` through
+its own gate in ``capture`` and ``shift_clk0`` in ``shift``. In ``capture``
+each domain's gate is enabled by a short scan-loaded sequencer and gives at
+most two pulses. The phase of each shift clock after ``scan_en`` rises, the
+end of a shift round after ``scan_en`` falls, and the capture sequence are
+specified in doc/clocking.rst.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================================  ==========
+Part of the clock path                        Budget
+============================================  ==========
+Clock controller (mux and gate)               80 ps
+Group trunk to each partition's ``clk`` pin   250 ps
+Tree inside a partition                       220 ps
+Total, against 600 ps                         550 ps
+============================================  ==========
+
+The four group trunks are balanced so that every partition's ``clk`` pin sees
+the same arrival, and the top's own tree is built to the same target. That
+leaves 50 ps of the insertion limit for the spread between corners and
+levels. Shift clocks also pass the divider's flop, for which we allow another
+100 ps against their 700 ps limit.
+
+SRAM clock pins are tapped about 40 ps ahead of the registers that drive
+them. The SRAM needs 50 ps of hold, and with the early tap a launch flop's
+clock-to-output delay and a short wire cover the remaining 10 ps, so hold
+is met without hold buffers on the 128-bit SRAM buses. The same 40 ps is lost
+from setup on paths into the SRAMs and gained on the read paths out of them,
+which are the longer ones. The early tap counts against the 100 ps skew limit.
+
+Power
+-----
+
+Power comes from VDD and VSS bumps at 50 um pitch over the whole die. The
+top's grid uses M8 and M9, with M7 straps down to the partitions' M6 supply
+pins. Partitions keep their grid at or below M6, so the top can route over
+them on M7.
+
+The specification limits static IR drop to 3% per rail at 1.25 times the
+workload's power. Drop scales with current, so this is 2.4% (3 / 1.25) at the
+workload's own power, and the sign-off analysis runs at that power with the
+activity of the bench run ``workload``. A partition's cells see the top's drop
+at the partition's supply pins plus the partition's own, so the two levels
+share the 2.4%.
+
+==========================================  ==========
+Share of the IR-drop limit                  Drop
+==========================================  ==========
+Top, bumps to the partitions' supply pins   1.8%
+Inside a partition, pins to cells           0.6%
+Total at workload power                     2.4%
+Total at 1.25 times workload power          3.0%
+==========================================  ==========
+
+The top gets three quarters because its grid carries every partition's
+current. The shift run uses the same split, with every chain toggling at 50%
+at 137.5 MHz. IR analysis adds the specification's fixed macro powers, which
+the kit's views do not give.
+
+========================  ========  =====  =========
+Macro                     Power     Count  Total
+========================  ========  =====  =========
+``fakeram_256x128``       4.0 mW    48     192 mW
+``fakeregfile_64x64``     1.5 mW    6      9 mW
+========================  ========  =====  =========
+
+Each partition thus draws 24 mW in its SRAMs alone.
+
+Scan
+----
+
+All flops are scan flops, and chains hold at most 300 flops each, within one
+stagger group. Chains are stitched by location after the first global placement.
+
+==============  ======  ==========  ===================  ==================
+Level           Chains  Capacity    Estimated flops      Shift clock
+==============  ======  ==========  ===================  ==================
+``emt_part``    24      7,200       about 4,000          its group's
+``emt_pool``    32      9,600       about 7,400          ``shift_clk0``
+==============  ======  ==========  ===================  ==================
+
+The top's chains, including the ring domain's flops, are all on
+``shift_clk0``. The estimates come from the datapath widths at
+``QUEUE_DEPTH`` = 8.
+
+=======================  =====  ==================================================
+Flops of one partition   Count  Make-up
+=======================  =====  ==================================================
+Request capture          324    2 x 44 hash, 2 x 116 verify, credits
+Hash request queues      640    2 x 8 x 40 (index, bucket, digest, mask)
+Verify request queues    1,792  2 x 8 x 112 (index, entry, key)
+Bank pipelines           440    hash stage, verify stages with key and corrected
+                                row
+Responses and credits    130    response registers, credit counters
+Configuration            610    staging, read-back, injection, counters, write row
+BIST, reset, control     40
+Total                    3,976
+=======================  =====  ==================================================
+
+At depth 16 the queues double and a partition holds about 6,400 flops, still
+within its 7,200, so the whole accepted range fits 24 chains.
+
+=======================  =====  ==================================================
+Flops of the top         Count  Make-up
+=======================  =====  ==================================================
+Entry state              2,432  2 x 64 x 19 (tag, retry mask, state, error flag)
+Response slots           2,784  2 x 8 x 3 x (25 + 33)
+Port registers           668    2 x 334 (input, CRC stage, hash and verify
+                                launch)
+Port queues              800    2 x 400 (hash issue queue, verify queue of 8
+                                entries assumed, result register)
+Shared logic             750    credit counters, ring node and crossing,
+                                configuration, counters, command sequencer, BIST,
+                                reset, clock controller
+Total                    7,434
+=======================  =====  ==================================================
+
+A partition's 24 chains would hold only 7,200, which is why the top gets 32.
+If closure adds pipeline stages or the verify queue grows, the top can reach
+about 9,500 flops, which 32 chains still hold. The chain check in CI reads
+the real counts.
+
+Reset
+-----
+
+The core reset ``rst_n`` is synchronized in the top, stretched to at least 8
+cycles, and sent to each partition as a registered synchronous reset. The
+partitions leave reset first and the top's own logic 4 cycles later, so that
+no credit or response from before the reset reaches the restarted top.
+``lkpN_ready`` stays low until every partition reports that it is out of
+reset. The ring reset ``ring_rst_n`` is synchronized in the ring domain and
+resets only the ring node and its half of the crossing. Every flop uses a
+synchronous reset because ASAP7 has no scan flop with an asynchronous one.
+What each reset does at the ports is specified in doc/interface.rst.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout. The hand-off is taken
+from one clean run in which every check holds.
+
+=====================  ==========================  =========================================
+View                   Levels                      Contents
+=====================  ==========================  =========================================
+GDS                    ``emt_pool``, ``emt_part``  merged layout with the macros
+LEF                    ``emt_pool``, ``emt_part``  abstract with pins and blockages
+Liberty                ``emt_pool``, ``emt_part``  timing view at the slow and fast corners
+Netlist                ``emt_pool``, ``emt_part``  routed Verilog netlist
+SPEF                   ``emt_pool``, ``emt_part``  extracted parasitics per corner
+SDC                    ``emt_pool``, ``emt_part``  one file per mode (``func``, ``shift``,
+                                                   ``capture``)
+Pin order              ``emt_pool``                every pin with its edge and position
+IR reports             ``emt_pool``                functional and shift runs
+=====================  ==========================  =========================================
