@@ -9,7 +9,8 @@ and the macro count. These came out close. Every fault that could be shown
 with a failing case is listed below with the fix that went into the plan and
 the test or run that covers it. Rows 1 to 9 come from that review, and rows 10
 to 13 from a second review of the software rules, the test clocking and the
-error reporting. Bench runs are named as in doc/verification.rst.
+error reporting. Row 14 was found afterwards by counting the response credit
+loop in the partition's RTL, and is still open. Bench runs are named as in doc/verification.rst.
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +141,16 @@ error reporting. Bench runs are named as in doc/verification.rst.
        accept, is set by every uncorrectable verify, and drives
        ``resN_error`` at retire.
      - bench run ``ecc``
+   * - 14
+     - A bank takes its response credit when it starts a lookup, two cycles
+       before the response register, so the credit comes back about five
+       cycles after it was taken. With three credits one partition answers
+       one port at most three times in five cycles, and a same-port burst to
+       one partition falls two cycles further behind for every three lookups
+       after the third.
+     - low
+     - None yet. A burst of up to about a dozen such lookups stays within 24
+       cycles on the 16-cycle plan. The choice between five credits and
+       taking the credit at the response register changes the interface's
+       ``RESP_CREDITS`` or the bank pipeline, so it is left open.
+     - bench run ``latency`` (same-port bursts to one partition)

@@ -174,6 +174,12 @@ exactly enough for one partition to return a response every cycle. With two
 flops on each crossing the loop would take five cycles and three credits
 would throttle a burst to one partition.
 
+Note that this loop is counted from the response register. The partition's
+banks take the credit earlier, when a lookup starts, so that a started lookup
+never waits inside the bank. That adds the bank's two cycles to the loop, and
+three credits then let one partition answer one port only three times in
+about five cycles. This is listed as open in doc/design_review.rst.
+
 The top takes at most one hash response and one verify response per port per
 cycle, round-robin over the partitions, and returns a credit for each. A hash
 response with a hit moves its index and pointer into the port's verify queue,
