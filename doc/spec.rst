@@ -481,7 +481,7 @@ Clocks and modes
 Clock             Source                     Period      Modes
 ================  =========================  ==========  ==============================
 ``clk``           port ``clk``               0.909 ns    every mode
-``ring_clk``      port ``ring_clk``          5.0 ns      ``func``, ``capture``
+``ring_clk``      port ``ring_clk``          5.0 ns      every mode
 ``shift_clkN``    divider in the clock       7.273 ns    ``shift``
                   controller
 ``shift_clk``     partition port ``clk``     7.273 ns    ``shift``, at the partition
@@ -502,8 +502,8 @@ Group  Contents                         func    shift           capture
 
 ``shift_clkN`` rises two ``clk`` cycles (1.818 ns) after ``shift_clkN-1``. We
 stagger the groups so that only a quarter of the chains switch at any edge,
-which cuts the peak shift current. The ring domain takes ``ring_clk`` through
-its own gate in ``capture`` and ``shift_clk0`` in ``shift``. In ``capture``
+which cuts the peak shift current. The ring domain's flops take ``ring_clk``
+through their own gate in ``capture`` and ``shift_clk0`` in ``shift``. In ``capture``
 each domain's gate is enabled by a short scan-loaded sequencer and gives at
 most two pulses. The phase of each shift clock after ``scan_en`` rises, the
 end of a shift round after ``scan_en`` falls, and the capture sequence are
