@@ -1,0 +1,121 @@
+# Implementation flow through placement, for the partition and the pool
+
+FLOW_BUILD := $(BUILD)/flow
+PART_BUILD := $(FLOW_BUILD)/emt_part
+POOL_BUILD := $(FLOW_BUILD)/emt_pool
+PART_RESULTS := $(PART_BUILD)/results/asap7/emt_part/base
+PART_REPORTS := $(PART_BUILD)/reports/asap7/emt_part/base
+POOL_RESULTS := $(POOL_BUILD)/results/asap7/emt_pool/base
+
+# Each level names its package and top; synthesis finds the other modules
+# in rtl/ by name. Every RTL file counts for a stage's content stamp.
+RTL_DIR := rtl
+RTL_ALL := $(sort $(wildcard $(RTL_DIR)/*.sv))
+PART_RTL ?= $(RTL_DIR)/emt_pkg.sv $(RTL_DIR)/emt_part.sv
+POOL_RTL ?= $(RTL_DIR)/emt_pkg.sv $(RTL_DIR)/emt_pool.sv
+PART_SDC ?= constraints/emt_part/flow.sdc
+POOL_SDC ?= constraints/emt_pool/flow.sdc
+
+HELP_TARGETS += synth-part ci-place place-part eqcheck-part early-part picture-part \
+  synth-pool place-pool early-pool check-floorplan-fault
+
+.PHONY: synth-part ci-place place-part eqcheck-part early-part picture-part \
+  synth-pool place-pool early-pool check-floorplan-fault
+FORCE:
+
+# A stamp is rewritten only when the content of its inputs changes, so a
+# stage is redone for a real change and never for a touched file.
+define content-stamp
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(1)) > $@.list
+	@echo '$(2)' >> $@.list
+	@sha256sum < $@.list > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# Partition synthesis
+synth-part: $(PART_BUILD)/synth/emt_part.v
+
+$(PART_BUILD)/synth.stamp: FORCE
+	$(call content-stamp,$(RTL_ALL) $(PART_RTL) $(wildcard $(dir $(PART_SDC))*) tools/synth.tcl,$(SS_LIBS) $(SYNTH_DONT_USE))
+
+$(PART_BUILD)/synth/emt_part.v: $(PART_BUILD)/synth.stamp
+	$(call run-synthesis,emt_part,$(PART_BUILD)/synth,$(PART_RTL),$(PART_SDC),$(ASAP7_LIB_DIR)/fakeram_256x128.lib,)
+
+# Partition floorplan and global placement, with the scan chains stitched
+PART_LAYOUT_FILES = $(wildcard flow/emt_part/*) scripts/scan_swap.tcl scripts/scan_stitch.tcl
+
+$(PART_BUILD)/global_place.stamp: $(PART_BUILD)/synth/emt_part.v FORCE
+	$(call content-stamp,$< $(wildcard $(dir $(PART_SDC))*) $(PART_LAYOUT_FILES),$(FLOW_DONT_USE) $(NUM_CORES))
+
+$(PART_RESULTS)/3_3_place_gp.odb: $(PART_BUILD)/global_place.stamp
+	rm -rf $(PART_RESULTS) $(PART_REPORTS)
+	mkdir -p $(PART_RESULTS)
+	cp $(PART_BUILD)/synth/emt_part.v $(PART_RESULTS)/1_2_yosys.v
+	echo 'source $(abspath $(PART_SDC))' > $(PART_RESULTS)/1_2_yosys.sdc
+	$(call run-layout,flow/emt_part/config.mk,$(PART_BUILD),$(PART_SDC),\
+	  do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+# CI: the flow through global placement, then the tool's own checks and the
+# floorplan targets; either one fails the target
+PART_CHECK_ENV = CHECK_ODB=$(PART_RESULTS)/3_3_place_gp.odb \
+  CHECK_FLOORPLAN_ODB=$(PART_RESULTS)/2_floorplan.odb \
+  CHECK_SDC=$(PART_RESULTS)/2_floorplan.sdc \
+  CHECK_LIBS='$(SS_LIBS) $(ASAP7_LIB_DIR)/fakeram_256x128.lib' \
+  CHECK_CHAINS=$(PART_REPORTS)/scan_chains.tsv
+
+ci-place: $(PART_RESULTS)/3_3_place_gp.odb
+	$(call run-layout-script,flow/ci_checks.tcl,$(PART_BUILD)/ci_floorplan.log,$(PART_CHECK_ENV) CHECK_STAGE=floorplan)
+	$(call run-layout-script,flow/ci_checks.tcl,$(PART_BUILD)/ci_placed.log,$(PART_CHECK_ENV) CHECK_STAGE=placed)
+	$(call run-layout-script,scripts/check_floorplan.tcl,$(PART_BUILD)/check_floorplan.log,\
+	  $(PART_CHECK_ENV) CHECK_SETTINGS=flow/emt_part/config.mk)
+
+# The checker must fail on a setting that breaks a target
+check-floorplan-fault: $(PART_RESULTS)/3_3_place_gp.odb
+	@for case in tests/cases/floorplan_*.mk; do \
+	  if $(MAKE) --no-print-directory -s check-floorplan-case CASE=$$case > $(PART_BUILD)/$$(basename $$case .mk).log 2>&1; then \
+	    echo "$$case: not caught"; exit 1; \
+	  else \
+	    echo "$$case: caught"; grep 'FAIL' $(PART_BUILD)/$$(basename $$case .mk).log | head -5; \
+	  fi; \
+	done
+
+.PHONY: check-floorplan-case
+check-floorplan-case:
+	$(call run-layout-script,scripts/check_floorplan.tcl,$(PART_BUILD)/case.log,\
+	  $(PART_CHECK_ENV) CHECK_SETTINGS=$(CASE))
+
+# Netlist and DEF of the CI placement
+$(PART_BUILD)/views/emt_part.v: $(PART_RESULTS)/3_3_place_gp.odb
+	@mkdir -p $(@D)
+	$(call run-layout-script,flow/write_views.tcl,$(PART_BUILD)/views/write_views.log,\
+	  VIEW_ODB=$< VIEW_DEF=$(PART_BUILD)/views/emt_part.def VIEW_NETLIST=$@ VIEW_DROP_PORTS=scan_out)
+
+early-part: $(PART_BUILD)/views/emt_part.v
+	@echo "early view: $(PART_BUILD)/views/emt_part.def"
+
+# The equivalence check runs in the real folder, never through the build link
+eqcheck-part: $(PART_BUILD)/views/emt_part.v
+	$(call run-eqcheck,$(abspath $(shell readlink -f $(BUILD)))/flow/emt_part/eqcheck,emt_part,$(PART_RTL),\
+	  $(abspath $<),clk,scan_en:0,scan_out)
+
+# Partition placement: resizing and detailed placement after CI's global placement
+place-part: $(PART_RESULTS)/3_place.odb
+
+$(PART_BUILD)/place.stamp: $(PART_RESULTS)/3_3_place_gp.odb FORCE
+	$(call content-stamp,$(PART_BUILD)/global_place.stamp $(PART_LAYOUT_FILES),)
+
+$(PART_RESULTS)/3_place.odb: $(PART_BUILD)/place.stamp
+	$(call run-layout,flow/emt_part/config.mk,$(PART_BUILD),$(PART_SDC),\
+	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+$(PART_BUILD)/placed/emt_part.def: $(PART_RESULTS)/3_place.odb
+	@mkdir -p $(@D)
+	$(call run-layout-script,flow/write_views.tcl,$(PART_BUILD)/placed/write_views.log,\
+	  VIEW_ODB=$< VIEW_DEF=$@ VIEW_NETLIST=$(PART_BUILD)/placed/emt_part.v VIEW_DROP_PORTS=)
+
+# Picture of the placed partition, drawn by OpenROAD from the DEF
+picture-part: $(PART_BUILD)/placed/emt_part.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=runs/emt_part_placed.png \
+	  PICTURE_LEFS='$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7_DIR)/lef/fakeram_256x128.lef' \
+	  openroad -exit -no_splash flow/picture.tcl > $(PART_BUILD)/picture.log 2>&1 || { tail -20 $(PART_BUILD)/picture.log; exit 1; }

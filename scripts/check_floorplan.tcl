@@ -1,0 +1,337 @@
+# Floorplan and scan targets of the partition, checked on a placed database
+# and on the flow's settings (run in a layout session after global placement)
+
+set failures 0
+proc fail {what} {
+  global failures
+  puts "FAIL $what"
+  incr failures
+}
+proc pass {what} {
+  puts "ok   $what"
+}
+
+# Targets of the specification
+set utilization_target 0.53
+set utilization_tolerance 0.03
+set top_layer M6
+set bottom_layer M2
+set supply_pin_layer M6
+set chain_count 24
+set chain_limit 300
+set channel_min 18.0
+set channel_max 22.0
+set halo_min 2.0
+
+# Flow settings, read from the make file that the flow reads
+set settings [dict create]
+set file [open $::env(CHECK_SETTINGS)]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^\s*export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $file
+proc setting {name} {
+  global settings
+  if {![dict exists $settings $name]} {
+    fail "setting $name is missing"
+    return ""
+  }
+  return [dict get $settings $name]
+}
+
+if {[setting MAX_ROUTING_LAYER] ne $top_layer} {
+  fail "MAX_ROUTING_LAYER is [setting MAX_ROUTING_LAYER], the partition routes up to $top_layer"
+}
+if {[setting MIN_ROUTING_LAYER] ne $bottom_layer} {
+  fail "MIN_ROUTING_LAYER is [setting MIN_ROUTING_LAYER], not $bottom_layer"
+}
+if {[setting SCAN_CHAINS] != $chain_count} {
+  fail "SCAN_CHAINS is [setting SCAN_CHAINS], not $chain_count"
+}
+if {[setting SCAN_MAX_LENGTH] > $chain_limit} {
+  fail "SCAN_MAX_LENGTH is [setting SCAN_MAX_LENGTH], over $chain_limit"
+}
+foreach name {MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
+  if {[setting $name] < $halo_min} {
+    fail "$name is [setting $name], under $halo_min um"
+  }
+}
+pass "settings: layers [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER], [setting SCAN_CHAINS] chains of at most [setting SCAN_MAX_LENGTH]"
+
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+proc um {value} {
+  return [ord::dbu_to_microns $value]
+}
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# Utilization: cells, taps and macros over the core
+set used 0.0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set used [expr {$used + [um [$box dx]] * [um [$box dy]]}]
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {$used / $core_area}]
+set report [format "utilization %.1f%% of a %.2f x %.2f um core" [expr {100 * $utilization}] [um [$core dx]] [um [$core dy]]]
+if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+  fail "$report, target [expr {100 * $utilization_target}]%"
+} else {
+  pass $report
+}
+
+# SRAM row: mirrored macros with pins east face plain ones with pins west
+set facing_east {}
+set facing_west {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  switch [$inst getOrient] {
+    MY {lappend facing_east $inst}
+    R0 {lappend facing_west $inst}
+    default {fail "macro [$inst getName] has orientation [$inst getOrient]"}
+  }
+}
+if {[llength $facing_east] != 3 || [llength $facing_west] != 3} {
+  fail "expected three macros facing east and three facing west, found [llength $facing_east] and [llength $facing_west]"
+}
+foreach left $facing_east {
+  set a [$left getBBox]
+  set partner ""
+  foreach right $facing_west {
+    set b [$right getBBox]
+    set gap [um [expr {[$b xMin] - [$a xMax]}]]
+    if {$gap > 0 && $gap < 2 * $channel_max && [$a yMin] == [$b yMin]} {
+      set partner $right
+      break
+    }
+  }
+  if {$partner eq ""} {
+    fail "macro [$left getName] faces no partner"
+  } elseif {$gap < $channel_min || $gap > $channel_max} {
+    fail [format "channel of %.2f um between [$left getName] and [$partner getName]" $gap]
+  } else {
+    pass [format "channel of %.2f um between [$left getName] and [$partner getName]" $gap]
+  }
+}
+set east_most 0
+foreach inst [concat $facing_east $facing_west] {
+  set east_most [expr {max($east_most, [[$inst getBBox] xMax])}]
+}
+if {[um [expr {[$core xMax] - $east_most}]] > 1.0} {
+  fail "the SRAM row stops [um [expr {[$core xMax] - $east_most}]] um short of the east edge"
+}
+
+# Keep-outs: no row within a macro's halo
+set rows_in_halo 0
+foreach row [$block getRows] {
+  set r [$row getBBox]
+  foreach inst [concat $facing_east $facing_west] {
+    set m [$inst getBBox]
+    set halo [ord::microns_to_dbu $halo_min]
+    if {[$r xMin] < [$m xMax] + $halo && [$m xMin] - $halo < [$r xMax] && [$r yMin] < [$m yMax] + $halo && [$m yMin] - $halo < [$r yMax]} {
+      incr rows_in_halo
+    }
+  }
+}
+if {$rows_in_halo} {
+  fail "$rows_in_halo rows reach into a macro halo of $halo_min um"
+} else {
+  pass "no row within $halo_min um of a macro"
+}
+
+# Pin sides and layers
+set misplaced 0
+set pins 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$name in {VDD VSS}} {
+        if {$layer ne $supply_pin_layer} {
+          fail "supply pin $name on $layer"
+        }
+        continue
+      }
+      incr pins
+      if {[string match "scan_in*" $name] || [string match "scan_out*" $name]} {
+        set want [$die xMax]
+        set edge east
+      } else {
+        set want [$die xMin]
+        set edge west
+      }
+      if {[$box xMin] != $want && [$box xMax] != $want} {
+        incr misplaced
+        if {$misplaced <= 5} {
+          fail "pin $name is not on the $edge edge"
+        }
+      }
+      if {[[$box getTechLayer] getRoutingLevel] > [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]} {
+        fail "pin $name on $layer above $top_layer"
+      }
+    }
+  }
+}
+if {$misplaced == 0} {
+  pass "$pins signal pins on their edges"
+}
+
+# Supply wires stay at or below the top layer
+set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL"} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set layer [$via getTopLayer]
+      }
+      if {[$layer getRoutingLevel] > $top_level} {
+        fail "supply wire of [$net getName] on [$layer getName]"
+        break
+      }
+    }
+  }
+}
+
+# Scan chains, traced in the netlist from each scan input to its output
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        set cell [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $cell]} {
+          set next [[$inst findITerm A] getNet]
+        } elseif {[regexp {^ICG} $cell]} {
+          set next [[$inst findITerm CLK] getNet]
+        } else {
+          return "[$inst getName]"
+        }
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      return "none"
+    }
+    set net $next
+  }
+  return "none"
+}
+
+# Loads of a net, seen through buffers and inverters that repair may add
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        lappend loads {*}[net_loads $out]
+      }
+    } else {
+      lappend loads $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend loads $bterm
+    }
+  }
+  return $loads
+}
+
+set scan_flops 0
+set plain_flops {}
+foreach inst [$block getInsts] {
+  set cell [[$inst getMaster] getName]
+  if {[string match "SDF*" $cell]} {
+    incr scan_flops
+  } elseif {[regexp {^DFF[HL]Q} $cell]} {
+    lappend plain_flops [$inst getName]
+  }
+}
+if {[llength $plain_flops]} {
+  fail "[llength $plain_flops] flops are not on a chain, such as [lindex $plain_flops 0]"
+}
+
+set sync_first ""
+if {[dict exists $settings SCAN_SYNC_FIRST]} {
+  set sync_first [dict get $settings SCAN_SYNC_FIRST]
+}
+set chained 0
+set roots {}
+set chains 0
+set longest 0
+for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+  incr chains
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set last ""
+  set end ""
+  while {$net ne "NULL" && $length <= $scan_flops} {
+    set next "NULL"
+    foreach load [net_loads $net] {
+      if {[string match "*BTerm*" $load] || [catch {$load getInst}]} {
+        if {[$load getName] eq "scan_out\[$chain\]"} {
+          set end [$load getName]
+        }
+        continue
+      }
+      if {[[$load getMTerm] getName] eq "SI"} {
+        set flop [$load getInst]
+        set next [[$flop findITerm QN] getNet]
+        set last $flop
+        dict incr roots [clock_root [[$flop findITerm CLK] getNet]]
+      }
+    }
+    if {$next eq "NULL"} {
+      break
+    }
+    incr length
+    set net $next
+  }
+  incr chained $length
+  set longest [expr {max($longest, $length)}]
+  if {$end eq ""} {
+    fail "chain $chain from scan_in\[$chain\] does not reach scan_out\[$chain\] ($length flops traced)"
+  }
+  if {$length > $chain_limit} {
+    fail "chain $chain holds $length flops"
+  }
+  if {$sync_first ne "" && $last ne "" && [string match $sync_first [$last getName]]} {
+    fail "chain $chain ends on the synchronizer stage [$last getName]"
+  }
+}
+if {$chains != $chain_count} {
+  fail "$chains chains, not $chain_count"
+}
+if {$chained != $scan_flops} {
+  fail "$chained of $scan_flops scan flops are on chains"
+}
+if {[dict size $roots] != 1} {
+  fail "chains mix clocks: $roots"
+}
+pass "$chains chains hold $chained of $scan_flops scan flops, the longest $longest, clocked from [dict keys $roots]"
+
+puts "check_floorplan: $failures failures"
+if {$failures} {
+  exit 1
+}

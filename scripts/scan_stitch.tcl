@@ -1,0 +1,145 @@
+# Stitch the scan flops into chains by location (run after a first global placement)
+#
+# The flops are ordered along a serpentine over narrow columns of the die and
+# cut into SCAN_CHAINS chains of nearly equal length. SDFH has only QN, so
+# every flop inverts the shifted data and the tester must allow for that.
+
+set block [ord::get_db_block]
+set chain_count $::env(SCAN_CHAINS)
+set max_length $::env(SCAN_MAX_LENGTH)
+set in_bus $::env(SCAN_IN_PORT)
+set out_bus $::env(SCAN_OUT_PORT)
+set sync_first ""
+if {[info exists ::env(SCAN_SYNC_FIRST)]} {
+  set sync_first $::env(SCAN_SYNC_FIRST)
+}
+
+# Scan flops with their places
+set keyed {}
+set die [$block getDieArea]
+set column [expr {max(1, ([$die xMax] - [$die xMin]) / (2 * $chain_count))}]
+foreach inst [$block getInsts] {
+  if {![string match "SDF*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set index [expr {($x - [$die xMin]) / $column}]
+  set along [expr {$index % 2 ? -$y : $y}]
+  lappend keyed [list $index $along $inst]
+}
+set total [llength $keyed]
+if {$total == 0} {
+  error "scan: no scan flops to stitch"
+}
+if {$total > $chain_count * $max_length} {
+  error "scan: $total flops do not fit $chain_count chains of $max_length"
+}
+
+# Serpentine order (lsort is stable, so the column sort keeps the order along it)
+set ordered {}
+foreach entry [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] {
+  lappend ordered [lindex $entry 2]
+}
+
+# Net on a port, made if the port has none
+proc scan_port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Net on a flop's output, made if it has none
+proc scan_output_net {block inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Remove the tie or buffer that drove a net nobody reads any more
+proc scan_remove_dead {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set inputs {}
+        break
+      }
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      scan_remove_dead $input
+    }
+  }
+}
+
+# Cut into chains and connect
+set base [expr {$total / $chain_count}]
+set extra [expr {$total % $chain_count}]
+set start 0
+set report [open $::env(REPORTS_DIR)/scan_chains.tsv w]
+puts $report "chain\tposition\tinstance"
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set length [expr {$base + ($chain < $extra ? 1 : 0)}]
+  set members [lrange $ordered $start [expr {$start + $length - 1}]]
+  incr start $length
+
+  # A chain must not end on a synchronizer's first stage, because its output
+  # would then feed the scan-out port straight from a crossing.
+  if {$sync_first ne "" && [string match $sync_first [[lindex $members end] getName]]} {
+    for {set position [expr {$length - 2}]} {$position >= 0} {incr position -1} {
+      if {![string match $sync_first [[lindex $members $position] getName]]} {
+        set last [lindex $members end]
+        lset members end [lindex $members $position]
+        lset members $position $last
+        break
+      }
+    }
+  }
+
+  set previous [scan_port_net $block "$in_bus\[$chain\]"]
+  set position 0
+  foreach inst $members {
+    [$inst findITerm SI] connect $previous
+    set previous [scan_output_net $block $inst]
+    puts $report "$chain\t$position\t[$inst getName]"
+    incr position
+  }
+
+  set out_port [$block findBTerm "$out_bus\[$chain\]"]
+  if {$out_port eq "NULL"} {
+    error "scan: no port $out_bus\[$chain\]"
+  }
+  set old [$out_port getNet]
+  if {$old ne "NULL"} {
+    $out_port disconnect
+    scan_remove_dead $old
+  }
+  $out_port connect $previous
+}
+close $report
+puts "scan: $total flops in $chain_count chains of $base to [expr {$base + ($extra > 0)}]"

@@ -1,0 +1,107 @@
+# Swap plain flops for their scan twins (run after the floorplan)
+#
+# SCAN_CLOCK_ROOTS names the ports or nets whose flops go on chains. A flop
+# whose clock traces back to anything else stays plain and is listed.
+# Instance names are kept, so that registers still pair with the RTL.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set clock_roots $::env(SCAN_CLOCK_ROOTS)
+
+# Scan enable: a port or an inner net
+set enable_name $::env(SCAN_ENABLE)
+set enable_port [$block findBTerm $enable_name]
+if {$enable_port ne "NULL"} {
+  set enable_net [$enable_port getNet]
+  if {$enable_net eq "NULL"} {
+    set enable_net [odb::dbNet_create $block $enable_name]
+    $enable_port connect $enable_net
+  }
+} else {
+  set enable_net [$block findNet $enable_name]
+  if {$enable_net eq "NULL"} {
+    error "scan: no port or net named $enable_name for the scan enable"
+  }
+}
+
+# Clock source of a net, through buffers, inverters and clock gates
+proc scan_clock_root {net roots} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[lsearch -exact $roots [$net getName]] >= 0} {
+      return [$net getName]
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return "undriven:[$net getName]"
+    }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $cell]} {
+      set next [$inst findITerm A]
+    } elseif {[regexp {^ICG} $cell]} {
+      set next [$inst findITerm CLK]
+    } else {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set net [$next getNet]
+    if {$net eq "NULL"} {
+      return "open:[$inst getName]"
+    }
+  }
+  return "too deep"
+}
+
+set swapped 0
+set skipped {}
+foreach inst [$block getInsts] {
+  set cell [[$inst getMaster] getName]
+  if {![regexp {^DFF(H|L)QNx([123])_(ASAP7_75t_\w+)$} $cell -> edge size suffix]} {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  set root [scan_clock_root $clock_net $clock_roots]
+  if {[lsearch -exact $clock_roots $root] < 0} {
+    lappend skipped "[$inst getName] ($root)"
+    continue
+  }
+
+  set twin [$db findMaster SDF${edge}x${size}_$suffix]
+  if {$twin eq "NULL"} {
+    error "scan: no scan twin for $cell"
+  }
+  set name [$inst getName]
+  set replacement [odb::dbInst_create $block $twin "${name}_scan_tmp"]
+  foreach pin {D CLK QN} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL"} {
+      [$replacement findITerm $pin] connect $net
+    }
+  }
+  [$replacement findITerm SE] connect $enable_net
+  odb::dbInst_destroy $inst
+  $replacement rename $name
+  incr swapped
+}
+
+# Flops with an asynchronous control have no scan twin and stay plain
+set unscannable 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(DFFASR|ASYNC)} [[$inst getMaster] getName]]} {
+    incr unscannable
+  }
+}
+
+puts "scan: $swapped flops swapped, [llength $skipped] on other clocks, $unscannable with asynchronous controls"
+foreach line $skipped {
+  puts "scan: left plain $line"
+}
