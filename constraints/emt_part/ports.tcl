@@ -1,0 +1,23 @@
+# Port budgets against $port_clock
+#
+# Every signal port is registered at both ends of its crossing to the top, so
+# the same budget holds for all of them. doc/constraints.rst derives it.
+
+set outside_max 420
+set input_min 0
+set output_min -10
+
+# Loads first: at_mean_arrival needs them in place
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival $port_clock]
+
+# Inputs
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max $outside_max $inputs
+set_input_delay {*}$outside -min $input_min $inputs
+
+# Outputs
+set_output_delay {*}$outside -max $outside_max [all_outputs]
+set_output_delay {*}$outside -min $output_min [all_outputs]
