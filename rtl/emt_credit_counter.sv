@@ -13,6 +13,10 @@ module emt_credit_counter #(
 
   logic               credit_captured;
   logic [COUNT_W-1:0] count;
+  logic [COUNT_W-1:0] count_returned;
+
+  // The take comes late, so it only picks between two counts
+  assign count_returned = count + COUNT_W'(credit_captured);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -20,7 +24,7 @@ module emt_credit_counter #(
       count           <= COUNT_W'(CREDITS);
     end else begin
       credit_captured <= credit_pulse;
-      count           <= count + COUNT_W'(credit_captured) - COUNT_W'(take);
+      count           <= take ? count_returned - 1'b1 : count_returned;
     end
   end
 
