@@ -1,9 +1,10 @@
 // Hash bank: two request queues, the bucket SRAMs and the slot compare.
 // Each cycle the bank starts one access: a pending slot access first, else a
 // lookup from the port queues in turn, when that port holds a response credit.
-// A lookup reads both SRAMs of the bucket, and in the cycle after the read
-// edge the eight slots are compared and the response register is loaded. A
-// slot write reads its SRAM row, merges the new slot and writes the row back.
+// A lookup reads both SRAMs of the bucket. In the cycle after the read edge the
+// eight slots are compared and the match vector is registered beside the
+// SRAMs, and in the next cycle the lowest match goes to the response register.
+// A slot write reads its SRAM row, merges the new slot and writes the row back.
 module emt_hash_bank
   import emt_pkg::*;
 (
@@ -176,21 +177,14 @@ module emt_hash_bank
   end
 
   always_ff @(posedge clk) begin
-    if (slot_start || slot_merge) begin
-      a_addr_q[0] <= slot_index[10:3];
-      a_addr_q[1] <= slot_index[10:3];
-    end else if (grant != '0) begin
-      a_addr_q[0] <= head_bucket[sel_port];
-      a_addr_q[1] <= head_bucket[sel_port];
-    end
+    for (int m = 0; m < 2; m++)
+      a_addr_q[m] <= (slot_start || slot_merge) ? slot_index[10:3] : head_bucket[sel_port];
     if (slot_merge)
       a_wdata_q <= merged_row;
-    if (grant != '0) begin
-      a_port_q   <= sel_port;
-      a_id_q     <= head_id[sel_port];
-      a_digest_q <= head_digest[sel_port];
-      a_mask_q   <= head_mask[sel_port];
-    end
+    a_port_q   <= sel_port;
+    a_id_q     <= head_id[sel_port];
+    a_digest_q <= head_digest[sel_port];
+    a_mask_q   <= head_mask[sel_port];
   end
 
   // Bucket SRAMs, slots 0-3 and 4-7
@@ -229,13 +223,9 @@ module emt_hash_bank
     b_mask_q   <= a_mask_q;
   end
 
-  // Slot compare
-  logic [31:0]       slot_word [SLOTS];
-  logic [SLOTS-1:0]  match;
-  logic              found;
-  logic [SLOT_W-1:0] first;
-  logic [PTR_W-1:0]  first_ptr;
-  logic              more;
+  // Slot compare, registered beside the SRAMs
+  logic [31:0]      slot_word [SLOTS];
+  logic [SLOTS-1:0] match;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     assign slot_word[s] = read_row[s / 4][32 * (s % 4) +: 32];
@@ -244,25 +234,55 @@ module emt_hash_bank
                    && !b_mask_q[s];
   end
 
+  // Stage C: match vector and the pointers of all slots
+  logic             c_lookup_q;
+  logic             c_port_q;
+  logic [ID_W-1:0]  c_id_q;
+  logic [SLOTS-1:0] c_match_q;
+  logic [PTR_W-1:0] c_ptr_q [SLOTS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      c_lookup_q <= 1'b0;
+    else
+      c_lookup_q <= b_lookup_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_lookup_q) begin
+      c_port_q  <= b_port_q;
+      c_id_q    <= b_id_q;
+      c_match_q <= match;
+      for (int s = 0; s < SLOTS; s++)
+        c_ptr_q[s] <= slot_word[s][SLOT_PTR_LSB +: PTR_W];
+    end
+  end
+
+  // Lowest matching slot
+  logic              found;
+  logic [SLOT_W-1:0] first;
+  logic [PTR_W-1:0]  first_ptr;
+  logic              more;
+
   always_comb begin
     first     = '0;
     first_ptr = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (match[s]) begin
+      if (c_match_q[s]) begin
         first     = SLOT_W'(s);
-        first_ptr = slot_word[s][SLOT_PTR_LSB +: PTR_W];
+        first_ptr = c_ptr_q[s];
       end
     end
   end
 
-  assign found = (match != '0);
-  assign more  = ((match & (match - 1'b1)) != '0);
+  assign found = (c_match_q != '0);
+  assign more  = ((c_match_q & (c_match_q - 1'b1)) != '0);
 
   // Response registers, which drive the partition's pins
   for (genvar p = 0; p < PORTS; p++) begin : g_rsp
     logic take;
 
-    assign take = b_lookup_q && (b_port_q == p[0]);
+    assign take = c_lookup_q && (c_port_q == p[0]);
 
     always_ff @(posedge clk) begin
       if (!rst_n)
@@ -273,7 +293,7 @@ module emt_hash_bank
 
     always_ff @(posedge clk) begin
       if (take) begin
-        rsp_id[p]   <= b_id_q;
+        rsp_id[p]   <= c_id_q;
         rsp_hit[p]  <= found;
         rsp_slot[p] <= first;
         rsp_more[p] <= more;

@@ -1,9 +1,10 @@
 // Key-store bank: two request queues, four entry SRAMs, correction and compare.
 // Each cycle the bank starts one access: a pending entry access first, else a
 // verify from the port queues in turn, when that port holds a response
-// credit. The selected SRAM's row is registered after the read, and in the
-// next cycle it is corrected and its key compared, straight into the response
-// register. Entry writes encode the staged key and action into one whole row.
+// credit. The selected SRAM's row is registered after the read, corrected and
+// compared in the next cycle, and the outcome is registered once more before
+// the response register. Entry writes encode the staged key and action into
+// one whole row.
 module emt_key_bank
   import emt_pkg::*;
 (
@@ -137,12 +138,9 @@ module emt_key_bank
     .check (stage_check)
   );
 
-  always_comb begin
-    inject_mask = '0;
-    if (err_inject[7])
-      inject_mask[err_inject[6:0]] = 1'b1;
-    if (err_inject[15])
-      inject_mask[err_inject[14:8]] = !inject_mask[err_inject[14:8]];
+  for (genvar k = 0; k < ROW_W; k++) begin : g_inject
+    assign inject_mask[k] = (err_inject[7] && err_inject[6:0] == 7'(k))
+                          ^ (err_inject[15] && err_inject[14:8] == 7'(k));
   end
 
   // Stage A: SRAM inputs and the request that goes with them
@@ -158,7 +156,6 @@ module emt_key_bank
   logic                a_port_q;
   logic [ID_W-1:0]     a_id_q;
   logic [KEY_W-1:0]    a_key_q;
-  logic [1:0]          a_sram_q;
 
   assign sel_port  = grant[1];
   assign sel_entry = entry_start ? entry_index : head_entry[sel_port];
@@ -179,18 +176,12 @@ module emt_key_bank
   end
 
   always_ff @(posedge clk) begin
-    if (entry_start || grant != '0) begin
-      for (int m = 0; m < 4; m++)
-        a_addr_q[m] <= sel_entry[7:0];
-      a_sram_q <= sel_entry[9:8];
-    end
-    if (entry_start && entry_write)
-      a_wdata_q <= {stage_check, stage_data} ^ inject_mask;
-    if (grant != '0) begin
-      a_port_q <= sel_port;
-      a_id_q   <= head_id[sel_port];
-      a_key_q  <= head_key[sel_port];
-    end
+    for (int m = 0; m < 4; m++)
+      a_addr_q[m] <= sel_entry[7:0];
+    a_wdata_q <= {stage_check, stage_data} ^ inject_mask;
+    a_port_q <= sel_port;
+    a_id_q   <= head_id[sel_port];
+    a_key_q  <= head_key[sel_port];
   end
 
   // Entry SRAMs, selected by entry bits 9:8
@@ -220,7 +211,7 @@ module emt_key_bank
   logic             b_port_q;
   logic [ID_W-1:0]  b_id_q;
   logic [KEY_W-1:0] b_key_q;
-  logic [1:0]       b_sram_q;
+  logic [3:0]       b_select_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -236,7 +227,7 @@ module emt_key_bank
     b_port_q <= a_port_q;
     b_id_q   <= a_id_q;
     b_key_q  <= a_key_q;
-    b_sram_q <= a_sram_q;
+    b_select_q <= a_ce_q;
   end
 
   // Stage C: the read row, and its key XOR the lookup's key
@@ -248,7 +239,11 @@ module emt_key_bank
   logic [KEY_W-1:0] c_diff_q;
   logic [ROW_W-1:0] selected_row;
 
-  assign selected_row = read_row[b_sram_q];
+  always_comb begin
+    selected_row = '0;
+    for (int m = 0; m < 4; m++)
+      selected_row |= read_row[m] & {ROW_W{b_select_q[m]}};
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -270,15 +265,17 @@ module emt_key_bank
     end
   end
 
-  // Correction and compare
+  // Correction, and the key compare folded into groups of eight bits
+  localparam int GROUPS = KEY_W / 8;
+
   logic [DATA_W-1:0] fixed_data;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [DATA_W-1:0] flip;
   /* verilator lint_on UNUSEDSIGNAL */
   logic              corrected;
   logic              uncorrectable;
-  logic              key_equal;
-  logic              hit;
+  logic [KEY_W-1:0]  key_diff;
+  logic [GROUPS-1:0] group_differs;
 
   emt_secded_decode u_decode (
     .row           (c_row_q),
@@ -288,14 +285,45 @@ module emt_key_bank
     .uncorrectable (uncorrectable)
   );
 
-  assign key_equal = ((c_diff_q ^ flip[KEY_W-1:0]) == '0);
-  assign hit       = key_equal && !uncorrectable;
+  assign key_diff = c_diff_q ^ flip[KEY_W-1:0];
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    assign group_differs[g] = (key_diff[8*g +: 8] != '0);
+  end
+
+  // Stage D: outcome of the read
+  logic                d_lookup_q;
+  logic                d_port_q;
+  logic [ID_W-1:0]     d_id_q;
+  logic [GROUPS-1:0]   d_differs_q;
+  logic                d_uncorrectable_q;
+  logic [ACTION_W-1:0] d_action_q;
+  logic                hit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      d_lookup_q <= 1'b0;
+    else
+      d_lookup_q <= c_lookup_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (c_lookup_q) begin
+      d_port_q          <= c_port_q;
+      d_id_q            <= c_id_q;
+      d_differs_q       <= group_differs;
+      d_uncorrectable_q <= uncorrectable;
+      d_action_q        <= fixed_data[KEY_W +: ACTION_W];
+    end
+  end
+
+  assign hit = (d_differs_q == '0) && !d_uncorrectable_q;
 
   // Response registers, which drive the partition's pins
   for (genvar p = 0; p < PORTS; p++) begin : g_rsp
     logic take;
 
-    assign take = c_lookup_q && (c_port_q == p[0]);
+    assign take = d_lookup_q && (d_port_q == p[0]);
 
     always_ff @(posedge clk) begin
       if (!rst_n)
@@ -306,10 +334,10 @@ module emt_key_bank
 
     always_ff @(posedge clk) begin
       if (take) begin
-        rsp_id[p]     <= c_id_q;
+        rsp_id[p]     <= d_id_q;
         rsp_hit[p]    <= hit;
-        rsp_error[p]  <= uncorrectable;
-        rsp_action[p] <= hit ? fixed_data[KEY_W +: ACTION_W] : '0;
+        rsp_error[p]  <= d_uncorrectable_q;
+        rsp_action[p] <= hit ? d_action_q : '0;
       end
     end
   end

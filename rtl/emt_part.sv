@@ -101,6 +101,7 @@ module emt_part
   logic [PTR_W-1:0]      vreq_ptr_q    [PORTS];
   logic [KEY_W-1:0]      vreq_key_q    [PORTS];
   logic [PORTS-1:0]      vrsp_credit_q;
+  logic [PART_W-1:0]     part_id_q;
   logic                  cfg_valid_q;
   logic                  cfg_write_q;
   logic [CFG_ADDR_W-1:0] cfg_addr_q;
@@ -123,6 +124,7 @@ module emt_part
   end
 
   always_ff @(posedge clk) begin
+    part_id_q        <= part_id;
     hreq_id_q[0]     <= hreq0_id;
     hreq_part_q[0]   <= hreq0_part;
     hreq_bucket_q[0] <= hreq0_bucket;
@@ -150,8 +152,8 @@ module emt_part
   logic [ENTRY_W-1:0] verify_entry [PORTS];
 
   for (genvar p = 0; p < PORTS; p++) begin : g_select
-    assign hash_push[p]    = hreq_valid_q[p] && (hreq_part_q[p] == part_id);
-    assign verify_push[p]  = vreq_valid_q[p] && (vreq_ptr_q[p][PTR_W-1 -: PART_W] == part_id);
+    assign hash_push[p]    = hreq_valid_q[p] && (hreq_part_q[p] == part_id_q);
+    assign verify_push[p]  = vreq_valid_q[p] && (vreq_ptr_q[p][PTR_W-1 -: PART_W] == part_id_q);
     assign verify_entry[p] = vreq_ptr_q[p][ENTRY_W-1:0];
   end
 
@@ -195,7 +197,9 @@ module emt_part
     .mem_rdata   ({key_rdata, hash_rdata})
   );
 
-  assign hold = bist_busy || bist_start_march || bist_start_clear;
+  // A lookup granted in the cycle of a start still reads before the engine
+  // takes the SRAMs, two edges later, so the start pulse need not hold the banks.
+  assign hold = bist_busy;
 
   // Configuration slave
   logic                slot_req;
@@ -223,7 +227,7 @@ module emt_part
   emt_part_cfg u_cfg (
     .clk                  (clk),
     .rst_n                (reset_n),
-    .part_id              (part_id),
+    .part_id              (part_id_q),
     .cfg_valid            (cfg_valid_q),
     .cfg_write            (cfg_write_q),
     .cfg_addr             (cfg_addr_q),

@@ -157,23 +157,33 @@ module emt_part_cfg
   logic [31:0] count_corrected;
   logic [31:0] count_uncorrectable;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      count_hash          <= '0;
-      count_verify        <= '0;
-      count_corrected     <= '0;
-      count_uncorrectable <= '0;
-    end else begin
-      if (hash_served)
-        count_hash <= count_hash + 1'b1;
-      if (verify_served)
-        count_verify <= count_verify + 1'b1;
-      if (verify_corrected)
-        count_corrected <= count_corrected + 1'b1;
-      if (verify_uncorrectable)
-        count_uncorrectable <= count_uncorrectable + 1'b1;
-    end
-  end
+  emt_part_counter u_count_hash (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .event_pulse (hash_served),
+    .count       (count_hash)
+  );
+
+  emt_part_counter u_count_verify (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .event_pulse (verify_served),
+    .count       (count_verify)
+  );
+
+  emt_part_counter u_count_corrected (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .event_pulse (verify_corrected),
+    .count       (count_corrected)
+  );
+
+  emt_part_counter u_count_uncorrectable (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .event_pulse (verify_uncorrectable),
+    .count       (count_uncorrectable)
+  );
 
   // Register reads
   logic [31:0] reg_rdata;

@@ -36,8 +36,10 @@ module emt_req_queue #(
   assign store      = push && !(empty && pop);
   assign freed      = take;
 
+  // A bypassed request is also written, into the free entry at write_ptr, so
+  // that the entry enables do not wait for the bank's grant.
   always_ff @(posedge clk) begin
-    if (store)
+    if (push)
       entries[write_ptr] <= push_data;
   end
 

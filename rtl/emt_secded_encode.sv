@@ -34,13 +34,23 @@ module emt_secded_encode (
     return mask;
   endfunction
 
-  logic [CHECK_BITS-1:0] hamming;
+  // Data bits whose position has an even weight, which are all that p[7] keeps
+  function automatic logic [DATA_BITS-1:0] even_mask();
+    logic [DATA_BITS-1:0] mask;
+    for (int j = 0; j < DATA_BITS; j++)
+      mask[j] = !(^data_position(j));
+    return mask;
+  endfunction
 
+  localparam logic [DATA_BITS-1:0] EVEN = even_mask();
+
+  // p[7] is taken from the data in one tree rather than from p[6:0], which
+  // keeps it as shallow as the other check bits.
   for (genvar i = 0; i < CHECK_BITS; i++) begin : g_check
     localparam logic [DATA_BITS-1:0] COVER = cover_mask(3'(i));
-    assign hamming[i] = ^(data & COVER);
+    assign check[i] = ^(data & COVER);
   end
 
-  assign check = {(^data) ^ (^hamming), hamming};
+  assign check[7] = ^(data & EVEN);
 
 endmodule
