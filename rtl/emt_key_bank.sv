@@ -356,7 +356,11 @@ module emt_key_bank
 
   // Read-back registers and completion
   always_ff @(posedge clk) begin
-    if (c_read_q) begin
+    if (!rst_n) begin
+      rb_key    <= '0;
+      rb_action <= '0;
+      rb_status <= '0;
+    end else if (c_read_q) begin
       rb_key    <= fixed_data[KEY_W-1:0];
       rb_action <= fixed_data[KEY_W +: ACTION_W];
       rb_status <= {uncorrectable, corrected, c_row_q[DATA_W +: CHECK_W]};
