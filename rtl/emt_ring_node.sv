@@ -122,7 +122,6 @@ module emt_ring_node (
         IDLE: begin
           if (take_data && accept_frame_q) begin
             wdata_q  <= in_data_q;
-            rdata_q  <= '0;
             status_q <= STATUS_RESET;
             if (!core_rst_sync) begin
               state_q <= RESPOND;
@@ -147,10 +146,8 @@ module emt_ring_node (
           if (ack_sync) begin
             request_q <= 1'b0;
             status_q  <= xstatus;
-            if (xstatus == STATUS_OK && !write_q) begin
-              rdata_q <= xrdata;
-            end
-            state_q <= RESPOND;
+            rdata_q   <= xrdata;
+            state_q   <= RESPOND;
           end else if (!core_rst_sync) begin
             request_q <= 1'b0;
             state_q   <= RESPOND;
@@ -200,7 +197,7 @@ module emt_ring_node (
       out_data_q  <= {KIND_RESPONSE, 6'd0, status_q, 6'd0, addr_q};
     end else if (state_q == SEND_DATA) begin
       out_valid_q <= 1'b1;
-      out_data_q  <= rdata_q;
+      out_data_q  <= status_q == STATUS_OK && !write_q ? rdata_q : '0;
     end else if (forward) begin
       out_valid_q <= 1'b1;
       out_data_q  <= forward_data;
