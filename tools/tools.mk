@@ -47,7 +47,9 @@ endef
 
 # Equivalence of a layout netlist with the RTL, in the real folder $(1) with
 # the inputs in $(1)/in: $(2) top, $(3) RTL files, $(4) netlist, $(5) clocks,
-# $(6) constant inputs as name:value, $(7) outputs that only the netlist drives
+# $(6) constant inputs as name:value, $(7) outputs that only the netlist drives.
+# The RTL leaves some values open (x), so golden_x is dont_care: with free x
+# the check reports false differences on them.
 define run-eqcheck
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(GATESYN) ref --top $(2) $(foreach lib,$(SS_LIBS) $(ASAP7_LIB_DIR)/fakeram_256x128.lib,--lib $(lib)) \
@@ -62,7 +64,7 @@ define run-eqcheck
 	  echo "verilog_design2_top: '$(2)'"; \
 	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SS_LIBS) $(ASAP7_LIB_DIR)/fakeram_256x128.lib,'$(lib)'))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(subst $(eval) ,$(comma) ,$(foreach clock,$(5),'$(clock)'))]"; \
 	  echo "control_rule: off"; \
