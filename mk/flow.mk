@@ -17,11 +17,14 @@ PART_SDC ?= constraints/emt_part/flow.sdc
 POOL_SDC ?= constraints/emt_pool/flow.sdc
 
 HELP_TARGETS += synth-part ci-place place-part eqcheck-part early-part picture-part \
-  synth-pool place-pool early-pool check-floorplan-fault
+  synth-pool place-pool early-pool check-floorplan-fault abstract-part
 
 .PHONY: synth-part ci-place place-part eqcheck-part early-part picture-part \
-  synth-pool place-pool early-pool check-floorplan-fault
+  synth-pool place-pool early-pool check-floorplan-fault abstract-part
 FORCE:
+
+# A level's SDC sources its neighbours, so all files beside it count
+sdc-files = $(shell find $(dir $(1)) -maxdepth 1 -type f | sort)
 
 # A stamp is rewritten only when the content of its inputs changes, so a
 # stage is redone for a real change and never for a touched file.
@@ -37,7 +40,7 @@ endef
 synth-part: $(PART_BUILD)/synth/emt_part.v
 
 $(PART_BUILD)/synth.stamp: FORCE
-	$(call content-stamp,$(RTL_ALL) $(PART_RTL) $(wildcard $(dir $(PART_SDC))*) tools/synth.tcl,$(SS_LIBS) $(SYNTH_DONT_USE))
+	$(call content-stamp,$(RTL_ALL) $(PART_RTL) $(call sdc-files,$(PART_SDC)) tools/synth.tcl,$(SS_LIBS) $(SYNTH_DONT_USE))
 
 $(PART_BUILD)/synth/emt_part.v: $(PART_BUILD)/synth.stamp
 	$(call run-synthesis,emt_part,$(PART_BUILD)/synth,$(PART_RTL),$(PART_SDC),$(ASAP7_LIB_DIR)/fakeram_256x128.lib,)
@@ -46,7 +49,7 @@ $(PART_BUILD)/synth/emt_part.v: $(PART_BUILD)/synth.stamp
 PART_LAYOUT_FILES = $(wildcard flow/emt_part/*) scripts/scan_swap.tcl scripts/scan_stitch.tcl
 
 $(PART_BUILD)/global_place.stamp: $(PART_BUILD)/synth/emt_part.v FORCE
-	$(call content-stamp,$< $(wildcard $(dir $(PART_SDC))*) $(PART_LAYOUT_FILES),$(FLOW_DONT_USE) $(NUM_CORES))
+	$(call content-stamp,$< $(call sdc-files,$(PART_SDC)) $(PART_LAYOUT_FILES),$(FLOW_DONT_USE) $(NUM_CORES))
 
 $(PART_RESULTS)/3_3_place_gp.odb: $(PART_BUILD)/global_place.stamp
 	rm -rf $(PART_RESULTS) $(PART_REPORTS)
@@ -70,20 +73,30 @@ ci-place: $(PART_RESULTS)/3_3_place_gp.odb
 	$(call run-layout-script,scripts/check_floorplan.tcl,$(PART_BUILD)/check_floorplan.log,\
 	  $(PART_CHECK_ENV) CHECK_SETTINGS=flow/emt_part/config.mk)
 
-# The checker must fail on a setting that breaks a target
+# The checks must fail on a bad input: each case under tests/cases adds
+# settings (.mk) for the floorplan check or constraints (.sdc) for the CI
+# checks, and must be caught
+FAULT_CASES = $(sort $(wildcard tests/cases/floorplan_*.mk tests/cases/floorplan_*.sdc))
+
 check-floorplan-fault: $(PART_RESULTS)/3_3_place_gp.odb
-	@for case in tests/cases/floorplan_*.mk; do \
-	  if $(MAKE) --no-print-directory -s check-floorplan-case CASE=$$case > $(PART_BUILD)/$$(basename $$case .mk).log 2>&1; then \
+	@for case in $(FAULT_CASES); do \
+	  log=$(PART_BUILD)/fault_$$(basename $$case).log; \
+	  if $(MAKE) --no-print-directory -s check-fault-case CASE=$$case > $$log 2>&1; then \
 	    echo "$$case: not caught"; exit 1; \
-	  else \
-	    echo "$$case: caught"; grep 'FAIL' $(PART_BUILD)/$$(basename $$case .mk).log | head -5; \
 	  fi; \
+	  echo "$$case: caught"; grep '^FAIL' $$log | head -3; \
 	done
 
-.PHONY: check-floorplan-case
-check-floorplan-case:
+.PHONY: check-fault-case
+check-fault-case:
+ifneq ($(filter %.mk,$(CASE)),)
 	$(call run-layout-script,scripts/check_floorplan.tcl,$(PART_BUILD)/case.log,\
-	  $(PART_CHECK_ENV) CHECK_SETTINGS=$(CASE))
+	  $(PART_CHECK_ENV) CHECK_SETTINGS='flow/emt_part/config.mk $(CASE)')
+else
+	cat $(PART_RESULTS)/2_floorplan.sdc $(CASE) > $(PART_BUILD)/case.sdc
+	$(call run-layout-script,flow/ci_checks.tcl,$(PART_BUILD)/case.log,\
+	  $(PART_CHECK_ENV) CHECK_STAGE=placed CHECK_SDC=$(PART_BUILD)/case.sdc)
+endif
 
 # Netlist and DEF of the CI placement
 $(PART_BUILD)/views/emt_part.v: $(PART_RESULTS)/3_3_place_gp.odb
@@ -119,3 +132,56 @@ picture-part: $(PART_BUILD)/placed/emt_part.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=runs/emt_part_placed.png \
 	  PICTURE_LEFS='$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7_DIR)/lef/fakeram_256x128.lef' \
 	  openroad -exit -no_splash flow/picture.tcl > $(PART_BUILD)/picture.log 2>&1 || { tail -20 $(PART_BUILD)/picture.log; exit 1; }
+
+# Abstract of the placed partition for the pool: one session per corner
+PART_VIEW_SDC ?= constraints/emt_part/view.sdc
+PART_ABSTRACT := $(PART_BUILD)/abstract
+PART_SLOW_LIBS = $(SS_LIBS) $(ASAP7_LIB_DIR)/fakeram_256x128.lib
+PART_FAST_LIBS = $(subst _SS_,_FF_,$(SS_LIBS)) $(ASAP7_LIB_DIR)/fakeram_256x128.lib
+
+$(PART_ABSTRACT)/emt_part.lef: $(PART_RESULTS)/3_place.odb $(PART_VIEW_SDC) flow/write_abstract.tcl
+	@mkdir -p $(@D)
+	$(call run-layout-script,flow/write_abstract.tcl,$(PART_ABSTRACT)/slow.log,\
+	  ABSTRACT_ODB=$< ABSTRACT_SDC=$(PART_VIEW_SDC) ABSTRACT_CORNER=slow ABSTRACT_LIBS='$(PART_SLOW_LIBS)' \
+	  ABSTRACT_LIB=$(PART_ABSTRACT)/emt_part_slow.lib ABSTRACT_LEF=$@)
+	$(call run-layout-script,flow/write_abstract.tcl,$(PART_ABSTRACT)/fast.log,\
+	  ABSTRACT_ODB=$< ABSTRACT_SDC=$(PART_VIEW_SDC) ABSTRACT_CORNER=fast ABSTRACT_LIBS='$(PART_FAST_LIBS)' \
+	  ABSTRACT_LIB=$(PART_ABSTRACT)/emt_part_fast.lib)
+
+abstract-part: $(PART_ABSTRACT)/emt_part.lef
+
+# Pool synthesis, with the partition as a black box read through its abstract
+synth-pool: $(POOL_BUILD)/synth/emt_pool.v
+
+POOL_MACRO_LIBS = $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib $(PART_ABSTRACT)/emt_part_slow.lib
+
+$(POOL_BUILD)/synth.stamp: $(PART_ABSTRACT)/emt_part.lef FORCE
+	$(call content-stamp,$(RTL_ALL) $(POOL_RTL) $(call sdc-files,$(POOL_SDC)) tools/synth.tcl $(PART_ABSTRACT)/emt_part_slow.lib,$(SS_LIBS) $(SYNTH_DONT_USE))
+
+$(POOL_BUILD)/synth/emt_pool.v: $(POOL_BUILD)/synth.stamp
+	$(call run-synthesis,emt_pool,$(POOL_BUILD)/synth,$(POOL_RTL),$(POOL_SDC),$(POOL_MACRO_LIBS),emt_part)
+
+# Pool floorplan and placement, through the abstract of the placed partition
+POOL_LAYOUT_FILES = $(wildcard flow/emt_pool/*) scripts/scan_swap.tcl scripts/scan_stitch.tcl
+
+$(POOL_BUILD)/place.stamp: $(POOL_BUILD)/synth/emt_pool.v FORCE
+	$(call content-stamp,$< $(call sdc-files,$(POOL_SDC)) $(POOL_LAYOUT_FILES) $(wildcard $(PART_ABSTRACT)/*.l*),$(FLOW_DONT_USE) $(NUM_CORES))
+
+place-pool: $(POOL_RESULTS)/3_place.odb
+
+$(POOL_RESULTS)/3_place.odb: $(POOL_BUILD)/place.stamp
+	rm -rf $(POOL_RESULTS) $(POOL_BUILD)/reports
+	mkdir -p $(POOL_RESULTS)
+	cp $(POOL_BUILD)/synth/emt_pool.v $(POOL_RESULTS)/1_2_yosys.v
+	echo 'source $(abspath $(POOL_SDC))' > $(POOL_RESULTS)/1_2_yosys.sdc
+	$(call run-layout,flow/emt_pool/config.mk,$(POOL_BUILD),$(POOL_SDC),\
+	  PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) do-1_synth do-floorplan do-place)
+
+$(POOL_BUILD)/placed/emt_pool.def: $(POOL_RESULTS)/3_place.odb
+	@mkdir -p $(@D)
+	$(call run-layout-script,flow/write_views.tcl,$(POOL_BUILD)/placed/write_views.log,\
+	  VIEW_ODB=$< VIEW_DEF=$@ VIEW_NETLIST=$(POOL_BUILD)/placed/emt_pool.v VIEW_DROP_PORTS=)
+
+# The pool is not placed in CI, so its early run takes the synthesized netlist
+early-pool: $(POOL_BUILD)/synth/emt_pool.v
+	@echo "early view: $<"

@@ -23,15 +23,18 @@ set channel_min 18.0
 set channel_max 22.0
 set halo_min 2.0
 
-# Flow settings, read from the make file that the flow reads
+# Flow settings, read from the make files that the flow reads; a later
+# file overrides an earlier one
 set settings [dict create]
-set file [open $::env(CHECK_SETTINGS)]
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^\s*export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+foreach path $::env(CHECK_SETTINGS) {
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $file
 }
-close $file
 proc setting {name} {
   global settings
   if {![dict exists $settings $name]} {

@@ -1,0 +1,19 @@
+# Abstract of the placed partition for the pool: LEF and one Liberty view
+#
+# Run once per corner in its own session. With both corners loaded, the fast
+# view takes the slow clock-to-output, which would hide hold misses at the pool.
+
+foreach lib $::env(ABSTRACT_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(ABSTRACT_ODB)
+read_sdc $::env(ABSTRACT_SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+
+# The model must not carry the clock's source latency
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name emt_part_$::env(ABSTRACT_CORNER) $::env(ABSTRACT_LIB)
+if {[info exists ::env(ABSTRACT_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
+}
