@@ -100,6 +100,7 @@ module emt_hash_bank
   logic [DIGEST_W-1:0] b_digest_q;
   logic [SLOTS-1:0]    b_mask_q;
   logic                b_slot_q;
+  logic                b_merge_q;
 
   // Slot access sequence
   logic slot_busy_q;
@@ -107,7 +108,7 @@ module emt_hash_bank
   logic slot_merge;
 
   assign slot_start = slot_req && !slot_busy_q && !hold;
-  assign slot_merge = b_slot_q && slot_write;
+  assign slot_merge = b_merge_q;
 
   // Arbitration between the ports
   logic [PORTS-1:0] eligible;
@@ -210,9 +211,11 @@ module emt_hash_bank
     if (!rst_n) begin
       b_lookup_q <= 1'b0;
       b_slot_q   <= 1'b0;
+      b_merge_q  <= 1'b0;
     end else begin
       b_lookup_q <= a_lookup_q;
       b_slot_q   <= a_slot_q;
+      b_merge_q  <= a_slot_q && slot_write;
     end
   end
 

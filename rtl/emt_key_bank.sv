@@ -129,14 +129,25 @@ module emt_key_bank
   // Row written by an entry write, with the injected errors
   logic [DATA_W-1:0]  stage_data;
   logic [CHECK_W-1:0] stage_check;
+  logic [CHECK_W-1:0] encode_check;
   logic [ROW_W-1:0]   inject_mask;
 
   assign stage_data = {stage_action, stage_key};
 
   emt_secded_encode u_encode (
     .data  (stage_data),
-    .check (stage_check)
+    .check (encode_check)
   );
+
+  // The check bits are registered once, off the write path. The staging
+  // registers settle several cycles before an ENTRY_WRITE arrives, because
+  // the top issues one configuration access at a time.
+  always_ff @(posedge clk) begin
+    stage_check <= encode_check;
+  end
+
+  staged_before_write: assert property (@(posedge clk) disable iff (!rst_n)
+    (entry_start && entry_write) |-> ($stable(stage_key) && $stable(stage_action)));
 
   for (genvar k = 0; k < ROW_W; k++) begin : g_inject
     assign inject_mask[k] = (err_inject[7] && err_inject[6:0] == 7'(k))

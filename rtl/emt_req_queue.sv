@@ -26,41 +26,58 @@ module emt_req_queue #(
   logic [PTR_W-1:0]   write_ptr;
   logic [COUNT_W-1:0] count;
   logic               empty;
+  logic               empty_select;
+  logic               full;
   logic               store;
   logic               take;
+  logic               leave;
+  logic [COUNT_W-1:0] next_count;
 
-  assign empty      = (count == '0);
+  // empty is kept in two registers of its own, one for the control path and
+  // one for the wide head multiplexer, so neither waits for a decode of count.
   assign head_valid = !empty || push;
-  assign head_data  = empty ? push_data : entries[read_ptr];
+  assign head_data  = empty_select ? push_data : entries[read_ptr];
   assign take       = pop && head_valid;
   assign store      = push && !(empty && pop);
+  assign leave      = take && !empty;
   assign freed      = take;
 
-  // A bypassed request is also written, into the free entry at write_ptr, so
-  // that the entry enables do not wait for the bank's grant.
+  always_comb begin
+    next_count = count;
+    if (store && !leave)
+      next_count = count + 1'b1;
+    else if (!store && leave)
+      next_count = count - 1'b1;
+  end
+
+  // The free entry at write_ptr takes the bus in every cycle, bypassed or
+  // idle, so that the entry enables depend on registers alone.
   always_ff @(posedge clk) begin
-    if (push)
+    if (!full)
       entries[write_ptr] <= push_data;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_ptr  <= '0;
-      write_ptr <= '0;
-      count     <= '0;
+      read_ptr     <= '0;
+      write_ptr    <= '0;
+      count        <= '0;
+      empty        <= 1'b1;
+      empty_select <= 1'b1;
+      full         <= 1'b0;
     end else begin
       if (store)
         write_ptr <= (write_ptr == LAST) ? '0 : write_ptr + 1'b1;
-      if (take && !empty)
+      if (leave)
         read_ptr <= (read_ptr == LAST) ? '0 : read_ptr + 1'b1;
-      if (store && !(take && !empty))
-        count <= count + 1'b1;
-      else if (!store && take && !empty)
-        count <= count - 1'b1;
+      count        <= next_count;
+      empty        <= (next_count == '0);
+      empty_select <= (next_count == '0);
+      full         <= (next_count == FULL);
     end
   end
 
   // The sender holds a credit for every entry, so a full queue never sees a push
-  overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && count == FULL));
+  overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && full));
 
 endmodule
