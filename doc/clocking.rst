@@ -28,7 +28,10 @@ With ``test_mode`` at 0 the controller ignores ``scan_en``, both gates are
 held open, ``scan_enable_int`` is 0 and every group clock is ``clk``. The
 controller has no reset. Its state clears on every ``clk`` edge at which
 ``test_mode`` is 0, so a test program starts with at least one such edge and
-raises ``test_mode`` while ``scan_en`` is low.
+raises ``test_mode`` while ``scan_en`` is low. ``test_mode`` reaches each
+gate by two paths, the mux select and the gate's test enable, so a change of
+it can give a group a short pulse. It is meant to be static, and the design
+is reset after it changes.
 
 In ``shift`` and ``capture`` the resets bypass their synchronizers:
 ``rst_n`` drives the partitions' and the top's core reset directly, and
