@@ -5,8 +5,18 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Misc/Instances/names" visible false
-save_image -width 1200 $::env(PICTURE_PNG)
+# About a thousand pixels across the die's longer side
+set box [[ord::get_db_block] getBBox]
+set size [ord::dbu_to_microns [expr {max([$box getDX], [$box getDY])}]]
+set resolution [expr {$size / 1000.0}]
+
+# The drawing commands need the viewer, which runs them and closes again
+gui::show [join [list \
+  "gui::fit" \
+  "gui::set_display_controls * visible false" \
+  "gui::set_display_controls Instances/* visible true" \
+  "gui::set_display_controls Nets/Power visible true" \
+  "gui::set_display_controls Nets/Ground visible true" \
+  "gui::set_display_controls Layers/M6 visible true" \
+  "gui::set_display_controls Misc/Instances/Pins visible true" \
+  "save_image -resolution $resolution $::env(PICTURE_PNG)"] "; "] false

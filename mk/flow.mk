@@ -129,6 +129,7 @@ $(PART_BUILD)/placed/emt_part.def: $(PART_RESULTS)/3_place.odb
 
 # Picture of the placed partition, drawn by OpenROAD from the DEF
 picture-part: $(PART_BUILD)/placed/emt_part.def
+	@mkdir -p runs
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=runs/emt_part_placed.png \
 	  PICTURE_LEFS='$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7_DIR)/lef/fakeram_256x128.lef' \
 	  openroad -exit -no_splash flow/picture.tcl > $(PART_BUILD)/picture.log 2>&1 || { tail -20 $(PART_BUILD)/picture.log; exit 1; }

@@ -1,0 +1,16 @@
+Runs
+====
+
+Each row is one run of the flow from a clean export of the commit named.
+Timing is at the slow corner with 5% derates and the 27 ps setup
+uncertainty, from wire estimates after placement with ideal clocks, so hold
+says little before the clock tree is built. The SRAM has a typical view
+only, so every figure that crosses it is an estimate. Overflow is the global
+placer's final density overflow. Area is the standard cells and macros
+reported after detailed placement.
+
+=====================  ===========  ==================  =======  =======  =======  ========  ==========  ====================
+Run                    Level        Stage reached       WNS ps   TNS ps   Hold ps  Overflow  Area um2    Record
+=====================  ===========  ==================  =======  =======  =======  ========  ==========  ====================
+2404c32                emt_part     detailed placement  +49.5    0        +3.8     0.099     11,620      part_2404c32.rst
+=====================  ===========  ==================  =======  =======  =======  ========  ==========  ====================
