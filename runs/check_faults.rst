@@ -1,0 +1,33 @@
+Layout checks on bad inputs
+===========================
+
+The floorplan check and the CI checks were each run on inputs that break
+one target, to see them fail. ``make check-floorplan-fault`` feeds every
+case under ``tests/cases/floorplan_*`` to the check it belongs to and fails
+unless each case is caught. It ran on the partition's global placement of
+commit a92e02e plus the cases, and printed::
+
+    tests/cases/floorplan_chains_32.mk: caught
+    FAIL SCAN_CHAINS is 32, not 24
+    tests/cases/floorplan_layer_m7.mk: caught
+    FAIL MAX_ROUTING_LAYER is M7, the partition routes up to M6
+    tests/cases/floorplan_unconstrained_output.sdc: caught
+    FAIL check_setup reports 3 lines
+    tests/cases/floorplan_unmatched_constraint.sdc: caught
+    FAIL constraint: [WARNING STA-0366] port 'lkp0_key*' not found.
+    FAIL constraint: [WARNING STA-0471] set_false_path does nothing: one of its lists is empty.
+
+The unconstrained case named both ends that lost their delays::
+
+    Warning: There are 2 unconstrained endpoints.
+      hreq0_credit
+      hreq1_credit
+
+A first version of that case called ``unset_output_delay`` without the
+clock, so it matched no delay and was caught by the constraint reader
+instead. It now names the clock, and ``check_setup`` catches it.
+
+Not tried yet: a layout fault for the macro and supply checks (an
+overlapping or off-grid SRAM, a cut strap), and a wrong pin side or chain
+on the placed database. Those checks have passed on every run so far but
+have not been seen to fail.
