@@ -65,9 +65,10 @@ Level                Placed  Cells                          Macros
 Pool                         about 176,000 planned          54
 ===================  ======  =============================  =========================
 
-The partition's 20,000 cells is the specification's estimate, which puts
-about five cells around each of its 4,000 flops (see `Scan`_). The top's
-planned 16,000 cells is too low for its flops. It holds about 7,400, most of
+The partition's 20,000 cells is the specification's estimate. Its first
+synthesis (run 2404c32 in runs/) gave 17,092 cells around 4,550 flops, and
+19,193 cells after placement. The top's planned 16,000 cells is too low for
+its flops (see `Scan`_). It holds about 7,400, most of
 them storage with a load enable and a read multiplexer. With the two CRC
 trees and the response sinks we expect about 2.5 to 3 cells per flop, so
 about 20,000 cells, and the pool then comes to about 180,000. The first
@@ -357,8 +358,11 @@ Chosen outline, 220 x 100             22,000
 
 The height follows from the 84 um SRAMs with a few rows above and below them,
 and the width from the 160 um SRAM row plus about 60 um of queues and
-pipeline registers west of it. The first placement of ``emt_part`` gives the
-real utilization, and the CI floorplan check holds it.
+pipeline registers west of it. Run 2404c32 confirmed the estimate with
+2,922 um² of cells (0.146 um² per cell, every flop counted at its scan
+size), and its outline script chose 216.4 x 100.4 um at 53%. After detailed
+placement the utilization was 54.4%. The CI floorplan check holds the
+figure in every run.
 
 SRAM row
 ~~~~~~~~
@@ -373,8 +377,8 @@ channel of 20 um, so one macro of each pair is mirrored. A pair is therefore
 
     +-----------+------+------+------+------+------+------+------+------+------+
     | west pins |      |      |      |      |      |      |      |      |      |
-    | queues,   | SRAM | hash | SRAM | SRAM | key  | SRAM | SRAM | key  | SRAM |
-    | pipeline  |  0 > | path | < 1  |  2 > | path | < 3  |  4 > | path | < 5  |
+    | queues,   | SRAM | hash | SRAM | SRAM | key  | SRAM | SRAM |      | SRAM |
+    | pipeline  |  0 > | path | < 1  |  2 > | path | < 3  |  4 > |      | < 5  |
     | registers |      |      |      |      |      |      |      |      |      |
     +-----------+------+------+------+------+------+------+------+------+------+
        ~60 um    16.7    20    16.7
@@ -394,7 +398,13 @@ wide. The nets that cross the row are then only the bank interfaces: the hash
 request and response, the verify request with its 96-bit key, the verify
 responses, the configuration write and read data, and the BIST, scan, reset
 and clock nets. These come to about 540, under half of the usable tracks. The
-global route of ``emt_part`` confirms it, with its congestion map in runs/.
+global route of ``emt_part`` will confirm it, with its congestion map in
+runs/.
+
+In run 2404c32 the placer put the hash datapath in the first channel and the
+key-store bank's logic, which its four SRAMs share, in the second. The third
+channel stays nearly empty, so the nets to memory 5 are the longest in the
+partition, and they met timing at placement.
 
 The queues and pipeline registers sit between the macros and the west pins.
 The partition's 24 scan inputs and 24 scan outputs are on its east edge,
@@ -581,13 +591,15 @@ stagger group. Chains are stitched by location after the first global placement.
 ==============  ======  ==========  ===================  ==================
 Level           Chains  Capacity    Estimated flops      Shift clock
 ==============  ======  ==========  ===================  ==================
-``emt_part``    24      7,200       about 4,000          its group's
+``emt_part``    24      7,200       4,550 (run 2404c32)  its group's
 ``emt_pool``    32      9,600       about 7,400          ``shift_clk0``
 ==============  ======  ==========  ===================  ==================
 
 The top's chains, including the ring domain's flops, are all on
-``shift_clk0``. The estimates come from the datapath widths at
-``QUEUE_DEPTH`` = 8.
+``shift_clk0``. Before synthesis we estimated both from the datapath widths
+at ``QUEUE_DEPTH`` = 8, as below. Run 2404c32 counted 4,550 partition flops,
+about 15% above our estimate, stitched into 24 chains of 189 to 190. The
+top's figure is still the estimate.
 
 =======================  =====  ==================================================
 Flops of one partition   Count  Make-up
@@ -603,8 +615,9 @@ BIST, reset, control     40
 Total                    3,976
 =======================  =====  ==================================================
 
-At depth 16 the queues double and a partition holds about 6,400 flops, still
-within its 7,200, so the whole accepted range fits 24 chains.
+At depth 16 the queues double, which adds about 2,400 flops. From the
+run's 4,550 a partition would then hold about 7,000 flops, just within its
+7,200, so the whole accepted range fits 24 chains.
 
 =======================  =====  ==================================================
 Flops of the top         Count  Make-up
