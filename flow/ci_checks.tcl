@@ -19,6 +19,11 @@ foreach lib $::env(CHECK_LIBS) {
 if {$::env(CHECK_STAGE) eq "floorplan"} {
   read_db $::env(CHECK_FLOORPLAN_ODB)
   set block [ord::get_db_block]
+
+  # A fault case may edit this session's copy of the floorplan
+  if {[info exists ::env(CHECK_EDIT)]} {
+    source $::env(CHECK_EDIT)
+  }
   set grid [[ord::get_db_tech] getManufacturingGrid]
   set core [$block getCoreArea]
 

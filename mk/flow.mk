@@ -74,9 +74,9 @@ ci-place: $(PART_RESULTS)/3_3_place_gp.odb
 	  $(PART_CHECK_ENV) CHECK_SETTINGS=flow/emt_part/config.mk)
 
 # The checks must fail on a bad input: each case under tests/cases adds
-# settings (.mk) for the floorplan check or constraints (.sdc) for the CI
-# checks, and must be caught
-FAULT_CASES = $(sort $(wildcard tests/cases/floorplan_*.mk tests/cases/floorplan_*.sdc))
+# settings (.mk) for the floorplan check, constraints (.sdc) for the CI
+# checks or an edit of the floorplan (.tcl), and must be caught
+FAULT_CASES = $(sort $(wildcard tests/cases/floorplan_*.mk tests/cases/floorplan_*.sdc tests/cases/floorplan_*.tcl))
 
 check-floorplan-fault: $(PART_RESULTS)/3_3_place_gp.odb
 	@for case in $(FAULT_CASES); do \
@@ -92,6 +92,9 @@ check-fault-case:
 ifneq ($(filter %.mk,$(CASE)),)
 	$(call run-layout-script,scripts/check_floorplan.tcl,$(PART_BUILD)/case.log,\
 	  $(PART_CHECK_ENV) CHECK_SETTINGS='flow/emt_part/config.mk $(CASE)')
+else ifneq ($(filter %.tcl,$(CASE)),)
+	$(call run-layout-script,flow/ci_checks.tcl,$(PART_BUILD)/case.log,\
+	  $(PART_CHECK_ENV) CHECK_STAGE=floorplan CHECK_EDIT=$(CASE))
 else
 	cat $(PART_RESULTS)/2_floorplan.sdc $(CASE) > $(PART_BUILD)/case.sdc
 	$(call run-layout-script,flow/ci_checks.tcl,$(PART_BUILD)/case.log,\

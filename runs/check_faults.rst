@@ -27,7 +27,17 @@ A first version of that case called ``unset_output_delay`` without the
 clock, so it matched no delay and was caught by the constraint reader
 instead. It now names the clock, and ``check_setup`` catches it.
 
-Not tried yet: a layout fault for the macro and supply checks (an
-overlapping or off-grid SRAM, a cut strap), and a wrong pin side or chain
-on the placed database. Those checks have passed on every run so far but
-have not been seen to fail.
+Two cases edit the check's own copy of the floorplan. Moving the last
+key-store SRAM half over its neighbour failed both the script's overlap
+test and the tool's placement check::
+
+    FAIL macros u_key.g_sram\[2\].u_sram.u_macro and u_key.g_sram\[3\].u_sram.u_macro overlap
+    FAIL check_placement: DPL-0033
+
+Removing the VDD straps on M5 failed the grid check::
+
+    FAIL power grid VDD: PSM-0069
+
+Not tried yet: a wrong pin side, an off-grid macro, and a broken or mixed
+chain on the placed database. Those checks have passed on every run so far
+but have not been seen to fail.
