@@ -1,0 +1,12 @@
+# Ring to core crossing
+#
+# The ring node and the configuration master exchange a four-phase handshake
+# through two-flop synchronizers, and each side holds its bus stable while its
+# request or acknowledge is asserted. Every path between the two clocks is
+# bounded by one core period, so a held bus has settled before the far side
+# sees the synchronized strobe, and hold is cut because the clocks have no
+# fixed phase.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
