@@ -118,7 +118,7 @@ Ports                           Input (ps)  Output (ps)  Clock
 ``res0_*``, ``res1_*``                      0 to 410     ``clk``, or ``shift_clk0`` in shift
 ``ring_in_*``, ``ring_out_*``   0 to 2500   0 to 2500    ``ring_clk``, or ``shift_clk0`` in shift
 scan ports, func and capture    0 to 200    0 to 200     ``clk``
-scan ports, shift               1818 to     0 to 1818    the group's shift clock
+scan ports, shift               1818 to     0 to 3636    the group's shift clock
                                 3636
 ==============================  ==========  ===========  ====================================
 
@@ -128,10 +128,10 @@ The lookup, result and ring figures are the specification's. ``rst_n`` and
 are held by case analysis in every mode. The scan ports
 carry no data outside ``shift``, but their paths exist, so they get a loose
 200 ps outside. That still leaves a partition's 462 ps plus about 220 ps of
-wire in the pool. In ``shift`` the tester changes a group's scan inputs
-between a quarter and a half of the shift period after that group's shift
-clock rises, and strobes its outputs a quarter period before the next rise.
-This keeps every scan input well clear of the capturing edge, which matters
+wire in the pool. In ``shift`` the tester drives a group's scan inputs and
+strobes its outputs at that group's falling shift clock edge, half a period
+(3636 ps) after the rise, as doc/clocking.rst describes. We allow the inputs
+to change from a quarter period on. This keeps every scan input well clear of the capturing edge, which matters
 because groups 1 to 3 have no register at the top and their ports count from
 the shift clock's edge without a reference pin. The scan ports of each group
 are timed against its own shift clock, with the top's chains in group 0.

@@ -46,7 +46,7 @@ load_ff = 4.0
 name = ["scan_in*", "scan_out*", "pscan_in*", "pscan_out*"]
 modes = ["shift"]
 input_ns = [1.818, 3.636]
-output_ns = [0.0, 1.818]
+output_ns = [0.0, 3.636]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

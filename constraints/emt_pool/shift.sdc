@@ -38,13 +38,13 @@ set_disable_timing -from A1 -to Y [get_cells u_clock_ctrl.u_ring_mux.u_and_or]
 
 source $constraints/derates.tcl
 
-# Scan inputs change between a quarter and half of the shift period after
-# their group's shift clock rises, and outputs are strobed a quarter period
-# before the next rise.
+# The tester drives a group's scan inputs and strobes its outputs at the
+# group's falling shift clock edge, half a period after the rise. Inputs may
+# change from a quarter period on.
 set lookup_clock shift_clk0
 set ring_port_clock shift_clk0
 set scan_clocks {shift_clk0 shift_clk1 shift_clk2 shift_clk3}
 set scan_in_min 1818
 set scan_in_max 3636
-set scan_out_max 1818
+set scan_out_max 3636
 source $constraints/ports.tcl
