@@ -28,7 +28,7 @@ Target                       Value                                          Chec
 Core clock ``clk``           1.1 GHz (0.909 ns) at SS, 0.63 V, 100 C with   sign-off, every mode
                              5% OCV, hold also at FF
 Ring clock ``ring_clk``      200 MHz (5.0 ns), asynchronous to ``clk``      sign-off
-Shift clocks                 137.5 MHz (7.273 ns), ``clk`` divided by 8     sign-off, ``shift`` mode
+Shift clocks                 137.5 MHz (7.27 ns), ``clk`` divided by 8      sign-off, ``shift`` mode
 Clock uncertainty            27 ps setup, 8 ps hold                         sign-off
 Lookup and result ports      410 ps input and output delay                  sign-off
 Ring ports                   2.5 ns input and output delay                  sign-off
@@ -492,13 +492,14 @@ Clock             Source                     Period      Modes
 ================  =========================  ==========  ==============================
 ``clk``           port ``clk``               0.909 ns    every mode
 ``ring_clk``      port ``ring_clk``          5.0 ns      every mode
-``shift_clkN``    divider in the clock       7.273 ns    ``shift``
+``shift_clkN``    divider in the clock       7.272 ns    ``shift``
                   controller
 ``shift_clk``     partition port ``clk``     7.273 ns    ``shift``, at the partition
 ================  =========================  ==========  ==============================
 
-The modes are ``func``, ``shift`` and ``capture``, each closed at both
-corners. The clock controller drives four group clocks, one for each pair of
+The top generates its shift clocks from ``clk`` as eight periods of 0.909 ns,
+and the partition is closed at the rounded 7.273 ns. The modes are ``func``,
+``shift`` and ``capture``, each closed at both corners. The clock controller drives four group clocks, one for each pair of
 partitions, and group 0 also clocks the top.
 
 =====  ===============================  ======  ==============  ===========
