@@ -17,10 +17,10 @@ PART_SDC ?= constraints/emt_part/flow.sdc
 POOL_SDC ?= constraints/emt_pool/flow.sdc
 
 HELP_TARGETS += synth-part ci-place place-part eqcheck-part early-part picture-part \
-  synth-pool place-pool early-pool check-floorplan-fault abstract-part
+  synth-pool place-pool early-pool check-floorplan-fault abstract-part check-pool
 
 .PHONY: synth-part ci-place place-part eqcheck-part early-part picture-part \
-  synth-pool place-pool early-pool check-floorplan-fault abstract-part
+  synth-pool place-pool early-pool check-floorplan-fault abstract-part check-pool
 FORCE:
 
 # A level's SDC sources its neighbours, so all files beside it count
@@ -165,11 +165,14 @@ $(POOL_BUILD)/synth.stamp: $(PART_ABSTRACT)/emt_part.lef FORCE
 $(POOL_BUILD)/synth/emt_pool.v: $(POOL_BUILD)/synth.stamp
 	$(call run-synthesis,emt_pool,$(POOL_BUILD)/synth,$(POOL_RTL),$(POOL_SDC),$(POOL_MACRO_LIBS),emt_part)
 
-# Pool floorplan and placement, through the abstract of the placed partition
+# Pool floorplan and placement, through the abstract of the placed partition.
+# The crossings to the far partitions need repeaters before they can be
+# judged, so the pool also runs the flow's timing repair after placement.
 POOL_LAYOUT_FILES = $(wildcard flow/emt_pool/*) scripts/scan_swap.tcl scripts/scan_stitch.tcl
+POOL_STEPS = do-1_synth do-floorplan do-place do-3_6_place_repair_timing
 
 $(POOL_BUILD)/place.stamp: $(POOL_BUILD)/synth/emt_pool.v FORCE
-	$(call content-stamp,$< $(call sdc-files,$(POOL_SDC)) $(POOL_LAYOUT_FILES) $(wildcard $(PART_ABSTRACT)/*.l*),$(FLOW_DONT_USE) $(NUM_CORES))
+	$(call content-stamp,$< $(call sdc-files,$(POOL_SDC)) $(POOL_LAYOUT_FILES) $(wildcard $(PART_ABSTRACT)/*.l*),$(FLOW_DONT_USE) $(NUM_CORES) $(POOL_STEPS))
 
 place-pool: $(POOL_RESULTS)/3_place.odb
 
@@ -179,7 +182,8 @@ $(POOL_RESULTS)/3_place.odb: $(POOL_BUILD)/place.stamp
 	cp $(POOL_BUILD)/synth/emt_pool.v $(POOL_RESULTS)/1_2_yosys.v
 	echo 'source $(abspath $(POOL_SDC))' > $(POOL_RESULTS)/1_2_yosys.sdc
 	$(call run-layout,flow/emt_pool/config.mk,$(POOL_BUILD),$(POOL_SDC),\
-	  PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) do-1_synth do-floorplan do-place)
+	  PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) $(POOL_STEPS))
+	cp $(POOL_RESULTS)/3_6_place_repair_timing.odb $(POOL_RESULTS)/3_place.odb
 
 $(POOL_BUILD)/placed/emt_pool.def: $(POOL_RESULTS)/3_place.odb
 	@mkdir -p $(@D)
@@ -189,3 +193,13 @@ $(POOL_BUILD)/placed/emt_pool.def: $(POOL_RESULTS)/3_place.odb
 # The pool is not placed in CI, so its early run takes the synthesized netlist
 early-pool: $(POOL_BUILD)/synth/emt_pool.v
 	@echo "early view: $<"
+
+# The pool's own layout checks, outside CI
+POOL_CHECK_ENV = CHECK_ODB=$(POOL_RESULTS)/3_place.odb \
+  CHECK_FLOORPLAN_ODB=$(POOL_RESULTS)/2_floorplan.odb \
+  CHECK_SDC=$(POOL_RESULTS)/2_floorplan.sdc \
+  CHECK_LIBS='$(SS_LIBS) $(POOL_MACRO_LIBS)'
+
+check-pool: $(POOL_RESULTS)/3_place.odb
+	$(call run-layout-script,flow/ci_checks.tcl,$(POOL_BUILD)/check_floorplan.log,$(POOL_CHECK_ENV) CHECK_STAGE=floorplan)
+	$(call run-layout-script,flow/ci_checks.tcl,$(POOL_BUILD)/check_placed.log,$(POOL_CHECK_ENV) CHECK_STAGE=placed)

@@ -8,7 +8,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set clock_roots $::env(SCAN_CLOCK_ROOTS)
 
-# Scan enable: a port or an inner net
+# Scan enable: a port, an inner net, or the net on an instance's pin
+# (the pool names the partitions' scan_en pin, whose net has no RTL name)
 set enable_name $::env(SCAN_ENABLE)
 set enable_port [$block findBTerm $enable_name]
 if {$enable_port ne "NULL"} {
@@ -17,11 +18,17 @@ if {$enable_port ne "NULL"} {
     set enable_net [odb::dbNet_create $block $enable_name]
     $enable_port connect $enable_net
   }
+} elseif {[regexp {^(.*)/([^/]+)$} $enable_name -> inst_name pin_name]} {
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+    error "scan: no pin $enable_name for the scan enable"
+  }
+  set enable_net [[$inst findITerm $pin_name] getNet]
 } else {
   set enable_net [$block findNet $enable_name]
-  if {$enable_net eq "NULL"} {
-    error "scan: no port or net named $enable_name for the scan enable"
-  }
+}
+if {$enable_net eq "NULL"} {
+  error "scan: no port, net or pin named $enable_name for the scan enable"
 }
 
 # Clock source of a net, through buffers, inverters and clock gates

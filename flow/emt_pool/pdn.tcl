@@ -1,0 +1,36 @@
+# Pool power grid: an M8/M9 mesh under the bumps, M7 straps down to the
+# partitions' M6 pins, and the stock rails and straps for the strip's cells
+#
+# Bumps sit at a 50 um pitch, so each rail gets a strap every 50 um on M8 and
+# M9. The cut pitches keep pdngen's via arrays from breaking the spacing of
+# the upper vias, which the stock arrays do above M6.
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Strip cells and the mesh
+define_pdn_grid -name pool -voltage_domains CORE -pins M9
+add_pdn_stripe -grid pool -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid pool -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid pool -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid pool -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid pool -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid pool -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid pool -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_connect -grid pool -layers {M1 M2}
+add_pdn_connect -grid pool -layers {M2 M5}
+add_pdn_connect -grid pool -layers {M5 M6}
+add_pdn_connect -grid pool -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid pool -layers {M7 M8}
+add_pdn_connect -grid pool -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Partitions: the M7 straps drop onto their M6 supply pins
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells emt_part -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# Register files: their M4 rails meet the M5 straps that cross them
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid regfiles -layers {M4 M5}
