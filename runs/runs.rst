@@ -13,4 +13,5 @@ reported after detailed placement.
 Run                    Level        Stage reached       WNS ps   TNS ps   Hold ps  Overflow  Area um2    Record
 =====================  ===========  ==================  =======  =======  =======  ========  ==========  ====================
 2404c32                emt_part     detailed placement  +49.5    0        +3.8     0.099     11,620      part_2404c32.rst
+85f4b24                emt_part     detailed placement  +8.2     0        +3.1     0.099     11,638      part_85f4b24.rst
 =====================  ===========  ==================  =======  =======  =======  ========  ==========  ====================
