@@ -31,9 +31,9 @@ Hold, ideal clocks   +3.8 ps     +3.1 ps
 ===================  ==========  ==========
 
 The scan enable is timed at the core clock here because the flow's
-constraints leave it free, so shift paths get hold repair. In the shift
-and capture modes the enable settles for three core cycles before a
-capture pulse, so the sign-off modes do not see this path at 909 ps. The
-flow keeps it single-cycle and it still meets.
+constraints leave it free, so shift paths get hold repair. The capture
+mode holds it at 0 by case analysis and the shift mode times it at the
+shift clock, so no sign-off mode sees this path at 909 ps. The flow keeps
+it single-cycle and it still meets.
 
 Not checked: clock tree, routing and the fast corner with a real tree.
