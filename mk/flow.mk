@@ -201,5 +201,7 @@ POOL_CHECK_ENV = CHECK_ODB=$(POOL_RESULTS)/3_place.odb \
   CHECK_LIBS='$(SS_LIBS) $(POOL_MACRO_LIBS)'
 
 check-pool: $(POOL_RESULTS)/3_place.odb
-	$(call run-layout-script,flow/ci_checks.tcl,$(POOL_BUILD)/check_floorplan.log,$(POOL_CHECK_ENV) CHECK_STAGE=floorplan)
-	$(call run-layout-script,flow/ci_checks.tcl,$(POOL_BUILD)/check_placed.log,$(POOL_CHECK_ENV) CHECK_STAGE=placed)
+	$(call run-layout-script,flow/ci_checks.tcl,$(POOL_BUILD)/ci_floorplan.log,$(POOL_CHECK_ENV) CHECK_STAGE=floorplan)
+	$(call run-layout-script,flow/ci_checks.tcl,$(POOL_BUILD)/ci_placed.log,$(POOL_CHECK_ENV) CHECK_STAGE=placed)
+	$(call run-layout-script,scripts/check_floorplan.tcl,$(POOL_BUILD)/check_floorplan.log,\
+	  $(POOL_CHECK_ENV) CHECK_SETTINGS=flow/emt_pool/config.mk)

@@ -1,4 +1,4 @@
-# Floorplan and scan targets of the partition, checked on a placed database
+# Floorplan and scan targets of either level, checked on a placed database
 # and on the flow's settings (run in a layout session after global placement)
 
 set failures 0
@@ -10,18 +10,6 @@ proc fail {what} {
 proc pass {what} {
   puts "ok   $what"
 }
-
-# Targets of the specification
-set utilization_target 0.53
-set utilization_tolerance 0.03
-set top_layer M6
-set bottom_layer M2
-set supply_pin_layer M6
-set chain_count 24
-set chain_limit 300
-set channel_min 18.0
-set channel_max 22.0
-set halo_min 2.0
 
 # Flow settings, read from the make files that the flow reads; a later
 # file overrides an earlier one
@@ -44,6 +32,45 @@ proc setting {name} {
   return [dict get $settings $name]
 }
 
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+set level [$block getName]
+proc um {value} {
+  return [ord::dbu_to_microns $value]
+}
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# Targets of the specification
+set bottom_layer M2
+set chain_limit 300
+set halo_min 2.0
+switch $level {
+  emt_part {
+    set top_layer M6
+    set supply_pin_layer M6
+    set supply_top_layer M6
+    set chain_count 24
+    set utilization_target 0.53
+    set utilization_tolerance 0.03
+    set channel_min 18.0
+    set channel_max 22.0
+  }
+  emt_pool {
+    set top_layer M7
+    set supply_pin_layer M9
+    set supply_top_layer M9
+    set chain_count 32
+    set part_channel_max 12.0
+    set strip_min 50.0
+    set strip_max 70.0
+  }
+  default {
+    fail "no targets for the level $level"
+    exit 1
+  }
+}
+
 if {[setting MAX_ROUTING_LAYER] ne $top_layer} {
   fail "MAX_ROUTING_LAYER is [setting MAX_ROUTING_LAYER], the partition routes up to $top_layer"
 }
@@ -63,91 +90,192 @@ foreach name {MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
 }
 pass "settings: layers [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER], [setting SCAN_CHAINS] chains of at most [setting SCAN_MAX_LENGTH]"
 
-read_db $::env(CHECK_ODB)
-set block [ord::get_db_block]
-proc um {value} {
-  return [ord::dbu_to_microns $value]
-}
-set die [$block getDieArea]
-set core [$block getCoreArea]
+if {$level eq "emt_part"} {
 
-# Utilization: cells, taps and macros over the core
-set used 0.0
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set used [expr {$used + [um [$box dx]] * [um [$box dy]]}]
-}
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {$used / $core_area}]
-set report [format "utilization %.1f%% of a %.2f x %.2f um core" [expr {100 * $utilization}] [um [$core dx]] [um [$core dy]]]
-if {abs($utilization - $utilization_target) > $utilization_tolerance} {
-  fail "$report, target [expr {100 * $utilization_target}]%"
-} else {
-  pass $report
-}
-
-# SRAM row: mirrored macros with pins east face plain ones with pins west
-set facing_east {}
-set facing_west {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+  # Utilization: cells, taps and macros over the core
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set used [expr {$used + [um [$box dx]] * [um [$box dy]]}]
   }
-  switch [$inst getOrient] {
-    MY {lappend facing_east $inst}
-    R0 {lappend facing_west $inst}
-    default {fail "macro [$inst getName] has orientation [$inst getOrient]"}
-  }
-}
-if {[llength $facing_east] != 3 || [llength $facing_west] != 3} {
-  fail "expected three macros facing east and three facing west, found [llength $facing_east] and [llength $facing_west]"
-}
-foreach left $facing_east {
-  set a [$left getBBox]
-  set partner ""
-  foreach right $facing_west {
-    set b [$right getBBox]
-    set gap [um [expr {[$b xMin] - [$a xMax]}]]
-    if {$gap > 0 && $gap < 2 * $channel_max && [$a yMin] == [$b yMin]} {
-      set partner $right
-      break
-    }
-  }
-  if {$partner eq ""} {
-    fail "macro [$left getName] faces no partner"
-  } elseif {$gap < $channel_min || $gap > $channel_max} {
-    fail [format "channel of %.2f um between [$left getName] and [$partner getName]" $gap]
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  set utilization [expr {$used / $core_area}]
+  set report [format "utilization %.1f%% of a %.2f x %.2f um core" [expr {100 * $utilization}] [um [$core dx]] [um [$core dy]]]
+  if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+    fail "$report, target [expr {100 * $utilization_target}]%"
   } else {
-    pass [format "channel of %.2f um between [$left getName] and [$partner getName]" $gap]
+    pass $report
   }
-}
-set east_most 0
-foreach inst [concat $facing_east $facing_west] {
-  set east_most [expr {max($east_most, [[$inst getBBox] xMax])}]
-}
-if {[um [expr {[$core xMax] - $east_most}]] > 1.0} {
-  fail "the SRAM row stops [um [expr {[$core xMax] - $east_most}]] um short of the east edge"
-}
 
-# Keep-outs: no row within a macro's halo
-set rows_in_halo 0
-foreach row [$block getRows] {
-  set r [$row getBBox]
-  foreach inst [concat $facing_east $facing_west] {
-    set m [$inst getBBox]
-    set halo [ord::microns_to_dbu $halo_min]
-    if {[$r xMin] < [$m xMax] + $halo && [$m xMin] - $halo < [$r xMax] && [$r yMin] < [$m yMax] + $halo && [$m yMin] - $halo < [$r yMax]} {
-      incr rows_in_halo
+  # SRAM row: mirrored macros with pins east face plain ones with pins west
+  set facing_east {}
+  set facing_west {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    switch [$inst getOrient] {
+      MY {lappend facing_east $inst}
+      R0 {lappend facing_west $inst}
+      default {fail "macro [$inst getName] has orientation [$inst getOrient]"}
     }
   }
-}
-if {$rows_in_halo} {
-  fail "$rows_in_halo rows reach into a macro halo of $halo_min um"
-} else {
-  pass "no row within $halo_min um of a macro"
+  if {[llength $facing_east] != 3 || [llength $facing_west] != 3} {
+    fail "expected three macros facing east and three facing west, found [llength $facing_east] and [llength $facing_west]"
+  }
+  foreach left $facing_east {
+    set a [$left getBBox]
+    set partner ""
+    foreach right $facing_west {
+      set b [$right getBBox]
+      set gap [um [expr {[$b xMin] - [$a xMax]}]]
+      if {$gap > 0 && $gap < 2 * $channel_max && [$a yMin] == [$b yMin]} {
+        set partner $right
+        break
+      }
+    }
+    if {$partner eq ""} {
+      fail "macro [$left getName] faces no partner"
+    } elseif {$gap < $channel_min || $gap > $channel_max} {
+      fail [format "channel of %.2f um between [$left getName] and [$partner getName]" $gap]
+    } else {
+      pass [format "channel of %.2f um between [$left getName] and [$partner getName]" $gap]
+    }
+  }
+  set east_most 0
+  foreach inst [concat $facing_east $facing_west] {
+    set east_most [expr {max($east_most, [[$inst getBBox] xMax])}]
+  }
+  if {[um [expr {[$core xMax] - $east_most}]] > 1.0} {
+    fail "the SRAM row stops [um [expr {[$core xMax] - $east_most}]] um short of the east edge"
+  }
+
+  # Keep-outs: no row within a macro's halo
+  set rows_in_halo 0
+  foreach row [$block getRows] {
+    set r [$row getBBox]
+    foreach inst [concat $facing_east $facing_west] {
+      set m [$inst getBBox]
+      set halo [ord::microns_to_dbu $halo_min]
+      if {[$r xMin] < [$m xMax] + $halo && [$m xMin] - $halo < [$r xMax] && [$r yMin] < [$m yMax] + $halo && [$m yMin] - $halo < [$r yMax]} {
+        incr rows_in_halo
+      }
+    }
+  }
+  if {$rows_in_halo} {
+    fail "$rows_in_halo rows reach into a macro halo of $halo_min um"
+  } else {
+    pass "no row within $halo_min um of a macro"
+  }
 }
 
-# Pin sides and layers
+if {$level eq "emt_pool"} {
+
+  # Partition column: u_part0 to u_part7 from south to north, one x, west
+  # edges facing the strip, channels within the limit
+  set parts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "emt_part"} {
+      lappend parts [list [[$inst getBBox] yMin] $inst]
+    }
+  }
+  set parts [lsort -integer -index 0 $parts]
+  if {[llength $parts] != 8} {
+    fail "expected eight partitions, found [llength $parts]"
+  }
+  set column_x ""
+  set previous ""
+  set index 0
+  foreach entry $parts {
+    set inst [lindex $entry 1]
+    set box [$inst getBBox]
+    if {[$inst getName] ne "u_part$index"} {
+      fail "[$inst getName] stands where u_part$index belongs"
+    }
+    if {[$inst getOrient] ne "R0"} {
+      fail "[$inst getName] has orientation [$inst getOrient], so its pins do not face the strip"
+    }
+    if {$column_x eq ""} {
+      set column_x [$box xMin]
+    } elseif {[$box xMin] != $column_x} {
+      fail "[$inst getName] is out of the column"
+    }
+    if {$previous ne ""} {
+      set gap [um [expr {[$box yMin] - [$previous yMax]}]]
+      if {$gap <= 0 || $gap > $part_channel_max} {
+        fail [format "channel of %.2f um below [$inst getName]" $gap]
+      }
+    }
+    set previous $box
+    incr index
+  }
+  set strip [um [expr {$column_x - [$core xMin]}]]
+  if {$strip < $strip_min || $strip > $strip_max} {
+    fail [format "west strip of %.1f um" $strip]
+  } else {
+    pass [format "eight partitions in order in one column, west strip of %.1f um" $strip]
+  }
+
+  # Register files inside the strip, near mid-height
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set files 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
+      continue
+    }
+    incr files
+    set box [$inst getBBox]
+    if {[$box xMax] > $column_x || abs(([$box yMin] + [$box yMax]) / 2 - $middle) > [ord::microns_to_dbu 100]} {
+      fail "register file [$inst getName] is not at mid-height of the strip"
+    }
+  }
+  if {$files != 6} {
+    fail "expected six register files, found $files"
+  }
+
+  # Keep-outs: no row within a block's halo
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks $inst
+    }
+  }
+  set rows_in_halo 0
+  foreach row [$block getRows] {
+    set r [$row getBBox]
+    foreach inst $blocks {
+      set m [$inst getBBox]
+      set halo [ord::microns_to_dbu $halo_min]
+      if {[$r xMin] < [$m xMax] + $halo && [$m xMin] - $halo < [$r xMax] && [$r yMin] < [$m yMax] + $halo && [$m yMin] - $halo < [$r yMax]} {
+        incr rows_in_halo
+      }
+    }
+  }
+  if {$rows_in_halo} {
+    fail "$rows_in_halo rows reach into a block halo of $halo_min um"
+  } else {
+    pass "no row within $halo_min um of a block"
+  }
+}
+
+# Pin sides and layers. The partition has its scan data on the east edge and
+# all else on the west. The pool has the ring on the south edge, each
+# partition's scan data on the east edge level with that partition, and all
+# else on the west.
+proc pin_side {level name} {
+  if {$level eq "emt_part"} {
+    return [expr {[regexp {^scan_(in|out)\[} $name] ? "east" : "west"}]
+  }
+  if {[string match "ring_*" $name]} {
+    return south
+  }
+  if {[string match "pscan_*" $name]} {
+    return east
+  }
+  return west
+}
+
+set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
 set misplaced 0
 set pins 0
 foreach bterm [$block getBTerms] {
@@ -162,20 +290,24 @@ foreach bterm [$block getBTerms] {
         continue
       }
       incr pins
-      if {[string match "scan_in*" $name] || [string match "scan_out*" $name]} {
-        set want [$die xMax]
-        set edge east
-      } else {
-        set want [$die xMin]
-        set edge west
+      set edge [pin_side $level $name]
+      switch $edge {
+        west {set on [expr {[$box xMin] == [$die xMin]}]}
+        east {set on [expr {[$box xMax] == [$die xMax]}]}
+        south {set on [expr {[$box yMin] == [$die yMin]}]}
       }
-      if {[$box xMin] != $want && [$box xMax] != $want} {
+      if {$on && $level eq "emt_pool" && [regexp {^pscan_(in|out)\[(\d+)\]$} $name -> kind bit]} {
+        set part [[$block findInst u_part[expr {$bit / 24}]] getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set on [expr {$y >= [$part yMin] && $y <= [$part yMax]}]
+      }
+      if {!$on} {
         incr misplaced
         if {$misplaced <= 5} {
-          fail "pin $name is not on the $edge edge"
+          fail "pin $name is not on the $edge edge where it belongs"
         }
       }
-      if {[[$box getTechLayer] getRoutingLevel] > [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]} {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
         fail "pin $name on $layer above $top_layer"
       }
     }
@@ -183,10 +315,12 @@ foreach bterm [$block getBTerms] {
 }
 if {$misplaced == 0} {
   pass "$pins signal pins on their edges"
+} else {
+  fail "$misplaced signal pins off their edges"
 }
 
-# Supply wires stay at or below the top layer
-set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+# Supply wires stay at or below their top layer
+set supply_level [[[ord::get_db_tech] findLayer $supply_top_layer] getRoutingLevel]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -198,7 +332,7 @@ foreach net [$block getNets] {
         }
         set layer [$via getTopLayer]
       }
-      if {[$layer getRoutingLevel] > $top_level} {
+      if {[$layer getRoutingLevel] > $supply_level} {
         fail "supply wire of [$net getName] on [$layer getName]"
         break
       }
@@ -224,7 +358,7 @@ proc clock_root {net} {
         } elseif {[regexp {^ICG} $cell]} {
           set next [[$inst findITerm CLK] getNet]
         } else {
-          return "[$inst getName]"
+          return "[$inst getName]/[[$iterm getMTerm] getName]"
         }
       }
     }
@@ -261,6 +395,9 @@ proc net_loads {net} {
   return $loads
 }
 
+# Every flop on a chain clock is a scan flop; the others (the pool's clock
+# controller) stay plain
+set scan_roots [setting SCAN_CLOCK_ROOTS]
 set scan_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
@@ -268,11 +405,13 @@ foreach inst [$block getInsts] {
   if {[string match "SDF*" $cell]} {
     incr scan_flops
   } elseif {[regexp {^DFF[HL]Q} $cell]} {
-    lappend plain_flops [$inst getName]
+    if {[clock_root [[$inst findITerm CLK] getNet]] in $scan_roots} {
+      lappend plain_flops [$inst getName]
+    }
   }
 }
 if {[llength $plain_flops]} {
-  fail "[llength $plain_flops] flops are not on a chain, such as [lindex $plain_flops 0]"
+  fail "[llength $plain_flops] flops on a chain clock are not on a chain, such as [lindex $plain_flops 0]"
 }
 
 set sync_first ""
@@ -329,8 +468,10 @@ if {$chains != $chain_count} {
 if {$chained != $scan_flops} {
   fail "$chained of $scan_flops scan flops are on chains"
 }
-if {[dict size $roots] != 1} {
-  fail "chains mix clocks: $roots"
+foreach root [dict keys $roots] {
+  if {$root ni $scan_roots} {
+    fail "[dict get $roots $root] chained flops are clocked from $root, not from the chain clocks $scan_roots"
+  }
 }
 pass "$chains chains hold $chained of $scan_flops scan flops, the longest $longest, clocked from [dict keys $roots]"
 
