@@ -1,13 +1,14 @@
 # Port budgets against $port_clock
 #
-# Every signal port is registered at both ends of its crossing to the top, so
-# the same budget holds for all of them. doc/constraints.rst derives it.
+# Every signal port is registered at both ends of a one-cycle crossing to the
+# pool, so one budget holds for all of them. The 420 ps outside cover the pool's
+# register and about 465 um of buffered wire.
 
 set outside_max 420
 set input_min 0
 set output_min -10
 
-# Loads first: at_mean_arrival needs them in place
+# Loads go first, because at_mean_arrival reads them
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

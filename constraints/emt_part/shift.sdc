@@ -1,7 +1,7 @@
 # emt_part in scan shift
 set constraints [file dirname [info script]]
 
-# Shift clock: the core clock divided by eight in the pool, on the same port
+# Shift clock, the core clock divided by eight in the pool, on the same port
 create_clock -name shift_clk -period 7273 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks shift_clk]
 set_clock_uncertainty -hold 8 [get_clocks shift_clk]

@@ -1,4 +1,4 @@
-# emt_part for writing its timing views: flow.sdc without port drivers
+# emt_part for writing its timing views, as flow.sdc without port drivers
 set constraints [file dirname [info script]]
 
 # Core clock

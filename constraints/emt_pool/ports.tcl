@@ -27,7 +27,7 @@ set_input_delay {*}$outside -min 0 [get_ports ring_in_*]
 set_output_delay {*}$outside -max 2500 [get_ports ring_out_*]
 set_output_delay {*}$outside -min 0 [get_ports ring_out_*]
 
-# Scan data, by stagger group: partition P has bits 24P to 24P+23
+# Scan data by stagger group, partition P on bits 24P to 24P+23
 for {set group 0} {$group < 4} {incr group} {
   set outside [at_mean_arrival [lindex $scan_clocks $group]]
   set inputs {}
