@@ -75,7 +75,8 @@ ci-place: $(PART_RESULTS)/3_3_place_gp.odb
 
 # The checks must fail on a bad input: each case under tests/cases adds
 # settings (.mk) for the floorplan check, constraints (.sdc) for the CI
-# checks or an edit of the floorplan (.tcl), and must be caught
+# checks, an edit of the floorplan (.tcl) for the CI checks or an edit of
+# the placed design (placed_*.tcl) for the floorplan check, and must be caught
 FAULT_CASES = $(sort $(wildcard tests/cases/floorplan_*.mk tests/cases/floorplan_*.sdc tests/cases/floorplan_*.tcl))
 
 check-floorplan-fault: $(PART_RESULTS)/3_3_place_gp.odb
@@ -83,6 +84,9 @@ check-floorplan-fault: $(PART_RESULTS)/3_3_place_gp.odb
 	  log=$(PART_BUILD)/fault_$$(basename $$case).log; \
 	  if $(MAKE) --no-print-directory -s check-fault-case CASE=$$case > $$log 2>&1; then \
 	    echo "$$case: not caught"; exit 1; \
+	  fi; \
+	  if ! grep -q '^FAIL' $$log; then \
+	    echo "$$case: the check did not run"; tail -5 $$log; exit 1; \
 	  fi; \
 	  echo "$$case: caught"; grep '^FAIL' $$log | head -3; \
 	done
@@ -92,6 +96,9 @@ check-fault-case:
 ifneq ($(filter %.mk,$(CASE)),)
 	$(call run-layout-script,scripts/check_floorplan.tcl,$(PART_BUILD)/case.log,\
 	  $(PART_CHECK_ENV) CHECK_SETTINGS='flow/emt_part/config.mk $(CASE)')
+else ifneq ($(filter tests/cases/floorplan_placed_%.tcl,$(CASE)),)
+	$(call run-layout-script,scripts/check_floorplan.tcl,$(PART_BUILD)/case.log,\
+	  $(PART_CHECK_ENV) CHECK_SETTINGS=flow/emt_part/config.mk CHECK_EDIT=$(CASE))
 else ifneq ($(filter %.tcl,$(CASE)),)
 	$(call run-layout-script,flow/ci_checks.tcl,$(PART_BUILD)/case.log,\
 	  $(PART_CHECK_ENV) CHECK_STAGE=floorplan CHECK_EDIT=$(CASE))

@@ -5,7 +5,7 @@ The floorplan check and the CI checks were each run on inputs that break
 one target, to see them fail. ``make check-floorplan-fault`` feeds every
 case under ``tests/cases/floorplan_*`` to the check it belongs to and fails
 unless each case is caught. It ran on the partition's global placement of
-commit a92e02e plus the cases, and printed::
+commit a92e02e plus the cases (later cases on bd42061), and printed::
 
     tests/cases/floorplan_chains_32.mk: caught
     FAIL SCAN_CHAINS is 32, not 24
@@ -38,6 +38,19 @@ Removing the VDD straps on M5 failed the grid check::
 
     FAIL power grid VDD: PSM-0069
 
-Not tried yet: a wrong pin side, an off-grid macro, and a broken or mixed
-chain on the placed database. Those checks have passed on every run so far
-but have not been seen to fail.
+Two more cases edit the floorplan check's copy of the placed partition.
+Moving ``scan_in[0]`` to the west edge and cutting one flop's scan input
+gave::
+
+    FAIL pin scan_in[0] is not on the east edge where it belongs
+    FAIL 1 signal pins off their edges
+    FAIL chain 18 from scan_in[18] does not reach scan_out[18] (152 flops traced)
+    FAIL 4533 of 4571 scan flops are on chains
+
+A case now counts as caught only where its log holds a FAIL line, so an
+edit script that stops with an error fails the target. The first version
+of the broken-chain case did so, and had counted as caught.
+
+Not tried yet: an off-grid macro, chains on a wrong clock, and any fault on
+the pool's floorplan. Those checks have passed on every run so far but have
+not been seen to fail.

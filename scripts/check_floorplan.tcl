@@ -35,6 +35,11 @@ proc setting {name} {
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set level [$block getName]
+
+# A fault case may edit this session's copy of the design
+if {[info exists ::env(CHECK_EDIT)]} {
+  source $::env(CHECK_EDIT)
+}
 proc um {value} {
   return [ord::dbu_to_microns $value]
 }
