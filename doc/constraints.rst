@@ -232,19 +232,22 @@ What was checked
 Every SDC was read in OpenSTA 3.1 against a synthesized netlist, and
 ``check_setup -verbose`` was run after it:
 
-* ``emt_part``, all five files, against the partition's first synthesized
-  netlist (16,840 cells): no warning when read, and ``check_setup`` clean.
-* ``emt_pool``, ``func``, ``capture`` and ``shift``, against a netlist of the
-  pool synthesized with a stand-in for ``emt_lookup_port`` (whose submodules
-  were not yet written) and with views of the synthesized partition: no
-  warning when read. ``check_setup`` lists the 192 ``pscan_out`` and the
-  ``scan_out`` bits, which nothing drives until the chains are stitched, and
-  in ``func`` the two reset ports, which have a maximum delay and no input
-  delay on purpose.
+* ``emt_part``, all five files, against the partition's synthesized netlist
+  (16,840 cells). Nothing was warned of when reading, and ``check_setup`` was
+  clean.
+* ``emt_pool``, all four files, against a netlist of the pool synthesized with
+  a stand-in for ``emt_lookup_port``, whose submodules were not yet written,
+  and with the partition's slow view from its first placement. Nothing was
+  warned of when reading. ``check_setup`` was clean in ``capture`` and
+  ``shift``. In ``func`` it lists ``rst_n`` and ``ring_rst_n`` as inputs
+  without an input delay, and the first stages of their synchronizers as
+  unconstrained, because those paths have only their maximum delay. That is
+  the form that sign-off asks of an asynchronous input.
 
-An early sign-off run (``signoff run ... --early``) passed lock, sdc,
-constrained and exceptions for the partition on its synthesized netlist, and
-for the pool on the netlist with the stand-in. The pool run is not a result
-for the real top, whose RTL was incomplete. Slack, clock latencies, the
-crossing check and the reference pins are judged only by a whole run on a
-routed layout, and none has been made.
+Early sign-off runs (``signoff run ... --early``) passed lock, sdc,
+constrained and exceptions for the partition, both on its synthesized netlist
+and on the DEF of its first global placement with the scan chains stitched,
+where the tap rule also passed. For the pool the same four passed on the
+netlist with the stand-in, which is no result for the real top. Slack, clock
+latencies, the crossing check and the reference pins are judged only by a
+whole run on a routed layout, and none has been made.
