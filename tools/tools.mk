@@ -81,3 +81,10 @@ endef
 
 comma := ,
 EQCHECK_WALL_S ?= 3600
+
+# Simulation of a testbench: $(1) file list, $(2) top, $(3) seed, $(4) log,
+# $(5) further options. Exit status 1 means an error or a failed assertion.
+define run-simulation
+	$(POPPY) sim -f $(1) --top $(2) --seed $(3) $(5) > $(4) 2>&1; \
+	  status=$$?; tail -20 $(4); exit $$status
+endef
