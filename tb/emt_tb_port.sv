@@ -1,0 +1,174 @@
+// Lookup driver and in-order scoreboard of one port
+`timescale 1ns/1ps
+module emt_tb_port #(
+  parameter int PORT = 0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  var realtime edge_time,
+  output logic        lkp_valid,
+  input  logic        lkp_ready,
+  output logic [95:0] lkp_key,
+  output logic [6:0]  lkp_tag,
+  input  logic        res_valid,
+  input  logic [6:0]  res_tag,
+  input  logic        res_hit,
+  input  logic        res_error,
+  input  logic [23:0] res_action
+);
+  import emt_model_pkg::*;
+  import emt_tb_pkg::*;
+
+  typedef struct {
+    key_t        key;
+    logic [6:0]  tag;
+    int unsigned edge_number;
+    realtime     time_accepted;
+  } lookup_t;
+
+  lookup_t in_flight [$];
+  logic    ready_before;
+  bit      reset_seen;
+  bit      reset_acted;
+  int unsigned reset_low_edge_local;
+  int unsigned release_edge_local;
+
+  initial begin
+    lkp_valid = 1'b0;
+    lkp_key = '0;
+    lkp_tag = '0;
+    ready_before = 1'b0;
+    reset_seen = 1'b0;
+    reset_acted = 1'b0;
+    reset_low_edge_local = 0;
+    release_edge_local = 0;
+  end
+
+  function automatic string describe(outcome_t o);
+    return $sformatf("hit %0d error %0d action %06h", o.hit, o.error, o.action);
+  endfunction
+
+  // Result presented after edge e
+  task automatic check_result(int unsigned e);
+    lookup_t  head;
+    outcome_t allowed[$];
+    outcome_t seen;
+    bit       found = 1'b0;
+    string    list = "";
+
+    if (in_flight.size() == 0)
+      fail($sformatf("port %0d: result with no lookup in flight", PORT));
+    head = in_flight.pop_front();
+    presented[PORT]++;
+    result_times[PORT].push_back(edge_time);
+    if (res_tag != head.tag)
+      fail($sformatf("port %0d: tag %02h, expected %02h", PORT, res_tag, head.tag));
+
+    seen = '{res_hit, res_error, res_action};
+    tables.expect_lookup(head.key, head.time_accepted, edge_time, allowed);
+    foreach (allowed[i]) begin
+      if (allowed[i] == seen)
+        found = 1'b1;
+      list = {list, " {", describe(allowed[i]), "}"};
+    end
+    if (!found)
+      fail($sformatf("port %0d: key %024h tag %02h gave %s, allowed%s", PORT, head.key,
+                     head.tag, describe(seen), list));
+
+    if (res_hit) begin
+      hits[PORT]++;
+      count_hits[PORT]++;
+    end
+    if (res_error) begin
+      errors[PORT]++;
+      count_errors++;
+    end
+    if (track_latency && e - head.edge_number > worst_latency[PORT])
+      worst_latency[PORT] = e - head.edge_number;
+  endtask
+
+  always @(negedge clk) begin
+    int unsigned e;
+    bit accept;
+    e = cycle;
+    accept = lkp_valid && ready_before;
+
+    // Core reset as seen at the port
+    if (!rst_n && !(reset_seen && release_edge_local == 0)) begin
+      reset_seen = 1'b1;
+      reset_acted = 1'b0;
+      reset_low_edge_local = e + 1;
+      release_edge_local = 0;
+    end
+    if (rst_n && reset_seen && release_edge_local == 0)
+      release_edge_local = e + 1;
+
+    // Results and in-flight count of the cycle before edge e
+    if (judging) begin
+      if (accept && in_flight.size() >= 64)
+        fail($sformatf("port %0d: lookup accepted with 64 in flight", PORT));
+      if (ready_before && in_flight.size() >= 64)
+        fail($sformatf("port %0d: ready with 64 in flight", PORT));
+      if (!ready_before && in_flight.size() >= 64)
+        ready_low_full[PORT]++;
+      if (!res_hit && res_action != 0)
+        fail($sformatf("port %0d: action %06h without a hit", PORT, res_action));
+      if (res_valid)
+        check_result(e);
+    end
+
+    // Reset blackout: ready and results stay low
+    if (reset_seen && !reset_acted && e >= reset_low_edge_local + RESET_WINDOW) begin
+      reset_acted = 1'b1;
+      dropped[PORT] += in_flight.size();
+      in_flight.delete();
+      count_lookups[PORT] = 0;
+      count_hits[PORT] = 0;
+      if (PORT == 0) begin
+        count_errors = 0;
+        tables.reset_counts();
+      end
+      judging = 1'b1;
+    end
+    if (reset_acted) begin
+      if (res_valid)
+        fail($sformatf("port %0d: result during core reset", PORT));
+      if (accept || ready_before)
+        fail($sformatf("port %0d: ready during core reset", PORT));
+      if (release_edge_local != 0 && e >= release_edge_local + RESET_HOLD) begin
+        reset_seen = 1'b0;
+        reset_acted = 1'b0;
+        release_edge_local = 0;
+      end
+    end
+
+    // Accepted lookup
+    if (accept) begin
+      in_flight.push_back('{lkp_key, lkp_tag, e, edge_time});
+      accepted[PORT]++;
+      count_lookups[PORT]++;
+      accept_times[PORT].push_back(edge_time);
+      if (in_flight.size() > most_outstanding[PORT])
+        most_outstanding[PORT] = in_flight.size();
+    end
+    outstanding[PORT] = in_flight.size();
+
+    // Next offer, held until accepted
+    if (!lkp_valid || accept) begin
+      lkp_valid = 1'b0;
+      if (!rst_n && !offer_in_reset[PORT])
+        lkp_valid = 1'b0;
+      else if (script[PORT].size() != 0) begin
+        lkp_valid = 1'b1;
+        lkp_key = script[PORT].pop_front();
+        lkp_tag = random32()[6:0];
+      end else if (pool[PORT].size() != 0 && random_below(1000) < rate[PORT]) begin
+        lkp_valid = 1'b1;
+        lkp_key = pool[PORT][random_below(pool[PORT].size())];
+        lkp_tag = random32()[6:0];
+      end
+    end
+    ready_before = lkp_ready;
+  end
+
+endmodule

@@ -1,0 +1,887 @@
+// Runs of the testbench, selected by +test=NAME
+
+  function automatic key_t key_in_empty_bucket(int part);
+    key_t key;
+    do
+      key = random_key();
+    while (hash_key(key).part != part || tables.bucket(part, hash_key(key).bucket) != 0);
+    return key;
+  endfunction
+
+  function automatic key_t miss_key(int part);
+    key_t key;
+    do
+      key = random_key();
+    while (hash_key(key).part != part);
+    return key;
+  endfunction
+
+  task automatic check_counters(bit partitions);
+    expect_read(LKP_COUNT0, '1, count_lookups[0], "LKP_COUNT0");
+    expect_read(LKP_COUNT1, '1, count_lookups[1], "LKP_COUNT1");
+    expect_read(HIT_COUNT0, '1, count_hits[0], "HIT_COUNT0");
+    expect_read(HIT_COUNT1, '1, count_hits[1], "HIT_COUNT1");
+    expect_read(ERR_COUNT, '1, count_errors, "ERR_COUNT");
+    if (partitions) begin
+      if (!tables.counts_exact)
+        fail("bench: partition counters asked for after lookups that met table writes");
+      for (int p = 0; p < 8; p++) begin
+        expect_read(part_address(p, CNT_HASH), '1, tables.counts[p].hash, "CNT_HASH");
+        expect_read(part_address(p, CNT_VERIFY), '1, tables.counts[p].verify, "CNT_VERIFY");
+        expect_read(part_address(p, CNT_CORRECTED), '1, tables.counts[p].corrected, "CNT_CORRECTED");
+        expect_read(part_address(p, CNT_UNCORR), '1, tables.counts[p].uncorrectable, "CNT_UNCORR");
+      end
+    end
+  endtask
+
+  // Entry read-back through the RB_* registers
+  task automatic check_entry(logic [12:0] ptr);
+    int part = ptr[12:10];
+    row_t row = tables.row(int'(ptr));
+    decode_t d = secded_decode(row);
+    ring_write(part_address(part, ENTRY_READ), {22'd0, ptr[9:0]});
+    expect_read(part_address(part, RB_STATUS), 32'h3FF,
+                {22'd0, d.outcome == UNCORRECTABLE, d.outcome == CORRECTED, row[127:120]}, "RB_STATUS");
+    if (d.outcome != UNCORRECTABLE) begin
+      for (int i = 0; i < 3; i++)
+        expect_read(part_address(part, RB_KEY0 + i), '1, d.data[32*i +: 32], "RB_KEY");
+      expect_read(part_address(part, RB_ACTION), 32'hFFFFFF, {8'd0, d.data[119:96]}, "RB_ACTION");
+    end
+  endtask
+
+  // Fence: STATUS bit 4 must stay up until every lookup accepted before the
+  // fence write has its result, and fall once they all have.
+  task automatic fence(output int unsigned pending_polls);
+    realtime issued;
+    realtime started;
+    logic [31:0] status;
+    int unsigned polls = 0;
+    ring_write(CONTROL, 32'h4);
+    issued = last_issue;
+    started = last_done;
+    pending_polls = 0;
+    do begin
+      bit all_presented = 1'b1;
+      ring_read(STATUS, status);
+      for (int p = 0; p < 2; p++) begin
+        if (!status[4] && count_until(result_times[p], last_done) < count_before(accept_times[p], issued))
+          fail($sformatf("fence: STATUS bit 4 fell with a lookup of port %0d still in flight", p));
+        if (count_until(result_times[p], last_issue) < count_before(accept_times[p], started))
+          all_presented = 1'b0;
+      end
+      if (status[4]) begin
+        pending_polls++;
+        if (all_presented)
+          fail("fence: STATUS bit 4 still set after every earlier lookup was presented");
+      end
+      if (++polls > 2000)
+        fail("fence: no end");
+    end while (status[4]);
+  endtask
+
+  // -------------------------------------------------------------------------
+
+  task automatic run_workload();
+    key_t keys[$];
+    int unsigned window = 3000;
+    int unsigned first_accepted;
+    int unsigned first_cycle;
+    int unsigned figure;
+
+    start_up();
+    install_spread(32, keys);
+    traffic(1000, keys);
+    clk_wait(200);
+
+    first_accepted = accepted[0] + accepted[1];
+    first_cycle = cycle;
+    clk_wait(window);
+    figure = (accepted[0] + accepted[1] - first_accepted) * 1000 / (cycle - first_cycle);
+    drain();
+
+    if (hits[0] != presented[0] || hits[1] != presented[1])
+      fail("workload: an installed key missed");
+    $display("CHECK workload: %0d lookups in %0d cycles, every one a hit", presented[0] + presented[1],
+             cycle - first_cycle);
+    $display("FIGURE lookups_per_kcycle %0d", figure);
+  endtask
+
+  // -------------------------------------------------------------------------
+
+  task automatic run_latency();
+    key_t near[8][$];
+    key_t far[8];
+    logic [12:0] ptr;
+    int unsigned worst;
+
+    start_up();
+    for (int p = 0; p < 8; p++) begin
+      int count = (p == 0 || p == 5) ? 5 : 1;
+      for (int i = 0; i < count; i++) begin
+        key_t key = key_in_part(p);
+        install(key, p, ptr);
+        near[p].push_back(key);
+      end
+      far[p] = key_in_part(p);
+      install(far[p], (p + 2) % 8, ptr);
+    end
+    reset_statistics();
+    track_latency = 1'b1;
+
+    // One lookup per port at a time, on disjoint partitions
+    for (int p = 0; p < 8; p++) begin
+      int q = (p + 4) % 8;
+      script[0].push_back(near[p][0]);
+      script[1].push_back(near[q][0]);
+      drain();
+      script[0].push_back(far[p]);
+      script[1].push_back(far[q]);
+      drain();
+      script[0].push_back(miss_key(p));
+      script[1].push_back(miss_key(q));
+      drain();
+    end
+    $display("CHECK latency single: hits and misses on every partition, worst %0d cycles",
+             worst_latency[0] > worst_latency[1] ? worst_latency[0] : worst_latency[1]);
+
+    // Five back-to-back lookups of each port to one partition
+    for (int round = 0; round < 2; round++) begin
+      int a = round == 0 ? 0 : 5;
+      int b = round == 0 ? 5 : 0;
+      for (int i = 0; i < 5; i++) begin
+        script[0].push_back(near[a][i]);
+        script[1].push_back(near[b][i]);
+      end
+      drain();
+      for (int i = 0; i < 5; i++) begin
+        script[0].push_back(miss_key(b));
+        script[1].push_back(miss_key(a));
+      end
+      drain();
+    end
+    track_latency = 1'b0;
+
+    worst = worst_latency[0] > worst_latency[1] ? worst_latency[0] : worst_latency[1];
+    $display("CHECK latency bursts: five back-to-back lookups per port and partition");
+    $display("FIGURE latency_cycles %0d", worst);
+    if (worst > 24)
+      fail($sformatf("latency: %0d cycles without conflicts, more than 24", worst));
+  endtask
+
+  // -------------------------------------------------------------------------
+
+  task automatic run_false_hit();
+    key_t keys[$];
+    key_t spec_key, long_key, absent_key, split_key, moved_key;
+    hash_t h;
+    logic [12:0] ptr;
+    logic [12:0] moved_ptr;
+    int unsigned hits_before, presented_before, pending_polls;
+
+    start_up();
+
+    // Slot 1 holds a false hit and slot 5 the key
+    spec_key = key_in_empty_bucket(1);
+    h = hash_key(spec_key);
+    ptr = new_entry(1);
+    write_entry(ptr, random_key(), new_action());
+    write_slot(1, h.bucket, 1, slot_word(1'b1, ptr, h.digest));
+    ptr = new_entry(4);
+    write_entry(ptr, spec_key, new_action());
+    write_slot(1, h.bucket, 5, slot_word(1'b1, ptr, h.digest));
+
+    // Seven false hits before the key in slot 7: eight trips
+    long_key = key_in_empty_bucket(2);
+    h = hash_key(long_key);
+    for (int s = 0; s < 8; s++) begin
+      ptr = new_entry((2 + s) % 8);
+      write_entry(ptr, s == 7 ? long_key : random_key(), new_action());
+      write_slot(2, h.bucket, s, slot_word(1'b1, ptr, h.digest));
+    end
+
+    // Eight false hits and no key
+    absent_key = key_in_empty_bucket(3);
+    h = hash_key(absent_key);
+    for (int s = 0; s < 8; s++) begin
+      ptr = new_entry(s);
+      write_entry(ptr, random_key(), new_action());
+      write_slot(3, h.bucket, s, slot_word(1'b1, ptr, h.digest));
+    end
+
+    // A false hit in slot 0, another digest in slot 2, the key in slot 3
+    split_key = key_in_empty_bucket(4);
+    h = hash_key(split_key);
+    ptr = new_entry(6);
+    write_entry(ptr, random_key(), new_action());
+    write_slot(4, h.bucket, 0, slot_word(1'b1, ptr, h.digest));
+    write_slot(4, h.bucket, 2, slot_word(1'b1, ptr, h.digest ^ 18'h1));
+    ptr = new_entry(7);
+    write_entry(ptr, split_key, new_action());
+    write_slot(4, h.bucket, 3, slot_word(1'b1, ptr, h.digest));
+
+    keys = '{spec_key, long_key, absent_key, split_key};
+    foreach (keys[i]) begin
+      script[0].push_back(keys[i]);
+      script[1].push_back(keys[3 - i]);
+    end
+    drain();
+    traffic(600, keys);
+    clk_wait(400);
+    drain();
+    $display("CHECK false hits: retries up to eight trips, %0d hits of %0d", hits[0] + hits[1],
+             presented[0] + presented[1]);
+
+    // Moving a key within its bucket under the fence: slot 2 holds a false hit
+    // and slot 5 the key. The key moves to slot 2 while lookups of it verify slot 2.
+    moved_key = key_in_empty_bucket(5);
+    h = hash_key(moved_key);
+    ptr = new_entry(5);
+    write_entry(ptr, random_key(), new_action());
+    write_slot(5, h.bucket, 2, slot_word(1'b1, ptr, h.digest));
+    moved_ptr = new_entry(3);
+    write_entry(moved_ptr, moved_key, new_action());
+    write_slot(5, h.bucket, 5, slot_word(1'b1, moved_ptr, h.digest));
+    traffic(1000, '{moved_key});
+    clk_wait(60);
+    hits_before = hits[0] + hits[1];
+    presented_before = presented[0] + presented[1];
+
+    write_slot(5, h.bucket, 2, slot_word(1'b1, moved_ptr, h.digest));
+    script[1].push_back(long_key);
+    clk_wait(3);
+    fence(pending_polls);
+    write_slot(5, h.bucket, 5, 32'd0);
+    clk_wait(60);
+    drain();
+    if (hits[0] + hits[1] - hits_before != presented[0] + presented[1] - presented_before)
+      fail("fence: a lookup of the moved key missed");
+    if (pending_polls == 0)
+      fail("fence: STATUS bit 4 never seen set with a long lookup in flight");
+    $display("CHECK fence: %0d lookups of a key moved within its bucket all hit, fence seen pending %0d times",
+             presented[0] + presented[1] - presented_before, pending_polls);
+
+    // Fence with no lookup in flight falls at once
+    fence(pending_polls);
+    $display("CHECK fence idle: pending %0d times", pending_polls);
+  endtask
+
+  // -------------------------------------------------------------------------
+
+  task automatic run_rewrite();
+    key_t keys[8];
+    key_t offered[$];
+    logic [12:0] entries[8];
+    int unsigned ops = 48;
+
+    start_up();
+    for (int i = 0; i < 8; i++) begin
+      keys[i] = key_in_part(i % 4);
+      install(keys[i], (i * 3) % 8, entries[i]);
+      offered.push_back(keys[i]);
+    end
+    offered.push_back(miss_key(0));
+    offered.push_back(miss_key(1));
+    scan_noise = 1'b1;
+    traffic(1000, offered);
+    clk_wait(50);
+
+    for (int op = 0; op < ops; op++) begin
+      int i = random_below(8);
+      int j = random_below(8);
+      case (random_below(4))
+        0: write_entry(entries[i], keys[i], new_action());
+        1: write_entry(entries[i], keys[j], new_action());
+        2: begin
+          hash_t h = hash_key(keys[i]);
+          write_slot(h.part, h.bucket, random_below(3), slot_word(random_below(4) != 0, entries[j], h.digest));
+        end
+        default: begin
+          hash_t h = hash_key(keys[i]);
+          write_entry(entries[i], keys[i], new_action());
+          write_slot(h.part, h.bucket, random_below(3), slot_word(1'b1, entries[i], h.digest));
+        end
+      endcase
+    end
+    drain();
+    scan_noise = 1'b0;
+    if (hits[0] + hits[1] == 0 || hits[0] + hits[1] == presented[0] + presented[1])
+      fail("rewrite: traffic saw only hits or only misses");
+    $display("CHECK rewrite: %0d table writes under traffic and scan noise, %0d results (%0d hits) all allowed",
+             ops, presented[0] + presented[1], hits[0] + hits[1]);
+  endtask
+
+  // -------------------------------------------------------------------------
+
+  task automatic run_hot_partition();
+    key_t spread[$];
+    key_t hashed[$];
+    key_t hot[$];
+    key_t cool[$];
+    logic [12:0] ptr;
+    int unsigned first;
+
+    start_up();
+
+    // Every entry in partition 3: its key-store bank runs out of credits
+    for (int i = 0; i < 16; i++) begin
+      key_t key = key_in_part(i % 8);
+      install(key, 3, ptr);
+      spread.push_back(key);
+    end
+    traffic(1000, spread);
+    clk_wait(100);
+    first = accepted[0] + accepted[1];
+    clk_wait(500);
+    $display("CHECK hot key store: %0d lookups per 1000 cycles on one key-store bank",
+             (accepted[0] + accepted[1] - first) * 2);
+    drain();
+
+    // Every key hashed to partition 5
+    for (int i = 0; i < 12; i++) begin
+      key_t key = key_in_part(5);
+      install(key, i % 8, ptr);
+      hashed.push_back(key);
+    end
+    traffic(1000, hashed);
+    clk_wait(100);
+    first = accepted[0] + accepted[1];
+    clk_wait(500);
+    $display("CHECK hot hash bank: %0d lookups per 1000 cycles on one hash bank",
+             (accepted[0] + accepted[1] - first) * 2);
+    drain();
+
+    // Port 0 saturates partition 3, port 1 works elsewhere without conflicts
+    for (int i = 0; i < 4; i++) begin
+      key_t key = key_in_part(3);
+      install(key, 3, ptr);
+      hot.push_back(key);
+    end
+    for (int p = 0; p < 8; p++) begin
+      if (p != 3) begin
+        key_t key = key_in_part(p);
+        install(key, p, ptr);
+        cool.push_back(key);
+      end
+    end
+    pool[0] = hot;
+    pool[1] = cool;
+    rate[0] = 1000;
+    rate[1] = 500;
+    reset_statistics();
+    track_latency = 1'b1;
+    clk_wait(600);
+    drain();
+    track_latency = 1'b0;
+    if (worst_latency[1] > 24)
+      fail($sformatf("hot partition: port 1 took %0d cycles beside a saturated port 0", worst_latency[1]));
+    $display("CHECK port independence: port 1 worst %0d cycles while port 0 saturates partition 3 (worst %0d)",
+             worst_latency[1], worst_latency[0]);
+  endtask
+
+  // -------------------------------------------------------------------------
+
+  task automatic run_ecc();
+    int singles[16] = '{0, 1, 31, 63, 64, 95, 96, 100, 119, 120, 121, 122, 123, 125, 126, 127};
+    int pairs[8][2] = '{'{0, 1}, '{5, 120}, '{64, 127}, '{120, 126}, '{96, 119}, '{127, 121}, '{2, 3},
+                        '{124, 50}};
+    key_t keys[$];
+    logic [12:0] ptrs[$];
+    logic [12:0] ptr;
+    key_t key;
+    hash_t h;
+    logic [31:0] data;
+
+    start_up();
+
+    // One or two flipped bits, per partition
+    for (int p = 0; p < 8; p++) begin
+      for (int k = 0; k < 3; k++) begin
+        logic [15:0] setting = (k < 2) ? {8'd0, 1'b1, 7'(singles[2 * p + k])}
+                                       : {1'b1, 7'(pairs[p][1]), 1'b1, 7'(pairs[p][0])};
+        set_injection(p, setting);
+        expect_read(part_address(p, ERR_INJECT), 32'hFFFF, {16'd0, setting}, "ERR_INJECT");
+        key = key_in_part((p + k) % 8);
+        install(key, p, ptr);
+        keys.push_back(key);
+        ptrs.push_back(ptr);
+      end
+      set_injection(p, 16'd0);
+    end
+
+    // Uncorrectable entry in slot 0, then a false hit in slot 3: miss with error
+    key = key_in_empty_bucket(6);
+    h = hash_key(key);
+    set_injection(1, {1'b1, 7'd77, 1'b1, 7'd9});
+    ptr = new_entry(1);
+    write_entry(ptr, key, new_action());
+    ptrs.push_back(ptr);
+    set_injection(1, 16'd0);
+    write_slot(6, h.bucket, 0, slot_word(1'b1, ptr, h.digest));
+    ptr = new_entry(2);
+    write_entry(ptr, random_key(), new_action());
+    write_slot(6, h.bucket, 3, slot_word(1'b1, ptr, h.digest));
+    keys.push_back(key);
+
+    // Uncorrectable entry in slot 0, then the key in slot 4: hit with error
+    key = key_in_empty_bucket(7);
+    h = hash_key(key);
+    set_injection(3, {1'b1, 7'd120, 1'b1, 7'd33});
+    ptr = new_entry(3);
+    write_entry(ptr, key, new_action());
+    set_injection(3, 16'd0);
+    write_slot(7, h.bucket, 0, slot_word(1'b1, ptr, h.digest));
+    ptr = new_entry(4);
+    write_entry(ptr, key, new_action());
+    write_slot(7, h.bucket, 4, slot_word(1'b1, ptr, h.digest));
+    keys.push_back(key);
+
+    // A clean false hit, then the key with one flipped bit
+    key = key_in_empty_bucket(0);
+    h = hash_key(key);
+    ptr = new_entry(5);
+    write_entry(ptr, random_key(), new_action());
+    write_slot(0, h.bucket, 0, slot_word(1'b1, ptr, h.digest));
+    set_injection(5, {8'd0, 1'b1, 7'd70});
+    ptr = new_entry(5);
+    write_entry(ptr, key, new_action());
+    set_injection(5, 16'd0);
+    write_slot(0, h.bucket, 1, slot_word(1'b1, ptr, h.digest));
+    keys.push_back(key);
+
+    foreach (keys[i]) begin
+      script[0].push_back(keys[i]);
+      script[1].push_back(keys[keys.size() - 1 - i]);
+    end
+    drain();
+    traffic(600, keys);
+    clk_wait(300);
+    drain();
+    if (errors[0] == 0 || errors[1] == 0)
+      fail("ecc: no result with error");
+    $display("CHECK ecc lookups: 16 single and 8 double flips, retries after errors, %0d results with error",
+             errors[0] + errors[1]);
+
+    check_counters(1'b1);
+    $display("CHECK ecc counters: top and partition counters match the model");
+
+    foreach (ptrs[i])
+      check_entry(ptrs[i]);
+    $display("CHECK ecc read-back: %0d entries through RB_STATUS and RB_KEY", ptrs.size());
+  endtask
+
+  // -------------------------------------------------------------------------
+
+  task automatic check_partitions(logic [5:0] pattern_even, logic [5:0] pattern_odd, bit bist_done);
+    for (int p = 0; p < 8; p++) begin
+      logic [5:0] fails = p % 2 ? pattern_odd : pattern_even;
+      expect_read(part_address(p, PSTATUS), 32'h3FF, {22'd0, 1'b0, 1'b1, fails, 1'b0, bist_done},
+                  "PSTATUS");
+    end
+  endtask
+
+  task automatic set_bist_injection(logic [5:0] top, logic [5:0] even, logic [5:0] odd);
+    ring_write(BIST_INJECT, {26'd0, top});
+    expect_read(BIST_INJECT, 32'h3F, {26'd0, top}, "BIST_INJECT");
+    for (int p = 0; p < 8; p++) begin
+      ring_write(part_address(p, PBIST_INJECT), {26'd0, p % 2 ? odd : even});
+      expect_read(part_address(p, PBIST_INJECT), 32'h3F, {26'd0, p % 2 ? odd : even}, "PBIST_INJECT");
+    end
+  endtask
+
+  task automatic run_commands();
+    key_t keys[$];
+    key_t offered[$];
+    logic [31:0] status;
+    int unsigned hits_earlier;
+
+    start_up();
+    install_spread(16, keys);
+    offered = keys;
+    offered.push_back(miss_key(2));
+
+    // Clear in mid-traffic; the installed keys miss afterwards
+    traffic(700, offered);
+    clk_wait(200);
+    run_command(32'h2, 3, status);
+    if (status[5:0] != 6'b101000)
+      fail($sformatf("clear: STATUS %08h after clear", status));
+    hits_earlier = hits[0] + hits[1];
+    clk_wait(200);
+    drain();
+    if (hits[0] + hits[1] != hits_earlier)
+      fail("clear: a key hit after the table clear");
+    $display("CHECK clear: in mid-traffic, every earlier lookup answered, every later one a miss");
+
+    // BIST in mid-traffic with every memory passing
+    install_spread(8, keys);
+    traffic(700, keys);
+    clk_wait(200);
+    run_command(32'h1, 1, status);
+    if (status[5:0] != 6'b101010)
+      fail($sformatf("BIST: STATUS %08h after a passing BIST", status));
+    expect_read(BIST_FAIL, 32'h3F, 32'h0, "BIST_FAIL");
+    clk_wait(200);
+    drain();
+    check_partitions(6'h00, 6'h00, 1'b1);
+    $display("CHECK BIST pass: in mid-traffic, 54 memories pass, tables empty afterwards");
+
+    // Each memory fails once, in two BISTs with complementary injections.
+    // CONTROL 3 must start BIST alone, and partition space answers busy.
+    set_bist_injection(6'h15, 6'h15, 6'h2A);
+    command_clears = 1'b1;
+    command_phase = 0;
+    ring_write(CONTROL, 32'h3);
+    ring_read(STATUS, status);
+    if (!status[0] || status[1] || !status[3])
+      fail($sformatf("BIST: STATUS %08h after CONTROL 3", status));
+    expect_status(1'b0, part_address(2, PSTATUS), 32'h0, 2'd2, "busy read");
+    expect_status(1'b1, part_address(6, PBIST_INJECT), 32'h3F, 2'd2, "busy write");
+    expect_status(1'b1, CONTROL, 32'h2, 2'd0, "CONTROL while busy");
+    do
+      ring_read(STATUS, status);
+    while (status[0]);
+    if (status[5:0] != 6'b101110)
+      fail($sformatf("BIST: STATUS %08h after a failing BIST", status));
+    expect_read(BIST_FAIL, 32'h3F, 32'h15, "BIST_FAIL");
+    check_partitions(6'h15, 6'h2A, 1'b1);
+    expect_read(part_address(6, PBIST_INJECT), 32'h3F, 32'h15, "PBIST_INJECT after busy write");
+    clk_wait(100);
+    ring_read(STATUS, status);
+    if (status[0])
+      fail("BIST: CONTROL written while busy started a command");
+
+    set_bist_injection(6'h2A, 6'h2A, 6'h15);
+    run_command(32'h1, 1, status);
+    if (status[5:0] != 6'b101110)
+      fail($sformatf("BIST: STATUS %08h after the second failing BIST", status));
+    expect_read(BIST_FAIL, 32'h3F, 32'h2A, "BIST_FAIL");
+    check_partitions(6'h2A, 6'h15, 1'b1);
+    set_bist_injection(6'h00, 6'h00, 6'h00);
+    $display("CHECK BIST fail: each of the 54 memories failed once and passed once");
+
+    // CONTROL 6 starts the clear, not the fence
+    command_clears = 1'b1;
+    command_phase = 0;
+    ring_write(CONTROL, 32'h6);
+    ring_read(STATUS, status);
+    if (!status[0] || status[3] || status[4])
+      fail($sformatf("clear: STATUS %08h after CONTROL 6", status));
+    do
+      ring_read(STATUS, status);
+    while (status[0]);
+    if (status[5:0] != 6'b101110)
+      fail($sformatf("clear: STATUS %08h after CONTROL 6 finished", status));
+    wait_ports_open();
+
+    // PCONTROL is refused
+    for (int p = 0; p < 8; p += 7) begin
+      expect_status(1'b1, part_address(p, PCONTROL), 32'h1, 2'd3, "PCONTROL write");
+      expect_read(part_address(p, PSTATUS), 32'h202, 32'h0, "PSTATUS after refused PCONTROL");
+    end
+    traffic(700, keys);
+    clk_wait(200);
+    drain();
+    $display("CHECK commands: lowest bit starts, busy and refused status, CONTROL ignored while busy");
+  endtask
+
+  // -------------------------------------------------------------------------
+
+  task automatic first_lookup_after_reset(bit offered);
+    int unsigned guard = 0;
+    while (!(lkp_ready[0] || lkp_ready[1])) begin
+      @(negedge clk);
+      if (++guard > 2000)
+        fail("core reset: lookup ports did not open");
+    end
+    for (int p = 0; p < 2; p++)
+      if (offered && lkp_ready[p] && !lkp_valid[p])
+        fail("bench: no lookup offered when ready rose");
+  endtask
+
+  task automatic run_core_reset();
+    key_t keys[$];
+    int lengths[3] = '{1, 2, 60};
+    int unsigned dropped_before;
+
+    start_up();
+    install_spread(16, keys);
+    offer_in_reset[0] = 1'b1;
+    offer_in_reset[1] = 1'b1;
+
+    foreach (lengths[i]) begin
+      traffic(1000, keys);
+      clk_wait(120);
+      dropped_before = dropped[0] + dropped[1];
+      core_reset(lengths[i]);
+      first_lookup_after_reset(1'b1);
+      traffic(800, keys);
+      clk_wait(150);
+      drain();
+      check_counters(1'b1);
+      $display("CHECK core reset %0d cycles: %0d lookups dropped, first lookup after ready checked, counters restart",
+               lengths[i], dropped[0] + dropped[1] - dropped_before);
+    end
+
+    // Ring accesses while the core is in reset
+    ring_write(BIST_INJECT, 32'h0);
+    @(negedge clk);
+    rst_n = 1'b0;
+    clk_wait(20);
+    expect_status(1'b0, STATUS, 32'h0, 2'd1, "read in core reset");
+    expect_status(1'b1, BIST_INJECT, 32'h2A, 2'd1, "write in core reset");
+    expect_status(1'b0, part_address(4, STAGE_KEY0), 32'h0, 2'd1, "partition read in core reset");
+    rst_n = 1'b1;
+    first_lookup_after_reset(1'b0);
+    expect_read(ID, '1, ID_VALUE, "ID after core reset");
+    expect_read(BIST_INJECT, 32'h3F, 32'h0, "BIST_INJECT after a write in core reset");
+    traffic(800, keys);
+    clk_wait(150);
+    drain();
+    $display("CHECK core reset ring: status 1 during reset, no register changed, node answers afterwards");
+  endtask
+
+  // -------------------------------------------------------------------------
+
+  task automatic run_ring_reset();
+    key_t keys[$];
+    logic [31:0] data;
+
+    start_up();
+    install_spread(8, keys);
+    traffic(800, keys);
+    ring_write(BIST_INJECT, 32'h0);
+    clk_wait(50);
+
+    // A write in flight when the ring reset arrives: it may complete, but
+    // its response is not sent.
+    ring_wait_sent();
+    response_state = RESPONSE_HEADER;
+    queue_request(1'b1, BIST_INJECT, 32'h2A);
+    ring_idle(2);
+    repeat (3)
+      @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (4)
+      @(negedge ring_clk);
+    response_state = RESPONSE_IDLE;
+    queue_request(1'b0, ID, 32'h0);
+    repeat (8)
+      @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_access_after_reset();
+    ring_read(BIST_INJECT, data);
+    if (data[5:0] != 6'h00 && data[5:0] != 6'h2A)
+      fail($sformatf("ring reset: BIST_INJECT %08h", data));
+    $display("CHECK ring reset: response of the interrupted write dropped, node answers after %0d attempts",
+             attempts);
+
+    // A short ring reset with nothing in flight, then forwarding works
+    ring_wait_sent();
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_access_after_reset();
+    queue_forward(ring_header(2'd0, 6'd3, 2'd0, 6'd0, 16'h1234), 32'hCAFE0001);
+    ring_idle(2);
+    ring_wait_sent();
+    clk_wait(100);
+    drain();
+    if (dropped[0] + dropped[1] != 0)
+      fail("ring reset: lookups dropped");
+    $display("CHECK ring reset lookups: %0d results during ring resets, none lost", presented[0] + presented[1]);
+  endtask
+
+  // -------------------------------------------------------------------------
+
+  task automatic run_ring();
+    key_t keys[$];
+    logic [31:0] data;
+    logic [15:0] unlisted_top[6] = '{16'h0005, 16'h0007, 16'h000D, 16'h0010, 16'h4000, 16'h7FFF};
+    int unlisted_part[5] = '{'h807, 'h80D, 'h813, 'h81C, 'hFFF};
+    logic [31:0] words[8];
+    logic [1:0] status;
+
+    start_up();
+    install_spread(8, keys);
+    traffic(500, keys);
+
+    // Forwarding, back to back and with every kind
+    ring_wait_sent();
+    for (int i = 0; i < 4; i++) begin
+      queue_forward(ring_header(2'd0, 6'(1 + random_below(63)), 2'(random32()), 6'(random32()),
+                                16'(random32())), random32());
+      queue_forward(ring_header(2'd1, 6'(1 + random_below(63)), 2'(random32()), 6'(random32()),
+                                16'(random32())), random32());
+      queue_forward(ring_header(2'd2, 6'(random32()), 2'(random32()), 6'(random32()), 16'(random32())),
+                    random32());
+      queue_forward(ring_header(2'd3, 6'(random32()), 2'(random32()), 6'(random32()), 16'(random32())),
+                    random32());
+      ring_idle(random_below(3));
+    end
+    ring_idle(2);
+    ring_wait_sent();
+
+    // A request between two forwarded frames, with no idle word
+    response_state = RESPONSE_HEADER;
+    queue_forward(ring_header(2'd1, 6'd1, 2'd0, 6'd0, 16'h0002), 32'h12345678);
+    queue_request(1'b0, ID, 32'h0);
+    queue_forward(ring_header(2'd3, 6'd0, 2'd3, 6'h3F, 16'hFFFF), 32'h9ABCDEF0);
+    ring_idle(2);
+    ring_response(1'b0, ID, status, data, last_done);
+    if (status != 0 || data != ID_VALUE)
+      fail($sformatf("ring: ID between frames gave status %0d data %08h", status, data));
+    ring_wait_sent();
+    $display("CHECK ring forwarding: %0d words passed, hops reduced on requests only", ring_words_forwarded);
+
+    // Top registers
+    expect_read(ID, '1, ID_VALUE, "ID");
+    expect_read(STATUS, 32'h3F, 32'h28, "STATUS");
+    expect_read(BIST_FAIL, 32'h3F, 32'h0, "BIST_FAIL");
+    foreach (unlisted_top[i]) begin
+      ring_write(unlisted_top[i], random32());
+      expect_read(unlisted_top[i], '1, 32'h0, "unlisted top address");
+    end
+    foreach (unlisted_part[i]) begin
+      int p = random_below(8);
+      ring_write(part_address(p, unlisted_part[i]), random32());
+      expect_read(part_address(p, unlisted_part[i]), '1, 32'h0, "unlisted partition address");
+    end
+    for (int i = 0; i < 3; i++) begin
+      logic [31:0] value = random32();
+      ring_write(BIST_INJECT, value);
+      expect_read(BIST_INJECT, 32'h3F, value, "BIST_INJECT");
+    end
+    ring_write(BIST_INJECT, 32'h0);
+
+    // Partition registers: every partition decodes its own space
+    for (int p = 0; p < 8; p++) begin
+      words[p] = random32();
+      ring_write(part_address(p, STAGE_KEY0), words[p]);
+      stage_known[p] = 1'b0;
+    end
+    for (int p = 0; p < 8; p++)
+      expect_read(part_address(p, STAGE_KEY0), '1, words[p], "STAGE_KEY0");
+    for (int p = 0; p < 8; p += 3) begin
+      logic [31:0] value;
+      for (int i = 1; i < 4; i++) begin
+        value = random32();
+        ring_write(part_address(p, STAGE_KEY0 + i), value);
+        expect_read(part_address(p, STAGE_KEY0 + i), i == 3 ? 32'hFFFFFF : '1, value, "STAGE");
+      end
+      value = random32();
+      ring_write(part_address(p, ERR_INJECT), value);
+      expect_read(part_address(p, ERR_INJECT), 32'hFFFF, value, "ERR_INJECT");
+      ring_write(part_address(p, ERR_INJECT), 32'h0);
+      value = random32();
+      ring_write(part_address(p, PBIST_INJECT), value);
+      expect_read(part_address(p, PBIST_INJECT), 32'h3F, value, "PBIST_INJECT");
+      ring_write(part_address(p, PBIST_INJECT), 32'h0);
+      expect_read(part_address(p, PSTATUS), 32'h3FF, 32'h100, "PSTATUS");
+    end
+
+    // Slot writes keep the other slots of the row
+    for (int s = 2; s < 6; s++)
+      write_slot(6, 200, s, random32());
+    for (int s = 0; s < 8; s++)
+      expect_read(part_address(6, 200 * 8 + s), '1, tables.slot(6, 200, s), "SLOT");
+    write_slot(1, 255, 7, random32());
+    expect_read(part_address(1, 255 * 8 + 7), '1, tables.slot(1, 255, 7), "SLOT");
+    expect_read(part_address(1, 255 * 8 + 6), '1, tables.slot(1, 255, 6), "SLOT");
+    $display("CHECK ring registers: top registers, unlisted addresses, partition decode, slot read-modify-write");
+
+    drain();
+    check_counters(1'b1);
+    check_entry(tables.slot(hash_key(keys[0]).part, hash_key(keys[0]).bucket, 0)[30:18]);
+    $display("CHECK ring counters: lookup, hit, error and partition counters match");
+
+    // Status codes
+    expect_status(1'b1, part_address(0, PCONTROL), 32'h2, 2'd3, "PCONTROL write");
+    expect_status(1'b1, part_address(7, PCONTROL), 32'h1, 2'd3, "PCONTROL write");
+
+    // A second request while one is pending is discarded
+    ring_wait_sent();
+    response_state = RESPONSE_HEADER;
+    queue_request(1'b1, BIST_INJECT, 32'h11);
+    queue_request(1'b1, BIST_INJECT, 32'h22);
+    ring_idle(2);
+    ring_response(1'b1, BIST_INJECT, status, data, last_done);
+    if (status != 0)
+      fail($sformatf("ring: status %0d to the first of two requests", status));
+    ring_wait_sent();
+    repeat (40)
+      @(negedge ring_clk);
+    expect_read(BIST_INJECT, 32'h3F, 32'h11, "second request discarded");
+    ring_write(BIST_INJECT, 32'h0);
+
+    // Busy while a clear runs
+    command_clears = 1'b1;
+    command_phase = 0;
+    ring_write(CONTROL, 32'h2);
+    expect_status(1'b0, part_address(3, STAGE_KEY0), 32'h0, 2'd2, "read while busy");
+    expect_status(1'b1, part_address(3, 8), 32'h8000_0001, 2'd2, "slot write while busy");
+    do
+      ring_read(STATUS, status);
+    while (status[0]);
+    wait_ports_open();
+    expect_read(part_address(3, 8), '1, 32'h0, "slot after a busy write");
+    $display("CHECK ring status: refused PCONTROL, busy during clear, second request discarded");
+
+    // The ring while the core is in reset
+    @(negedge clk);
+    rst_n = 1'b0;
+    clk_wait(20);
+    expect_status(1'b0, ID, 32'h0, 2'd1, "read in core reset");
+    expect_status(1'b1, part_address(5, STAGE_KEY0), 32'h5, 2'd1, "write in core reset");
+    rst_n = 1'b1;
+    wait_ports_open();
+    expect_read(ID, '1, ID_VALUE, "ID after core reset");
+    $display("CHECK ring core reset: status 1 while the core is in reset, node answers afterwards");
+  endtask
+
+  // -------------------------------------------------------------------------
+
+  task automatic run_backpressure();
+    key_t slow[2];
+    key_t fast[$];
+    logic [12:0] ptr;
+    hash_t h;
+
+    start_up();
+
+    // Each port leads with a lookup of eight trips, then quick ones that must wait behind it
+    for (int p = 0; p < 2; p++) begin
+      int part = p == 0 ? 2 : 6;
+      slow[p] = key_in_empty_bucket(part);
+      h = hash_key(slow[p]);
+      for (int s = 0; s < 8; s++) begin
+        ptr = new_entry(part);
+        write_entry(ptr, s == 7 ? slow[p] : random_key(), new_action());
+        write_slot(part, h.bucket, s, slot_word(1'b1, ptr, h.digest));
+      end
+    end
+    for (int p = 0; p < 8; p++) begin
+      if (p != 2 && p != 6) begin
+        key_t key = key_in_part(p);
+        install(key, p, ptr);
+        fast.push_back(key);
+      end
+    end
+
+    reset_statistics();
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < 3; i++)
+        script[p].push_back(slow[p]);
+      for (int i = 0; i < 90; i++)
+        script[p].push_back(fast[random_below(fast.size())]);
+    end
+    drain();
+    for (int p = 0; p < 2; p++) begin
+      if (most_outstanding[p] != 64)
+        fail($sformatf("backpressure: port %0d reached %0d lookups in flight", p, most_outstanding[p]));
+      if (ready_low_full[p] == 0)
+        fail($sformatf("backpressure: port %0d never held ready low with 64 in flight", p));
+    end
+    $display("CHECK backpressure: both ports reached 64 in flight and held ready low for %0d and %0d cycles",
+             ready_low_full[0], ready_low_full[1]);
+  endtask
