@@ -10,7 +10,8 @@ with a failing case is listed below with the fix that went into the plan and
 the test or run that covers it. Rows 1 to 9 come from that review, and rows 10
 to 13 from a second review of the software rules, the test clocking and the
 error reporting. Row 14 was found afterwards by counting the response credit
-loop in the partition's RTL, and is still open. Bench runs are named as in doc/verification.rst.
+loop in the partition's RTL, and is still open. Bench runs are named by the
+testbench's ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +30,8 @@ loop in the partition's RTL, and is still open. Bench runs are named as in doc/v
      - medium
      - A retry excludes only the slots already verified false and reads the
        whole current bucket. A lookup makes at most eight verify trips.
-     - bench run ``false_hit``
+     - bench run ``false_hit`` (retries of up to eight trips). A move of
+       the key to a lower slot during the lookup is not yet written.
    * - 2
      - The SRAM has no write mask. Rewriting entry (K1, A1) to (K2, A2) word
        by word passes through (K1, A2), and a lookup of K1 that already holds
@@ -45,14 +47,16 @@ loop in the partition's RTL, and is still open. Bench runs are named as in doc/v
      - medium
      - Each port has a verify queue of index and pointer, issued oldest
        first. A hash-response credit goes back only while the queue has room.
-     - protocol model (doc/protocol_model.rst), bench run ``hot_partition``
+     - bench run ``hot_partition`` (a key-store bank out of credits).
+       Protocol model in doc/protocol_model.rst, not yet written.
    * - 4
      - The top holds about 7,000 to 9,500 flops, but 24 chains of 300 hold
        only 7,200.
      - high
      - The top has 32 chains, all on ``shift_clk0``. The first synthesis
        settles its flop and cell count.
-     - CI chain check, scan shift simulation (not yet written)
+     - floorplan check in CI (chain length and group), scan shift
+       simulation (not yet written)
    * - 5
      - A table clear starts while lookup L is in flight. L's key row in the
        top and the key-store row that its pointer names are both zeroed. An
@@ -62,7 +66,7 @@ loop in the partition's RTL, and is still open. Bench runs are named as in doc/v
      - Clear and BIST close both lookup ports, wait until both in-flight
        stores are empty, and reopen the ports when done. Clear touches only
        the partitions' tables.
-     - bench run ``commands``
+     - bench run ``commands`` (clear and BIST in mid-traffic)
    * - 6
      - A 2-cycle ``rst_n`` pulse arrives in mid-traffic. The top restarts
        while ``u_part0``, 3 cycles behind, still pops requests. Late credits
@@ -72,8 +76,8 @@ loop in the partition's RTL, and is still open. Bench runs are named as in doc/v
      - The core reset is stretched to at least 8 cycles, the partitions leave
        it before the top, and ``lkpN_ready`` stays low until every partition
        reports that it is out of reset.
-     - bench run ``core_reset`` (1- and 2-cycle pulses, a lookup in the first
-       cycle after ``lkpN_ready`` rises)
+     - bench run ``core_reset`` (1-, 2- and 60-cycle pulses in mid-traffic,
+       a lookup in the first cycle after ``lkpN_ready`` rises)
    * - 7
      - The phase of the shift divider is unknown at the pool's boundary and no
        port carries a shift clock, so the tester's scan data can race the
@@ -114,7 +118,8 @@ loop in the partition's RTL, and is still open. Bench runs are named as in doc/v
        entry and slot, starts the fence (``CONTROL`` bit 2), waits for
        ``STATUS`` bit 4 to fall, and only then clears the old slot and reuses
        the old entry.
-     - fence test of the bench
+     - bench run ``false_hit`` (a key moved within its bucket under the
+       fence). Reuse of an old entry under the fence is not yet written.
    * - 11
      - ``scan_en`` falls in the middle of a shift round. The staggered shift
        clocks stop at once, so some groups lose their last shift or take an
@@ -131,7 +136,7 @@ loop in the partition's RTL, and is still open. Bench runs are named as in doc/v
      - An access that meets a core reset ends with status 1. Both halves of
        the crossing return to idle, and a request is never executed twice
        ("Crossing to the core" in doc/interface.rst).
-     - bench run ``core_reset``
+     - bench run ``core_reset`` (ring accesses during a core reset)
    * - 13
      - Slot 1 names an uncorrectable entry and slot 5 holds K. The retry finds
        K, and its verify hit writes the result without the error, so
@@ -140,7 +145,8 @@ loop in the partition's RTL, and is still open. Bench runs are named as in doc/v
      - Each in-flight entry has a sticky error flag in flops. It clears at
        accept, is set by every uncorrectable verify, and drives
        ``resN_error`` at retire.
-     - bench run ``ecc``
+     - bench run ``ecc`` (an uncorrectable entry in slot 0, then the key in
+       slot 4)
    * - 14
      - A bank takes its response credit when it starts a lookup, two cycles
        before the response register, so the credit comes back about five
