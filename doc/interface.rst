@@ -504,7 +504,7 @@ Parameters
 =================  =======  ==================================================
 Name               Value    Meaning
 =================  =======  ==================================================
-``QUEUE_DEPTH``    8        Entries in each request queue (4 to 16 allowed)
+``QUEUE_DEPTH``    10       Entries in each request queue (4 to 16 allowed)
 ``RESP_CREDITS``   3        Response slots per partition, port and trip
 ``INFLIGHT``       64       Lookups in flight per port
 =================  =======  ==================================================

@@ -76,8 +76,10 @@ synthesis of ``emt_pool`` settles the figure, and its run record in runs/
 gives the count.
 
 The parameter that moves size most is ``QUEUE_DEPTH``, the depth of each
-per-port request queue at each bank. It is planned at 8, and any value from 4
-to 16 is accepted. It lives in the package ``emt_pkg`` with ``RESP_CREDITS``
+per-port request queue at each bank. Any value from 4 to 16 is accepted. We
+set it to 10, the depth whose partition comes nearest 20,000 cells: synthesis
+of the partition gave 17,824 cells at depth 8, 19,839 at 10 and 20,453 at 11
+(runs/part_queue_depth.rst). It lives in the package ``emt_pkg`` with ``RESP_CREDITS``
 and ``INFLIGHT``, because a hardened partition is instantiated without
 parameter overrides. Each partition learns its number from the 3-bit strap
 ``part_id``, tied at the top.
@@ -214,7 +216,7 @@ the issue queue fills. The backlog that one bank and port can absorb is
 ``QUEUE_DEPTH`` plus ``RESP_CREDITS``, so deeper queues lose fewer cycles.
 
 The specification expects at least 1.8 lookups per cycle at depth 8 and about
-1.6 at depth 4. Depth 16 costs 2,400 more flops in each partition for little
+1.6 at depth 4, so depth 10 keeps the goal. Depth 16 costs 2,400 more flops in each partition for little
 gain, because the banks are lightly loaded. The bench run ``workload``
 measures the figure at the chosen depth and reports it as
 ``bench_lookups_per_kcycle``. Depths 4 and 16 are not measured.

@@ -2,7 +2,7 @@
 package emt_pkg;
 
   // Sizing
-  localparam int QUEUE_DEPTH  = 8;
+  localparam int QUEUE_DEPTH  = 10;
   localparam int RESP_CREDITS = 3;
   localparam int INFLIGHT     = 64;
   localparam int PARTS        = 8;
