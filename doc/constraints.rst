@@ -123,18 +123,20 @@ scan ports, shift               1818 to     0 to 3636    the group's shift clock
 ==============================  ==========  ===========  ====================================
 
 The lookup, result and ring figures are the specification's. ``rst_n`` and
-``ring_rst_n`` have no budget. They are bounded by a maximum delay in
-``func`` and held at 1 in the test modes, and ``test_mode`` and ``scan_en``
-are held by case analysis in every mode. The scan ports
-carry no data outside ``shift``, but their paths exist, so they get a loose
-200 ps outside. That still leaves a partition's 462 ps plus about 220 ps of
-wire in the pool. In ``shift`` the tester drives a group's scan inputs and
-strobes its outputs at that group's falling shift clock edge, half a period
-(3636 ps) after the rise, as doc/clocking.rst describes. We allow the inputs
-to change from a quarter period on. This keeps every scan input well clear of the capturing edge, which matters
-because groups 1 to 3 have no register at the top and their ports count from
-the shift clock's edge without a reference pin. The scan ports of each group
-are timed against its own shift clock, with the top's chains in group 0.
+``ring_rst_n`` have no budget. They are bounded by a maximum delay in ``func``
+and held at 1 in the test modes, and ``test_mode`` and ``scan_en`` are held by
+case analysis in every mode.
+
+The scan ports carry no data outside ``shift``, but their paths exist, so they
+get a loose 200 ps outside. That still leaves a partition's 462 ps plus about
+220 ps of wire in the pool. In ``shift`` the tester drives a group's scan
+inputs and strobes its outputs at that group's falling shift clock edge, half
+a period (3636 ps) after the rise, as doc/clocking.rst describes. We allow the
+inputs to change from a quarter period on. This keeps every scan input well
+clear of the capturing edge, which matters because groups 1 to 3 have no
+register at the top and their ports count from the shift clock's edge without
+a reference pin. The scan ports of each group are timed against its own shift
+clock, with the top's chains in group 0.
 
 Lookup and scan inputs are driven by ``BUFx2_ASAP7_75t_R``, ``clk`` and
 ``ring_clk`` by ``BUFx4_ASAP7_75t_R``, and every output carries 4 fF.
