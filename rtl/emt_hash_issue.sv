@@ -1,0 +1,169 @@
+// Hash request issue of one port. New lookups leave in allocation order from
+// a short queue, and a retry, whose hash fields are read back from the key
+// high file, goes ahead of every new lookup.
+module emt_hash_issue
+  import emt_pkg::*;
+#(
+  parameter int NEW_DEPTH = 4
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+
+  // New lookups, in allocation order
+  input  logic                new_push,
+  input  logic [28:0]         new_fields,
+  output logic                new_pop,
+
+  // Retries
+  input  logic                retry_push,
+  input  logic [ID_W-1:0]     retry_push_id,
+  output logic                retry_read_request,
+  input  logic                retry_read_grant,
+  output logic [ID_W-1:0]     retry_read_id,
+  input  logic [28:0]         retry_read_fields,
+  output logic [ID_W-1:0]     retry_mask_id,
+  input  logic [SLOTS-1:0]    retry_mask,
+
+  // Crossbar 1 launch
+  output logic                hreq_valid,
+  output logic [ID_W-1:0]     hreq_id,
+  output logic [PART_W-1:0]   hreq_part,
+  output logic [BUCKET_W-1:0] hreq_bucket,
+  output logic [DIGEST_W-1:0] hreq_digest,
+  output logic [SLOTS-1:0]    hreq_mask,
+  input  logic [PARTS-1:0]    hreq_credit
+);
+
+  logic [28:0]      new_head;
+  logic             new_empty;
+  logic [ID_W-1:0]  issue_index;
+
+  logic [ID_W-1:0]  retry_head;
+  logic             retry_empty;
+  logic             read_pending;
+  logic             staged;
+  logic [ID_W-1:0]  staged_id;
+  logic [28:0]      staged_fields;
+
+  logic [PARTS-1:0] credit_available;
+  logic [PARTS-1:0] credit_take;
+  logic             retry_launch;
+  logic             new_launch;
+  logic             retry_waiting;
+
+  // New lookups
+  emt_lookup_port_fifo #(
+    .WIDTH (29),
+    .DEPTH (NEW_DEPTH)
+  ) u_new (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (new_push),
+    .push_data (new_fields),
+    .pop       (new_pop),
+    .head      (new_head),
+    .empty     (new_empty)
+  );
+
+  // Retries wait here for the key high read port
+  emt_lookup_port_fifo #(
+    .WIDTH (ID_W),
+    .DEPTH (INFLIGHT)
+  ) u_retry (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (retry_push),
+    .push_data (retry_push_id),
+    .pop       (read_pending),
+    .head      (retry_head),
+    .empty     (retry_empty)
+  );
+
+  assign retry_read_request = !retry_empty && !read_pending && !staged;
+  assign retry_read_id      = retry_head;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+      staged       <= 1'b0;
+    end else begin
+      read_pending <= retry_read_grant;
+      if (read_pending)
+        staged <= 1'b1;
+      else if (retry_launch)
+        staged <= 1'b0;
+    end
+  end
+
+  // The head leaves the queue a cycle after its read, off the grant's path
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      staged_id     <= retry_head;
+      staged_fields <= retry_read_fields;
+    end
+  end
+
+  assign retry_mask_id = staged_id;
+
+  // Credits of the partitions' hash queues
+  for (genvar part = 0; part < PARTS; part++) begin : g_credit
+    emt_credit_counter #(
+      .CREDITS (QUEUE_DEPTH)
+    ) u_credit (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .credit_pulse (hreq_credit[part]),
+      .take         (credit_take[part]),
+      .available    (credit_available[part])
+    );
+  end
+
+  // Issue choice
+  assign retry_waiting = !retry_empty || read_pending || staged;
+  assign retry_launch  = staged && credit_available[staged_fields[2:0]];
+  assign new_launch    = !retry_waiting && !new_empty && credit_available[new_head[2:0]];
+  assign new_pop       = new_launch;
+
+  always_comb begin
+    credit_take = '0;
+    if (retry_launch)
+      credit_take[staged_fields[2:0]] = 1'b1;
+    else if (new_launch)
+      credit_take[new_head[2:0]] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      issue_index <= '0;
+    else if (new_launch)
+      issue_index <= issue_index + 1'b1;
+  end
+
+  // Launch register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hreq_valid  <= 1'b0;
+      hreq_id     <= '0;
+      hreq_part   <= '0;
+      hreq_bucket <= '0;
+      hreq_digest <= '0;
+      hreq_mask   <= '0;
+    end else begin
+      hreq_valid <= retry_launch || new_launch;
+      if (retry_launch) begin
+        hreq_id     <= staged_id;
+        hreq_part   <= staged_fields[2:0];
+        hreq_bucket <= staged_fields[10:3];
+        hreq_digest <= staged_fields[28:11];
+        hreq_mask   <= retry_mask;
+      end else if (new_launch) begin
+        hreq_id     <= issue_index;
+        hreq_part   <= new_head[2:0];
+        hreq_bucket <= new_head[10:3];
+        hreq_digest <= new_head[28:11];
+        hreq_mask   <= '0;
+      end
+    end
+  end
+
+endmodule
