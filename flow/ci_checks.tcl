@@ -93,12 +93,22 @@ if {$::env(CHECK_STAGE) eq "floorplan"} {
   # Every endpoint constrained, every register clocked, no loop
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+  # Notes of the timer that are no setup fault (CHECK_SETUP_NOTES, given by
+  # the tool layer) are passed over. The pool ties each partition's part_id,
+  # and the timer notes that a block model may hide gates that switch together.
+  set notes {}
+  if {[info exists ::env(CHECK_SETUP_NOTES)]} {
+    set notes $::env(CHECK_SETUP_NOTES)
+  }
   set report {}
   foreach line [split [sta::redirect_string_end] "\n"] {
-    # The pool ties each partition's part_id, and the timer notes that a
-    # block model may hide gates that the ties switch together. That note is
-    # no setup fault, so it is passed over here.
-    if {[string trim $line] ne "" && ![string match "*STA-3793*" $line]} {
+    set note 0
+    foreach code $notes {
+      if {[string match "*$code*" $line]} {
+        set note 1
+      }
+    }
+    if {[string trim $line] ne "" && !$note} {
       lappend report $line
     }
   }
