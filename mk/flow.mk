@@ -64,8 +64,7 @@ $(PART_RESULTS)/3_3_place_gp.odb: $(PART_BUILD)/global_place.stamp
 PART_CHECK_ENV = CHECK_ODB=$(PART_RESULTS)/3_3_place_gp.odb \
   CHECK_FLOORPLAN_ODB=$(PART_RESULTS)/2_floorplan.odb \
   CHECK_SDC=$(PART_RESULTS)/2_floorplan.sdc \
-  CHECK_LIBS='$(SS_LIBS) $(ASAP7_LIB_DIR)/fakeram_256x128.lib' \
-  CHECK_CHAINS=$(PART_REPORTS)/scan_chains.tsv
+  CHECK_LIBS='$(SS_LIBS) $(ASAP7_LIB_DIR)/fakeram_256x128.lib'
 
 ci-place: $(PART_RESULTS)/3_3_place_gp.odb
 	$(call run-layout-script,flow/ci_checks.tcl,$(PART_BUILD)/ci_floorplan.log,$(PART_CHECK_ENV) CHECK_STAGE=floorplan)
