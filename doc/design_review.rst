@@ -114,7 +114,7 @@ testbench's ``+test=`` argument.
        a verify of K waiting in a queue reads the old entry after software
        has copied K to a new slot and entry and reused the old entry.
      - medium
-     - Software follows "Moving a key" in doc/interface.rst. It writes the new
+     - Software follows "Moving or deleting a key" in doc/interface.rst. It writes the new
        entry and slot, starts the fence (``CONTROL`` bit 2), waits for
        ``STATUS`` bit 4 to fall, and only then clears the old slot and reuses
        the old entry.

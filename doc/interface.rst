@@ -352,17 +352,24 @@ not yet left the pool:
 * **Clear and BIST.** These wait for both ports to drain, so no lookup sees a
   half-cleared table (see below).
 
-Moving a key
-~~~~~~~~~~~~
+Moving or deleting a key
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 Software that moves key K to another slot or entry must keep the old slot and
 the old entry unchanged until every lookup accepted before the new slot's
-write has presented its result. The fence does this: write the new entry and
+write has presented its result. Likewise, an entry whose key was deleted (its
+slot cleared) may be written with another key or action only after every
+lookup accepted before the delete has presented its result. Otherwise a lookup
+that already holds the old pointer can return the action written after the
+delete. The fence does this: write the new entry and
 the new slot, write ``CONTROL`` bit 2, read ``STATUS`` until bit 4 is 0, then
 clear the old slot and reuse the old entry. The fence records how many
 lookups each port has accepted when it starts, and ``STATUS`` bit 4 falls
 when all of them have been presented. Lookups accepted after the fence starts
-do not hold it up.
+do not hold it up. A delete is followed by the same fence before its entry is
+reused. A slot or entry write's ring response leaves only after the row write
+has taken effect in the SRAM, so a fence started after that response covers
+every lookup that could have seen the old contents.
 
 Without the fence a lookup of K can miss. Example: slot 2 holds key J and
 slot 5 holds K with equal digests. A lookup of K gets slot 2 with ``more`` =

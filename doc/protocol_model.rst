@@ -152,7 +152,7 @@ retry waits in the hash queue. Software deletes key 1 and then moves key 0
 from slot 1 into slot 0 without a fence. The retry excludes slot 0, finds
 slot 1 invalid, and returns a miss, although key 0 was in the table in every
 state. A mask that excludes only slots verified false does not prevent this.
-The fence does, as stated in the interface document ("Moving a key"). The
+The fence does, as stated in the interface document ("Moving or deleting a key"). The
 checker finds it within 285,149 states when the fence is removed
 (``SOFTWARE_FENCE`` false). Testbench case: bench run
 ``move_into_verified_slot``.
