@@ -119,9 +119,16 @@ module emt_hash_issue
   end
 
   // Issue choice
+  // A new lookup that finds the queue empty leaves straight from the CRC,
+  // and still passes through the queue in the same cycle.
+  logic        new_waiting;
+  logic [28:0] new_next;
+
+  assign new_waiting   = !new_empty || new_push;
+  assign new_next      = new_empty ? new_fields : new_head;
   assign retry_waiting = !retry_empty || read_pending || staged;
   assign retry_launch  = staged && credit_available[staged_fields[2:0]];
-  assign new_launch    = !retry_waiting && !new_empty && credit_available[new_head[2:0]];
+  assign new_launch    = !retry_waiting && new_waiting && credit_available[new_next[2:0]];
   assign new_pop       = new_launch;
 
   always_comb begin
@@ -129,7 +136,7 @@ module emt_hash_issue
     if (retry_launch)
       credit_take[staged_fields[2:0]] = 1'b1;
     else if (new_launch)
-      credit_take[new_head[2:0]] = 1'b1;
+      credit_take[new_next[2:0]] = 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -158,9 +165,9 @@ module emt_hash_issue
         hreq_mask   <= retry_mask;
       end else if (new_launch) begin
         hreq_id     <= issue_index;
-        hreq_part   <= new_head[2:0];
-        hreq_bucket <= new_head[10:3];
-        hreq_digest <= new_head[28:11];
+        hreq_part   <= new_next[2:0];
+        hreq_bucket <= new_next[10:3];
+        hreq_digest <= new_next[28:11];
         hreq_mask   <= '0;
       end
     end

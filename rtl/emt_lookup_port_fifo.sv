@@ -49,6 +49,6 @@ module emt_lookup_port_fifo #(
   assign empty = count == '0;
 
   no_overflow: assert property (@(posedge clk) disable iff (!rst_n) push |-> (int'(count) < DEPTH || pop));
-  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) pop |-> !empty);
+  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) pop |-> (!empty || push));
 
 endmodule

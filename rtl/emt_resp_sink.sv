@@ -14,12 +14,9 @@ module emt_resp_sink #(
   output logic [WIDTH-1:0]       take_data
 );
 
-  localparam int PART_W = $clog2(PARTS);
-
   logic [PARTS-1:0] waiting;
   logic [WIDTH-1:0] head [PARTS];
   logic [PARTS-1:0] grant;
-  logic [PART_W-1:0] last;
 
   // Slots, written straight from the crossing
   for (genvar part = 0; part < PARTS; part++) begin : g_slots
@@ -41,20 +38,16 @@ module emt_resp_sink #(
     assign waiting[part] = !empty;
   end
 
-  // Round-robin pick, starting after the last partition served
-  always_comb begin
-    logic              found;
-    logic [PART_W-1:0] candidate;
-    grant = '0;
-    found = 1'b0;
-    for (int offset = 1; offset <= PARTS; offset++) begin
-      candidate = last + PART_W'(offset);
-      if (!found && waiting[candidate] && take_enable) begin
-        grant[candidate] = 1'b1;
-        found = 1'b1;
-      end
-    end
-  end
+  // Round-robin pick: the lowest waiting partition above the last one
+  // served, else the lowest waiting one
+  logic [PARTS-1:0] request;
+  logic [PARTS-1:0] request_above;
+  logic [PARTS-1:0] above_last;
+
+  assign request       = take_enable ? waiting : '0;
+  assign request_above = request & above_last;
+  assign grant         = request_above != '0 ? request_above & (~request_above + 1'b1)
+                                             : request & (~request + 1'b1);
 
   always_comb begin
     take_data = '0;
@@ -68,14 +61,12 @@ module emt_resp_sink #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last       <= PART_W'(PARTS - 1);
+      above_last <= '0;
       rsp_credit <= '0;
     end else begin
       rsp_credit <= grant;
-      for (int part = 0; part < PARTS; part++) begin
-        if (grant[part])
-          last <= PART_W'(part);
-      end
+      if (grant != '0)
+        above_last <= ~((grant << 1) - 1'b1);
     end
   end
 

@@ -68,7 +68,6 @@ module emt_verify_issue
   end
 
   // Oldest hit, or the hit taken now when none waits
-  logic               candidate;
   logic [ID_W-1:0]    candidate_id;
   logic [PTR_W-1:0]   candidate_ptr;
   logic [PARTS-1:0]   credit_available;
@@ -77,7 +76,6 @@ module emt_verify_issue
   logic               verify_grant;
   logic               retry_preferred;
 
-  assign candidate     = !queue_empty || hash_take;
   assign candidate_id  = queue_empty ? hash_id : queue_id[head];
   assign candidate_ptr = queue_empty ? hash_ptr : queue_ptr[head];
 
@@ -95,7 +93,10 @@ module emt_verify_issue
     assign credit_take[part] = verify_grant && candidate_ptr[12:10] == PART_W'(part);
   end
 
-  assign verify_request = candidate && credit_available[candidate_ptr[12:10]];
+  // A hit taken now is read at once only while every partition has a
+  // credit, which keeps the pointer's credit lookup off that late path.
+  assign verify_request = queue_empty ? hash_take && &credit_available
+                                      : credit_available[queue_ptr[head][12:10]];
 
   // Key read port, round-robin between verify and retry
   assign verify_grant     = verify_request && !(retry_read_request && retry_preferred);
