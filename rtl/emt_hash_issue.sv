@@ -1,6 +1,7 @@
 // Hash request issue of one port. New lookups leave in allocation order from
-// a short queue, and a retry, whose hash fields are read back from the key
-// high file, goes ahead of every new lookup.
+// a short queue. A retry waits in its own queue until its partition has a
+// hash credit and it wins the key read port, and then launches from the key
+// high file's read data ahead of every new lookup.
 module emt_hash_issue
   import emt_pkg::*;
 #(
@@ -17,12 +18,12 @@ module emt_hash_issue
   // Retries
   input  logic                retry_push,
   input  logic [ID_W-1:0]     retry_push_id,
+  output logic [ID_W-1:0]     retry_head_id,
+  input  logic [PART_W-1:0]   retry_part,
+  input  logic [SLOTS-1:0]    retry_mask,
   output logic                retry_read_request,
   input  logic                retry_read_grant,
-  output logic [ID_W-1:0]     retry_read_id,
   input  logic [28:0]         retry_read_fields,
-  output logic [ID_W-1:0]     retry_mask_id,
-  input  logic [SLOTS-1:0]    retry_mask,
 
   // Crossbar 1 launch
   output logic                hreq_valid,
@@ -38,18 +39,12 @@ module emt_hash_issue
   logic             new_empty;
   logic [ID_W-1:0]  issue_index;
 
-  logic [ID_W-1:0]  retry_head;
   logic             retry_empty;
   logic             read_pending;
-  logic             staged;
-  logic [ID_W-1:0]  staged_id;
-  logic [28:0]      staged_fields;
 
   logic [PARTS-1:0] credit_available;
   logic [PARTS-1:0] credit_take;
-  logic             retry_launch;
   logic             new_launch;
-  logic             retry_waiting;
 
   // New lookups
   emt_lookup_port_fifo #(
@@ -65,7 +60,8 @@ module emt_hash_issue
     .empty     (new_empty)
   );
 
-  // Retries wait here for the key high read port
+  // Retries. The head leaves the queue a cycle after its read, which keeps
+  // the grant off the queue's pointers.
   emt_lookup_port_fifo #(
     .WIDTH (ID_W),
     .DEPTH (INFLIGHT)
@@ -75,35 +71,18 @@ module emt_hash_issue
     .push      (retry_push),
     .push_data (retry_push_id),
     .pop       (read_pending),
-    .head      (retry_head),
+    .head      (retry_head_id),
     .empty     (retry_empty)
   );
 
-  assign retry_read_request = !retry_empty && !read_pending && !staged;
-  assign retry_read_id      = retry_head;
+  assign retry_read_request = !retry_empty && !read_pending && credit_available[retry_part];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       read_pending <= 1'b0;
-      staged       <= 1'b0;
-    end else begin
+    else
       read_pending <= retry_read_grant;
-      if (read_pending)
-        staged <= 1'b1;
-      else if (retry_launch)
-        staged <= 1'b0;
-    end
   end
-
-  // The head leaves the queue a cycle after its read, off the grant's path
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      staged_id     <= retry_head;
-      staged_fields <= retry_read_fields;
-    end
-  end
-
-  assign retry_mask_id = staged_id;
 
   // Credits of the partitions' hash queues
   for (genvar part = 0; part < PARTS; part++) begin : g_credit
@@ -118,23 +97,21 @@ module emt_hash_issue
     );
   end
 
-  // Issue choice
-  // A new lookup that finds the queue empty leaves straight from the CRC,
-  // and still passes through the queue in the same cycle.
+  // New lookups wait while any retry of the port waits. A new lookup that
+  // finds the queue empty leaves straight from the CRC, and still passes
+  // through the queue in the same cycle.
   logic        new_waiting;
   logic [28:0] new_next;
 
-  assign new_waiting   = !new_empty || new_push;
-  assign new_next      = new_empty ? new_fields : new_head;
-  assign retry_waiting = !retry_empty || read_pending || staged;
-  assign retry_launch  = staged && credit_available[staged_fields[2:0]];
-  assign new_launch    = !retry_waiting && new_waiting && credit_available[new_next[2:0]];
-  assign new_pop       = new_launch;
+  assign new_waiting = !new_empty || new_push;
+  assign new_next    = new_empty ? new_fields : new_head;
+  assign new_launch  = retry_empty && !read_pending && new_waiting && credit_available[new_next[2:0]];
+  assign new_pop     = new_launch;
 
   always_comb begin
     credit_take = '0;
-    if (retry_launch)
-      credit_take[staged_fields[2:0]] = 1'b1;
+    if (retry_read_grant)
+      credit_take[retry_part] = 1'b1;
     else if (new_launch)
       credit_take[new_next[2:0]] = 1'b1;
   end
@@ -156,12 +133,12 @@ module emt_hash_issue
       hreq_digest <= '0;
       hreq_mask   <= '0;
     end else begin
-      hreq_valid <= retry_launch || new_launch;
-      if (retry_launch) begin
-        hreq_id     <= staged_id;
-        hreq_part   <= staged_fields[2:0];
-        hreq_bucket <= staged_fields[10:3];
-        hreq_digest <= staged_fields[28:11];
+      hreq_valid <= read_pending || new_launch;
+      if (read_pending) begin
+        hreq_id     <= retry_head_id;
+        hreq_part   <= retry_read_fields[2:0];
+        hreq_bucket <= retry_read_fields[10:3];
+        hreq_digest <= retry_read_fields[28:11];
         hreq_mask   <= retry_mask;
       end else if (new_launch) begin
         hreq_id     <= issue_index;

@@ -14,6 +14,7 @@ module emt_inflight
   input  logic                init_valid,
   input  logic [ID_W-1:0]     init_index,
   input  logic [TAG_W-1:0]    init_tag,
+  input  logic [PART_W-1:0]   init_part,
 
   input  logic                hash_take,
   input  logic [ID_W-1:0]     hash_id,
@@ -28,7 +29,8 @@ module emt_inflight
 
   output logic                retry_push,
   output logic [ID_W-1:0]     retry_push_id,
-  input  logic [ID_W-1:0]     retry_mask_id,
+  input  logic [ID_W-1:0]     retry_head_id,
+  output logic [PART_W-1:0]   retry_part,
   output logic [SLOTS-1:0]    retry_mask,
 
   output logic                result_re,
@@ -49,6 +51,7 @@ module emt_inflight
   localparam int COUNT_W = $clog2(INFLIGHT + 1);
 
   logic [TAG_W-1:0]  tag   [INFLIGHT];
+  logic [PART_W-1:0] part  [INFLIGHT];
   logic [SLOTS-1:0]  mask  [INFLIGHT];
   logic [SLOT_W-1:0] slot  [INFLIGHT];
   logic [INFLIGHT-1:0] more;
@@ -115,7 +118,8 @@ module emt_inflight
   assign verify_retry  = verify_missed && more[verify_missed_id];
   assign retry_push    = verify_retry;
   assign retry_push_id = verify_missed_id;
-  assign retry_mask    = mask[retry_mask_id];
+  assign retry_part    = part[retry_head_id];
+  assign retry_mask    = mask[retry_head_id];
 
   // Entry flops
   always_ff @(posedge clk) begin
@@ -136,6 +140,7 @@ module emt_inflight
   always_ff @(posedge clk) begin
     if (init_valid) begin
       tag[init_index]   <= init_tag;
+      part[init_index]  <= init_part;
       mask[init_index]  <= '0;
       hit[init_index]   <= 1'b0;
       error[init_index] <= 1'b0;

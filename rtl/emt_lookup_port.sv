@@ -187,11 +187,11 @@ module emt_lookup_port
   // Hash trip
   logic              retry_push;
   logic [ID_W-1:0]   retry_push_id;
+  logic [ID_W-1:0]   retry_head_id;
+  logic [PART_W-1:0] retry_part;
+  logic [SLOTS-1:0]  retry_mask;
   logic              retry_read_request;
   logic              retry_read_grant;
-  logic [ID_W-1:0]   retry_read_id;
-  logic [ID_W-1:0]   retry_mask_id;
-  logic [SLOTS-1:0]  retry_mask;
 
   emt_hash_issue #(
     .NEW_DEPTH (NEW_DEPTH)
@@ -203,12 +203,12 @@ module emt_lookup_port
     .new_pop            (new_pop),
     .retry_push         (retry_push),
     .retry_push_id      (retry_push_id),
+    .retry_head_id      (retry_head_id),
+    .retry_part         (retry_part),
+    .retry_mask         (retry_mask),
     .retry_read_request (retry_read_request),
     .retry_read_grant   (retry_read_grant),
-    .retry_read_id      (retry_read_id),
     .retry_read_fields  (key_high_rdata[60:32]),
-    .retry_mask_id      (retry_mask_id),
-    .retry_mask         (retry_mask),
     .hreq_valid         (hreq_valid),
     .hreq_id            (hreq_id),
     .hreq_part          (hreq_part),
@@ -265,7 +265,7 @@ module emt_lookup_port
     .hash_ptr           (hash_ptr),
     .hash_take_enable   (hash_take_enable),
     .retry_read_request (retry_read_request),
-    .retry_read_id      (retry_read_id),
+    .retry_read_id      (retry_head_id),
     .retry_read_grant   (retry_read_grant),
     .key_low_re         (key_low_re),
     .key_high_re        (key_high_re),
@@ -328,6 +328,7 @@ module emt_lookup_port
     .init_valid    (in_valid),
     .init_index    (in_index),
     .init_tag      (in_tag),
+    .init_part     (in_crc[2:0]),
     .hash_take     (hash_take),
     .hash_id       (hash_id),
     .hash_hit      (hash_hit),
@@ -339,7 +340,8 @@ module emt_lookup_port
     .verify_error  (verify_error),
     .retry_push    (retry_push),
     .retry_push_id (retry_push_id),
-    .retry_mask_id (retry_mask_id),
+    .retry_head_id (retry_head_id),
+    .retry_part    (retry_part),
     .retry_mask    (retry_mask),
     .result_re     (result_re),
     .result_raddr  (result_raddr),
