@@ -75,14 +75,26 @@ module emt_hash_issue
     .empty     (retry_empty)
   );
 
-  assign retry_read_request = !retry_empty && !read_pending && credit_available[retry_part];
+  // The request is registered to keep the head's partition and credit
+  // lookup off the read port's arbitration. It stays true in the next cycle
+  // because the head does not move and no other request takes a hash credit
+  // while a retry waits.
+  logic retry_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       read_pending <= 1'b0;
-    else
+      retry_ready  <= 1'b0;
+    end else begin
       read_pending <= retry_read_grant;
+      retry_ready  <= !retry_empty && !read_pending && !retry_read_grant && credit_available[retry_part];
+    end
   end
+
+  assign retry_read_request = retry_ready;
+
+  ready_retry_has_credit: assert property (@(posedge clk) disable iff (!rst_n)
+    retry_ready |-> !retry_empty && !read_pending && credit_available[retry_part]);
 
   // Credits of the partitions' hash queues
   for (genvar part = 0; part < PARTS; part++) begin : g_credit
