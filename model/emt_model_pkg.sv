@@ -198,8 +198,10 @@ package emt_model_pkg;
       return b[32*number +: 32];
     endfunction
 
+    // A write is logged when its request is sent, with no end until its
+    // response has come back.
     function void write_slot(int part, int index, int number, logic [31:0] value,
-                             realtime t_issue, realtime t_done);
+                             realtime t_issue, realtime t_done = 1.0e18);
       int id = part * 256 + index;
       bucket_t b = bucket(part, index);
       b[32*number +: 32] = value;
@@ -207,9 +209,18 @@ package emt_model_pkg;
       bucket_log[id].push_back('{t_issue, t_done, b});
     endfunction
 
-    function void write_row(int ptr, row_t value, realtime t_issue, realtime t_done);
+    function void slot_written(int part, int index, realtime t_done);
+      int id = part * 256 + index;
+      bucket_log[id][bucket_log[id].size() - 1].t_done = t_done;
+    endfunction
+
+    function void write_row(int ptr, row_t value, realtime t_issue, realtime t_done = 1.0e18);
       row_now[ptr] = value;
       row_log[ptr].push_back('{t_issue, t_done, {128'd0, value}});
+    endfunction
+
+    function void row_written(int ptr, realtime t_done);
+      row_log[ptr][row_log[ptr].size() - 1].t_done = t_done;
     endfunction
 
     // Clear and BIST leave every table at zero
@@ -330,6 +341,34 @@ package emt_model_pkg;
         counts_exact = 1'b0;
       else
         count_trips(key);
+    endfunction
+
+    // Write history of a key's bucket and of the entries it names, for failure reports
+    function string history(key_t key);
+      hash_t h = hash_key(key);
+      int id = h.part * 256 + h.bucket;
+      string text = $sformatf("partition %0d bucket %0d digest %05h", h.part, h.bucket, h.digest);
+      if (bucket_log.exists(id))
+        foreach (bucket_log[id][k])
+          text = {text, $sformatf("\n  bucket write %0t..%0t:", bucket_log[id][k].t_issue, bucket_log[id][k].t_done),
+                  slots_text(bucket_log[id][k].value)};
+      for (int s = 0; s < 8; s++) begin
+        logic [31:0] w = bucket(h.part, h.bucket)[32*s +: 32];
+        int ptr = int'(w[30:18]);
+        if (w[31] && row_log.exists(ptr))
+          foreach (row_log[ptr][k])
+            text = {text, $sformatf("\n  entry %04h write %0t..%0t: key %024h action %06h", ptr,
+                                    row_log[ptr][k].t_issue, row_log[ptr][k].t_done,
+                                    row_log[ptr][k].value[95:0], row_log[ptr][k].value[119:96])};
+      end
+      return text;
+    endfunction
+
+    static function string slots_text(logic [255:0] value);
+      string text = "";
+      for (int s = 0; s < 8; s++)
+        text = {text, $sformatf(" %08h", value[32*s +: 32])};
+      return text;
     endfunction
 
     function void reset_counts();

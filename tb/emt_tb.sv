@@ -136,6 +136,7 @@ module emt_tb;
     void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    keep_going = $test$plusargs("keep_going");
     if (test_name == "ring")
       ring_ns = 5.0;
     void'($value$plusargs("ring_ns=%f", ring_ns));
@@ -194,11 +195,19 @@ module emt_tb;
   realtime         response_time;
   int unsigned     ring_words_forwarded = 0;
 
+  logic ring_reset_sampled = 1'b0;
+
+  always @(posedge ring_clk)
+    ring_reset_sampled <= ring_rst_n;
+
   always @(negedge ring_clk) begin
     ring_cycle++;
+    if ($test$plusargs("trace_ring") && (ring_out_valid || ring_in_valid))
+      $display("TRACE ring %0d rst %0d in %0d %08h out %0d %08h state %0d", ring_cycle, ring_reset_sampled,
+               ring_in_valid, ring_in_data, ring_out_valid, ring_out_data, response_state);
 
     // Reset of the ring node: everything on the ring is lost
-    if (!ring_rst_n) begin
+    if (!ring_reset_sampled) begin
       ring_reset_cycles++;
       forwards.delete();
       if (response_state == RESPONSE_HEADER || response_state == RESPONSE_DATA)
@@ -405,14 +414,17 @@ module emt_tb;
       end
     end
     stage_known[part] = 1'b1;
+    ring_wait_sent();
+    tables.write_row(int'(ptr), entry_row(key, action) ^ injection_mask(injection[part]), $realtime);
     ring_write(part_address(part, ENTRY_WRITE), {22'd0, ptr[9:0]});
-    tables.write_row(int'(ptr), entry_row(key, action) ^ injection_mask(injection[part]), last_issue,
-                     last_done);
+    tables.row_written(int'(ptr), last_done);
   endtask
 
   task automatic write_slot(int part, int bucket, int number, logic [31:0] value);
+    ring_wait_sent();
+    tables.write_slot(part, bucket, number, value, $realtime);
     ring_write(part_address(part, bucket * 8 + number), value);
-    tables.write_slot(part, bucket, number, value, last_issue, last_done);
+    tables.slot_written(part, bucket, last_done);
   endtask
 
   // Entries are handed out across a partition's four SRAMs
@@ -607,6 +619,9 @@ module emt_tb;
     logic [1:0] status;
     logic [31:0] data;
     attempts = 0;
+    while (!ring_reset_sampled)
+      @(negedge ring_clk);
+    @(negedge ring_clk);
     forever begin
       int unsigned guard = 0;
       attempts++;
@@ -831,6 +846,8 @@ module emt_tb;
     $display("FIGURE cycles %0d", cycle);
     if (failures == 0)
       $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d failures", failures);
     $finish;
   end
 

@@ -14,11 +14,13 @@ package emt_tb_pkg;
 
   int unsigned cycle = 0;
   int unsigned failures = 0;
+  bit          keep_going = 1'b0;
 
   function automatic void fail(string message);
     $display("BENCH FAIL %s (cycle %0d, %0t)", message, cycle, $realtime);
     failures++;
-    $finish;
+    if (!keep_going || failures >= 20)
+      $finish;
   endfunction
 
   // Random numbers of our own, so that every simulator draws the same

@@ -28,6 +28,7 @@ module emt_tb_port #(
 
   lookup_t in_flight [$];
   logic    ready_before;
+  logic    reset_sampled;
   bit      reset_seen;
   bit      reset_acted;
   int unsigned reset_low_edge_local;
@@ -38,6 +39,7 @@ module emt_tb_port #(
     lkp_key = '0;
     lkp_tag = '0;
     ready_before = 1'b0;
+    reset_sampled = 1'b1;
     reset_seen = 1'b0;
     reset_acted = 1'b0;
     reset_low_edge_local = 0;
@@ -71,9 +73,12 @@ module emt_tb_port #(
         found = 1'b1;
       list = {list, " {", describe(allowed[i]), "}"};
     end
-    if (!found)
+    if (!found) begin
+      $display("accepted at %0t, presented at %0t, %s", head.time_accepted, edge_time,
+               tables.history(head.key));
       fail($sformatf("port %0d: key %024h tag %02h gave %s, allowed%s", PORT, head.key,
                      head.tag, describe(seen), list));
+    end
 
     if (res_hit) begin
       hits[PORT]++;
@@ -87,6 +92,10 @@ module emt_tb_port #(
       worst_latency[PORT] = e - head.edge_number;
   endtask
 
+  // rst_n as the design sampled it at the last rising edge
+  always @(posedge clk)
+    reset_sampled <= rst_n;
+
   always @(negedge clk) begin
     int unsigned e;
     bit accept;
@@ -94,14 +103,14 @@ module emt_tb_port #(
     accept = lkp_valid && ready_before;
 
     // Core reset as seen at the port
-    if (!rst_n && !(reset_seen && release_edge_local == 0)) begin
+    if (!reset_sampled && !(reset_seen && release_edge_local == 0)) begin
       reset_seen = 1'b1;
       reset_acted = 1'b0;
-      reset_low_edge_local = e + 1;
+      reset_low_edge_local = e;
       release_edge_local = 0;
     end
-    if (rst_n && reset_seen && release_edge_local == 0)
-      release_edge_local = e + 1;
+    if (reset_sampled && reset_seen && release_edge_local == 0)
+      release_edge_local = e;
 
     // Results and in-flight count of the cycle before edge e
     if (judging) begin

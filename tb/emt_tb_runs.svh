@@ -304,6 +304,14 @@
     end
     drain();
     scan_noise = 1'b0;
+
+    // Tables read back as written
+    for (int i = 0; i < 8; i++) begin
+      hash_t h = hash_key(keys[i]);
+      for (int s = 0; s < 8; s++)
+        expect_read(part_address(h.part, h.bucket * 8 + s), '1, tables.slot(h.part, h.bucket, s), "SLOT read-back");
+      check_entry(entries[i]);
+    end
     if (hits[0] + hits[1] == 0 || hits[0] + hits[1] == presented[0] + presented[1])
       fail("rewrite: traffic saw only hits or only misses");
     $display("CHECK rewrite: %0d table writes under traffic and scan noise, %0d results (%0d hits) all allowed",
