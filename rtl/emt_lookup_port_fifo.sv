@@ -45,7 +45,16 @@ module emt_lookup_port_fifo #(
       entry[write_ptr] <= push_data;
   end
 
-  assign head  = entry[read_ptr];
+  // Select only existing entries, so a depth that is not a power of two
+  // leaves no read past the end
+  always_comb begin
+    head = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      if (int'(read_ptr) == index)
+        head = entry[index];
+    end
+  end
+
   assign empty = count == '0;
 
   no_overflow: assert property (@(posedge clk) disable iff (!rst_n) push |-> (int'(count) < DEPTH || pop));
