@@ -54,7 +54,7 @@ endef
 # $(6) constant inputs as name:value, $(7) outputs that only the netlist drives.
 # The RTL leaves some values open (x), so golden_x is dont_care: with free x
 # the check reports false differences on them.
-define run-eqcheck
+define run-equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(GATESYN) ref --top $(2) $(foreach lib,$(SS_LIBS) $(ASAP7_LIB_DIR)/fakeram_256x128.lib,--lib $(lib)) \
 	  $(foreach port,$(7),--remove-port $(port)) -y $(RTL_DIR) +libext+.sv -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1 \
