@@ -118,7 +118,7 @@ early-part: $(PART_BUILD)/views/emt_part.v
 
 # The equivalence check runs in the real folder, never through the build link
 eqcheck-part: $(PART_BUILD)/views/emt_part.v
-	$(call run-eqcheck,$(abspath $(shell readlink -f $(BUILD)))/flow/emt_part/eqcheck,emt_part,$(PART_RTL),\
+	$(call run-equivalence,$(abspath $(shell readlink -f $(BUILD)))/flow/emt_part/equivalence,emt_part,$(PART_RTL),\
 	  $(abspath $<),clk,scan_en:0,scan_out)
 
 # Partition placement: resizing and detailed placement after CI's global placement
