@@ -143,29 +143,36 @@ picture-part: $(PART_BUILD)/placed/emt_part.def
 	  PICTURE_LEFS='$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7_DIR)/lef/fakeram_256x128.lef' \
 	  openroad -exit -no_splash flow/picture.tcl > $(PART_BUILD)/picture.log 2>&1 || { tail -20 $(PART_BUILD)/picture.log; exit 1; }
 
-# Abstract of the placed partition for the pool: one session per corner
+# Abstract of the placed partition for the pool: one session per corner,
+# slow and fast for the flow, and typical too for sign-off
 PART_VIEW_SDC ?= constraints/emt_part/view.sdc
 PART_ABSTRACT := $(PART_BUILD)/abstract
 PART_SLOW_LIBS = $(SS_LIBS) $(ASAP7_LIB_DIR)/fakeram_256x128.lib
 PART_FAST_LIBS = $(subst _SS_,_FF_,$(SS_LIBS)) $(ASAP7_LIB_DIR)/fakeram_256x128.lib
+PART_TYPICAL_LIBS = $(subst _SS_,_TT_,$(SS_LIBS)) $(ASAP7_LIB_DIR)/fakeram_256x128.lib
 
-$(PART_ABSTRACT)/emt_part.lef: $(PART_RESULTS)/3_place.odb $(PART_VIEW_SDC) flow/write_abstract.tcl
-	@mkdir -p $(@D)
+PART_VIEWS = $(addprefix $(PART_ABSTRACT)/emt_part,.lef _slow.lib _fast.lib _typical.lib)
+
+$(PART_VIEWS) &: $(PART_RESULTS)/3_place.odb $(PART_VIEW_SDC) flow/write_abstract.tcl
+	@mkdir -p $(PART_ABSTRACT)
 	$(call run-layout-script,flow/write_abstract.tcl,$(PART_ABSTRACT)/slow.log,\
 	  ABSTRACT_ODB=$< ABSTRACT_SDC=$(PART_VIEW_SDC) ABSTRACT_CORNER=slow ABSTRACT_LIBS='$(PART_SLOW_LIBS)' \
-	  ABSTRACT_LIB=$(PART_ABSTRACT)/emt_part_slow.lib ABSTRACT_LEF=$@)
+	  ABSTRACT_LIB=$(PART_ABSTRACT)/emt_part_slow.lib ABSTRACT_LEF=$(PART_ABSTRACT)/emt_part.lef)
 	$(call run-layout-script,flow/write_abstract.tcl,$(PART_ABSTRACT)/fast.log,\
 	  ABSTRACT_ODB=$< ABSTRACT_SDC=$(PART_VIEW_SDC) ABSTRACT_CORNER=fast ABSTRACT_LIBS='$(PART_FAST_LIBS)' \
 	  ABSTRACT_LIB=$(PART_ABSTRACT)/emt_part_fast.lib)
+	$(call run-layout-script,flow/write_abstract.tcl,$(PART_ABSTRACT)/typical.log,\
+	  ABSTRACT_ODB=$< ABSTRACT_SDC=$(PART_VIEW_SDC) ABSTRACT_CORNER=typical ABSTRACT_LIBS='$(PART_TYPICAL_LIBS)' \
+	  ABSTRACT_LIB=$(PART_ABSTRACT)/emt_part_typical.lib)
 
-abstract-part: $(PART_ABSTRACT)/emt_part.lef
+abstract-part: $(PART_VIEWS)
 
 # Pool synthesis, with the partition as a black box read through its abstract
 synth-pool: $(POOL_BUILD)/synth/emt_pool.v
 
 POOL_MACRO_LIBS = $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib $(PART_ABSTRACT)/emt_part_slow.lib
 
-$(POOL_BUILD)/synth.stamp: $(PART_ABSTRACT)/emt_part.lef FORCE
+$(POOL_BUILD)/synth.stamp: $(PART_VIEWS) FORCE
 	$(call content-stamp,$(RTL_ALL) $(POOL_RTL) $(call sdc-files,$(POOL_SDC)) tools/synth.tcl $(PART_ABSTRACT)/emt_part_slow.lib,$(SS_LIBS) $(SYNTH_DONT_USE))
 
 $(POOL_BUILD)/synth/emt_pool.v: $(POOL_BUILD)/synth.stamp
