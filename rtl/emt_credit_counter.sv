@@ -30,8 +30,8 @@ module emt_credit_counter #(
 
   assign available = count != '0;
 
-  no_take_without_credit: assert property (@(posedge clk) disable iff (!rst_n) take |-> available);
-  no_excess_credit: assert property (@(posedge clk) disable iff (!rst_n)
+  no_take_without_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take |-> available);
+  no_excess_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     credit_captured |-> (int'(count) < CREDITS || take));
 
 endmodule

@@ -93,7 +93,7 @@ module emt_hash_issue
 
   assign retry_read_request = retry_ready;
 
-  ready_retry_has_credit: assert property (@(posedge clk) disable iff (!rst_n)
+  ready_retry_has_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     retry_ready |-> !retry_empty && !read_pending && credit_available[retry_part]);
 
   // Credits of the partitions' hash queues

@@ -146,7 +146,7 @@ module emt_key_bank
     stage_check <= encode_check;
   end
 
-  staged_before_write: assert property (@(posedge clk) disable iff (!rst_n)
+  staged_before_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (entry_start && entry_write) |-> ($stable(stage_key) && $stable(stage_action)));
 
   for (genvar k = 0; k < ROW_W; k++) begin : g_inject

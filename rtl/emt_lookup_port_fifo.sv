@@ -57,7 +57,7 @@ module emt_lookup_port_fifo #(
 
   assign empty = count == '0;
 
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) push |-> (int'(count) < DEPTH || pop));
-  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) pop |-> (!empty || push));
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> (int'(count) < DEPTH || pop));
+  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> (!empty || push));
 
 endmodule

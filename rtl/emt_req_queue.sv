@@ -78,6 +78,6 @@ module emt_req_queue #(
   end
 
   // The sender holds a credit for every entry, so a full queue never sees a push
-  overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && full));
+  overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && full));
 
 endmodule
