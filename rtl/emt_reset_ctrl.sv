@@ -52,8 +52,25 @@ module emt_reset_ctrl (
   );
 
   // Scan takes every reset straight from its port
-  assign part_rst_n      = test_mode ? rst_n : part_rst_q;
-  assign core_rst_n      = test_mode ? rst_n : core_rst_q;
-  assign ring_rst_n_sync = test_mode ? ring_rst_n : ring_rst_sync;
+  emt_reset_mux u_part_mux (
+    .func_rst_n (part_rst_q),
+    .test_rst_n (rst_n),
+    .select     (test_mode),
+    .rst_n_out  (part_rst_n)
+  );
+
+  emt_reset_mux u_core_mux (
+    .func_rst_n (core_rst_q),
+    .test_rst_n (rst_n),
+    .select     (test_mode),
+    .rst_n_out  (core_rst_n)
+  );
+
+  emt_reset_mux u_ring_mux (
+    .func_rst_n (ring_rst_sync),
+    .test_rst_n (ring_rst_n),
+    .select     (test_mode),
+    .rst_n_out  (ring_rst_n_sync)
+  );
 
 endmodule
