@@ -121,15 +121,18 @@ eqcheck-part: $(PART_BUILD)/views/emt_part.v
 	$(call run-equivalence,$(abspath $(shell readlink -f $(BUILD)))/flow/emt_part/equivalence,emt_part,$(PART_RTL),\
 	  $(abspath $<),clk,scan_en:0,scan_out)
 
-# Partition placement: resizing and detailed placement after CI's global placement
+# Partition placement: resizing, detailed placement and the flow's timing
+# repair after CI's global placement, as for the pool
 place-part: $(PART_RESULTS)/3_place.odb
 
+PART_PLACE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+
 $(PART_BUILD)/place.stamp: $(PART_RESULTS)/3_3_place_gp.odb FORCE
-	$(call content-stamp,$(PART_BUILD)/global_place.stamp $(PART_LAYOUT_FILES),)
+	$(call content-stamp,$(PART_BUILD)/global_place.stamp $(PART_LAYOUT_FILES),$(PART_PLACE_STEPS))
 
 $(PART_RESULTS)/3_place.odb: $(PART_BUILD)/place.stamp
-	$(call run-layout,flow/emt_part/config.mk,$(PART_BUILD),$(PART_SDC),\
-	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call run-layout,flow/emt_part/config.mk,$(PART_BUILD),$(PART_SDC),$(PART_PLACE_STEPS))
+	cp $(PART_RESULTS)/3_6_place_repair_timing.odb $(PART_RESULTS)/3_place.odb
 
 $(PART_BUILD)/placed/emt_part.def: $(PART_RESULTS)/3_place.odb
 	@mkdir -p $(@D)
