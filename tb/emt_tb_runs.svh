@@ -646,6 +646,36 @@
     clk_wait(150);
     drain();
     $display("CHECK core reset ring: status 1 during reset, no register changed, node answers afterwards");
+
+    // A core reset that meets an access on its way: status 1, or 0 with the
+    // right data if the access finished first
+    begin
+      int met = 0;
+      for (int delay = 0; delay < 12; delay++) begin
+        logic [1:0] status;
+        logic [31:0] data;
+        ring_wait_sent();
+        last_issue = $realtime;
+        response_state = RESPONSE_HEADER;
+        queue_request(1'b0, ID, 32'h0);
+        ring_idle(2);
+        clk_wait(delay);
+        rst_n = 1'b0;
+        clk_wait(3);
+        rst_n = 1'b1;
+        ring_response(1'b0, ID, status, data, last_done);
+        if (status == 2'd1)
+          met++;
+        else if (status != 2'd0 || data != ID_VALUE)
+          fail($sformatf("core reset: access met by a reset %0d cycles after its request gave status %0d data %08h",
+                         delay, status, data));
+        first_lookup_after_reset(1'b0);
+      end
+      if (met == 0)
+        fail("core reset: no access was met by a reset");
+      expect_read(ID, '1, ID_VALUE, "ID after resets met accesses");
+      $display("CHECK core reset in access: %0d of 12 accesses ended with status 1, the rest completed", met);
+    end
   endtask
 
   // -------------------------------------------------------------------------
@@ -739,6 +769,16 @@
     ring_response(1'b0, ID, status, data, last_done);
     if (status != 0 || data != ID_VALUE)
       fail($sformatf("ring: ID between frames gave status %0d data %08h", status, data));
+    ring_wait_sent();
+    // A response waits while forwarded frames keep the ring busy
+    response_state = RESPONSE_HEADER;
+    queue_request(1'b0, ID, 32'h0);
+    for (int i = 0; i < 12; i++)
+      queue_forward(ring_header(2'd2, 6'd0, 2'd0, 6'd0, 16'(i)), random32());
+    ring_idle(2);
+    ring_response(1'b0, ID, status, data, last_done);
+    if (status != 0 || data != ID_VALUE)
+      fail($sformatf("ring: ID behind forwarded frames gave status %0d data %08h", status, data));
     ring_wait_sent();
     $display("CHECK ring forwarding: %0d words passed, hops reduced on requests only", ring_words_forwarded);
 

@@ -22,7 +22,7 @@ python3 -c 'import json; print("\n".join(json.load(open("designs/emt_pool.json")
     > $out/plusargs.txt
 
 verilator --binary --timing -j 4 --top-module emt_tb -Itb --output-split 5000 -CFLAGS -O0 \
-    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --x-initial unique --x-assign unique \
     $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v $cells/asap7sc7p5t_AO_RVT_TT_201020.v \
     $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v -f $out/files.f \
     -Mdir $out/obj -o emt_tb > $out/logs/build.log 2>&1 || { tail -20 $out/logs/build.log; exit 1; }
@@ -36,7 +36,7 @@ total_start=$(date +%s.%N)
 while read -r args; do
     name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
     start=$(date +%s.%N)
-    $out/obj/emt_tb $args +period_ns=0.909 > $out/logs/$name.log 2>&1
+    $out/obj/emt_tb +verilator+seed+1 $args +period_ns=0.909 > $out/logs/$name.log 2>&1
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     last=$(grep -v '^- ' $out/logs/$name.log | tail -1)
     if [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $out/logs/$name.log; then
