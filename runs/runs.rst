@@ -16,4 +16,6 @@ Run                    Level        Stage reached       WNS ps   TNS ps   Hold p
 85f4b24                emt_part     detailed placement  +8.2     0        +3.1     0.099     11,638      part_85f4b24.rst
 a6a107f                emt_part     detailed placement  -13.4    -13.4    +2.9     0.099     12,024      part_a6a107f.rst
 670bed3                emt_pool     placement repair    +17.5    0        +20.5    0.099     188,783     pool_670bed3.rst
+ca0895f                emt_part     placement repair    +43.9    0        +4.0     0.099     11,881      both_ca0895f.rst
+ca0895f                emt_pool     placement repair    +98.0    0        +18.3    0.100     188,776     both_ca0895f.rst
 =====================  ===========  ==================  =======  =======  =======  ========  ==========  ====================
