@@ -39,14 +39,15 @@ define run-layout
 	$(ORFS_MAKE) DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2)) SDC_FILE=$(abspath $(3)) $(4)
 endef
 
-# One layout script in a fresh session: $(1) script, $(2) log, $(3) environment.
+# One layout script in a fresh session, as one shell command that fails with
+# the script: $(1) script, $(2) log, $(3) environment.
 # The router's timer notes that a block model may hide tied gates (STA-3793);
 # that is no setup fault, so the layout checks pass it over.
 CHECK_SETUP_NOTES := STA-3793
 
 define run-layout-script
-	env CHECK_SETUP_NOTES='$(CHECK_SETUP_NOTES)' $(3) $(LAYPNR) -exit -no_splash -threads $(NUM_CORES) $(1) > $(2) 2>&1; \
-	  status=$$?; tail -40 $(2); exit $$status
+	( env CHECK_SETUP_NOTES='$(CHECK_SETUP_NOTES)' $(3) $(LAYPNR) -exit -no_splash -threads $(NUM_CORES) $(1) > $(2) 2>&1; \
+	  status=$$?; tail -40 $(2); exit $$status )
 endef
 
 # Equivalence of a layout netlist with the RTL, in the real folder $(1) with
