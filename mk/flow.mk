@@ -60,17 +60,19 @@ $(PART_RESULTS)/3_3_place_gp.odb: $(PART_BUILD)/global_place.stamp
 	  do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 # CI: the flow through global placement, then the tool's own checks and the
-# floorplan targets; either one fails the target
+# floorplan targets. All three run, and any one fails the target.
 PART_CHECK_ENV = CHECK_ODB=$(PART_RESULTS)/3_3_place_gp.odb \
   CHECK_FLOORPLAN_ODB=$(PART_RESULTS)/2_floorplan.odb \
   CHECK_SDC=$(PART_RESULTS)/2_floorplan.sdc \
   CHECK_LIBS='$(SS_LIBS) $(ASAP7_LIB_DIR)/fakeram_256x128.lib'
 
 ci-place: $(PART_RESULTS)/3_3_place_gp.odb
-	$(call run-layout-script,flow/ci_checks.tcl,$(PART_BUILD)/ci_floorplan.log,$(PART_CHECK_ENV) CHECK_STAGE=floorplan)
-	$(call run-layout-script,flow/ci_checks.tcl,$(PART_BUILD)/ci_placed.log,$(PART_CHECK_ENV) CHECK_STAGE=placed)
+	@failed=0; \
+	$(call run-layout-script,flow/ci_checks.tcl,$(PART_BUILD)/ci_floorplan.log,$(PART_CHECK_ENV) CHECK_STAGE=floorplan) || failed=1; \
+	$(call run-layout-script,flow/ci_checks.tcl,$(PART_BUILD)/ci_placed.log,$(PART_CHECK_ENV) CHECK_STAGE=placed) || failed=1; \
 	$(call run-layout-script,scripts/check_floorplan.tcl,$(PART_BUILD)/check_floorplan.log,\
-	  $(PART_CHECK_ENV) CHECK_SETTINGS=flow/emt_part/config.mk)
+	  $(PART_CHECK_ENV) CHECK_SETTINGS=flow/emt_part/config.mk) || failed=1; \
+	test $$failed -eq 0
 
 # The checks must fail on a bad input: each case under tests/cases adds
 # settings (.mk) for the floorplan check, constraints (.sdc) for the CI
@@ -217,7 +219,9 @@ POOL_CHECK_ENV = CHECK_ODB=$(POOL_RESULTS)/3_place.odb \
   CHECK_LIBS='$(SS_LIBS) $(POOL_MACRO_LIBS)'
 
 check-pool: $(POOL_RESULTS)/3_place.odb
-	$(call run-layout-script,flow/ci_checks.tcl,$(POOL_BUILD)/ci_floorplan.log,$(POOL_CHECK_ENV) CHECK_STAGE=floorplan)
-	$(call run-layout-script,flow/ci_checks.tcl,$(POOL_BUILD)/ci_placed.log,$(POOL_CHECK_ENV) CHECK_STAGE=placed)
+	@failed=0; \
+	$(call run-layout-script,flow/ci_checks.tcl,$(POOL_BUILD)/ci_floorplan.log,$(POOL_CHECK_ENV) CHECK_STAGE=floorplan) || failed=1; \
+	$(call run-layout-script,flow/ci_checks.tcl,$(POOL_BUILD)/ci_placed.log,$(POOL_CHECK_ENV) CHECK_STAGE=placed) || failed=1; \
 	$(call run-layout-script,scripts/check_floorplan.tcl,$(POOL_BUILD)/check_floorplan.log,\
-	  $(POOL_CHECK_ENV) CHECK_SETTINGS=flow/emt_pool/config.mk)
+	  $(POOL_CHECK_ENV) CHECK_SETTINGS=flow/emt_pool/config.mk) || failed=1; \
+	test $$failed -eq 0
