@@ -43,3 +43,18 @@ The CI checks of the pool still report the first stages of its two reset
 synchronizers as unconstrained under the router's timer, while sign-off's
 early run of the same constraints passes them. That difference is not
 settled here, and ``make check-pool`` fails on it.
+
+Routability was looked at once, outside the flow's targets, by a global
+route of each placed database in a session of the router with the
+platform's layer adjustments (no clock tree yet). The partition routed on
+M2 to M6 with no overflow and 17.9% of the tracks used::
+
+    Total          2092611        373625           17.85%             0 /  0 /  0
+
+The pool, on M2 to M7, ended with 45 gcell edges over, 33 of them on M6,
+around the strip just below the register files::
+
+    Total         13951156       1735220           12.44%             3 /  2 / 45
+    Tightest area (45.6, 346.6) (47.9, 348.8) um: 105% of what detailed routing can fill; 0.3% of the die is above 100%.
+
+The pool's overflow is small but real, and is left to the routing stage.
