@@ -34,6 +34,7 @@
       "rtl/emt_clock_gate.sv",
       "rtl/emt_clock_mux.sv",
       "rtl/emt_reset_ctrl.sv",
+      "rtl/emt_reset_mux.sv",
       "rtl/emt_sync.sv",
       "rtl/emt_ring_node.sv",
       "rtl/emt_cfg_master.sv",

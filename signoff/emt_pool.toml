@@ -129,14 +129,6 @@ scheme = "static"
 from = ["u_clock_ctrl.scan_enable_q*"]
 reason = "the internal scan enable changes only in shift, when the ring node also runs on shift_clk0"
 
-# The partitions' scan outputs are tied low in their RTL and stitched in
-# their layout, so the check sees them without a clock.
-[[crossing]]
-scheme = "other"
-from = ["u_part*.scan_out"]
-to = ["pscan_out"]
-reason = "each partition's chain outputs go straight to the pool's pscan_out pins and are timed against the group's shift clock in shift"
-
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
