@@ -1,9 +1,4 @@
-# Checks of a level in CI: macros on the floorplan, then constraints and
-# supplies on the placed database
-#
-# Every finding is counted and any count above zero fails the run, so CI
-# stops on an illegal macro, a constraint that matches nothing, an
-# unconstrained endpoint or a supply that does not reach a cell.
+# CI checks of a level: macros and grid on the floorplan, constraints and supplies once placed
 
 set failures 0
 proc fail {what} {
@@ -141,6 +136,7 @@ if {$::env(CHECK_STAGE) eq "floorplan"} {
   report_worst_slack -min
 }
 
+# Any finding fails the run
 puts "$::env(CHECK_STAGE): $failures failures"
 if {$failures} {
   exit 1

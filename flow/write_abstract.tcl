@@ -1,7 +1,4 @@
-# Abstract of the placed partition for the pool: LEF and one Liberty view
-#
-# Run once per corner in its own session. With both corners loaded, the fast
-# view takes the slow clock-to-output, which would hide hold misses at the pool.
+# Abstract of the placed partition for the pool: LEF and one corner's Liberty view
 
 foreach lib $::env(ABSTRACT_LIBS) {
   read_liberty $lib
@@ -11,7 +8,9 @@ read_sdc $::env(ABSTRACT_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement
 
-# The model must not carry the clock's source latency
+# Each corner is written in a session of its own. With both corners loaded,
+# the fast view takes the slow clock-to-output and hides hold misses at the
+# pool. The model must not carry the clock's source latency either.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name emt_part_$::env(ABSTRACT_CORNER) $::env(ABSTRACT_LIB)
 if {[info exists ::env(ABSTRACT_LEF)]} {

@@ -1,5 +1,4 @@
-# Floorplan and scan targets of either level, checked on a placed database
-# and on the flow's settings (run in a layout session after global placement)
+# Floorplan and scan targets of a placed level and of its flow settings
 
 set failures 0
 proc fail {what} {

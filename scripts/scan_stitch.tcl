@@ -1,8 +1,4 @@
-# Stitch the scan flops into chains by location (run after a first global placement)
-#
-# The flops are ordered along a serpentine over narrow columns of the die and
-# cut into SCAN_CHAINS chains of nearly equal length. SDFH has only QN, so
-# every flop inverts the shifted data and the tester must allow for that.
+# Stitch the scan flops into chains by location after a first global placement
 
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
@@ -14,7 +10,7 @@ if {[info exists ::env(SCAN_SYNC_FIRST)]} {
   set sync_first $::env(SCAN_SYNC_FIRST)
 }
 
-# Scan flops with their places
+# Scan flops with their places, keyed for a serpentine over narrow columns
 set keyed {}
 set die [$block getDieArea]
 set column [expr {max(1, ([$die xMax] - [$die xMin]) / (2 * $chain_count))}]
@@ -97,7 +93,8 @@ proc scan_remove_dead {net} {
   }
 }
 
-# Cut into chains and connect
+# Cut into chains of nearly equal length and connect. SDFH has only QN, so
+# every flop inverts the shifted data and the tester must allow for that.
 set base [expr {$total / $chain_count}]
 set extra [expr {$total % $chain_count}]
 set start 0

@@ -1,8 +1,4 @@
-# Swap plain flops for their scan twins (run after the floorplan)
-#
-# SCAN_CLOCK_ROOTS names the ports or nets whose flops go on chains. A flop
-# whose clock traces back to anything else stays plain and is listed.
-# Instance names are kept, so that registers still pair with the RTL.
+# Swap plain flops for their scan twins after the floorplan
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -68,6 +64,8 @@ proc scan_clock_root {net roots} {
   return "too deep"
 }
 
+# A flop whose clock traces back to none of SCAN_CLOCK_ROOTS stays plain
+# and is listed. Instance names are kept, so registers still pair with the RTL.
 set swapped 0
 set skipped {}
 foreach inst [$block getInsts] {

@@ -1,8 +1,4 @@
-# SRAM row along the east edge
-#
-# Three pairs, each a mirrored macro (pins east) and a plain one (pins west)
-# facing each other across a channel that holds the bank datapath. The pairs
-# stand back to back, and the last plain macro is flush with the core's east edge.
+# SRAM row along the east edge, in three pairs facing across their channels
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -31,8 +27,11 @@ set core_y1 [ord::dbu_to_microns [$core yMax]]
 # Centre the row vertically, on the grid that keeps M4 pins on track
 set y [expr {round(($core_y0 + $core_y1 - $height) / 2 / $grid_y) * $grid_y}]
 
-# Pairs are laid out from the east edge; pair 0 is the westmost and
-# macros are taken in name order
+# Each pair is a mirrored macro (pins east) and a plain one (pins west)
+# facing each other across a channel that holds the bank datapath. Pairs
+# stand back to back and are laid out from the east edge, where the last
+# plain macro is flush with the core. Pair 0 is the westmost, and macros are
+# taken in name order, so the hash bank's pair is nearest the pins.
 set x [expr {floor(($core_x1 - $width) / $grid_x) * $grid_x}]
 for {set pair 2} {$pair >= 0} {incr pair -1} {
   place_macro -macro_name [lindex $macros [expr {2 * $pair + 1}]] -location [list $x $y] -orientation R0

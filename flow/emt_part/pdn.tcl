@@ -1,7 +1,4 @@
 # Partition power grid: rails on M1 and M2, straps on M5 and M6, pins on M6
-#
-# Nothing goes above M6, so the pool can route over the partition on M7 and
-# drop its own M7 straps onto the M6 pins.
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -9,7 +6,8 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Standard cells
+# Standard cells. Nothing goes above M6, so the pool can route over the
+# partition on M7 and drop its own M7 straps onto the M6 pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -1,7 +1,4 @@
 # Place of the partition column, shared by the macro and pin scripts
-#
-# u_part0 is the southernmost. The channels between partitions are whole rows
-# just over 10 um, so that the pool's rows stay aligned between them.
 
 set core [[ord::get_db_block] getCoreArea]
 set row 0.27
@@ -17,6 +14,8 @@ set core_y1 [ord::dbu_to_microns [$core yMax]]
 set part [[ord::get_db] findMaster emt_part]
 set part_width [ord::dbu_to_microns [$part getWidth]]
 set part_height [ord::dbu_to_microns [$part getHeight]]
+# u_part0 is the southernmost. The channels are whole rows just over 10 um,
+# so that the pool's rows stay aligned between the partitions.
 set part_pitch [expr {ceil(($part_height + $channel) / $row) * $row}]
 set column_height [expr {7 * $part_pitch + $part_height}]
 set part_x [expr {floor(($core_x1 - $east_gap - $part_width) / $grid_x) * $grid_x}]

@@ -1,11 +1,9 @@
 # Partitions in one column at the east, register files at mid-height of the strip
-#
-# Each partition faces the west strip with its own west edge, where all its
-# functional pins are.
 
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] column.tcl]
 
+# Each partition faces the strip with its west edge, where its functional pins are
 for {set index 0} {$index < 8} {incr index} {
   set y [expr {$part_y0 + $index * $part_pitch}]
   place_macro -macro_name u_part$index -location [list $part_x $y] -orientation R0

@@ -1,9 +1,4 @@
-# Pool power grid: an M8/M9 mesh under the bumps, M7 straps down to the
-# partitions' M6 pins, and the stock rails and straps for the strip's cells
-#
-# Bumps sit at a 50 um pitch, so each rail gets a strap every 50 um on M8 and
-# M9. The cut pitches keep pdngen's via arrays from breaking the spacing of
-# the upper vias, which the stock arrays do above M6.
+# Pool power grid: an M8/M9 mesh, M7 straps down to the partitions, rails for the strip
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -18,8 +13,11 @@ add_pdn_stripe -grid pool -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid pool -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid pool -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid pool -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+# Bumps sit at a 50 um pitch, so each rail gets a strap every 50 um on M8 and M9
 add_pdn_stripe -grid pool -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
 add_pdn_stripe -grid pool -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+# The cut pitches keep pdngen's via arrays above M6 from breaking the
+# spacing of the upper vias, which the default arrays do.
 add_pdn_connect -grid pool -layers {M1 M2}
 add_pdn_connect -grid pool -layers {M2 M5}
 add_pdn_connect -grid pool -layers {M5 M6}

@@ -1,5 +1,4 @@
-# Pin sides: lookups, results, clocks and test on the west edge at mid-height,
-# the ring on the south edge under the strip, partition scan beside each partition
+# Pin sides: ports west at mid-height, ring south, partition scan east beside each partition
 
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] column.tcl]
