@@ -234,22 +234,28 @@ What was checked
 Every SDC was read in OpenSTA 3.1 against a synthesized netlist, and
 ``check_setup -verbose`` was run after it:
 
-* ``emt_part``, all five files, against the partition's synthesized netlist
-  (16,840 cells). Nothing was warned of when reading, and ``check_setup`` was
-  clean.
-* ``emt_pool``, all four files, against a netlist of the pool synthesized with
-  a stand-in for ``emt_lookup_port``, whose submodules were not yet written,
-  and with the partition's slow view from its first placement. Nothing was
-  warned of when reading. ``check_setup`` was clean in ``capture`` and
-  ``shift``. In ``func`` it lists ``rst_n`` and ``ring_rst_n`` as inputs
-  without an input delay, and the first stages of their synchronizers as
-  unconstrained, because those paths have only their maximum delay. That is
-  the form that sign-off asks of an asynchronous input.
+* ``emt_part``, all five files, against the partition's synthesized netlist.
+  Nothing was warned of when reading, and ``check_setup`` was clean.
+* ``emt_pool``, all four files, against the pool's synthesized netlist with
+  the partition's slow view from its stitched placement. Nothing was warned of
+  when reading. ``check_setup`` was clean in ``capture`` and ``shift``. In
+  ``func`` it lists ``rst_n`` and ``ring_rst_n`` as inputs without an input
+  delay, and the first stages of their synchronizers as unconstrained,
+  because those paths have only their maximum delay. That is the form that
+  sign-off asks of an asynchronous input.
 
 Early sign-off runs (``signoff run ... --early``) passed lock, sdc,
 constrained and exceptions for the partition, both on its synthesized netlist
-and on the DEF of its first global placement with the scan chains stitched,
-where the tap rule also passed. For the pool the same four passed on the
-netlist with the stand-in, which is no result for the real top. Slack, clock
-latencies, the crossing check and the reference pins are judged only by a
-whole run on a routed layout, and none has been made.
+and on the DEF of its global placement with the chains stitched, where the tap
+rule also passed. For the pool the same four passed on the flow's synthesized
+netlist with the partition's three views.
+
+The crossing check needs only a netlist, so it was also run on a DEF written
+from each level's synthesized netlist. The partition passed on its stitched
+placement. The pool passed every entry but the internal scan enable's, which
+reaches the ring node only once the chains are stitched. That run first found
+``rst_n`` reaching past its synchronizer through the synthesized reset bypass,
+which then moved into fixed cells.
+
+Slack, clock latencies, electrical limits and the reference pins are judged
+only by a whole run on a routed layout, and none has been made.
