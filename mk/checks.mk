@@ -1,0 +1,217 @@
+# Checks of the targets that sign-off does not measure
+
+# Inputs: the final databases of the flow under CHECK_FLOW, or the placed ones
+# with CHECK_STAGE=placed, whose netlists and parasitics are written here
+
+CHECK_BUILD := $(BUILD)/checks
+CHECK_FLOW ?= $(BUILD)/flow
+CHECK_STAGE ?= final
+CHECK_WORK = $(CHECK_BUILD)/$(CHECK_STAGE)
+
+CHECK_PART_BASE = $(CHECK_FLOW)/emt_part/results/asap7/emt_part/base
+CHECK_POOL_BASE = $(CHECK_FLOW)/emt_pool/results/asap7/emt_pool/base
+CHECK_PART_CHAINS = $(CHECK_FLOW)/emt_part/reports/asap7/emt_part/base/scan_chains.tsv
+CHECK_POOL_CHAINS = $(CHECK_FLOW)/emt_pool/reports/asap7/emt_pool/base/scan_chains.tsv
+
+ifeq ($(CHECK_STAGE),final)
+CHECK_PART_ODB = $(CHECK_PART_BASE)/6_final.odb
+CHECK_POOL_ODB = $(CHECK_POOL_BASE)/6_final.odb
+CHECK_PART_NETLIST = $(CHECK_PART_BASE)/6_final.v
+CHECK_POOL_NETLIST = $(CHECK_POOL_BASE)/6_final.v
+CHECK_PART_SPEF = $(CHECK_PART_BASE)/6_final.spef
+CHECK_POOL_SPEF = $(CHECK_POOL_BASE)/6_final.spef
+CHECK_TREE_BUILT = 1
+else ifeq ($(CHECK_STAGE),placed)
+CHECK_PART_ODB = $(CHECK_PART_BASE)/3_place.odb
+CHECK_POOL_ODB = $(CHECK_POOL_BASE)/3_place.odb
+CHECK_PART_NETLIST = $(CHECK_WORK)/views/emt_part.v
+CHECK_POOL_NETLIST = $(CHECK_WORK)/views/emt_pool.v
+CHECK_PART_SPEF = $(CHECK_WORK)/views/emt_part.spef
+CHECK_POOL_SPEF = $(CHECK_WORK)/views/emt_pool.spef
+CHECK_TREE_BUILT = 0
+else
+$(error CHECK_STAGE is final or placed)
+endif
+
+HELP_TARGETS += check-flat-timing check-clock-tree check-cells check-scan-shift \
+  check-four-state check-shift-ir check-cases
+.PHONY: check-flat-timing check-clock-tree check-cells check-scan-shift \
+  check-four-state check-shift-ir check-cases
+
+# Libraries. The kit's ICGx1 passes no rising edge in the timer while its SE
+# or ENA is held at 1, because of a condition on its falling arc, so the
+# sequential libraries are read from copies without that condition.
+CHECK_MACRO_LIBS = $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
+check-libs = $(filter-out %SEQ%,$(1)) \
+  $(patsubst $(ASAP7_LIB_DIR)/%,$(CHECK_BUILD)/lib/%,$(filter %SEQ%,$(1))) $(CHECK_MACRO_LIBS)
+CHECK_SLOW_LIBS = $(call check-libs,$(SS_LIBS))
+CHECK_FAST_LIBS = $(call check-libs,$(subst _SS_,_FF_,$(SS_LIBS)))
+
+$(CHECK_BUILD)/lib/%.lib: $(ASAP7_LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+	@test $$(grep -c 'when : "(ENA) + (!ENA \* SE)";' $<) -gt 0
+
+# Netlists and estimated parasitics of the placed levels
+$(CHECK_WORK)/views.stamp: FORCE
+	$(call content-stamp,$(CHECK_PART_ODB) $(CHECK_POOL_ODB) scripts/checks/placed_views.tcl,$(CHECK_FLOW))
+
+$(CHECK_WORK)/views/emt_part.v $(CHECK_WORK)/views/emt_part.spef &: $(CHECK_WORK)/views.stamp
+	@mkdir -p $(@D)
+	$(call run-layout-script,scripts/checks/placed_views.tcl,$(CHECK_WORK)/views/emt_part.log,\
+	  CHECK_LIBS='$(SS_LIBS) $(CHECK_MACRO_LIBS)' CHECK_ODB=$(CHECK_PART_ODB) \
+	  CHECK_NETLIST=$(CHECK_WORK)/views/emt_part.v CHECK_SPEF=$(CHECK_WORK)/views/emt_part.spef)
+
+$(CHECK_WORK)/views/emt_pool.v $(CHECK_WORK)/views/emt_pool.spef &: $(CHECK_WORK)/views.stamp
+	@mkdir -p $(@D)
+	$(call run-layout-script,scripts/checks/placed_views.tcl,$(CHECK_WORK)/views/emt_pool.log,\
+	  CHECK_LIBS='$(SS_LIBS) $(CHECK_MACRO_LIBS) $(CHECK_FLOW)/emt_part/abstract/emt_part_slow.lib' \
+	  CHECK_ODB=$(CHECK_POOL_ODB) CHECK_NETLIST=$(CHECK_WORK)/views/emt_pool.v \
+	  CHECK_SPEF=$(CHECK_WORK)/views/emt_pool.spef)
+
+CHECK_FLAT_INPUTS = $(CHECK_PART_NETLIST) $(CHECK_POOL_NETLIST) $(CHECK_PART_SPEF) $(CHECK_POOL_SPEF) \
+  $(CHECK_SLOW_LIBS) $(CHECK_FAST_LIBS)
+CHECK_FLAT_ENV = CHECK_PART_NETLIST=$(CHECK_PART_NETLIST) CHECK_POOL_NETLIST=$(CHECK_POOL_NETLIST) \
+  CHECK_PART_SPEF=$(CHECK_PART_SPEF) CHECK_POOL_SPEF=$(CHECK_POOL_SPEF) \
+  CHECK_CLOCK_TREE_BUILT=$(CHECK_TREE_BUILT) CHECK_PART_DERATES=constraints/emt_part/derates.tcl \
+  CHECK_EXTRA_SDC='$(CHECK_EXTRA_SDC)'
+
+# A case adds constraints after the mode's own (CHECK_EXTRA_SDC) and must fail
+CHECK_MODES = func shift capture
+CHECK_EXTRA_SDC ?=
+
+# 1. Flat timing in every mode at both corners
+check-flat-timing: $(CHECK_FLAT_INPUTS)
+	@mkdir -p $(CHECK_WORK)
+	@failed=0; \
+	for mode in $(CHECK_MODES); do \
+	  for corner in slow fast; do \
+	    if [ $$corner = slow ]; then libs='$(CHECK_SLOW_LIBS)'; else libs='$(CHECK_FAST_LIBS)'; fi; \
+	    log=$(CHECK_WORK)/flat_$${mode}_$$corner.log; \
+	    $(call run-layout-script,scripts/checks/flat_timing.tcl,$$log,\
+	      $(CHECK_FLAT_ENV) CHECK_LIBS="$$libs" CHECK_SDC=constraints/emt_pool/$$mode.sdc \
+	      CHECK_MODE=$$mode CHECK_CORNER=$$corner) > /dev/null || failed=1; \
+	    grep -q "^FLAT $$mode $$corner " $$log || { echo "no result in $$log"; failed=1; }; \
+	  done; \
+	done; \
+	grep -h '^FLAT ' $(CHECK_WORK)/flat_*.log; \
+	grep -h '^FLAT .*FAIL' $(CHECK_WORK)/flat_*.log > /dev/null && failed=1; \
+	if [ $$failed -ne 0 ]; then echo "check-flat-timing: FAIL"; exit 1; fi; \
+	echo "check-flat-timing: PASS"
+
+# 2. Clock insertion delay and skew at the slow corner
+check-clock-tree: $(CHECK_FLAT_INPUTS)
+	@mkdir -p $(CHECK_WORK)
+	@failed=0; \
+	for mode in $(CHECK_MODES); do \
+	  log=$(CHECK_WORK)/tree_$$mode.log; \
+	  $(call run-layout-script,scripts/checks/clock_tree.tcl,$$log,\
+	    $(CHECK_FLAT_ENV) CHECK_LIBS='$(CHECK_SLOW_LIBS)' CHECK_SDC=constraints/emt_pool/$$mode.sdc \
+	    CHECK_MODE=$$mode) > /dev/null || failed=1; \
+	  grep -q "^TREE $$mode clk " $$log || { echo "no result in $$log"; failed=1; }; \
+	done; \
+	grep -h '^TREE ' $(CHECK_WORK)/tree_*.log; \
+	grep -h '^TREE .* FAIL ' $(CHECK_WORK)/tree_*.log > /dev/null && failed=1; \
+	if [ $$failed -ne 0 ]; then echo "check-clock-tree: FAIL"; exit 1; fi; \
+	echo "check-clock-tree: PASS"
+
+# 3. Cell mix of each level; a case edits the database first (CHECK_EDIT)
+CHECK_EDIT ?=
+
+check-cells: $(CHECK_PART_ODB) $(CHECK_POOL_ODB)
+	@mkdir -p $(CHECK_WORK)
+	@failed=0; \
+	$(call run-layout-script,scripts/checks/cells.tcl,$(CHECK_WORK)/cells_part.log,\
+	  CHECK_ODB=$(CHECK_PART_ODB) CHECK_EDIT='$(CHECK_EDIT)') > /dev/null || failed=1; \
+	$(call run-layout-script,scripts/checks/cells.tcl,$(CHECK_WORK)/cells_pool.log,\
+	  CHECK_ODB=$(CHECK_POOL_ODB) CHECK_PART_LOG=$(CHECK_WORK)/cells_part.log) > /dev/null || failed=1; \
+	grep -h '^CELLS \|^POOL ' $(CHECK_WORK)/cells_part.log $(CHECK_WORK)/cells_pool.log; \
+	grep -q '^POOL ' $(CHECK_WORK)/cells_pool.log || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "check-cells: FAIL"; exit 1; fi; \
+	echo "check-cells: PASS"
+
+# 4. Scan shift of the netlists through every chain. A case edits the
+# partition's database (CHECK_SCAN_EDIT), whose netlist is then rewritten.
+CHECK_SCAN_ROUNDS = 348
+CHECK_SCAN_EDIT ?=
+CHECK_SCAN_WORK = $(CHECK_WORK)/scan$(if $(CHECK_SCAN_EDIT),_$(basename $(notdir $(CHECK_SCAN_EDIT))))
+CHECK_SCAN_PART = $(if $(CHECK_SCAN_EDIT),$(CHECK_SCAN_WORK)/emt_part.v,$(CHECK_PART_NETLIST))
+CHECK_CELL_MODELS = $(CHECK_BUILD)/cells.v
+CHECK_KIT_MODELS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_2*.v))
+
+$(CHECK_CELL_MODELS): scripts/checks/cell_models.py $(CHECK_KIT_MODELS)
+	@mkdir -p $(@D)
+	python3 scripts/checks/cell_models.py $@ $(CHECK_KIT_MODELS)
+
+$(CHECK_SCAN_WORK)/emt_part.v: $(CHECK_PART_ODB) $(CHECK_SCAN_EDIT)
+	@mkdir -p $(@D)
+	$(call run-layout-script,scripts/checks/placed_views.tcl,$(CHECK_SCAN_WORK)/views.log,\
+	  CHECK_LIBS='$(SS_LIBS) $(CHECK_MACRO_LIBS)' CHECK_ODB=$(CHECK_PART_ODB) CHECK_EDIT=$(CHECK_SCAN_EDIT) \
+	  CHECK_NETLIST=$@ CHECK_SPEF=$(CHECK_SCAN_WORK)/emt_part.spef)
+
+check-scan-shift: $(CHECK_CELL_MODELS) $(CHECK_SCAN_PART) $(CHECK_POOL_NETLIST) $(CHECK_PART_CHAINS) $(CHECK_POOL_CHAINS)
+	@mkdir -p $(CHECK_SCAN_WORK)
+	python3 scripts/checks/scan_shift.py pattern $(CHECK_SCAN_WORK)/pattern.txt $(CHECK_SCAN_ROUNDS)
+	printf '%s\n' $(CHECK_CELL_MODELS) sim/fakeram_256x128.v sim/fakeregfile_64x64.v \
+	  $(CHECK_SCAN_PART) $(CHECK_POOL_NETLIST) scripts/checks/scan_shift_tb.sv > $(CHECK_SCAN_WORK)/files.f
+	$(call run-simulation,$(CHECK_SCAN_WORK)/files.f,checks_scan_tb,1,$(CHECK_SCAN_WORK)/sim.log,\
+	  +rounds=$(CHECK_SCAN_ROUNDS) +pattern=$(CHECK_SCAN_WORK)/pattern.txt)
+	python3 scripts/checks/scan_shift.py judge $(CHECK_SCAN_WORK)/sim.log $(CHECK_SCAN_WORK)/pattern.txt \
+	  $(CHECK_PART_CHAINS) $(CHECK_POOL_CHAINS) > $(CHECK_SCAN_WORK)/judge.log; \
+	  status=$$?; grep -v '^CHAIN .* pass$$' $(CHECK_SCAN_WORK)/judge.log | head -40; exit $$status
+
+# 5. Four-state run of the RTL from an unknown start. A case patches a copy
+# of the RTL (CHECK_RTL_PATCH).
+CHECK_RTL_PATCH ?=
+CHECK_FOUR_WORK = $(CHECK_BUILD)/four_state$(if $(CHECK_RTL_PATCH),_$(basename $(notdir $(CHECK_RTL_PATCH))))
+
+check-four-state: $(CHECK_CELL_MODELS)
+	rm -rf $(CHECK_FOUR_WORK) && mkdir -p $(CHECK_FOUR_WORK)
+	cp -r $(RTL_DIR) $(CHECK_FOUR_WORK)/rtl
+	$(if $(CHECK_RTL_PATCH),patch -d $(CHECK_FOUR_WORK) -p1 < $(CHECK_RTL_PATCH))
+	{ echo $(CHECK_CELL_MODELS); \
+	  python3 -c 'import json; print("\n".join(json.load(open("designs/emt_pool.json"))["files"]))' \
+	    | sed 's#^rtl/#$(CHECK_FOUR_WORK)/rtl/#'; \
+	  echo sim/fakeram_256x128.v; echo sim/fakeregfile_64x64.v; \
+	  echo scripts/checks/four_state_tb.sv; } > $(CHECK_FOUR_WORK)/files.f
+	$(call run-simulation,$(CHECK_FOUR_WORK)/files.f,checks_four_state_tb,1,$(CHECK_FOUR_WORK)/sim.log,)
+	grep -q '^FOUR-STATE PASS' $(CHECK_FOUR_WORK)/sim.log
+
+# 6. Static IR drop in shift, by sign-off's power and ir checks on a variant
+# of each level's configuration with a shift workload
+CHECK_IR_LEVELS = emt_part emt_pool
+CHECK_IR_ARGS ?=
+
+check-shift-ir:
+	@failed=0; \
+	for level in $(CHECK_IR_LEVELS); do \
+	  signoff run signoff/$$level-shift-ir.toml --only power,ir -j 4 $(CHECK_IR_ARGS) \
+	    --out $(CHECK_BUILD)/shift-ir-$$level > $(CHECK_BUILD)/shift-ir-$$level.log 2>&1 || failed=1; \
+	  tail -3 $(CHECK_BUILD)/shift-ir-$$level.log; \
+	  grep -q '^SIGNOFF PARTIAL' $(CHECK_BUILD)/shift-ir-$$level.log || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# Each check must fail on its bad input
+CHECK_CASES = \
+  check-flat-timing:CHECK_EXTRA_SDC=tests/cases/checks_flat_timing_uncertainty.sdc \
+  check-clock-tree:CHECK_EXTRA_SDC=tests/cases/checks_clock_tree_latency.sdc \
+  check-cells:CHECK_EDIT=tests/cases/checks_cells_lost_macro.tcl \
+  check-scan-shift:CHECK_SCAN_EDIT=tests/cases/checks_scan_broken_chain.tcl \
+  check-four-state:CHECK_RTL_PATCH=tests/cases/checks_four_state_no_reset.patch
+
+check-cases:
+	@mkdir -p $(CHECK_BUILD)
+	@failed=0; \
+	for case in $(CHECK_CASES); do \
+	  target=$${case%%:*}; setting=$${case#*:}; \
+	  log=$(CHECK_BUILD)/case_$$(basename $${setting#*=}).log; \
+	  if $(MAKE) --no-print-directory $$target $$setting > $$log 2>&1; then \
+	    echo "$$setting: not caught by $$target"; failed=1; \
+	  elif grep -Eq '^(FLAT|TREE|CELLS|POOL|FAIL|FOUR-STATE|scan shift:).*FAIL' $$log; then \
+	    echo "$$setting: caught by $$target"; grep -E -m3 '^(FLAT|TREE|CELLS|POOL|FAIL|FOUR-STATE|scan shift:).*FAIL' $$log | cut -c1-160; \
+	  else \
+	    echo "$$setting: $$target failed without a verdict"; tail -5 $$log; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0

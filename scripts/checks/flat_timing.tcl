@@ -1,0 +1,80 @@
+# Flat timing of the pool, with every partition linked from its own netlist
+
+foreach lib $::env(CHECK_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(CHECK_PART_NETLIST)
+read_verilog $::env(CHECK_POOL_NETLIST)
+link_design emt_pool
+
+read_spef $::env(CHECK_POOL_SPEF)
+for {set part 0} {$part < 8} {incr part} {
+  read_spef -path u_part$part $::env(CHECK_PART_SPEF)
+}
+
+# Every driver with a load must have parasitics. Tie cells and the unused
+# outputs of adders have none and are passed over.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set missing {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "unparsed line of the annotation report: $line"
+  }
+  if {[string match "TIE*" [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+  if {[llength $loads] > 0} {
+    lappend missing $name
+  }
+}
+puts "parasitics: [llength $missing] loaded drivers without parasitics"
+if {[llength $missing] > 0} {
+  error "no parasitics on [lrange $missing 0 9]"
+}
+
+# A built tree is timed as it stands, and the port budgets then count from
+# the registers' mean clock arrival, as the SDC's helper takes it.
+set ::clock_tree_built $::env(CHECK_CLOCK_TREE_BUILT)
+read_sdc $::env(CHECK_SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# The partition's SRAMs take the partition's own wider derate
+source $::env(CHECK_PART_DERATES)
+if {$::env(CHECK_EXTRA_SDC) ne ""} {
+  source $::env(CHECK_EXTRA_SDC)
+}
+
+proc slack_value {command} {
+  with_output_to_variable text $command
+  if {![regexp {(-?[0-9]+\.[0-9]+)\s*$} $text -> value]} {
+    error "unparsed: $command gave '$text'"
+  }
+  return $value
+}
+
+set setup_wns [slack_value {report_worst_slack -max -digits 1}]
+set setup_tns [slack_value {report_tns -max -digits 1}]
+set hold_wns [slack_value {report_worst_slack -min -digits 1}]
+set hold_tns [slack_value {report_tns -min -digits 1}]
+
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+report_checks -path_delay max -digits 1
+report_checks -path_delay min -digits 1
+
+set verdict pass
+if {$setup_wns < 0 || $hold_wns < 0} {
+  set verdict FAIL
+}
+puts "FLAT $::env(CHECK_MODE) $::env(CHECK_CORNER) setup_wns $setup_wns setup_tns $setup_tns hold_wns $hold_wns hold_tns $hold_tns $verdict"
+if {$verdict ne "pass"} {
+  error "flat timing: negative slack in $::env(CHECK_MODE) at the $::env(CHECK_CORNER) corner"
+}

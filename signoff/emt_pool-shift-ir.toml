@@ -1,0 +1,147 @@
+# Jubail-EMT pool in scan shift, for static IR drop with every chain toggling.
+# The design, files, modes, ports and macros are those of signoff/emt_pool.toml;
+# only the power run differs, so keep the two in step.
+include = "signoff/emt_pool.limits.toml"
+design = "designs/emt_pool.json"
+
+# The partition's views; an early run can point them elsewhere with -D
+[vars]
+part_views = "build/flow/emt_part/abstract"
+pool_final = "build/flow/emt_pool/final"
+part_final = "build/flow/emt_part/final"
+
+[files]
+synth = "build/flow/emt_pool/synth/emt_pool.v"
+def = "$pool_final/emt_pool.def"
+gds = "$pool_final/emt_pool.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/emt_pool/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/emt_pool/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/emt_pool/capture.sdc"]
+
+# Ports that the specification gives no budget: derived in doc/constraints.rst
+[[timing.port]]
+name = ["clk", "ring_clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "pscan_in*", "pscan_out*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "pscan_in*", "pscan_out*"]
+modes = ["shift"]
+input_ns = [1.818, 3.636]
+output_ns = [0.0, 3.636]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["lkp0_*", "lkp1_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.41]
+output_ns = [0.0, 0.41]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["res0_*", "res1_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.41]
+load_ff = 4.0
+
+[[timing.port]]
+name = ["ring_in_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["ring_out_*"]
+modes = ["shift"]
+output_ns = [0.0, 2.5]
+load_ff = 4.0
+
+# Macros
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "emt_part"
+lef = "$part_views/emt_part.lef"
+gds = "$part_final/emt_part.gds"
+lib = { slow = "$part_views/emt_part_slow.lib", typical = "$part_views/emt_part_typical.lib", fast = "$part_views/emt_part_fast.lib" }
+
+# Crossings between the ring and core clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_q*"]
+reason = "ring request of the four-phase handshake, into a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.addr_q*", "u_ring_node.write_q*", "u_ring_node.wdata_q*"]
+reason = "held while the ring request is high, and taken on clk after the synchronized request rises"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_master.ack_q*", "u_reset_ctrl.core_rst_q*"]
+reason = "core acknowledge and core reset, into the ring node's two-flop synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_master.rdata_q*", "u_cfg_master.status_q*"]
+reason = "held while the acknowledge is high, and taken on ring_clk after the synchronized acknowledge rises"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous at the pins and reach only their two-flop synchronizers"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "test_mode is set before a test and held; the design is reset after it changes"
+
+[[crossing]]
+scheme = "static"
+from = ["u_clock_ctrl.scan_enable_q*"]
+reason = "the internal scan enable changes only in shift, when the ring node also runs on shift_clk0"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*", "pscan_in*", "pscan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the top's 32 chains stitched by the layout flow; the RTL ties scan_out low and passes pscan through the partitions"
+
+# Power
+# The workload is the bench's shift run, with random bits on every scan input
+[power]
+mode = "shift"
+workload = "test=shift"
