@@ -1,0 +1,223 @@
+Own checks
+==========
+
+Sign-off judges each level on its own, and some targets of doc/spec.rst are
+left to us. The scripts in ``scripts/checks`` measure them, each behind a make
+target in ``mk/checks.mk``. Every target exits non-zero on a miss, on a
+missing input and on a line of a report that it can't read.
+
+The inputs are the flow's final databases of both levels (``6_final.odb``,
+``.v`` and ``.spef`` under ``build/flow/emt_part`` and ``build/flow/emt_pool``).
+Until they exist every target stops on the missing file. With
+``CHECK_STAGE=placed`` the checks read the placed databases (``3_place.odb``)
+instead, and write their netlists and parasitics estimated from placement.
+``CHECK_FLOW`` names another flow folder, such as a saved run::
+
+    make check-flat-timing check-clock-tree check-cells check-scan-shift check-four-state
+    make check-cases CHECK_FLOW=build/flow/runs/ca0895f/flow CHECK_STAGE=placed
+
+Checks
+------
+
+==========================  ==============================  ===============================  ==============================
+Target                      Reads                           Limit                            Fails
+==========================  ==============================  ===============================  ==============================
+``check-flat-timing``       both netlists, the pool's SPEF  no negative setup or hold slack  any negative slack
+                            and the partition's eight
+                            times, SS and FF Liberty
+``check-clock-tree``        the same, slow corner only      600 ps insertion from ``clk``,   either limit in any mode
+                                                            700 ps for the shift clocks,
+                                                            100 ps skew on every clock
+``check-cells``             both databases                  SLVT 32% of cells at each        SLVT, hold area, or a
+                                                            level, hold buffers under 8% of  macro count other than 54
+                                                            cell area, 54 macros
+``check-scan-shift``        both netlists, the flow's       300 flops per chain, every       a chain that loses the
+                            ``scan_chains.tsv`` per level   chain as long as stitched, each  pattern, a length, or a
+                                                            group at its own shift edges     change off its group's edges
+``check-four-state``        the RTL of ``emt_pool``         no unknown control output once   any unknown value
+                                                            its reset has acted
+``check-shift-ir``          signoff/\*-shift-ir.toml        3% per rail at 1.25 times the    sign-off's power or ir check
+                                                            shift power (sign-off's split)
+==========================  ==============================  ===============================  ==============================
+
+Flat timing
+~~~~~~~~~~~
+
+One timing session runs for each mode and corner. It reads the partition's
+netlist and the pool's, links ``emt_pool`` with all eight copies as real
+logic, reads the pool's SPEF and then the partition's once for each copy
+(``read_spef -path u_partN``), and applies the mode's SDC from
+``constraints/emt_pool``. The partition's ``derates.tcl`` follows, so that
+its SRAMs keep their 10% derate. With a built tree the clocks are propagated
+and ``::clock_tree_built`` is set, as the SDC's port budgets expect.
+
+Every driver with a load must have parasitics. Tie cells and the unused carry
+outputs of adders have none and are passed over. The kit's ``ICGx1`` passes
+no rising edge in the timer while its ``SE`` or ``ENA`` is held at 1, so the
+sequential Liberty files are read from copies in ``build/checks/lib`` with
+that condition removed. Note that each level's one SPEF serves both corners,
+whereas sign-off extracts minimum and maximum RC for each.
+
+Clock tree
+~~~~~~~~~~
+
+The same flat session at the slow corner takes every register clock pin and
+the ``clk``, ``rclk`` and ``wclk`` pins of every macro. For each clock that
+reaches a pin, the insertion delay is the late arrival of the pin's active
+edge (the fall for ``DFFL`` and ``SDFL`` flops) less the time of the clock
+edge, derates included. Skew is the spread of those arrivals over one clock's
+sinks, so the SRAMs' early tap and the clock controller's own flops count.
+The divider flops that drive the shift clocks are part of the tree and are
+left out. ``ring_clk`` has no insertion limit of its own and is only
+reported.
+
+Cell mix
+~~~~~~~~
+
+Taps, fill and decap count nowhere. A hold buffer is an instance named
+``hold<N>``, the name that the flow's timing repair gives every buffer it adds
+for hold. The pool's totals count the partition's cells and macros once for
+each of the eight copies. The cell count is reported against the plan's
+176,000 and does not fail.
+
+Scan shift
+~~~~~~~~~~
+
+The testbench ``scan_shift_tb.sv`` drives the pool's netlist, with the
+partition's netlist and the macro models of ``sim/``, as doc/clocking.rst has
+the tester do it. It holds ``test_mode`` low for four edges, raises it, applies
+the first bit of every chain and raises ``scan_en`` for 8 x 348 cycles. Each
+group's inputs change and its outputs are strobed after the group's falling
+shift clock edge (S+8+2g+8r). The pattern is random and differs between
+chains.
+
+``scan_shift.py`` then judges the log. Every output must change only just
+after its group's rising shift edge (S+4+2g+8r). For each of the 224 chains
+(32 of the top, 192 of the partitions through ``pscan``) it looks for the one
+length at which every later strobe equals the bit applied that many rounds
+before, inverted once per flop because SDFH has only QN. That length must
+equal the chain's length in the flow's ``scan_chains.tsv`` and be at most 300.
+The netlist simulation starts from unknown values and uses the kit's cell
+models with all three threshold names (``cell_models.py``).
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+``four_state_tb.sv`` runs the RTL pool in four states from an unknown start.
+Each reset is low on exactly one rising edge of its clock, which
+doc/interface.rst allows. The test then sends a ring read, a second read with
+a ring reset while it is in the core, a third read, a core reset and a fourth
+read. ``lkpN_ready`` and ``resN_valid`` are checked on every ``clk`` edge from
+the fourth edge after the core reset, and the partitions' credit and valid
+outputs (``hreqN_credit``, ``hrspN_valid``, ``vreqN_credit``, ``vrspN_valid``,
+``cfg_rvalid``) from the tenth, which covers the synchronizer, the stretch
+and the partition's own reset register. ``ring_out_valid``, and
+``ring_out_data`` while it is valid, are checked on every ``ring_clk`` edge
+from the third after the ring reset. At least three responses must come back,
+since the one met by the ring reset is dropped.
+
+Shift IR drop
+~~~~~~~~~~~~~
+
+``signoff/emt_part-shift-ir.toml`` and ``signoff/emt_pool-shift-ir.toml``
+include the locked limits and repeat each level's configuration, with
+``[power] mode = "shift"`` and the workload ``test=shift``. The target runs
+``signoff run ... --only power,ir`` for each into ``build/checks/shift-ir-LEVEL``.
+The two files must be kept in step with ``signoff/emt_part.toml`` and
+``signoff/emt_pool.toml``.
+
+Bad inputs
+----------
+
+``make check-cases`` runs each check once on a bad input and fails unless the
+check fails with its own verdict line. The cases are in ``tests/cases``.
+
+==========================  ================================================  ==========================================
+Target                      Case                                              Seen
+==========================  ================================================  ==========================================
+``check-flat-timing``       ``checks_flat_timing_uncertainty.sdc`` (227 ps    func and capture at the slow corner,
+                            setup uncertainty on ``clk``)                     setup WNS -156.1 ps
+``check-clock-tree``        ``checks_clock_tree_latency.sdc`` (700 ps of      ``clk`` earliest sink at 746.1 ps
+                            source latency)
+``check-cells``             ``checks_cells_lost_macro.tcl`` (one SRAM         46 macros for 54
+                            removed from the partition)
+``check-scan-shift``        ``checks_scan_broken_chain.tcl`` (one scan flop   chain 2 of every partition keeps no
+                            of the partition loses its scan input)            pattern, 8 misses
+``check-four-state``        ``checks_four_state_no_reset.patch`` (the         ``resN_valid`` unknown from edge 18 on
+                            in-flight store's retire index loses its reset)
+==========================  ================================================  ==========================================
+
+The clock tree case proves less than the others, because the check already
+fails on the placed databases, which have no tree (see below).
+
+Last figures
+------------
+
+All figures below come from the scripts at commit e97bb3c, run with
+``CHECK_STAGE=placed`` on the placed databases of run ca0895f
+(runs/both_ca0895f.rst). They are figures of a placement with ideal clocks and
+parasitics estimated from placement, not of a routed design.
+
+Flat timing, in ps:
+
+=======  ======  =========  =========  ========  ========
+Mode     Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS
+=======  ======  =========  =========  ========  ========
+func     slow    43.9       0          18.3      0
+func     fast    287.5      0          3.2       0
+shift    slow    137.8      0          18.3      0
+shift    fast    337.3      0          3.2       0
+capture  slow    43.9       0          18.3      0
+capture  fast    287.7      0          3.2       0
+=======  ======  =========  =========  ========  ========
+
+The worst setup path in ``func`` is inside every partition, from
+``u_key.c_row_q[15]`` to ``u_key.d_differs_q[2]``, with the same 43.9 ps as in
+the partition's own run.
+
+Cell mix:
+
+==========  =======  =====  ============  =========  ======
+Level       Cells    SLVT   Hold buffers  Hold area  Macros
+==========  =======  =====  ============  =========  ======
+emt_part    20,700   1.8%   0             0%         6
+emt_pool    47,267   12.6%  22            0.02%      6
+Pool        212,867                                  54
+==========  =======  =====  ============  =========  ======
+
+The pool holds 212,867 cells against the plan's 176,000, because the top's
+own logic is 47,267 cells after placement where 20,000 were expected.
+
+The scan shift passed. All 224 chains kept the pattern over 348 rounds, the
+partitions' at 216 and 217 flops and the top's at 290 and 291, each as
+stitched. All 721 output changes came at their group's shift edges. The
+four-state run passed with three ring responses and no unknown control output.
+
+Open
+----
+
+* The clock tree check fails on the placed databases, since no tree is built
+  there. ``clk`` reaches its sinks after up to 228.6 ns through unbuffered
+  nets. The check is meaningful only on the final databases, and has not been
+  run on any.
+* ``check-shift-ir`` fails at both levels because sign-off takes a workload
+  only from the design's own bench, and that bench holds ``test_mode`` at 0 and
+  has no shift run. Sign-off reported this for both variants::
+
+      ERROR power        0 of 1 items passed, 3 s
+              error run: power.workload is plusargs, or one of the bench's runs: test=workload, test=latency, test=false_hit, test=rewrite, test=hot_partition, test=ecc, test=commands, test=core_reset, test=ring_reset, test=ring, test=backpressure
+
+  The bench needs a run ``shift`` that raises ``test_mode`` and ``scan_en``
+  and gives every scan input a new random bit on every falling ``clk`` edge.
+  Until then the static IR drop in shift is not measured.
+* No final netlist exists yet, so the flat timing, scan shift and cell
+  figures above are of the placement. The flat timing uses one SPEF for both
+  corners.
+* A bench run ``ring_reset`` that reads an unknown ring response was reported
+  on the RTL, and its cause is not found. We did not see it. The run passed in
+  the four-state simulator with seeds 1 to 5 on the RTL and bench as they
+  stood at f4ea2b4, and with seed 1 on the bench from before 803f88f. The
+  whole tree at 803f88f~1 and 5e91a04~1 stops earlier, on the assertion at
+  ``emt_req_queue.sv`` line 81 while reset is still unknown, which 5e91a04
+  mended. The four-state check above, which puts a ring reset on a read in the
+  core, found nothing unknown either.
