@@ -567,7 +567,21 @@
     set_bist_injection(6'h00, 6'h00, 6'h00);
     $display("CHECK BIST fail: each of the 54 memories failed once and passed once");
 
-    // CONTROL 6 starts the clear, not the fence
+    // CONTROL 6 starts the clear, not the fence. A lookup of eight trips is
+    // in flight, so a fence started by mistake would still be pending.
+    begin
+      key_t long_key = key_in_empty_bucket(4);
+      hash_t h = hash_key(long_key);
+      logic [12:0] false_ptr = new_entry(4);
+      logic [12:0] key_ptr = new_entry(5);
+      write_entry(false_ptr, random_key(), new_action());
+      write_entry(key_ptr, long_key, new_action());
+      for (int s = 0; s < 8; s++)
+        write_slot(4, h.bucket, s, slot_word(1'b1, s == 7 ? key_ptr : false_ptr, h.digest));
+      script[0].push_back(long_key);
+      script[0].push_back(long_key);
+      clk_wait(3);
+    end
     command_clears = 1'b1;
     command_phase = 0;
     ring_write(CONTROL, 32'h6);
