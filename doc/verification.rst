@@ -94,21 +94,22 @@ may see.
 At the start of every run the bench reads the vectors in tests/cases and
 fails if the model disagrees with any of them. They were typed in by hand.
 
-====================  =========================================================
-File                  Cases
-====================  =========================================================
-``crc32c.txt``        the check value of ``123456789`` (``0xE3069283``) and the
-                      four 32-byte vectors of RFC 3720
-``hash_fields.txt``   partition, bucket and digest taken from a CRC
-``secded_encode.txt`` check bits of single data bits, all ones and zero,
-                      worked by hand from the position rule
-``secded_decode.txt`` clean, one flip in data, check and ``p[7]`` bits, two
-                      flips, and a three-flip row that decodes as a
-                      correctable error of another codeword
-``slot_match.txt``    lowest match, ``more``, the retry mask, invalid slots
-``search.txt``        the specification's retry example, uncorrectable entries
-                      before a clean miss and a clean hit, eight false hits
-====================  =========================================================
+=====================  =========================================================
+File                   Cases
+=====================  =========================================================
+``crc32c.txt``         the check value of ``123456789`` (``0xE3069283``) and the
+                       four 32-byte vectors of RFC 3720
+``hash_fields.txt``    partition, bucket and digest taken from a CRC
+``secded_encode.txt``  check bits of single data bits, all ones and zero,
+                       worked by hand from the position rule
+``secded_decode.txt``  clean, one flip in data, check and ``p[7]`` bits, two
+                       flips, and a three-flip row that decodes as a
+                       correctable error of another codeword
+``slot_match.txt``     lowest match, ``more``, the retry mask, invalid slots
+``search.txt``         the specification's retry example, uncorrectable
+                       entries before a clean miss and a clean hit, eight
+                       false hits
+=====================  =========================================================
 
 The check was seen to fail. The first version of ``secded_decode.txt`` had
 a wrong vector (a three-flip row with corrected data 0), and the run stopped
@@ -193,7 +194,9 @@ with random contents.
        offered throughout so that one is accepted in the first cycle after
        ``lkpN_ready`` rises. Counters restart from 0. Ring accesses while the
        core is in reset answer status 1 and change nothing, and the node
-       answers normally afterwards.
+       answers normally afterwards. Twelve reads of ``ID`` are each met by a
+       3-cycle core reset 0 to 11 cycles after the request: each must end
+       with status 1 or with the right data, and at least one with status 1.
      - Core reset, review row 6
    * - ``ring_reset``
      - A ring reset while a write is in the core and lookups run: no
@@ -204,7 +207,7 @@ with random contents.
    * - ``ring``
      - Forwarding of every kind with random hops, status, reserved bits and
        address, back to back and with a request between two forwarded
-       frames. ``ID``, ``STATUS``, ``BIST_FAIL``, ``BIST_INJECT``, unlisted
+       frames. A response waits behind twelve forwarded frames. ``ID``, ``STATUS``, ``BIST_FAIL``, ``BIST_INJECT``, unlisted
        top and partition addresses, the staging, injection and BIST registers
        of every third partition, ``STAGE_KEY0`` of all eight, slot
        read-modify-write, counters, ``RB_*``. Status 3 for ``PCONTROL``,
@@ -259,8 +262,8 @@ Not tested
   which the core finishes an access is not specified.
 * Staging registers after a core reset are not specified, so the bench writes
   all four words before the first ``ENTRY_WRITE`` after a reset.
-* Depths of ``QUEUE_DEPTH`` other than 8. The bench may not override
-  parameters.
+* Other values of ``QUEUE_DEPTH`` than the one in ``emt_pkg``. The bench
+  may not override parameters.
 
 Known failures
 --------------
@@ -280,9 +283,12 @@ as models), though the same runs pass on the RTL itself. In ``ring``, after
 slots 2 to 5 of bucket 200 in partition 6 are written one by one, slot 2
 reads back 0 at cycle 9544, so the read-modify-write of slot 3 did not see
 the write of slot 2. ``false_hit``, ``rewrite``, ``ecc`` and ``backpressure``
-miss keys after slot writes in the same way. A zero-delay race between the
-clocks that the clock controller derives through its kit cells would explain
-it, but this has not been traced. It is a fault of the design's simulation,
+miss keys after slot writes in the same way. The same happens with every
+unknown value set to 0, so it does not come from X. In the flattened design
+the top and partitions 0 and 1 run on one derived clock net, and each other
+pair of partitions on a net of its own behind a clock multiplexer. A
+zero-delay race across those crossings would explain the failures, which all
+involve partitions 4 and 6, but this has not been traced. It is a fault of the design's simulation,
 not of the bench, and it also bears on the gate-level runs. To measure the
 bench against mutants in the meantime, nine faults were put into a private
 copy of the RTL by hand (see Mutants below).
