@@ -294,12 +294,12 @@ as models), though the same runs pass on the RTL itself. In ``ring``, after
 slots 2 to 5 of bucket 200 in partition 6 are written one by one, slot 2
 reads back 0 at cycle 9544, so the read-modify-write of slot 3 did not see
 the write of slot 2. ``false_hit``, ``rewrite``, ``ecc`` and ``backpressure``
-miss keys after slot writes in the same way. The same happens with every
-unknown value set to 0, so it does not come from X. In the flattened design
-the top and partitions 0 and 1 run on one derived clock net, and each other
-pair of partitions on a net of its own behind a clock multiplexer. A
-zero-delay race across those crossings would explain the failures, which all
-involve partitions 4 and 6, but this has not been traced. It is a fault of the design's simulation,
+miss keys after slot writes in the same way. Two causes were ruled out on
+the flattened design. The failures stay with every unknown value set to 0,
+so they do not come from X. They also stay when every flop and SRAM is put
+on the one clock net of the top, so they are not a race between the group
+clocks. The hash bank's slot merge alone, read the same way, matches its RTL
+on every slot. The cause has not been found. It is a fault of the design's simulation,
 not of the bench, and it also bears on the gate-level runs. To measure the
 bench against mutants in the meantime, nine faults were put into a private
 copy of the RTL by hand (see Mutants below).
