@@ -289,20 +289,30 @@ the ring half, which sees the acknowledge two flops late, takes the cleared
 data as the answer. The RTL must be fixed, and the run stays as it is.
 
 Sign-off's mutant check could not start, because its runs with no mutant on
-fail on the RTL as Yosys reads it (flattened, with the memories and kit cells
-as models), though the same runs pass on the RTL itself. In ``ring``, after
-slots 2 to 5 of bucket 200 in partition 6 are written one by one, slot 2
-reads back 0 at cycle 9544, so the read-modify-write of slot 3 did not see
-the write of slot 2. ``false_hit``, ``rewrite``, ``ecc`` and ``backpressure``
-miss keys after slot writes in the same way. Two causes were ruled out on
-the flattened design. The failures stay with every unknown value set to 0,
-so they do not come from X. They also stay when every flop and SRAM is put
-on the one clock net of the top, so they are not a race between the group
-clocks. The hash bank's slot merge alone, read the same way, matches its RTL
-on every slot. The cause has not been found. It is a fault of the design's simulation,
-not of the bench, and it also bears on the gate-level runs. To measure the
-bench against mutants in the meantime, nine faults were put into a private
-copy of the RTL by hand (see Mutants below).
+fail on the netlist that it instruments for mutants, though the same runs
+pass on the RTL itself. In ``ring``, after slots 2 to 5 of bucket 200 in
+partition 6 are written one by one, slot 2 reads back 0 at cycle 9544, so
+the read-modify-write of slot 3 did not see the write of slot 2.
+``false_hit``, ``rewrite``, ``ecc`` and ``backpressure`` miss keys after slot
+writes in the same way. We narrowed it down as follows, each time with
+sign-off's own build options:
+
+=============================================================  ============
+Design under the bench                                         ``ring``
+=============================================================  ============
+RTL                                                            pass
+top read by Yosys and flattened, partitions as RTL             pass
+partition read by Yosys and flattened, top as RTL              pass
+whole pool read and cleaned up by Yosys as sign-off does it,   pass
+written out without instrumentation
+sign-off's instrumented netlist, no mutant on                  fail
+the same with every unknown value set to 0                     fail
+the same with every flop and SRAM on the top's clock net       fail
+=============================================================  ============
+
+The fault therefore lies in the instrumented netlist and not in the RTL or
+the bench. Until it is settled, the bench was measured against mutants by
+hand (see Mutants below).
 
 Before commit ``5e91a04`` every run reported failed ``overflow`` assertions
 of ``emt_req_queue`` at the first clock edge in the simulator's four-state
