@@ -166,7 +166,11 @@ with random contents.
    * - ``rewrite``
      - 48 random entry and slot writes (new action, another key, another
        pointer, invalid slot) on eight keys under full traffic, with random
-       ``scan_en`` and scan inputs while ``test_mode`` is 0.
+       ``scan_en`` and scan inputs while ``test_mode`` is 0. The writes use
+       no fence on purpose, so a lookup that holds an old pointer may return
+       an action written after a delete, as interface.rst says. The model
+       allows that, but never the action of another key. The slots and
+       entries are read back at the end.
      - ordering rules for slot and entry writes, review row 2
    * - ``hot_partition``
      - Every entry in one key-store bank, then every key in one hash bank,
