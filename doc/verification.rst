@@ -122,7 +122,9 @@ the vectors, spoil one and point the bench at the copy::
     sed -i 's/ E3069283$/ E3069284/' build/tb/badcases/crc32c.txt
     build/tb/obj/emt_tb +test=model +cases=build/tb/badcases
 
-which ends with ``BENCH FAIL model: CRC-32C e3069283, vector E3069284``.
+which prints ``BENCH FAIL model: CRC-32C e3069283, vector E3069284``. A
+failing check stops the run with ``$fatal``, so both Verilator and the
+simulator exit with status 1.
 Spoiling the check bits of ``1`` in ``secded_encode.txt`` or the expected
 result of the first line of ``search.txt`` fails the same way.
 
@@ -249,7 +251,8 @@ key-store bank served 660 lookups per 1000 cycles and one hash bank 858.
 The same runs with ``+seed=`` 2, 3 and 4 (and the matching
 ``+verilator+seed+``), and with the clock at 0.8, 1.3 and 2.0 ns, gave the
 same verdicts, so the bench does not lean on one draw or one phase of the
-ring clock.
+ring clock. The simulator's four-state runs of all eleven also gave the same
+verdicts, with ``core_reset`` failing at the same access.
 
 Sign-off's coverage check needs every run to pass, so it was run on a
 private copy of the design description without ``core_reset``. The other ten

@@ -846,8 +846,10 @@ module emt_tb;
     $display("FIGURE cycles %0d", cycle);
     if (failures == 0)
       $display("BENCH PASS");
-    else
+    else begin
       $display("BENCH FAIL %0d failures", failures);
+      $fatal(1, "bench failed");
+    end
     $finish;
   end
 

@@ -20,7 +20,7 @@ package emt_tb_pkg;
     $display("BENCH FAIL %s (cycle %0d, %0t)", message, cycle, $realtime);
     failures++;
     if (!keep_going || failures >= 20)
-      $finish;
+      $fatal(1, "bench failed");
   endfunction
 
   // Random numbers of our own, so that every simulator draws the same
