@@ -150,9 +150,15 @@ module emt_hash_bank
 
   assign sel_port = grant[1];
 
+  // The new slot goes in by constant selects. Yosys writes a variable
+  // part-select as a select at a negative offset, which Verilator gets wrong,
+  // so the design as Yosys reads it kept only writes to slots 0 and 4.
   always_comb begin
     merged_row = slot_index[2] ? read_row[1] : read_row[0];
-    merged_row[32*slot_index[1:0] +: 32] = slot_wdata;
+    for (int s = 0; s < 4; s++) begin
+      if (slot_index[1:0] == s[1:0])
+        merged_row[32*s +: 32] = slot_wdata;
+    end
   end
 
   always_ff @(posedge clk) begin
