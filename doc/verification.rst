@@ -74,6 +74,10 @@ request's address), a data word of 0 for writes and for any status other than
 0, and that a response's two words are not split. Table writes are made only
 through the ring, and the same tasks record them in the model.
 
+Every run has a watchdog of 60,000 clock cycles, about four times the
+longest run (``commands``, 16,054 cycles), and every wait in the bench has a
+limit of its own.
+
 Lookup and partition counters are compared with the bench's own counts where
 a run has drained its lookups. ``LKP_COUNT``, ``HIT_COUNT`` and ``ERR_COUNT``
 come from the results seen at the ports. ``CNT_HASH``, ``CNT_VERIFY``,

@@ -160,7 +160,7 @@ module emt_tb;
   end
 
   // Watchdog
-  int unsigned watchdog_cycles = 400000;
+  int unsigned watchdog_cycles = 60000;
   always @(negedge clk)
     if (cycle > watchdog_cycles)
       fail("watchdog");
