@@ -222,9 +222,12 @@ while the acknowledge is asserted. Either reset returns its half of the
 handshake to idle, and the halves agree as follows:
 
 * A core reset while an access is pending or in flight ends it with status 1.
-  A write that had already reached its register may have taken effect. The
-  core half accepts a new request only after it has seen the request line low
-  once after its reset, so a request is never executed twice.
+  A write that had already reached its register may have taken effect. An
+  access that the core half had already acknowledged has completed, and may
+  instead end with its own status and read data, which the core half keeps
+  through the reset. The core half accepts a new request only after it has
+  seen the request line low once after its reset, so a request is never
+  executed twice.
 * A ring reset while an access is in the core lets the core finish that
   access, whose answer is dropped. The ring half sends nothing until the core
   half has returned to idle.

@@ -109,6 +109,9 @@ module emt_cfg_master (
   logic        bus_done_q;
   logic [31:0] bus_rdata_q;
 
+  // The read data and status keep their value through a core reset. The ring
+  // half sees the acknowledge two flops late, and may take it after the reset
+  // has cleared it here, so the answer must still be the one acknowledged.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       access_q       <= ACCESS_IDLE;
@@ -117,8 +120,6 @@ module emt_cfg_master (
       access_write_q <= 1'b0;
       access_wdata_q <= '0;
       ack_q          <= 1'b0;
-      rdata_q        <= '0;
-      status_q       <= STATUS_OK;
     end else begin
       if (!request_sync) begin
         armed_q <= 1'b1;
