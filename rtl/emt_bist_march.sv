@@ -1,9 +1,10 @@
 // March C- and clear engine for a group of equal memories.
 // All COUNT memories see the same address and data and are tested in
 // parallel. A march runs six elements with all-zero and all-one words and
-// leaves every row at zero, and a clear writes zeros once upwards. Read data
-// is compared in the cycle after the macro's read edge, and a mismatch sets
-// that memory's sticky fail bit.
+// leaves every row at zero, and a clear writes zeros once upwards. In the
+// cycle after the macro's read edge each eighth of a word is compared and the
+// result registered, and in the next cycle a mismatch in any eighth sets that
+// memory's sticky fail bit.
 module emt_bist_march #(
   parameter int COUNT  = 6,
   parameter int DEPTH  = 256,
@@ -28,6 +29,8 @@ module emt_bist_march #(
 );
 
   localparam logic [ADDR_W-1:0] LAST_ROW = ADDR_W'(DEPTH - 1);
+  localparam int SLICES  = 8;
+  localparam int SLICE_W = WIDTH / SLICES;
 
   logic              running;
   logic              clearing;
@@ -100,8 +103,9 @@ module emt_bist_march #(
         if (!last_row) begin
           address <= down ? address - 1'b1 : address + 1'b1;
         end else if (last_element) begin
+          // The last read sets fail three edges from here
           running <= 1'b0;
-          flush   <= 2'd2;
+          flush   <= 2'd3;
         end else begin
           element <= element + 3'd1;
           address <= (element >= 3'd2) ? LAST_ROW : '0;
@@ -141,14 +145,29 @@ module emt_bist_march #(
   assign mem_addr   = addr_q;
   assign mem_wdata  = {WIDTH{bit_q}};
 
-  // Compare one cycle after the read edge
+  // Compare in slices one cycle after the read edge, then collect
+  logic                         compare_q;
+  logic [COUNT-1:0][SLICES-1:0] differ_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      check_q  <= 1'b0;
-      expect_q <= 1'b0;
+      check_q   <= 1'b0;
+      expect_q  <= 1'b0;
+      compare_q <= 1'b0;
     end else begin
-      check_q  <= ce_q && !we_q;
-      expect_q <= bit_q;
+      check_q   <= ce_q && !we_q;
+      expect_q  <= bit_q;
+      compare_q <= check_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_q) begin
+      for (int k = 0; k < COUNT; k++) begin
+        for (int slice = 0; slice < SLICES; slice++)
+          differ_q[k][slice] <= mem_rdata[k*WIDTH + slice*SLICE_W +: SLICE_W]
+                                != {SLICE_W{expect_q ^ inject[k]}};
+      end
     end
   end
 
@@ -157,9 +176,9 @@ module emt_bist_march #(
       fail <= '0;
     end else if (!busy && start_march) begin
       fail <= '0;
-    end else if (check_q) begin
+    end else if (compare_q) begin
       for (int k = 0; k < COUNT; k++) begin
-        if (mem_rdata[k*WIDTH +: WIDTH] != {WIDTH{expect_q ^ inject[k]}})
+        if (differ_q[k] != '0)
           fail[k] <= 1'b1;
       end
     end
