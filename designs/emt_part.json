@@ -70,7 +70,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=shift"
     ]
   },
   "spec": "doc/spec.rst",

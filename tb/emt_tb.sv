@@ -65,19 +65,24 @@ module emt_tb;
   logic [31:0] ring_out_data;
 
   // Scan inputs carry noise in some runs; with test_mode at 0 they must not matter
+  logic         test_mode = 1'b0;
   logic         scan_en = 1'b0;
   logic [31:0]  scan_in = '0;
   logic [191:0] pscan_in = '0;
   logic [31:0]  scan_out;
   logic [191:0] pscan_out;
   bit           scan_noise = 1'b0;
+  bit           scan_data = 1'b0;
 
-  always @(negedge clk)
-    if (scan_noise) begin
+  // A tester changes the scan inputs at the falling clk edge
+  always @(negedge clk) begin
+    if (scan_noise)
       scan_en <= random32()[0];
+    if (scan_noise || scan_data) begin
       scan_in <= random32();
-      pscan_in <= {6{random32()}};
+      pscan_in <= {random32(), random32(), random32(), random32(), random32(), random32()};
     end
+  end
 
   emt_pool dut (
     .clk            (clk),
@@ -106,7 +111,7 @@ module emt_tb;
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in),
     .scan_out       (scan_out),
@@ -148,10 +153,24 @@ module emt_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // The ring clock starts at an odd offset, because it is asynchronous
+  // The ring clock starts at an odd offset, because it is asynchronous. In
+  // test mode it is held low and gives only the pulses asked for.
+  bit          ring_clock_held = 1'b0;
+  int unsigned ring_pulses = 0;
+
   initial begin
     #0.373;
-    forever #(ring_ns / 2.0) ring_clk = ~ring_clk;
+    forever begin
+      #(ring_ns / 2.0);
+      if (!ring_clock_held)
+        ring_clk = ~ring_clk;
+      else if (ring_clk)
+        ring_clk = 1'b0;
+      else if (ring_pulses != 0) begin
+        ring_clk = 1'b1;
+        ring_pulses--;
+      end
+    end
   end
 
   always @(posedge clk) begin
@@ -221,7 +240,7 @@ module emt_tb;
     end
 
     // Output of the node, as the next node samples it
-    if (ring_judging && ring_cycle >= ring_quiet_until) begin
+    if (ring_judging && ring_cycle >= ring_quiet_until && !test_mode) begin
       if (forwards.size() != 0 && forwards[0].due == ring_cycle) begin
         forward_t f;
         f = forwards.pop_front();
@@ -837,6 +856,7 @@ module emt_tb;
       "ring_reset":    run_ring_reset();
       "ring":          run_ring();
       "backpressure":  run_backpressure();
+      "shift":         run_shift();
       "model":         ;
       default:         fail($sformatf("unknown test %s", test_name));
     endcase

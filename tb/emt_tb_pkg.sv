@@ -75,6 +75,22 @@ package emt_tb_pkg;
   // Outputs are judged once the first core reset has acted
   bit          judging = 1'b0;
   
+  // Results of one key, and an action that it must never return
+  bit          watching = 1'b0;
+  key_t        watched_key;
+  int unsigned watched_results = 0;
+  int unsigned watched_hits = 0;
+  bit          action_banned = 1'b0;
+  action_t     banned_action;
+
+  function automatic void watch(key_t key);
+    watching = 1'b1;
+    watched_key = key;
+    watched_results = 0;
+    watched_hits = 0;
+    action_banned = 1'b0;
+  endfunction
+
   // Clear or BIST: the tables become zero when the ports reopen
   bit          command_clears = 1'b0;
   realtime     ports_reopened = 0;

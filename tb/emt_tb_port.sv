@@ -80,6 +80,15 @@ module emt_tb_port #(
                      head.tag, describe(seen), list));
     end
 
+    if (watching && head.key == watched_key) begin
+      watched_results++;
+      if (res_hit)
+        watched_hits++;
+      if (action_banned && res_hit && res_action == banned_action)
+        fail($sformatf("port %0d: key %024h returned action %06h, written after its delete", PORT,
+                       head.key, res_action));
+    end
+
     if (res_hit) begin
       hits[PORT]++;
       count_hits[PORT]++;

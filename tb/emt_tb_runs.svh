@@ -166,6 +166,32 @@
     $display("FIGURE latency_cycles %0d", worst);
     if (worst > 24)
       fail($sformatf("latency: %0d cycles without conflicts, more than 24", worst));
+
+    // miss_and_verify_same_cycle: a hit, then after a gap a miss on another
+    // partition. Over the gaps, the miss's hash response meets the older
+    // lookup's verify response in one cycle.
+    begin
+      int unsigned pairs = 0;
+      int unsigned hits_before = hits[0] + hits[1];
+      for (int gap = 0; gap <= 16; gap++) begin
+        for (int p = 0; p < 2; p++) begin
+          int part = p == 0 ? 1 : 6;
+          script[p].push_back(far[part]);
+          script[p].push_back(near[(part + 3) % 8][0]);
+        end
+        clk_wait(gap + 1);
+        for (int p = 0; p < 2; p++) begin
+          int part = p == 0 ? 1 : 6;
+          script[p].push_back(miss_key((part + 1) % 8));
+        end
+        drain();
+        pairs += 2;
+      end
+      if (hits[0] + hits[1] - hits_before != 2 * pairs)
+        fail("miss_and_verify_same_cycle: a hit went missing");
+      $display("CHECK miss_and_verify_same_cycle: %0d hit-hit-miss triples with gaps of 0 to 16 cycles, in order",
+               pairs);
+    end
   endtask
 
   // -------------------------------------------------------------------------
@@ -263,6 +289,70 @@
     // Fence with no lookup in flight falls at once
     fence(pending_polls);
     $display("CHECK fence idle: pending %0d times", pending_polls);
+
+    // move_to_lower_slot: slot 1 holds a false hit and slot 5 the key. The key
+    // moves to slot 0 and slot 5 is cleared with no fence, so a retry that
+    // searched only above slot 1 would miss.
+    begin
+      key_t key = key_in_empty_bucket(6);
+      logic [12:0] false_ptr = new_entry(0);
+      logic [12:0] key_ptr = new_entry(2);
+      h = hash_key(key);
+      write_entry(false_ptr, random_key(), new_action());
+      write_slot(6, h.bucket, 1, slot_word(1'b1, false_ptr, h.digest));
+      write_entry(key_ptr, key, new_action());
+      write_slot(6, h.bucket, 5, slot_word(1'b1, key_ptr, h.digest));
+      watch(key);
+      traffic(1000, '{key});
+      clk_wait(100);
+      write_slot(6, h.bucket, 0, slot_word(1'b1, key_ptr, h.digest));
+      write_slot(6, h.bucket, 5, 32'd0);
+      clk_wait(100);
+      drain();
+      if (watched_hits != watched_results)
+        fail("move_to_lower_slot: a lookup of the moved key missed");
+      $display("CHECK move_to_lower_slot: %0d lookups of a key moved from slot 5 to slot 0, all hit",
+               watched_results);
+    end
+
+    // move_into_verified_slot: slot 0 holds a false hit and slot 1 the key.
+    // One slot write deletes the false hit and moves the key into slot 0, then
+    // slot 1 is cleared. With the fence between, every lookup hits. Without
+    // it, a lookup that verified slot 0 false and retries after slot 1 is
+    // cleared may miss.
+    begin
+      key_t key = key_in_empty_bucket(7);
+      logic [12:0] false_ptr = new_entry(1);
+      logic [12:0] key_ptr = new_entry(4);
+      int unsigned fenced_results;
+      h = hash_key(key);
+      write_entry(false_ptr, random_key(), new_action());
+      write_entry(key_ptr, key, new_action());
+      for (int fenced = 1; fenced >= 0; fenced--) begin
+        write_slot(7, h.bucket, 0, slot_word(1'b1, false_ptr, h.digest));
+        write_slot(7, h.bucket, 1, slot_word(1'b1, key_ptr, h.digest));
+        watch(key);
+        traffic(1000, '{key});
+        clk_wait(150);
+        write_slot(7, h.bucket, 0, slot_word(1'b1, key_ptr, h.digest));
+        if (fenced) begin
+          fence(pending_polls);
+          if (pending_polls == 0)
+            fail("move_into_verified_slot: fence never seen pending");
+        end
+        write_slot(7, h.bucket, 1, 32'd0);
+        clk_wait(100);
+        drain();
+        if (fenced) begin
+          if (watched_hits != watched_results)
+            fail("move_into_verified_slot: a lookup missed the key moved under the fence");
+          fenced_results = watched_results;
+        end
+      end
+      $display("CHECK move_into_verified_slot: with the fence %0d lookups all hit, without it %0d of %0d missed as allowed",
+               fenced_results, watched_results - watched_hits, watched_results);
+    end
+    watching = 1'b0;
   endtask
 
   // -------------------------------------------------------------------------
@@ -316,6 +406,67 @@
       fail("rewrite: traffic saw only hits or only misses");
     $display("CHECK rewrite: %0d table writes under traffic and scan noise, %0d results (%0d hits) all allowed",
              ops, presented[0] + presented[1], hits[0] + hits[1]);
+
+    // delete_then_rewrite_entry: a key's slot is cleared under traffic, and
+    // after the fence its entry is written again with the same key and a new
+    // action. No lookup may return that action.
+    begin
+      key_t key = key_in_empty_bucket(5);
+      hash_t h = hash_key(key);
+      logic [12:0] ptr = new_entry(6);
+      action_t later = new_action();
+      int unsigned pending_polls;
+      write_entry(ptr, key, new_action());
+      write_slot(5, h.bucket, 2, slot_word(1'b1, ptr, h.digest));
+      watch(key);
+      traffic(1000, '{key});
+      clk_wait(150);
+      write_slot(5, h.bucket, 2, 32'd0);
+      banned_action = later;
+      action_banned = 1'b1;
+      fence(pending_polls);
+      if (pending_polls == 0)
+        fail("delete_then_rewrite_entry: fence never seen pending");
+      write_entry(ptr, key, later);
+      clk_wait(150);
+      drain();
+      $display("CHECK delete_then_rewrite_entry: %0d lookups, %0d hits, none with the action written after the delete",
+               watched_results, watched_hits);
+    end
+
+    // entry_reuse_under_fence: a key is copied to a new entry and slot, the
+    // fence runs, then the old slot is cleared and the old entry reused for
+    // another key. Every lookup of the moved key hits with its action.
+    begin
+      key_t key = key_in_empty_bucket(1);
+      key_t other = key_in_empty_bucket(2);
+      hash_t h = hash_key(key);
+      hash_t other_hash = hash_key(other);
+      logic [12:0] old_ptr = new_entry(7);
+      logic [12:0] new_ptr = new_entry(0);
+      action_t action = new_action();
+      int unsigned pending_polls;
+      write_entry(old_ptr, key, action);
+      write_slot(1, h.bucket, 4, slot_word(1'b1, old_ptr, h.digest));
+      watch(key);
+      traffic(1000, '{key, other});
+      clk_wait(150);
+      write_entry(new_ptr, key, action);
+      write_slot(1, h.bucket, 1, slot_word(1'b1, new_ptr, h.digest));
+      fence(pending_polls);
+      if (pending_polls == 0)
+        fail("entry_reuse_under_fence: fence never seen pending");
+      write_slot(1, h.bucket, 4, 32'd0);
+      write_entry(old_ptr, other, new_action());
+      write_slot(2, other_hash.bucket, 0, slot_word(1'b1, old_ptr, other_hash.digest));
+      clk_wait(150);
+      drain();
+      if (watched_hits != watched_results)
+        fail("entry_reuse_under_fence: a lookup of the moved key missed");
+      $display("CHECK entry_reuse_under_fence: %0d lookups of the moved key all hit while its old entry was reused",
+               watched_results);
+    end
+    watching = 1'b0;
   endtask
 
   // -------------------------------------------------------------------------
@@ -343,6 +494,37 @@
     $display("CHECK hot key store: %0d lookups per 1000 cycles on one key-store bank",
              (accepted[0] + accepted[1] - first) * 2);
     drain();
+
+    // verify_queue_full: bursts of hits whose hashes come back from every
+    // partition while their verifies wait for partition 3's key-store credits,
+    // with misses among them that complete behind the queued hits
+    begin
+      key_t absent[8];
+      int unsigned hits_before = hits[0] + hits[1];
+      int unsigned presented_before = presented[0] + presented[1];
+      int unsigned start = cycle;
+      int unsigned expected_hits = 0;
+      foreach (absent[p])
+        absent[p] = miss_key(p);
+      for (int round = 0; round < 2; round++) begin
+        for (int p = 0; p < 2; p++) begin
+          for (int i = 0; i < 96; i++) begin
+            if (i % 8 == 7)
+              script[p].push_back(absent[(i + p) % 8]);
+            else begin
+              script[p].push_back(spread[(i + 5 * p) % spread.size()]);
+              expected_hits++;
+            end
+          end
+        end
+        drain();
+      end
+      if (hits[0] + hits[1] - hits_before != expected_hits
+          || presented[0] + presented[1] - presented_before != 384)
+        fail("verify_queue_full: a lookup was lost");
+      $display("CHECK verify_queue_full: 384 lookups in bursts of 96 per port, %0d hits through one key-store bank in %0d cycles",
+               expected_hits, cycle - start);
+    end
 
     // Every key hashed to partition 5
     for (int i = 0; i < 12; i++) begin
@@ -397,7 +579,7 @@
     logic [12:0] ptr;
     key_t key;
     hash_t h;
-    logic [31:0] data;
+    key_t error_miss, error_hit, clean;
 
     start_up();
 
@@ -418,6 +600,7 @@
 
     // Uncorrectable entry in slot 0, then a false hit in slot 3: miss with error
     key = key_in_empty_bucket(6);
+    error_miss = key;
     h = hash_key(key);
     set_injection(1, {1'b1, 7'd77, 1'b1, 7'd9});
     ptr = new_entry(1);
@@ -432,6 +615,7 @@
 
     // Uncorrectable entry in slot 0, then the key in slot 4: hit with error
     key = key_in_empty_bucket(7);
+    error_hit = key;
     h = hash_key(key);
     set_injection(3, {1'b1, 7'd120, 1'b1, 7'd33});
     ptr = new_entry(3);
@@ -468,6 +652,28 @@
       fail("ecc: no result with error");
     $display("CHECK ecc lookups: 16 single and 8 double flips, retries after errors, %0d results with error",
              errors[0] + errors[1]);
+
+    // error_then_index_reuse: 64 lookups that read an uncorrectable entry, then
+    // 64 clean ones. Indices go round in order, so each clean lookup takes the
+    // index of one with an error.
+    clean = key_in_part(2);
+    install(clean, 6, ptr);
+    begin
+      int unsigned errors_before[2];
+      for (int p = 0; p < 2; p++) begin
+        errors_before[p] = errors[p];
+        for (int i = 0; i < 64; i++)
+          script[p].push_back(i % 2 == p ? error_miss : error_hit);
+        for (int i = 0; i < 64; i++)
+          script[p].push_back(i % 3 == 0 ? miss_key(4) : clean);
+      end
+      drain();
+      for (int p = 0; p < 2; p++)
+        if (errors[p] - errors_before[p] != 64)
+          fail($sformatf("error_then_index_reuse: port %0d gave %0d errors for 64 uncorrectable lookups", p,
+                         errors[p] - errors_before[p]));
+      $display("CHECK error_then_index_reuse: 64 lookups with error then 64 clean ones on each port, no error carried over");
+    end
 
     check_counters(1'b1);
     $display("CHECK ecc counters: top and partition counters match the model");
@@ -946,4 +1152,84 @@
     end
     $display("CHECK backpressure: both ports reached 64 in flight and held ready low for %0d and %0d cycles",
              ready_low_full[0], ready_low_full[1]);
+  endtask
+
+  // -------------------------------------------------------------------------
+
+  // One scan load: n rounds with random bits on every scan input, then the
+  // capture sequence. scan_en is held for 8n cycles moved by late, which
+  // clocking.rst allows from -5 to +2.
+  task automatic scan_load(int unsigned rounds, int late);
+    scan_en = 1'b1;
+    clk_wait(8 * rounds + late);
+    scan_en = 1'b0;
+
+    // Capture pulses at S+8n+10 and S+8n+11; ring_clk may pulse after the first
+    clk_wait(11 - late);
+    ring_pulses = 2;
+    clk_wait(5);
+    if (ring_pulses != 0 || ring_clk)
+      fail("bench: ring clock pulses not given");
+  endtask
+
+  task automatic run_shift();
+    int unsigned rounds[4] = '{40, 33, 47, 40};
+    int late[4] = '{0, -5, 2, -1};
+    key_t keys[$];
+    realtime shift_start;
+    realtime shift_end;
+    int unsigned first_result [2];
+
+    start_up();
+    install_spread(8, keys);
+    traffic(800, keys);
+    clk_wait(100);
+    drain();
+
+    // Enter test mode in reset, with scan_en low and ring_clk stopped
+    @(negedge clk);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_clock_held = 1'b1;
+    clk_wait(20);
+    test_mode = 1'b1;
+    scan_data = 1'b1;
+    clk_wait(8);
+    for (int p = 0; p < 2; p++)
+      first_result[p] = presented[p];
+
+    shift_start = $realtime;
+    foreach (rounds[i])
+      scan_load(rounds[i], late[i]);
+    shift_end = $realtime;
+
+    // Back to functional mode; the port monitors have held ready and results low throughout
+    scan_data = 1'b0;
+    scan_in = '0;
+    pscan_in = '0;
+    clk_wait(4);
+    test_mode = 1'b0;
+    clk_wait(4);
+    ring_clock_held = 1'b0;
+    for (int p = 0; p < 2; p++)
+      if (presented[p] != first_result[p])
+        fail($sformatf("shift: port %0d presented a result in test mode", p));
+    $display("CHECK shift: %0d scan loads of 33 to 47 rounds, no ready and no result in test mode",
+             $size(rounds));
+    $display("FIGURE shift_start_ns %0d", longint'(shift_start));
+    $display("FIGURE shift_end_ns %0d", longint'(shift_end));
+
+    // The pool works after a reset
+    start_up();
+    keys.delete();
+    install_spread(16, keys);
+    keys.push_back(miss_key(3));
+    traffic(1000, keys);
+    clk_wait(300);
+    drain();
+    check_counters(1'b1);
+    if (hits[0] + hits[1] == 0)
+      fail("shift: no hit after test mode");
+    $display("CHECK shift recovery: %0d lookups after test mode and reset, counters match",
+             presented[0] + presented[1] - first_result[0] - first_result[1]);
   endtask

@@ -1,9 +1,9 @@
 #!/bin/bash
-# Build the bench in Verilator and run its runs: tb/run_bench.sh [RUN ...]
+# Build the bench in Verilator and run its runs: tb/run_bench.sh [RUN ...], output in $BENCH_OUT
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/tb
+out=${BENCH_OUT:-build/tb}
 mkdir -p $out/logs
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 
