@@ -419,8 +419,8 @@ module emt_tb;
     injection[part] = setting;
   endtask
 
-  task automatic write_entry(logic [12:0] ptr, key_t key, action_t action);
-    int part = ptr[12:10];
+  // Staging registers are written only where they differ
+  task automatic stage_entry(int part, key_t key, action_t action);
     logic [31:0] words [4];
     words[0] = key[31:0];
     words[1] = key[63:32];
@@ -433,6 +433,11 @@ module emt_tb;
       end
     end
     stage_known[part] = 1'b1;
+  endtask
+
+  task automatic write_entry(logic [12:0] ptr, key_t key, action_t action);
+    int part = ptr[12:10];
+    stage_entry(part, key, action);
     ring_wait_sent();
     tables.write_row(int'(ptr), entry_row(key, action) ^ injection_mask(injection[part]), $realtime);
     ring_write(part_address(part, ENTRY_WRITE), {22'd0, ptr[9:0]});

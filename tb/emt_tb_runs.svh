@@ -357,6 +357,16 @@
 
   // -------------------------------------------------------------------------
 
+  // Sixteen keys hashed over every partition, with entries in one
+  task automatic busy_key_store(int part, ref key_t keys[$]);
+    logic [12:0] ptr;
+    for (int i = 0; i < 16; i++) begin
+      key_t key = key_in_part(i % 8);
+      install(key, part, ptr);
+      keys.push_back(key);
+    end
+  endtask
+
   task automatic run_rewrite();
     key_t keys[8];
     key_t offered[$];
@@ -409,17 +419,24 @@
 
     // delete_then_rewrite_entry: a key's slot is cleared under traffic, and
     // after the fence its entry is written again with the same key and a new
-    // action. No lookup may return that action.
+    // action. No lookup may return that action. Other keys keep the entry's
+    // key-store bank busy, so verifies wait long with the old pointer, and the
+    // new action is staged beforehand, so the rewrite follows the fence at once.
     begin
       key_t key = key_in_empty_bucket(5);
       hash_t h = hash_key(key);
       logic [12:0] ptr = new_entry(6);
       action_t later = new_action();
+      key_t offered[$];
       int unsigned pending_polls;
+      busy_key_store(6, offered);
       write_entry(ptr, key, new_action());
       write_slot(5, h.bucket, 2, slot_word(1'b1, ptr, h.digest));
+      repeat (16)
+        offered.push_back(key);
       watch(key);
-      traffic(1000, '{key});
+      traffic(1000, offered);
+      stage_entry(6, key, later);
       clk_wait(150);
       write_slot(5, h.bucket, 2, 32'd0);
       banned_action = later;
@@ -434,9 +451,9 @@
                watched_results, watched_hits);
     end
 
-    // entry_reuse_under_fence: a key is copied to a new entry and slot, the
-    // fence runs, then the old slot is cleared and the old entry reused for
-    // another key. Every lookup of the moved key hits with its action.
+    // entry_reuse_under_fence: a key is copied to a new entry and a lower slot,
+    // the fence runs, then the old entry is reused for another key and the old
+    // slot cleared. Every lookup of the moved key hits with its action.
     begin
       key_t key = key_in_empty_bucket(1);
       key_t other = key_in_empty_bucket(2);
@@ -445,19 +462,26 @@
       logic [12:0] old_ptr = new_entry(7);
       logic [12:0] new_ptr = new_entry(0);
       action_t action = new_action();
+      action_t other_action = new_action();
+      key_t offered[$];
       int unsigned pending_polls;
+      busy_key_store(7, offered);
       write_entry(old_ptr, key, action);
       write_slot(1, h.bucket, 4, slot_word(1'b1, old_ptr, h.digest));
+      repeat (16)
+        offered.push_back(key);
+      offered.push_back(other);
       watch(key);
-      traffic(1000, '{key, other});
+      traffic(1000, offered);
+      stage_entry(7, other, other_action);
       clk_wait(150);
       write_entry(new_ptr, key, action);
       write_slot(1, h.bucket, 1, slot_word(1'b1, new_ptr, h.digest));
       fence(pending_polls);
       if (pending_polls == 0)
         fail("entry_reuse_under_fence: fence never seen pending");
+      write_entry(old_ptr, other, other_action);
       write_slot(1, h.bucket, 4, 32'd0);
-      write_entry(old_ptr, other, new_action());
       write_slot(2, other_hash.bucket, 0, slot_word(1'b1, old_ptr, other_hash.digest));
       clk_wait(150);
       drain();
