@@ -609,9 +609,12 @@ module emt_tb;
   // Resets
   // -------------------------------------------------------------------------
 
+  int unsigned reset_cycle = 0;
+
   task automatic core_reset(int unsigned length);
     @(negedge clk);
     rst_n = 1'b0;
+    reset_cycle = cycle;
     clk_wait(length);
     rst_n = 1'b1;
   endtask

@@ -838,8 +838,11 @@
 
   // -------------------------------------------------------------------------
 
+  // Ready may still be up from before the reset until the reset window ends
   task automatic first_lookup_after_reset(bit offered);
     int unsigned guard = 0;
+    while (cycle < reset_cycle + RESET_WINDOW + 2)
+      @(negedge clk);
     while (!(lkp_ready[0] || lkp_ready[1])) begin
       @(negedge clk);
       if (++guard > 2000)
@@ -878,6 +881,7 @@
     ring_write(BIST_INJECT, 32'h0);
     @(negedge clk);
     rst_n = 1'b0;
+    reset_cycle = cycle;
     clk_wait(20);
     expect_status(1'b0, STATUS, 32'h0, 2'd1, "read in core reset");
     expect_status(1'b1, BIST_INJECT, 32'h2A, 2'd1, "write in core reset");
@@ -905,6 +909,7 @@
         ring_idle(2);
         clk_wait(delay);
         rst_n = 1'b0;
+        reset_cycle = cycle;
         clk_wait(3);
         rst_n = 1'b1;
         ring_response(1'b0, ID, status, data, last_done);
