@@ -962,6 +962,36 @@
     $display("CHECK ring reset: response of the interrupted write dropped, node answers after %0d attempts",
              attempts);
 
+    // The same at every point of the access: each write lands or not, and
+    // the node answers afterwards
+    begin
+      logic [5:0] previous = data[5:0];
+      int unsigned landed = 0;
+      for (int delay = 0; delay < 14; delay++) begin
+        logic [5:0] value = 6'(delay + 1);
+        ring_wait_sent();
+        response_state = RESPONSE_HEADER;
+        queue_request(1'b1, BIST_INJECT, {26'd0, value});
+        ring_idle(2);
+        repeat (delay)
+          @(negedge ring_clk);
+        ring_rst_n = 1'b0;
+        repeat (1 + delay % 3)
+          @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+        ring_access_after_reset();
+        ring_read(BIST_INJECT, data);
+        if (data[5:0] == value)
+          landed++;
+        else if (data[5:0] != previous)
+          fail($sformatf("ring reset: BIST_INJECT %08h after a write of %02h met a ring reset", data, value));
+        previous = data[5:0];
+      end
+      ring_write(BIST_INJECT, 32'h0);
+      $display("CHECK ring reset in access: %0d of 14 writes met by a ring reset landed, the rest left no trace",
+               landed);
+    end
+
     // A short ring reset with nothing in flight, then forwarding works
     ring_wait_sent();
     @(negedge ring_clk);
