@@ -228,6 +228,11 @@ handshake to idle, and the halves agree as follows:
   through the reset. The core half accepts a new request only after it has
   seen the request line low once after its reset, so a request is never
   executed twice.
+* The ring half learns of the core reset, and of its end, through a two-flop
+  synchronizer on ``ring_clk``. An access that reaches the node up to three
+  ``ring_clk`` cycles after the core has left reset (and so possibly after
+  ``lkpN_ready`` has risen) can therefore still end with status 1, and
+  changes nothing. Software repeats such an access.
 * A ring reset while an access is in the core lets the core finish that
   access, whose answer is dropped. The ring half sends nothing until the core
   half has returned to idle.
