@@ -179,7 +179,7 @@ module emt_tb;
   end
 
   // Watchdog
-  int unsigned watchdog_cycles = 60000;
+  int unsigned watchdog_cycles = 100000;
   always @(negedge clk)
     if (cycle > watchdog_cycles)
       fail("watchdog");

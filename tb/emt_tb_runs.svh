@@ -257,6 +257,32 @@
     $display("CHECK false hits: retries up to eight trips, %0d hits of %0d", hits[0] + hits[1],
              presented[0] + presented[1]);
 
+    // near_miss_keys: each slot names an entry whose key differs from the
+    // looked-up key in one bit, over all 96 bits, so every lookup misses
+    begin
+      key_t near_keys[$];
+      action_t near_action = new_action();
+      for (int j = 0; j < 12; j++) begin
+        key_t key = key_in_empty_bucket(j % 8);
+        h = hash_key(key);
+        for (int s = 0; s < 8; s++) begin
+          ptr = new_entry((j + 3) % 8);
+          write_entry(ptr, key ^ (96'd1 << (8 * j + s)), near_action);
+          write_slot(h.part, h.bucket, s, slot_word(1'b1, ptr, h.digest));
+        end
+        near_keys.push_back(key);
+      end
+      hits_before = hits[0] + hits[1];
+      foreach (near_keys[j]) begin
+        script[0].push_back(near_keys[j]);
+        script[1].push_back(near_keys[11 - j]);
+      end
+      drain();
+      if (hits[0] + hits[1] != hits_before)
+        fail("near_miss_keys: a key one bit away gave a hit");
+      $display("CHECK near_miss_keys: 12 keys, each with eight entries one bit away, all missed");
+    end
+
     // Moving a key within its bucket under the fence: slot 2 holds a false hit
     // and slot 5 the key. The key moves to slot 2 while lookups of it verify slot 2.
     moved_key = key_in_empty_bucket(5);
@@ -417,6 +443,28 @@
     $display("CHECK rewrite: %0d table writes under traffic and scan noise, %0d results (%0d hits) all allowed",
              ops, presented[0] + presented[1], hits[0] + hits[1]);
 
+    // slot_writes_under_load: two slot writes into each of two buckets that
+    // both ports read at full rate, in every partition, then read back
+    for (int p = 0; p < 8; p++) begin
+      key_t load[2];
+      hash_t h[2];
+      for (int k = 0; k < 2; k++) begin
+        load[k] = key_in_empty_bucket(p);
+        h[k] = hash_key(load[k]);
+      end
+      traffic(1000, '{load[0], load[1]});
+      clk_wait(30);
+      for (int k = 0; k < 2; k++) begin
+        write_slot(p, h[k].bucket, random_below(4), random32());
+        write_slot(p, h[k].bucket, 4 + random_below(4), random32());
+      end
+      drain();
+      for (int k = 0; k < 2; k++)
+        for (int s = 0; s < 8; s++)
+          expect_read(part_address(p, h[k].bucket * 8 + s), '1, tables.slot(p, h[k].bucket, s), "SLOT under load");
+    end
+    $display("CHECK slot_writes_under_load: 32 slot writes into buckets read at full rate, read back");
+
     // delete_then_rewrite_entry: a key's slot is cleared under traffic, and
     // after the fence its entry is written again with the same key and a new
     // action. No lookup may return that action. Other keys keep the entry's
@@ -550,10 +598,21 @@
                expected_hits, cycle - start);
     end
 
-    // Every key hashed to partition 5
+    // Every key hashed to partition 5, one of them behind seven false hits,
+    // so that retries with every mask wait in the hash queue
     for (int i = 0; i < 12; i++) begin
       key_t key = key_in_part(5);
       install(key, i % 8, ptr);
+      hashed.push_back(key);
+    end
+    begin
+      key_t key = key_in_empty_bucket(5);
+      hash_t h = hash_key(key);
+      for (int s = 0; s < 8; s++) begin
+        ptr = new_entry(s);
+        write_entry(ptr, s == 7 ? key : random_key(), new_action());
+        write_slot(5, h.bucket, s, slot_word(1'b1, ptr, h.digest));
+      end
       hashed.push_back(key);
     end
     traffic(1000, hashed);
@@ -590,6 +649,38 @@
       fail($sformatf("hot partition: port 1 took %0d cycles beside a saturated port 0", worst_latency[1]));
     $display("CHECK port independence: port 1 worst %0d cycles while port 0 saturates partition 3 (worst %0d)",
              worst_latency[1], worst_latency[0]);
+
+    // bank_alternation: both ports at full rate on one partition, first with
+    // a key whose hash and entry are both there, then with a miss. A bank
+    // alternates between the ports, so neither may fall far below half.
+    begin
+      int unsigned smallest = 100;
+      for (int p = 0; p < 8; p++) begin
+        key_t resident = p == 3 ? hot[0] : cool[p < 3 ? p : p - 1];
+        for (int phase = 0; phase < 2; phase++) begin
+          int unsigned start[2];
+          int unsigned share[2];
+          traffic(1000, '{phase == 0 ? resident : miss_key(p)});
+          clk_wait(60);
+          for (int q = 0; q < 2; q++)
+            start[q] = presented[q];
+          clk_wait(240);
+          for (int q = 0; q < 2; q++)
+            share[q] = presented[q] - start[q];
+          drain();
+          for (int q = 0; q < 2; q++) begin
+            int unsigned percent = share[q] * 100 / (share[0] + share[1] + 1);
+            if (percent < smallest)
+              smallest = percent;
+            if (percent < 40)
+              fail($sformatf("bank_alternation: port %0d got %0d of %0d results on partition %0d", q, share[q],
+                             share[0] + share[1], p));
+          end
+        end
+      end
+      $display("CHECK bank_alternation: both ports on each partition's banks, the smaller share at least %0d%%",
+               smallest);
+    end
   endtask
 
   // -------------------------------------------------------------------------
@@ -610,7 +701,7 @@
     // One or two flipped bits, per partition
     for (int p = 0; p < 8; p++) begin
       for (int k = 0; k < 3; k++) begin
-        logic [15:0] setting = (k < 2) ? {8'd0, 1'b1, 7'(singles[2 * p + k])}
+        logic [15:0] setting = (k < 2) ? {1'b0, 7'(pairs[p][k]), 1'b1, 7'(singles[2 * p + k])}
                                        : {1'b1, 7'(pairs[p][1]), 1'b1, 7'(pairs[p][0])};
         set_injection(p, setting);
         expect_read(part_address(p, ERR_INJECT), 32'hFFFF, {16'd0, setting}, "ERR_INJECT");
@@ -702,9 +793,43 @@
     check_counters(1'b1);
     $display("CHECK ecc counters: top and partition counters match the model");
 
+    // Lookups keep the key-store banks reading while RB_* is read back
+    traffic(500, keys);
     foreach (ptrs[i])
       check_entry(ptrs[i]);
-    $display("CHECK ecc read-back: %0d entries through RB_STATUS and RB_KEY", ptrs.size());
+    drain();
+    $display("CHECK ecc read-back: %0d entries through RB_STATUS and RB_KEY, under lookups", ptrs.size());
+
+    // correction_every_bit: in each partition one entry is written again and
+    // again with one flipped bit while its key is looked up. Partition p takes
+    // the row positions b with b % 4 == p % 4, so every position is corrected
+    // in two partitions. All 128 in every partition would take 50,000 cycles.
+    begin
+      key_t probe[$];
+      logic [12:0] probe_ptr[8];
+      action_t probe_action[8];
+      int unsigned start = cycle;
+      for (int p = 0; p < 8; p++) begin
+        probe.push_back(key_in_part((p + 3) % 8));
+        h = hash_key(probe[p]);
+        probe_ptr[p] = new_entry(p);
+        probe_action[p] = new_action();
+        write_entry(probe_ptr[p], probe[p], probe_action[p]);
+        write_slot(h.part, h.bucket, free_slot(h.part, h.bucket), slot_word(1'b1, probe_ptr[p], h.digest));
+      end
+      traffic(300, probe);
+      for (int b = 0; b < 128; b++) begin
+        for (int p = b % 4; p < 8; p += 4) begin
+          set_injection(p, {1'b0, 7'(127 - b), 1'b1, 7'(b)});
+          write_entry(probe_ptr[p], probe[p], probe_action[p]);
+        end
+      end
+      for (int p = 0; p < 8; p++)
+        set_injection(p, 16'd0);
+      drain();
+      $display("CHECK correction_every_bit: 256 entries with one flipped bit under lookups, in %0d cycles",
+               cycle - start);
+    end
   endtask
 
   // -------------------------------------------------------------------------
@@ -876,6 +1001,27 @@
       $display("CHECK core reset %0d cycles: %0d lookups dropped, first lookup after ready checked, counters restart",
                lengths[i], dropped[0] + dropped[1] - dropped_before);
     end
+
+    // reset_with_full_queues: a core reset while one partition's key-store
+    // queues are full, and again while its hash queues are, then lookups there
+    for (int p = 0; p < 8; p++) begin
+      key_t resident[$];
+      key_t absent[$];
+      foreach (keys[i])
+        if ((i + i / 8) % 8 == p)
+          resident.push_back(keys[i]);
+      absent = '{miss_key(p), miss_key(p)};
+      for (int phase = 0; phase < 2; phase++) begin
+        traffic(1000, phase == 0 ? resident : absent);
+        clk_wait(60);
+        core_reset(2);
+        first_lookup_after_reset(1'b1);
+        clk_wait(80);
+        drain();
+      end
+    end
+    check_counters(1'b1);
+    $display("CHECK reset_with_full_queues: 16 core resets with one bank's queues full, lookups right afterwards");
 
     // Ring accesses while the core is in reset
     ring_write(BIST_INJECT, 32'h0);
