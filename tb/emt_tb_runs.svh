@@ -167,6 +167,36 @@
     if (worst > 24)
       fail($sformatf("latency: %0d cycles without conflicts, more than 24", worst));
 
+    // shared_bank_bursts: both ports send eight lookups at once to one
+    // partition, misses for its hash bank and hits for both its banks. The
+    // bank alternates between the ports, so their worst latencies stay close.
+    begin
+      int unsigned widest = 0;
+      for (int p = 0; p < 8; p++) begin
+        for (int phase = 0; phase < 2; phase++) begin
+          int unsigned gap;
+          reset_statistics();
+          track_latency = 1'b1;
+          for (int i = 0; i < 8; i++) begin
+            key_t key = phase == 0 ? miss_key(p) : near[p][0];
+            script[0].push_back(key);
+            script[1].push_back(key);
+          end
+          drain();
+          track_latency = 1'b0;
+          gap = worst_latency[0] > worst_latency[1] ? worst_latency[0] - worst_latency[1]
+                                                    : worst_latency[1] - worst_latency[0];
+          if (gap > widest)
+            widest = gap;
+          if (gap > 3)
+            fail($sformatf("shared_bank_bursts: worst latency %0d on port 0 and %0d on port 1 at partition %0d",
+                           worst_latency[0], worst_latency[1], p));
+        end
+      end
+      $display("CHECK shared_bank_bursts: both ports bursting to each partition, worst latencies within %0d cycles",
+               widest);
+    end
+
     // miss_and_verify_same_cycle: a hit, then after a gap a miss on another
     // partition. Over the gaps, the miss's hash response meets the older
     // lookup's verify response in one cycle.
@@ -681,6 +711,32 @@
       $display("CHECK bank_alternation: both ports on each partition's banks, the smaller share at least %0d%%",
                smallest);
     end
+
+    // one_port_rate: port 0 alone on one partition. Its three response
+    // credits per trip go round a loop of about eight cycles (review row 14),
+    // so we ask for three results in nine cycles. Two credits give fewer.
+    begin
+      int unsigned slowest = 1000;
+      for (int p = 0; p < 8; p++) begin
+        int unsigned start;
+        int unsigned rate_seen;
+        pool[0] = '{p == 3 ? hot[0] : cool[p < 3 ? p : p - 1]};
+        rate[0] = 1000;
+        clk_wait(60);
+        start = presented[0];
+        clk_wait(500);
+        rate_seen = (presented[0] - start) * 2;
+        drain();
+        if (rate_seen < slowest)
+          slowest = rate_seen;
+        if (rate_seen < 330)
+          fail($sformatf("one_port_rate: %0d results per 1000 cycles from partition %0d", rate_seen, p));
+      end
+      $display("CHECK one_port_rate: one port on one partition, at least %0d results per 1000 cycles", slowest);
+    end
+
+    check_counters(1'b1);
+    $display("CHECK hot partition counters: top and partition counters match the model");
   endtask
 
   // -------------------------------------------------------------------------
@@ -1045,6 +1101,7 @@
     // right data if the access finished first
     begin
       int met = 0;
+      int met_after = 0;
       for (int delay = 0; delay < 12; delay++) begin
         logic [1:0] status;
         logic [31:0] data;
@@ -1064,12 +1121,20 @@
         else if (status != 2'd0 || data != ID_VALUE)
           fail($sformatf("core reset: access met by a reset %0d cycles after its request gave status %0d data %08h",
                          delay, status, data));
+
+        // The next access follows at once, while the core may still be in reset
+        ring_access(1'b0, ID, 32'h0, status, data);
+        if (status == 2'd1)
+          met_after++;
+        else if (status != 2'd0 || data != ID_VALUE)
+          fail($sformatf("core reset: access right after a reset gave status %0d data %08h", status, data));
         first_lookup_after_reset(1'b0);
       end
       if (met == 0)
         fail("core reset: no access was met by a reset");
       expect_read(ID, '1, ID_VALUE, "ID after resets met accesses");
-      $display("CHECK core reset in access: %0d of 12 accesses ended with status 1, the rest completed", met);
+      $display("CHECK core reset in access: %0d of 12 accesses ended with status 1, the rest completed; %0d of the 12 that followed at once found the core in reset",
+               met, met_after);
     end
   endtask
 
