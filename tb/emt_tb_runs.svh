@@ -424,6 +424,7 @@
   endtask
 
   task automatic run_rewrite();
+    int unsigned hits_before, presented_before;
     key_t keys[8];
     key_t offered[$];
     logic [12:0] entries[8];
@@ -473,27 +474,36 @@
     $display("CHECK rewrite: %0d table writes under traffic and scan noise, %0d results (%0d hits) all allowed",
              ops, presented[0] + presented[1], hits[0] + hits[1]);
 
-    // slot_writes_under_load: two slot writes into each of two buckets that
-    // both ports read at full rate, in every partition, then read back
+    // slot_writes_under_load: two keys in slot 0 of their buckets are looked
+    // up at full rate on both ports while other slots of the same rows are
+    // written, in every partition. Every lookup must hit, and the rows read
+    // back as written.
+    hits_before = hits[0] + hits[1];
+    presented_before = presented[0] + presented[1];
     for (int p = 0; p < 8; p++) begin
       key_t load[2];
       hash_t h[2];
+      logic [12:0] ptr;
       for (int k = 0; k < 2; k++) begin
         load[k] = key_in_empty_bucket(p);
         h[k] = hash_key(load[k]);
+        install(load[k], (p + k + 1) % 8, ptr);
       end
       traffic(1000, '{load[0], load[1]});
       clk_wait(30);
       for (int k = 0; k < 2; k++) begin
-        write_slot(p, h[k].bucket, random_below(4), random32());
-        write_slot(p, h[k].bucket, 4 + random_below(4), random32());
+        write_slot(p, h[k].bucket, 1 + random_below(3), random32() & 32'hFFFC0000);
+        write_slot(p, h[k].bucket, 4 + random_below(4), random32() & 32'hFFFC0000);
       end
       drain();
       for (int k = 0; k < 2; k++)
         for (int s = 0; s < 8; s++)
           expect_read(part_address(p, h[k].bucket * 8 + s), '1, tables.slot(p, h[k].bucket, s), "SLOT under load");
     end
-    $display("CHECK slot_writes_under_load: 32 slot writes into buckets read at full rate, read back");
+    if (hits[0] + hits[1] - hits_before != presented[0] + presented[1] - presented_before)
+      fail("slot_writes_under_load: a key missed while another slot of its row was written");
+    $display("CHECK slot_writes_under_load: 32 slot writes into rows read at full rate, %0d lookups all hit, rows read back",
+             presented[0] + presented[1] - presented_before);
 
     // delete_then_rewrite_entry: a key's slot is cleared under traffic, and
     // after the fence its entry is written again with the same key and a new
@@ -942,7 +952,20 @@
     clk_wait(200);
     drain();
     check_partitions(6'h00, 6'h00, 1'b1);
-    $display("CHECK BIST pass: in mid-traffic, 54 memories pass, tables empty afterwards");
+
+    // First and last rows of every partition memory read back as zero
+    for (int p = 0; p < 8; p++) begin
+      for (int row = 0; row < 256; row += 255) begin
+        expect_read(part_address(p, row * 8), '1, 32'h0, "SLOT after BIST");
+        expect_read(part_address(p, row * 8 + 4), '1, 32'h0, "SLOT after BIST");
+        for (int memory = 0; memory < 4; memory++) begin
+          ring_write(part_address(p, ENTRY_READ), 256 * memory + row);
+          expect_read(part_address(p, RB_STATUS), 32'h3FF, 32'h0, "RB_STATUS after BIST");
+          expect_read(part_address(p, RB_KEY0), '1, 32'h0, "RB_KEY0 after BIST");
+        end
+      end
+    end
+    $display("CHECK BIST pass: in mid-traffic, 54 memories pass, tables empty afterwards, first and last rows zero");
 
     // Each memory fails once, in two BISTs with complementary injections.
     // CONTROL 3 must start BIST alone, and partition space answers busy.
