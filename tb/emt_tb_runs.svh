@@ -169,7 +169,8 @@
 
     // shared_bank_bursts: both ports send eight lookups at once to one
     // partition, misses for its hash bank and hits for both its banks. The
-    // bank alternates between the ports, so their worst latencies stay close.
+    // bank alternates between the ports, so their worst latencies stay within
+    // two cycles. A bank that always favours one port gives three.
     begin
       int unsigned widest = 0;
       for (int p = 0; p < 8; p++) begin
@@ -188,7 +189,7 @@
                                                     : worst_latency[1] - worst_latency[0];
           if (gap > widest)
             widest = gap;
-          if (gap > 3)
+          if (gap > 2)
             fail($sformatf("shared_bank_bursts: worst latency %0d on port 0 and %0d on port 1 at partition %0d",
                            worst_latency[0], worst_latency[1], p));
         end
