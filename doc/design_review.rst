@@ -10,7 +10,8 @@ with a failing case is listed below with the fix that went into the plan and
 the test or run that covers it. Rows 1 to 9 come from that review, and rows 10
 to 13 from a second review of the software rules, the test clocking and the
 error reporting. Row 14 was found afterwards by counting the response credit
-loop in the partition's RTL, and is still open. Bench runs are named by the
+loop in the partition's RTL, and is still open. Rows 15 to 17 are the
+counterexamples of the protocol models (doc/protocol_model.rst). Bench runs are named by the
 testbench's ``+test=`` argument.
 
 .. list-table::
@@ -30,8 +31,9 @@ testbench's ``+test=`` argument.
      - medium
      - A retry excludes only the slots already verified false and reads the
        whole current bucket. A lookup makes at most eight verify trips.
-     - bench run ``false_hit`` (retries of up to eight trips). A move of
-       the key to a lower slot during the lookup is not yet written.
+     - bench run ``false_hit`` (retries of up to eight trips) and bench
+       run ``rewrite`` (``reuse_under_fence``, a key copied to a lower slot
+       during lookups)
    * - 2
      - The SRAM has no write mask. Rewriting entry (K1, A1) to (K2, A2) word
        by word passes through (K1, A2), and a lookup of K1 that already holds
@@ -119,7 +121,8 @@ testbench's ``+test=`` argument.
        ``STATUS`` bit 4 to fall, and only then clears the old slot and reuses
        the old entry.
      - bench run ``false_hit`` (a key moved within its bucket under the
-       fence). Reuse of an old entry under the fence is not yet written.
+       fence) and bench run ``rewrite`` (``reuse_under_fence``, the old entry
+       reused for another key)
    * - 11
      - ``scan_en`` falls in the middle of a shift round. The staggered shift
        clocks stop at once, so some groups lose their last shift or take an
@@ -128,7 +131,8 @@ testbench's ``+test=`` argument.
      - After ``scan_en`` falls the divider finishes the round through the
        full pulse of ``shift_clk3``, and the internal scan enable stays high
        until then. The wait before capture is given in doc/clocking.rst.
-     - scan shift simulation (not yet written)
+     - ``make check-scan-shift`` (doc/checks.rst), which drives each group
+       at its documented phase and drops ``scan_en`` inside a round
    * - 12
      - A core reset without a ring reset loses a ring access in the crossing,
        or leaves the ring node waiting for an acknowledge that never comes.
@@ -160,3 +164,29 @@ testbench's ``+test=`` argument.
        taking the credit at the response register changes the interface's
        ``RESP_CREDITS`` or the bank pipeline, so it is left open.
      - bench run ``latency`` (same-port bursts to one partition)
+   * - 15
+     - A lookup verifies slot 0 false and its retry waits. Software deletes
+       the key in slot 0 and moves key K from slot 1 into slot 0. The retry
+       excludes slot 0 and misses K, although K was in the table in every
+       state.
+     - medium
+     - The fence rule of "Moving or deleting a key" in doc/interface.rst.
+       The mask rule alone cannot prevent it.
+     - bench run ``false_hit`` (``move_into_verified_slot``, with and without
+       the fence)
+   * - 16
+     - A lookup holds the pointer of a key that software then deletes, and
+       software writes a new action into that entry. The lookup returns the
+       action written after the delete.
+     - low
+     - A deleted key's entry is reused only after a fence that started after
+       the delete (doc/interface.rst).
+     - bench run ``rewrite`` (``delete_then_rewrite_entry``)
+   * - 17
+     - A hash miss and an older lookup's verify response complete in the
+       same cycle, and both would write the result register file, which has
+       one write port.
+     - medium
+     - A hash miss completes in the entry flops alone. Only verify responses
+       write the result file.
+     - bench run ``latency`` (``miss_and_verify_same_cycle``)
