@@ -60,7 +60,8 @@ These are checked in every cycle once the first core reset has acted:
 * During a core reset ``lkpN_ready`` and ``resN_valid`` are 0, and
   ``lkpN_ready`` stays 0 until 12 cycles after ``rst_n`` is sampled high.
 * ``ring_out_valid`` is set only for a forwarded word, due exactly two ring
-  cycles after it went in, or for the two words of an awaited response.
+  cycles after it went in, or for the two words of an awaited response. The
+  ring output is not judged while ``test_mode`` is 1.
 
 A core reset is given a window of 8 cycles after the first low sample of
 ``rst_n``. Results that come out in that window must still match the
@@ -74,8 +75,8 @@ request's address), a data word of 0 for writes and for any status other than
 0, and that a response's two words are not split. Table writes are made only
 through the ring, and the same tasks record them in the model.
 
-Every run has a watchdog of 60,000 clock cycles, about four times the
-longest run (``commands``, 16,054 cycles), and every wait in the bench has a
+Every run has a watchdog of 100,000 clock cycles, about four times the
+longest run (``ecc``, 23,988 cycles), and every wait in the bench has a
 limit of its own.
 
 Lookup and partition counters are compared with the bench's own counts where
@@ -159,7 +160,10 @@ with random contents.
      - One lookup per port at a time on disjoint partitions, hits (key store
        in the hash partition and in another one) and misses on every
        partition. Then five back-to-back lookups of each port to one
-       partition, hits and misses. Fails above 24 cycles.
+       partition, hits and misses. Fails above 24 cycles. Then
+       ``shared_bank_bursts`` (both ports send eight lookups at once to each
+       partition, and their worst latencies must stay within two cycles)
+       and ``miss_and_verify_same_cycle``.
      - latency rule, review row 8, ``FIGURE latency_cycles``
    * - ``false_hit``
      - The retry example of interface.rst, seven false hits before the key
@@ -167,8 +171,9 @@ with random contents.
        another digest. Then a key is moved within its bucket under the fence
        while both ports look it up: every lookup must hit. ``STATUS`` bit 4
        must be set while a lookup accepted before the fence is in flight and
-       fall once they are all presented.
-     - search and verify, Moving a key, review row 1
+       fall once they are all presented. Then ``near_miss_keys``,
+       ``move_to_lower_slot`` and ``move_into_verified_slot``.
+     - search and verify, Moving a key, review rows 1 and 10
    * - ``rewrite``
      - 48 random entry and slot writes (new action, another key, another
        pointer, invalid slot) on eight keys under full traffic, with random
@@ -176,20 +181,30 @@ with random contents.
        no fence on purpose, so a lookup that holds an old pointer may return
        an action written after a delete, as interface.rst says. The model
        allows that, but never the action of another key. The slots and
-       entries are read back at the end.
-     - ordering rules for slot and entry writes, review row 2
+       entries are read back. Then ``slot_writes_under_load``,
+       ``delete_then_rewrite_entry`` and ``entry_reuse_under_fence``.
+     - ordering rules for slot and entry writes, Moving or deleting a key,
+       review rows 2 and 10
    * - ``hot_partition``
-     - Every entry in one key-store bank, then every key in one hash bank,
-       at full rate on both ports. Then port 0 saturates partition 3 while
-       port 1 works on the other partitions and must stay within 24 cycles.
+     - Every entry in one key-store bank, then every key in one hash bank
+       (one of them behind seven false hits), at full rate on both ports,
+       with ``verify_queue_full`` after the first. Then port 0 saturates
+       partition 3 while port 1 works on the other partitions and must stay
+       within 24 cycles. Then ``bank_alternation`` (each port gets at least
+       40% of one partition's results), ``one_port_rate`` (one port alone
+       gets at least 330 results per 1000 cycles from each partition) and
+       the counters.
      - credit flow, review row 3, port independence
    * - ``ecc``
      - 16 single and 8 double flips through ``ERR_INJECT`` across the
-       positions of data, check bits and ``p[7]``. An uncorrectable entry
+       positions of data, check bits and ``p[7]``, each single with a
+       disabled second position. An uncorrectable entry
        followed by a clean miss (error stays 1) and by a clean hit (hit with
-       error), a false hit before a corrected key. Counters, then ``RB_*``
-       read-back of every entry.
-     - SEC-DED outcome table, error rule, ``ERR_INJECT``, ``ENTRY_READ``
+       error), a false hit before a corrected key. Then
+       ``error_then_index_reuse``, the counters, ``RB_*`` read-back of
+       every entry under lookups, and ``correction_every_bit``.
+     - SEC-DED outcome table, error rule, ``ERR_INJECT``, ``ENTRY_READ``,
+       review row 13
    * - ``commands``
      - Clear and BIST started in mid-traffic: no lookup accepted while the
        command is busy, every earlier result right, keys miss afterwards.
@@ -206,18 +221,22 @@ with random contents.
        core is in reset answer status 1 and change nothing, and the node
        answers normally afterwards. Twelve reads of ``ID`` are each met by a
        3-cycle core reset 0 to 11 cycles after the request: each must end
-       with status 1 or with the right data, and at least one with status 1.
+       with status 1 or with the right data, and at least one with status 1,
+       and each is followed at once by another read of ``ID`` under the same
+       rule. Then ``reset_with_full_queues``.
      - Core reset, review row 6
    * - ``ring_reset``
      - A ring reset while a write is in the core and lookups run: no
-       response, no lookup lost, the write either done or not. A request sent
-       during the reset is ignored. The first access after the release is
-       repeated until the node answers, within 12 attempts.
+       response, no lookup lost, the write either done or not. The same at
+       fourteen points of the access, with resets of 1 to 3 ring cycles. A
+       request sent during the reset is ignored. The first access after the
+       release is repeated until the node answers, within 12 attempts.
      - Ring reset
    * - ``ring``
      - Forwarding of every kind with random hops, status, reserved bits and
        address, back to back and with a request between two forwarded
-       frames. A response waits behind twelve forwarded frames. ``ID``, ``STATUS``, ``BIST_FAIL``, ``BIST_INJECT``, unlisted
+       frames. A response waits behind twelve forwarded frames. ``ID``,
+       ``STATUS``, ``BIST_FAIL``, ``BIST_INJECT``, unlisted
        top and partition addresses, the staging, injection and BIST registers
        of every third partition, ``STAGE_KEY0`` of all eight, slot
        read-modify-write, counters, ``RB_*``. Status 3 for ``PCONTROL``,
@@ -229,52 +248,209 @@ with random contents.
        must wait to retire behind them. Both ports must reach exactly 64
        lookups in flight and hold ``lkpN_ready`` low there.
      - in-flight limit
+   * - ``shift``
+     - Test mode with four scan loads, then a reset and lookups at full
+       rate (see Shift run below).
+     - scan protocol of doc/clocking.rst, shift activity for power
+
+Directed cases
+--------------
+
+Each finding of the protocol model (doc/protocol_model.rst) and each open
+row of doc/design_review.rst that a bench can reach has a named check group
+inside one of the runs, which prints a ``CHECK`` line with its name. Most of
+them need a lookup that holds an old bucket or pointer while software
+changes the table. A ring access takes about 15 to 20 clock cycles, which is
+longer than a quiet lookup, so the bench offers the key at full rate on both
+ports. Its hash bank then saturates and each lookup stays in flight for a
+hundred cycles or more. Where the hazard is on the verify trip, sixteen other
+keys with entries in the same key-store bank keep that bank busy too, and the
+new entry is staged before the fence so that the rewrite follows it at once.
+
+The counts are from ``tb/run_bench.sh`` at commit ``c578798``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 38 30
+
+   * - Case
+     - Run
+     - Stimulus
+     - Check and result
+   * - ``move_into_verified_slot``
+     - ``false_hit``
+     - Slot 0 holds a false hit and slot 1 the key. One slot write replaces
+       the false hit with the key, then slot 1 is cleared. This is done
+       once with the fence between the two writes and once without it.
+     - With the fence every lookup hits (270 of 270). Without it 9 of 207
+       missed, and the model accepted each miss, as interface.rst allows.
+   * - ``delete_then_rewrite_entry``
+     - ``rewrite``
+     - The key's slot is cleared under traffic, the fence runs, and the
+       entry is written again with the same key and a new action.
+     - No result of the key carries the new action (300 results, of which
+       88 are hits with the old action).
+   * - ``entry_reuse_under_fence``
+     - ``rewrite``
+     - The key is copied to a new entry and a lower slot, the fence runs,
+       then the old entry is written with another key and the old slot is
+       cleared (review row 10).
+     - Every lookup of the moved key hits (370).
+   * - ``move_to_lower_slot``
+     - ``false_hit``
+     - Slot 1 holds a false hit and slot 5 the key. The key is written into
+       slot 0 and slot 5 is cleared, with no fence (review row 1).
+     - Every lookup hits (175), so a retry reads the whole bucket.
+   * - ``miss_and_verify_same_cycle``
+     - ``latency``
+     - Each port sends a hit whose entry is in another partition, a second
+       hit, and after a gap of 0 to 16 cycles a miss in a third partition.
+     - Every result right and in order. The ports do not show when a
+       response arrives, so the sweep of gaps stands in for the exact
+       cycle.
+   * - ``verify_queue_full``
+     - ``hot_partition``
+     - Two bursts of 96 lookups on each port, hashed over all partitions
+       with every entry in partition 3, and one miss in eight.
+     - All 384 results in order, 336 hits, in 526 cycles.
+   * - ``error_then_index_reuse``
+     - ``ecc``
+     - On each port 64 lookups read an uncorrectable entry (misses and hits
+       with error), then 64 clean hits and misses follow. Indices are
+       allocated in order, so each clean lookup takes the index of one with
+       an error.
+     - Exactly 64 results with error on each port.
+
+Each fence case was seen to fail with its fence left out, in a private copy
+of the bench at ``734d5be``:
+
+======================================  =========================================================
+Fence left out of                       Result
+======================================  =========================================================
+``move_into_verified_slot``             ``BENCH FAIL move_into_verified_slot: a lookup missed the
+                                        key moved under the fence``
+``delete_then_rewrite_entry``           ``BENCH FAIL port 0: key 77f67e1f7ce27ac7bf5aac83 returned
+                                        action c923c1, written after its delete``, 9 times
+``entry_reuse_under_fence``             ``BENCH FAIL entry_reuse_under_fence: a lookup of the moved
+                                        key missed``
+======================================  =========================================================
+
+The first versions of the two ``rewrite`` cases kept all hits without their
+fence, because the verifies were quick and the rewrite needed several ring
+accesses. They were made slower as described above. The count check of
+``error_then_index_reuse`` failed with one clean key among the 64 error
+lookups (``BENCH FAIL error_then_index_reuse: port 0 gave 63 errors for 64
+uncorrectable lookups``). ``miss_and_verify_same_cycle`` and
+``verify_queue_full`` rely on the scoreboard alone and were not probed.
+
+Shift run
+---------
+
+The run follows the scan protocol of doc/clocking.rst as a tester would. It
+looks up some keys first, then holds both resets low, stops ``ring_clk`` and
+raises ``test_mode`` while ``scan_en`` is low. Four scan loads follow, of 40,
+33, 47 and 40 rounds. From then on every scan input (``scan_in[31:0]`` and
+``pscan_in[191:0]``) takes a new random bit at each falling ``clk`` edge.
+For a load of n rounds ``scan_en`` is held for 8n cycles and dropped on
+time, 5 cycles early, 2 late and 1 early, all within what clocking.rst
+allows. After the two capture
+pulses the bench gives two ``ring_clk`` pulses and waits until ``scan_en``
+may rise again. Then ``test_mode`` falls, both resets are applied as at
+start-up, and 16 keys and a miss are looked up at full rate.
+
+The shift takes 1,345 clock cycles, from 1,541 ns to 2,764 ns at 0.909 ns,
+and the run prints these times as ``FIGURE shift_start_ns`` and
+``FIGURE shift_end_ns`` so that a power run can take that window.
+
+In RTL the chains are not stitched, so the ports show nothing of the shift
+itself. The run checks what they do show:
+
+* ``lkpN_ready`` and ``resN_valid`` stay 0 throughout test mode, because
+  ``rst_n`` is low and the reset bypass holds the core in reset. This is the
+  scoreboard's core reset check.
+* No result appears between the first and the last load.
+* After the reset every lookup is right and the counters match.
+
+``scan_out`` and ``pscan_out`` are not judged, because a netlist with
+stitched chains shifts real data out. Releasing ``rst_n`` in test mode with
+lookups offered, in a private copy of the bench at ``99139c9``, failed with
+``BENCH FAIL port 0: ready during core reset``.
 
 Results
 -------
 
-The table gives the figures and the fails of ``tb/run_bench.sh`` on the RTL at
-commit ``4acb810``, built with random initial state (``--x-initial unique``,
-run with ``+verilator+seed+1``) and the clock at 0.909 ns. Ten runs pass and
-``core_reset`` fails (see Known failures). The eleven runs took 12.2 s
-together in an unoptimized build.
+The table gives the figures of ``tb/run_bench.sh`` at commit ``c578798``,
+built with random initial state (``--x-initial unique``, run with
+``+verilator+seed+1``) and the clock at 0.909 ns. All twelve runs pass. They
+took 31.0 s of processor time together in an unoptimized build, measured
+while other jobs loaded the machine, of which ``ecc`` took 5.6 s, ``rewrite``
+4.4 s and ``hot_partition`` 4.1 s.
 
-=====================  ================  ========  ==================
-Figure                 Run               Value     Goal
-=====================  ================  ========  ==================
-``lookups_per_kcycle`` ``workload``      2000      at least 1800
-``latency_cycles``     ``latency``       24        at most 24
-=====================  ================  ========  ==================
+======================  ================  ========  ==================
+Figure                  Run               Value     Goal
+======================  ================  ========  ==================
+``lookups_per_kcycle``  ``workload``      2000      at least 1800
+``latency_cycles``      ``latency``       24        at most 24
+======================  ================  ========  ==================
 
 The latency figure sits exactly at the bound. Its worst case is a burst of
 five lookups of one port to one partition. Single lookups without conflicts
-took 19 cycles at most. In ``hot_partition``, port 1 took 23 cycles at most
+took 19 cycles at most. In ``hot_partition``, port 1 took 20 cycles at most
 while port 0 saturated partition 3, where port 0 itself waited up to 93. One
-key-store bank served 660 lookups per 1000 cycles and one hash bank 858.
+key-store bank served 660 lookups per 1000 cycles, and one hash bank 520 with
+an eight-trip key among its thirteen. One port alone got at least 378 results
+per 1000 cycles from each partition, so its three response credits go round
+a loop of about eight cycles (review row 14).
 
 The same runs with ``+seed=`` 2, 3 and 4 (and the matching
-``+verilator+seed+``), and with the clock at 0.8, 1.3 and 2.0 ns, gave the
-same verdicts, so the bench does not lean on one draw or one phase of the
-ring clock. The simulator's four-state runs of all eleven also gave the same
-verdicts, with ``core_reset`` failing at the same access.
+``+verilator+seed+``), and with the clock at 0.8, 1.3 and 2.0 ns, all pass
+at ``c578798`` (72 runs), so the bench does not lean on one draw or one phase
+of the ring clock. The simulator's four-state runs were last made at
+``4acb810`` and were not repeated.
 
-Sign-off's coverage check needs every run to pass, so it was run on a
-private copy of the design description without ``core_reset``. The other ten
-runs reach 96.9% of lines (982 of 1,013) and 96.9% of branches (468 of 483)
-at ``4acb810``. Apart from the clock controller's and reset controller's test
-paths, the misses are the configuration master's default states, the top's
-BIST finishing after the partitions' (its register files are shorter, so it
-never does), the counter carry, and the ring node's paths for a core reset
-that meets an access, which only ``core_reset`` reaches.
+Coverage
+--------
+
+Sign-off's coverage check ran with all twelve runs at both levels, with
+``signoff run signoff/emt_pool.toml --only coverage -j 4`` and the same for
+``emt_part``.
+
+=============  ===========  =======================  =====================
+Level          Commit       Lines                    Branches
+=============  ===========  =======================  =====================
+``emt_pool``   ``c578798``  99.2% (1,013 of 1,021)   99.0% (482 of 487)
+``emt_part``   ``c578798``  99.6% (467 of 469)       99.5% (213 of 214)
+=============  ===========  =======================  =====================
+
+The ``shift`` run brought in the clock controller's and reset controller's
+test paths, and the ring reset sweep of ``ring_reset`` and the access right
+after a core reset in ``core_reset`` the ring node's remaining paths. What is
+left is not reached by design, as far as the ports show, and is proposed for
+exclusion:
+
+==================================  ========================================
+Not reached                         Reason
+==================================  ========================================
+``emt_cfg_master.sv:179`` and       ``default`` of a case statement, which we
+``:310``, ``emt_ring_node.sv:164``  take to be state codes that no
+                                    transition produces (the RTL owner
+                                    should confirm)
+``emt_cfg_master.sv:298``, else     the top's BIST finishing after the
+                                    partitions'. Its register files have 64
+                                    rows against 256 in the partitions'
+                                    SRAMs, so it always finishes first.
+``emt_part_counter.sv:28`` and      the carry into a counter's upper half,
+``:29``                             which needs 65,536 events of one counter
+==================================  ========================================
 
 Not tested
 ----------
 
-* Scan and capture. ``test_mode`` is 0 in every run, and scan shift through
-  the chains is left to the scan simulation of the flow. The bench drives
-  random ``scan_en`` and scan inputs in ``rewrite`` only to show that they
-  are ignored in functional mode. The clock controller's test paths and the
-  reset bypass are therefore not covered.
+* Scan chains. In RTL the chains are not stitched, so the ``shift`` run
+  shows only the protocol, the reset bypass and the recovery. Shifting data
+  through the chains is left to the scan simulation of the flow. The bench
+  drives random ``scan_en`` and scan inputs in ``rewrite`` to show that they
+  are ignored in functional mode.
 * Counter wrap. The counters would need 2^32 events.
 * Table writes across a core reset. The specification lets a write in
   progress be lost, so the bench makes no table write near a core reset.
@@ -290,40 +466,39 @@ Not tested
 Known failures
 --------------
 
-``core_reset`` fails at cycle 6483. A read of ``ID`` is sent, and 8 clock
-cycles later a 3-cycle core reset arrives while the access is in the core.
-The response has status 0 and data 0, where interface.rst allows only status
-1, or status 0 with ``0x454D5401`` for an access that completed. Delays of 9
-and 10 cycles fail the same way (cycles 6507 and 6533). The core half of the
-crossing clears its acknowledge, read data and status together at reset, and
-the ring half, which sees the acknowledge two flops late, takes the cleared
-data as the answer. The RTL must be fixed, and the run stays as it is.
+None of the twelve runs fails at ``c578798``. ``core_reset`` failed until
+commit ``74aedcf``, because a read of ``ID`` met by a core reset 8 to 10
+cycles after its request came back with status 0 and data 0. That commit
+keeps the core half's read data and status through the reset. Sign-off's
+mutant check could not start at ``4acb810``, because its runs with no mutant
+on failed on the instrumented netlist after slot writes. It runs now (see
+Mutants). Before commit ``7ded10b`` the bench itself failed ``core_reset``
+at clock periods of 1.3 and 2.0 ns. It looked for ``lkpN_ready`` right after
+a reset, took the ready of before the reset as the release, and read ``ID``
+with the core still in reset. It now waits out the reset window first.
 
-Sign-off's mutant check could not start, because its runs with no mutant on
-fail on the netlist that it instruments for mutants, though the same runs
-pass on the RTL itself. In ``ring``, after slots 2 to 5 of bucket 200 in
-partition 6 are written one by one, slot 2 reads back 0 at cycle 9544, so
-the read-modify-write of slot 3 did not see the write of slot 2.
-``false_hit``, ``rewrite``, ``ecc`` and ``backpressure`` miss keys after slot
-writes in the same way. We narrowed it down as follows, each time with
-sign-off's own build options:
+These weaknesses are known:
 
-=============================================================  ============
-Design under the bench                                         ``ring``
-=============================================================  ============
-RTL                                                            pass
-top read by Yosys and flattened, partitions as RTL             pass
-partition read by Yosys and flattened, top as RTL              pass
-whole pool read and cleaned up by Yosys as sign-off does it,   pass
-written out without instrumentation
-sign-off's instrumented netlist, no mutant on                  fail
-the same with every unknown value set to 0                     fail
-the same with every flop and SRAM on the top's clock net       fail
-=============================================================  ============
-
-The fault therefore lies in the instrumented netlist and not in the RTL or
-the bench. Until it is settled, the bench was measured against mutants by
-hand (see Mutants below).
+* The ``shift`` run holds ``rst_n`` low in test mode and expects
+  ``lkpN_ready`` and ``resN_valid`` at 0 throughout. That holds in RTL. In
+  the pool's netlist with stitched chains these outputs come from scan flops
+  that shift chain data, so the run is expected to fail there in
+  gate-level simulation. The specification does not say what the lookup ports do in
+  test mode. It should, and the run should then judge them only where it
+  does. The pool's final netlist does not exist yet, so this was not run.
+  The partition's netlist is not affected, because the top's RTL holds its
+  own outputs in reset.
+* ``one_port_rate`` asks for 330 results per 1000 cycles. The figure follows
+  from the measured credit loop of about eight cycles, not from the
+  specification, because review row 14 is still open.
+* ``correction_every_bit`` corrects each row position in two partitions,
+  not in all eight, to stay within the bench's time. A mutant of the
+  decoder in one partition is therefore caught for a quarter of the
+  positions only.
+* The no-fence half of ``move_into_verified_slot`` shows a miss only when a
+  retry falls between the two slot writes (9 of 207 lookups at
+  ``c578798``). A design with other timing may show none, and the run does
+  not require one.
 
 Before commit ``5e91a04`` every run reported failed ``overflow`` assertions
 of ``emt_req_queue`` at the first clock edge in the simulator's four-state
@@ -333,9 +508,110 @@ That commit disables them while reset is unknown.
 Mutants
 -------
 
-While sign-off's own draw could not run, nine faults were put by hand into a
-private copy of the RTL, one at a time, and every run was repeated on each.
-``core_reset`` fails on the unchanged RTL, so it is left out of the count.
+Sign-off's mutant check ran at both levels with ``signoff run
+signoff/emt_pool.toml --only mutants -j 4`` and the same for ``emt_part``. A
+mutant in the pool's draw sits in one instance, and one in the partition's
+draw in every partition at once. The bars are 26 of 30 drawn over all
+modules and 14 of 20 in control logic.
+
+=============  ===========  ==================  ==================
+Level          Commit       All drawn           Control logic
+=============  ===========  ==================  ==================
+``emt_pool``   ``734d5be``  26 of 30            17 of 20
+``emt_pool``   ``62baedb``  27 of 30            17 of 20
+``emt_pool``   ``d9dfb66``  27 of 30            17 of 20
+``emt_pool``   ``c578798``  28 of 30            17 of 20
+``emt_part``   ``882fb6f``  25 of 30, failed    16 of 20
+``emt_part``   ``62baedb``  27 of 30            17 of 20
+``emt_part``   ``d9dfb66``  29 of 30            17 of 20
+``emt_part``   ``c578798``  29 of 30            17 of 20
+=============  ===========  ==================  ==================
+
+The runs with no mutant on pass at both levels. They last failed on the
+instrumented netlist at ``4acb810``, before commit ``2dc4aaa`` changed how
+the hash bank merges a slot into its row.
+
+Each survivor was answered with a test where one could see it at the
+ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 32 38
+
+   * - Survivor
+     - Test added
+     - Outcome
+   * - Pool: the hash bank's grant in ``u_part3`` always favours port 1
+     - ``bank_alternation``, then ``shared_bank_bursts``
+     - The response credits keep each port below the bank's rate, so the
+       shares stay even. In shared bursts port 0 falls three cycles behind,
+       and with a bound of two cycles it is caught from ``c578798``
+       (``worst latency 22 on port 0 and 19 on port 1 at partition 3``).
+   * - Pool: the decoder's flip of one row position in ``u_part3`` never
+       fires
+     - ``correction_every_bit``
+     - caught from ``62baedb``
+   * - Pool: the clock controller's divider compare, and group 2's shift
+       clock input stuck high
+     - none
+     - In RTL the chains are not stitched and the core is in reset during
+       shift, so nothing of the shift clocks reaches the ports. These need a
+       chain flush on a stitched netlist.
+   * - Pool ``u_part1`` and partition: the hash bank's slot-write busy flag
+       never set
+     - ``slot_writes_under_load``, with keys that must hit in the written
+       rows
+     - survives. We found no effect at the ports. Table accesses come at
+       least 15 cycles apart, and a bank serves them before queued lookups.
+   * - Pool: an ``ENTRY_READ`` in ``u_part4`` ends like a write
+     - ``RB_*`` read back under lookups
+     - survives, with no effect seen at the ports
+   * - Pool: a reset value in the port 0 key-store queue of ``u_part2``
+     - ``reset_with_full_queues``
+     - survives, with no effect seen at the ports
+   * - Partition: the key compare ignores one byte, or bit 67
+     - ``near_miss_keys``
+     - caught from ``62baedb``
+   * - Partition: bit 3 of a hash queue entry stuck at 0
+     - an eight-trip key behind a hot hash bank, and the partition counters
+       in ``hot_partition``
+     - caught from ``d9dfb66``, by the counters
+   * - Partition: the response credits reset to a wrong count
+     - ``shared_bank_bursts``, ``one_port_rate``
+     - caught from ``d9dfb66``
+   * - Partition: the second ``ERR_INJECT`` position always enabled
+     - singles with a disabled second position
+     - caught from ``62baedb``
+   * - Partition: ``RB_KEY`` loaded outside ``ENTRY_READ``
+     - ``RB_*`` read back under lookups
+     - caught from ``62baedb``
+   * - Partition: the decoder flips a data bit for a matching syndrome with
+       even parity
+     - none
+     - survives. It changes only the data of an uncorrectable row, which
+       interface.rst leaves open.
+   * - Partition: the carry into the upper half of ``CNT_CORRECTED``
+     - none
+     - survives. It needs 65,536 events of one counter.
+   * - Partition: the BIST engine's flush
+     - first and last rows of every memory read as zero after BIST
+     - survives, with no effect seen at the ports
+
+Two of the checks added here were seen to fail on a bad input in a private
+copy of the bench at ``62baedb``. With port 0 offering only 30% of cycles,
+``bank_alternation`` gave ``BENCH FAIL bank_alternation: port 0 got 62 of
+162 results on partition 5``, and with the key itself in one of the slots,
+``near_miss_keys`` gave ``BENCH FAIL near_miss_keys: a key one bit away gave
+a hit``. ``shared_bank_bursts`` failed on the partition's mutant with wrong
+response credits (``worst latency 32 on port 0 and 28 on port 1 at partition
+4``), and the partition counters of ``hot_partition`` on the lost bit of a
+hash queue entry (``CNT_VERIFY: read 000006b9 at b819, expected
+000006a3``). ``one_port_rate`` and the hit check of
+``slot_writes_under_load`` were not seen to fail.
+
+Before sign-off's draw could run, nine faults were put by hand into a
+private copy of the RTL at ``4acb810``, one at a time, and every run but
+``core_reset`` was repeated on each.
 
 ==================================================  ==========================
 Fault                                               Runs that fail
@@ -352,12 +628,9 @@ ports left open during a command                    every run
 an error in ``p[7]`` alone not flagged corrected    ``ecc``
 ==================================================  ==========================
 
-The fence fault survived the first version of ``commands``, because the
-``CONTROL`` 6 write was made with no lookup in flight and the fence it started
-fell at once. The run now keeps an eight-trip lookup in flight at that write,
-and catches it. The unstretched partition reset is not seen at the ports,
-because the top's own release still holds ``lkpN_ready`` low for as long, so
-no run can catch it.
+The unstretched partition reset is not seen at the ports, because the top's
+own release still holds ``lkpN_ready`` low for as long, so no run can catch
+it.
 
 Running the bench
 -----------------
@@ -369,7 +642,8 @@ line::
     tb/run_bench.sh
     tb/run_bench.sh ecc ring
 
-Logs go to build/tb/logs. A single run is repeated with::
+Logs go to build/tb/logs, or under the folder that ``BENCH_OUT`` names. A
+single run is repeated with::
 
     build/tb/obj/emt_tb +test=ecc +period_ns=0.909
 
