@@ -539,6 +539,10 @@ Signal         Dir   Width  Meaning
 ``pscan_out``  out   192    Partition chains, as ``pscan_in``
 =============  ====  =====  =================================================
 
-With ``test_mode`` at 0 the pool ignores ``scan_en``. The shift clock phases,
+With ``test_mode`` at 0 the pool ignores ``scan_en``. While ``test_mode`` is
+1, the lookup, result and ring outputs are driven by flops that shift scan
+data, so they carry no functional meaning, and no lookup or ring access is
+accepted. After ``test_mode`` returns to 0 the pool must be reset (both
+``rst_n`` and ``ring_rst_n``) before functional use. The shift clock phases,
 the stagger of the four groups and the capture sequence are given in
 doc/clocking.rst.

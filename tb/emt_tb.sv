@@ -123,6 +123,7 @@ module emt_tb;
     emt_tb_port #(.PORT(p)) u_port (
       .clk        (clk),
       .rst_n      (rst_n),
+      .test_mode  (test_mode),
       .edge_time  (edge_time),
       .lkp_valid  (lkp_valid[p]),
       .lkp_ready  (lkp_ready[p]),

@@ -5,6 +5,7 @@ module emt_tb_port #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  var realtime edge_time,
   output logic        lkp_valid,
   input  logic        lkp_ready,
@@ -120,6 +121,16 @@ module emt_tb_port #(
     end
     if (reset_sampled && reset_seen && release_edge_local == 0)
       release_edge_local = e;
+
+    // Test mode: the ports carry scan data and have no functional meaning, so
+    // nothing is judged, and the blackout starts again when it ends
+    if (test_mode) begin
+      reset_seen = 1'b1;
+      reset_acted = 1'b0;
+      reset_low_edge_local = e;
+      release_edge_local = 0;
+      judging = 1'b0;
+    end
 
     // Results and in-flight count of the cycle before edge e
     if (judging) begin

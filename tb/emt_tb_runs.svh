@@ -1497,7 +1497,8 @@
       scan_load(rounds[i], late[i]);
     shift_end = $realtime;
 
-    // Back to functional mode; the port monitors have held ready and results low throughout
+    // Back to functional mode. The lookup ports are not judged in test mode,
+    // where their flops shift scan data in a netlist with chains.
     scan_data = 1'b0;
     scan_in = '0;
     pscan_in = '0;
@@ -1507,9 +1508,8 @@
     ring_clock_held = 1'b0;
     for (int p = 0; p < 2; p++)
       if (presented[p] != first_result[p])
-        fail($sformatf("shift: port %0d presented a result in test mode", p));
-    $display("CHECK shift: %0d scan loads of 33 to 47 rounds, no ready and no result in test mode",
-             $size(rounds));
+        fail($sformatf("shift: port %0d judged a result in test mode", p));
+    $display("CHECK shift: %0d scan loads of 33 to 47 rounds", $size(rounds));
     $display("FIGURE shift_start_ns %0d", longint'(shift_start));
     $display("FIGURE shift_end_ns %0d", longint'(shift_end));
 
