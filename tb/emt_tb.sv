@@ -154,6 +154,16 @@ module emt_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // The design's own assertions hold only once reset has acted: a netlist
+  // that starts from all ones is out of reset, with illegal counts, for the
+  // first edges. They are switched on 16 edges into the first reset.
+  initial begin
+    $assertoff;
+    wait (rst_n === 1'b0);
+    repeat (16) @(posedge clk);
+    $asserton;
+  end
+
   // The ring clock starts at an odd offset, because it is asynchronous. In
   // test mode it is held low and gives only the pulses asked for.
   bit          ring_clock_held = 1'b0;
