@@ -1,4 +1,4 @@
-# Picture of a placed level from its DEF, drawn offscreen
+# Picture of a level from its DEF, drawn offscreen
 
 foreach lef $::env(PICTURE_LEFS) {
   read_lef $lef
@@ -10,13 +10,23 @@ set box [[ord::get_db_block] getBBox]
 set size [ord::dbu_to_microns [expr {max([$box getDX], [$box getDY])}]]
 set resolution [expr {$size / 1000.0}]
 
-# The drawing commands need the viewer, which runs them and closes again
-gui::show [join [list \
+# A placed level shows its cells and the M6 straps, a routed one its wires
+# on the layers named in PICTURE_LAYERS as well.
+set commands [list \
   "gui::fit" \
   "gui::set_display_controls * visible false" \
   "gui::set_display_controls Instances/* visible true" \
   "gui::set_display_controls Nets/Power visible true" \
   "gui::set_display_controls Nets/Ground visible true" \
   "gui::set_display_controls Layers/M6 visible true" \
-  "gui::set_display_controls Misc/Instances/Pins visible true" \
-  "save_image -resolution $resolution $::env(PICTURE_PNG)"] "; "] false
+  "gui::set_display_controls Misc/Instances/Pins visible true"]
+if {[info exists ::env(PICTURE_LAYERS)]} {
+  lappend commands "gui::set_display_controls Nets/Signal visible true" "gui::set_display_controls Nets/Clock visible true"
+  foreach layer $::env(PICTURE_LAYERS) {
+    lappend commands "gui::set_display_controls Layers/$layer visible true"
+  }
+}
+
+# The drawing commands need the viewer, which runs them and closes again
+lappend commands "save_image -resolution $resolution $::env(PICTURE_PNG)"
+gui::show [join $commands "; "] false

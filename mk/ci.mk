@@ -8,7 +8,7 @@ CI_BUILD := $(BUILD)/ci
 CI_JOBS ?= 10
 
 CI_FUNCTION_STEPS := function-pool function-part
-CI_LAYOUT_STEPS := place-part eqcheck-part early-part early-pool
+CI_LAYOUT_STEPS := place-part equiv-part early-part early-pool
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 HELP_TARGETS += ci
@@ -53,8 +53,8 @@ ci-step-function-part:
 ci-step-place-part:
 	$(MAKE) --no-print-directory ci-place NUM_CORES=4
 
-ci-step-eqcheck-part:
-	$(MAKE) --no-print-directory eqcheck-part NUM_CORES=4
+ci-step-equiv-part:
+	$(MAKE) --no-print-directory equiv-part NUM_CORES=4
 
 # Constraints of each level against its placed or synthesized netlist
 ci-step-early-part:

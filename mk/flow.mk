@@ -6,6 +6,8 @@ POOL_BUILD := $(FLOW_BUILD)/emt_pool
 PART_RESULTS := $(PART_BUILD)/results/asap7/emt_part/base
 PART_REPORTS := $(PART_BUILD)/reports/asap7/emt_part/base
 POOL_RESULTS := $(POOL_BUILD)/results/asap7/emt_pool/base
+PART_FINAL := $(PART_BUILD)/final
+POOL_FINAL := $(POOL_BUILD)/final
 
 # Each level names its package and top; synthesis finds the other modules
 # in rtl/ by name. Every RTL file counts for a stage's content stamp.
@@ -16,10 +18,10 @@ POOL_RTL ?= $(RTL_DIR)/emt_pkg.sv $(RTL_DIR)/emt_pool.sv
 PART_SDC ?= constraints/emt_part/flow.sdc
 POOL_SDC ?= constraints/emt_pool/flow.sdc
 
-HELP_TARGETS += synth-part ci-place place-part eqcheck-part early-part picture-part \
+HELP_TARGETS += synth-part ci-place place-part equiv-part early-part picture-part \
   synth-pool place-pool early-pool check-floorplan-fault abstract-part check-pool
 
-.PHONY: synth-part ci-place place-part eqcheck-part early-part picture-part \
+.PHONY: synth-part ci-place place-part equiv-part early-part picture-part \
   synth-pool place-pool early-pool check-floorplan-fault abstract-part check-pool
 FORCE:
 
@@ -46,7 +48,7 @@ $(PART_BUILD)/synth/emt_part.v: $(PART_BUILD)/synth.stamp
 	$(call run-synthesis,emt_part,$(PART_BUILD)/synth,$(PART_RTL),$(PART_SDC),$(ASAP7_LIB_DIR)/fakeram_256x128.lib,)
 
 # Partition floorplan and global placement, with the scan chains stitched
-PART_LAYOUT_FILES = $(wildcard flow/emt_part/*) scripts/scan_swap.tcl scripts/scan_stitch.tcl
+PART_LAYOUT_FILES = $(filter-out %/route.mk,$(wildcard flow/emt_part/*)) scripts/scan_swap.tcl scripts/scan_stitch.tcl
 
 $(PART_BUILD)/global_place.stamp: $(PART_BUILD)/synth/emt_part.v FORCE
 	$(call content-stamp,$< $(call sdc-files,$(PART_SDC)) $(PART_LAYOUT_FILES),$(FLOW_DONT_USE) $(NUM_CORES))
@@ -119,7 +121,7 @@ early-part: $(PART_BUILD)/views/emt_part.v
 	@echo "early view: $(PART_BUILD)/views/emt_part.def"
 
 # The equivalence check runs in the real folder, never through the build link
-eqcheck-part: $(PART_BUILD)/views/emt_part.v
+equiv-part: $(PART_BUILD)/views/emt_part.v
 	$(call run-equivalence,$(abspath $(shell readlink -f $(BUILD)))/flow/emt_part/equivalence,emt_part,$(PART_RTL),\
 	  $(abspath $<),clk,scan_en:0,scan_out)
 
@@ -148,27 +150,38 @@ picture-part: $(PART_BUILD)/placed/emt_part.def
 	  PICTURE_LEFS='$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7_DIR)/lef/fakeram_256x128.lef' \
 	  openroad -exit -no_splash flow/picture.tcl > $(PART_BUILD)/picture.log 2>&1 || { tail -20 $(PART_BUILD)/picture.log; exit 1; }
 
-# Abstract of the placed partition for the pool: one session per corner,
-# slow and fast for the flow, and typical too for sign-off
+# Abstract of the partition for the pool: one session per corner, slow and
+# fast for the flow, and typical too for sign-off. It is written from the
+# routed partition, or with PART_ABSTRACT_STAGE=place from the placed one,
+# which lets the pool start before the partition is routed.
 PART_VIEW_SDC ?= constraints/emt_part/view.sdc
 PART_ABSTRACT := $(PART_BUILD)/abstract
+PART_ABSTRACT_STAGE ?= final
 PART_SLOW_LIBS = $(SS_LIBS) $(ASAP7_LIB_DIR)/fakeram_256x128.lib
 PART_FAST_LIBS = $(subst _SS_,_FF_,$(SS_LIBS)) $(ASAP7_LIB_DIR)/fakeram_256x128.lib
 PART_TYPICAL_LIBS = $(subst _SS_,_TT_,$(SS_LIBS)) $(ASAP7_LIB_DIR)/fakeram_256x128.lib
 
+ifeq ($(PART_ABSTRACT_STAGE),place)
+PART_ABSTRACT_ODB = $(PART_RESULTS)/3_place.odb
+PART_ABSTRACT_SPEF =
+else
+PART_ABSTRACT_ODB = $(PART_FINAL)/emt_part.odb
+PART_ABSTRACT_SPEF = $(PART_FINAL)/emt_part_$(1).spef
+endif
+
 PART_VIEWS = $(addprefix $(PART_ABSTRACT)/emt_part,.lef _slow.lib _fast.lib _typical.lib)
 
-$(PART_VIEWS) &: $(PART_RESULTS)/3_place.odb $(PART_VIEW_SDC) flow/write_abstract.tcl
+$(PART_VIEWS) &: $(if $(PART_ABSTRACT_SPEF),$(PART_FINAL)/emt_part.gds,$(PART_ABSTRACT_ODB)) $(PART_VIEW_SDC) flow/write_abstract.tcl
 	@mkdir -p $(PART_ABSTRACT)
 	$(call run-layout-script,flow/write_abstract.tcl,$(PART_ABSTRACT)/slow.log,\
-	  ABSTRACT_ODB=$< ABSTRACT_SDC=$(PART_VIEW_SDC) ABSTRACT_CORNER=slow ABSTRACT_LIBS='$(PART_SLOW_LIBS)' \
-	  ABSTRACT_LIB=$(PART_ABSTRACT)/emt_part_slow.lib ABSTRACT_LEF=$(PART_ABSTRACT)/emt_part.lef)
+	  ABSTRACT_NAME=emt_part ABSTRACT_ODB=$(PART_ABSTRACT_ODB) ABSTRACT_SPEF=$(call PART_ABSTRACT_SPEF,slow) ABSTRACT_SDC=$(PART_VIEW_SDC) ABSTRACT_CORNER=slow \
+	  ABSTRACT_LIBS='$(PART_SLOW_LIBS)' ABSTRACT_LIB=$(PART_ABSTRACT)/emt_part_slow.lib ABSTRACT_LEF=$(PART_ABSTRACT)/emt_part.lef)
 	$(call run-layout-script,flow/write_abstract.tcl,$(PART_ABSTRACT)/fast.log,\
-	  ABSTRACT_ODB=$< ABSTRACT_SDC=$(PART_VIEW_SDC) ABSTRACT_CORNER=fast ABSTRACT_LIBS='$(PART_FAST_LIBS)' \
-	  ABSTRACT_LIB=$(PART_ABSTRACT)/emt_part_fast.lib)
+	  ABSTRACT_NAME=emt_part ABSTRACT_ODB=$(PART_ABSTRACT_ODB) ABSTRACT_SPEF=$(call PART_ABSTRACT_SPEF,fast) ABSTRACT_SDC=$(PART_VIEW_SDC) ABSTRACT_CORNER=fast \
+	  ABSTRACT_LIBS='$(PART_FAST_LIBS)' ABSTRACT_LIB=$(PART_ABSTRACT)/emt_part_fast.lib)
 	$(call run-layout-script,flow/write_abstract.tcl,$(PART_ABSTRACT)/typical.log,\
-	  ABSTRACT_ODB=$< ABSTRACT_SDC=$(PART_VIEW_SDC) ABSTRACT_CORNER=typical ABSTRACT_LIBS='$(PART_TYPICAL_LIBS)' \
-	  ABSTRACT_LIB=$(PART_ABSTRACT)/emt_part_typical.lib)
+	  ABSTRACT_NAME=emt_part ABSTRACT_ODB=$(PART_ABSTRACT_ODB) ABSTRACT_SPEF=$(call PART_ABSTRACT_SPEF,typical) ABSTRACT_SDC=$(PART_VIEW_SDC) ABSTRACT_CORNER=typical \
+	  ABSTRACT_LIBS='$(PART_TYPICAL_LIBS)' ABSTRACT_LIB=$(PART_ABSTRACT)/emt_part_typical.lib)
 
 abstract-part: $(PART_VIEWS)
 
@@ -186,7 +199,7 @@ $(POOL_BUILD)/synth/emt_pool.v: $(POOL_BUILD)/synth.stamp
 # Pool floorplan and placement, through the abstract of the placed partition.
 # The crossings to the far partitions need repeaters before they can be
 # judged, so the pool also runs the flow's timing repair after placement.
-POOL_LAYOUT_FILES = $(wildcard flow/emt_pool/*) scripts/scan_swap.tcl scripts/scan_stitch.tcl
+POOL_LAYOUT_FILES = $(filter-out %/route.mk %/trunks.tcl %/clock_roots.tcl,$(wildcard flow/emt_pool/*)) scripts/scan_swap.tcl scripts/scan_stitch.tcl
 POOL_STEPS = do-1_synth do-floorplan do-place do-3_6_place_repair_timing
 
 $(POOL_BUILD)/place.stamp: $(POOL_BUILD)/synth/emt_pool.v FORCE
@@ -225,3 +238,155 @@ check-pool: $(POOL_RESULTS)/3_place.odb
 	$(call run-layout-script,scripts/check_floorplan.tcl,$(POOL_BUILD)/check_floorplan.log,\
 	  $(POOL_CHECK_ENV) CHECK_SETTINGS=flow/emt_pool/config.mk) || failed=1; \
 	test $$failed -eq 0
+
+# Partition clock tree, routing and final views. Each stage starts from the
+# database of the one before, so a change reruns only what follows it.
+PART_TREE_FILES = flow/emt_part/route.mk flow/clock_taps.tcl flow/post_cts.tcl
+
+cts-part: $(PART_RESULTS)/4_cts.odb
+route-part: $(PART_RESULTS)/5_route.odb
+gds-part: $(PART_FINAL)/emt_part.gds
+
+$(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.odb $(PART_TREE_FILES)
+	$(call run-layout,flow/emt_part/config.mk,$(PART_BUILD),$(PART_SDC),do-4_1_cts do-4_cts)
+
+$(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/4_cts.odb
+	$(call run-layout,flow/emt_part/config.mk,$(PART_BUILD),$(PART_SDC),do-route)
+
+$(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb
+	$(call run-layout,flow/emt_part/config.mk,$(PART_BUILD),$(PART_SDC),do-finish)
+
+$(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/6_final.odb
+	$(call run-layout,flow/emt_part/config.mk,$(PART_BUILD),$(PART_SDC),do-gds)
+
+# Final views where sign-off and the pool read them. The kit has one set of
+# extraction rules, so the SPEF of every corner holds the same values.
+CORNER_NAMES := slow fast typical
+
+$(PART_FINAL)/emt_part.gds: $(PART_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $(PART_RESULTS)/6_final.odb $(PART_FINAL)/emt_part.odb
+	cp $(PART_RESULTS)/6_final.def $(PART_FINAL)/emt_part.def
+	cp $(PART_RESULTS)/6_final.v $(PART_FINAL)/emt_part.v
+	$(foreach corner,$(CORNER_NAMES),cp $(PART_RESULTS)/6_final.spef $(PART_FINAL)/emt_part_$(corner).spef;)
+	cp $< $@
+
+# Pool clock tree, routing and final views, as for the partition. The
+# partition's GDS is merged into the pool's.
+POOL_TREE_FILES = flow/emt_pool/route.mk flow/emt_pool/trunks.tcl flow/emt_pool/clock_roots.tcl flow/clock_taps.tcl flow/post_cts.tcl
+POOL_LAYOUT_ENV = PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) ADDITIONAL_GDS=$(abspath $(PART_FINAL)/emt_part.gds)
+
+cts-pool: $(POOL_RESULTS)/4_cts.odb
+route-pool: $(POOL_RESULTS)/5_route.odb
+gds-pool: $(POOL_FINAL)/emt_pool.gds
+
+$(POOL_RESULTS)/4_cts.odb: $(POOL_RESULTS)/3_place.odb $(POOL_TREE_FILES)
+	$(call run-layout,flow/emt_pool/config.mk,$(POOL_BUILD),$(POOL_SDC),$(POOL_LAYOUT_ENV) do-4_1_cts do-4_cts)
+
+$(POOL_RESULTS)/5_route.odb: $(POOL_RESULTS)/4_cts.odb
+	$(call run-layout,flow/emt_pool/config.mk,$(POOL_BUILD),$(POOL_SDC),$(POOL_LAYOUT_ENV) do-route)
+
+$(POOL_RESULTS)/6_final.odb: $(POOL_RESULTS)/5_route.odb
+	$(call run-layout,flow/emt_pool/config.mk,$(POOL_BUILD),$(POOL_SDC),$(POOL_LAYOUT_ENV) do-finish)
+
+$(POOL_RESULTS)/6_final.gds: $(POOL_RESULTS)/6_final.odb $(PART_FINAL)/emt_part.gds
+	$(call run-layout,flow/emt_pool/config.mk,$(POOL_BUILD),$(POOL_SDC),$(POOL_LAYOUT_ENV) do-gds)
+
+$(POOL_FINAL)/emt_pool.gds: $(POOL_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $(POOL_RESULTS)/6_final.odb $(POOL_FINAL)/emt_pool.odb
+	cp $(POOL_RESULTS)/6_final.def $(POOL_FINAL)/emt_pool.def
+	cp $(POOL_RESULTS)/6_final.v $(POOL_FINAL)/emt_pool.v
+	$(foreach corner,$(CORNER_NAMES),cp $(POOL_RESULTS)/6_final.spef $(POOL_FINAL)/emt_pool_$(corner).spef;)
+	cp $< $@
+
+# Pool abstract for chip integration, from the routed pool
+POOL_ABSTRACT := $(POOL_BUILD)/abstract
+POOL_VIEWS = $(addprefix $(POOL_ABSTRACT)/emt_pool,.lef _slow.lib _fast.lib _typical.lib)
+POOL_CORNER_LIBS = $(if $(filter slow,$(1)),$(SS_LIBS),$(subst _SS_,$(if $(filter fast,$(1)),_FF_,_TT_),$(SS_LIBS))) \
+  $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib $(PART_ABSTRACT)/emt_part_$(1).lib
+
+$(POOL_VIEWS) &: $(POOL_FINAL)/emt_pool.gds $(PART_VIEWS) flow/write_abstract.tcl
+	@mkdir -p $(POOL_ABSTRACT)
+	$(foreach corner,$(CORNER_NAMES),$(call run-layout-script,flow/write_abstract.tcl,$(POOL_ABSTRACT)/$(corner).log,\
+	  ABSTRACT_NAME=emt_pool ABSTRACT_ODB=$(POOL_FINAL)/emt_pool.odb ABSTRACT_SPEF=$(POOL_FINAL)/emt_pool_$(corner).spef \
+	  ABSTRACT_SDC=$(POOL_SDC) ABSTRACT_CORNER=$(corner) ABSTRACT_LIBS='$(call POOL_CORNER_LIBS,$(corner))' \
+	  ABSTRACT_LIB=$(POOL_ABSTRACT)/emt_pool_$(corner).lib $(if $(filter slow,$(corner)),ABSTRACT_LEF=$(POOL_ABSTRACT)/emt_pool.lef)) &&) true
+
+abstract-pool: $(POOL_VIEWS)
+
+# Hand-off views of both levels, gathered from the final layouts. Each
+# mode's constraints are written out whole on the final layout, and the
+# pool's pin order is generated from its DEF.
+HANDOFF := $(BUILD)/handoff
+MODES := func shift capture
+
+handoff: $(PART_VIEWS) $(POOL_VIEWS) $(PART_FINAL)/emt_part.gds $(POOL_FINAL)/emt_pool.gds scripts/pin_order.py flow/write_mode_sdc.tcl
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/emt_part $(HANDOFF)/emt_pool
+	cp $(PART_FINAL)/emt_part.gds $(PART_FINAL)/emt_part.v $(PART_FINAL)/emt_part_*.spef $(PART_VIEWS) $(HANDOFF)/emt_part/
+	cp $(POOL_FINAL)/emt_pool.gds $(POOL_FINAL)/emt_pool.v $(POOL_FINAL)/emt_pool_*.spef $(POOL_VIEWS) $(HANDOFF)/emt_pool/
+	$(foreach mode,$(MODES),$(call run-layout-script,flow/write_mode_sdc.tcl,$(HANDOFF)/emt_part/$(mode).log,\
+	  VIEW_LIBS='$(PART_SLOW_LIBS)' VIEW_ODB=$(PART_FINAL)/emt_part.odb VIEW_SPEF=$(PART_FINAL)/emt_part_slow.spef \
+	  VIEW_SDC=constraints/emt_part/$(mode).sdc VIEW_OUT=$(HANDOFF)/emt_part/emt_part_$(mode).sdc) &&) true
+	$(foreach mode,$(MODES),$(call run-layout-script,flow/write_mode_sdc.tcl,$(HANDOFF)/emt_pool/$(mode).log,\
+	  VIEW_LIBS='$(call POOL_CORNER_LIBS,slow)' VIEW_ODB=$(POOL_FINAL)/emt_pool.odb VIEW_SPEF=$(POOL_FINAL)/emt_pool_slow.spef \
+	  VIEW_SDC=constraints/emt_pool/$(mode).sdc VIEW_OUT=$(HANDOFF)/emt_pool/emt_pool_$(mode).sdc) &&) true
+	python3 scripts/pin_order.py $(POOL_FINAL)/emt_pool.def $(HANDOFF)/emt_pool/emt_pool_pins.txt
+	rm -f $(HANDOFF)/*/*.log
+	@ls -l $(HANDOFF)/emt_part $(HANDOFF)/emt_pool
+
+HELP_TARGETS += cts-part route-part gds-part cts-pool route-pool gds-pool abstract-pool handoff
+.PHONY: cts-part route-part gds-part cts-pool route-pool gds-pool abstract-pool handoff
+
+# ECO round on a routed level, for the last misses that sign-off reports.
+# It reads the sign-off run's parasitics (ECO_SIGNOFF, a run's --out folder)
+# and writes the repaired database as a variant of the flow named eco, whose
+# final report and GDS the stock flow then makes, and which then replaces
+# the level's final views. ECO_EDITS may name a Tcl file of hand edits
+# (insert_buffer and the like) run after the repair.
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 5
+ECO_EDITS ?=
+PART_ECO := $(PART_BUILD)/results/asap7/emt_part/eco
+POOL_ECO := $(POOL_BUILD)/results/asap7/emt_pool/eco
+
+define run-eco
+	@test -f $(5)/parasitics/SS.spef -a -f $(5)/parasitics/FF.spef || { echo "eco: no sign-off parasitics in $(5)"; exit 1; }
+	@mkdir -p $(3)
+	$(call run-layout-script,flow/eco.tcl,$(3)/eco.log,\
+	  ECO_ODB=$(2) ECO_OUT=$(3) ECO_SDC=$(4) ECO_SPEF_SLOW=$(5)/parasitics/SS.spef ECO_SPEF_FAST=$(5)/parasitics/FF.spef \
+	  ECO_SLOW_LIBS='$(6)' ECO_FAST_LIBS='$(7)' ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_EDITS=$(ECO_EDITS) FLOW_HOME=$(FLOW_HOME) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(8) MIN_CLK_ROUTING_LAYER=M4 \
+	  DONT_USE_CELLS='$(FLOW_DONT_USE)' FILL_CELLS='$(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))')
+	$(call run-layout,$(1),$(9),$(4),FLOW_VARIANT=eco $(10) do-6_report do-gds)
+	cp $(3)/6_final.odb $(11).odb
+	cp $(3)/6_final.def $(11).def
+	cp $(3)/6_final.v $(11).v
+	$(foreach corner,$(CORNER_NAMES),cp $(3)/6_final.spef $(11)_$(corner).spef;)
+	cp $(3)/6_final.gds $(11).gds
+endef
+
+eco-part: $(PART_FINAL)/emt_part.gds
+	$(call run-eco,flow/emt_part/config.mk,$(PART_FINAL)/emt_part.odb,$(PART_ECO),$(PART_SDC),$(ECO_SIGNOFF),\
+	  $(PART_SLOW_LIBS),$(PART_FAST_LIBS),M6,$(PART_BUILD),,$(PART_FINAL)/emt_part)
+
+eco-pool: $(POOL_FINAL)/emt_pool.gds
+	$(call run-eco,flow/emt_pool/config.mk,$(POOL_FINAL)/emt_pool.odb,$(POOL_ECO),$(POOL_SDC),$(ECO_SIGNOFF),\
+	  $(call POOL_CORNER_LIBS,slow),$(call POOL_CORNER_LIBS,fast),M7,$(POOL_BUILD),$(POOL_LAYOUT_ENV),$(POOL_FINAL)/emt_pool)
+
+HELP_TARGETS += eco-part eco-pool
+.PHONY: eco-part eco-pool
+
+# Pictures of both routed levels, drawn by OpenROAD from the final DEFs
+PICTURE_TECH_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+picture-routed: $(PART_FINAL)/emt_part.gds $(POOL_FINAL)/emt_pool.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PART_FINAL)/emt_part.def PICTURE_PNG=runs/emt_part_routed.png PICTURE_LAYERS='M2 M3 M4 M5 M6' \
+	  PICTURE_LEFS='$(PICTURE_TECH_LEFS) $(ASAP7_DIR)/lef/fakeram_256x128.lef' \
+	  openroad -exit -no_splash flow/picture.tcl > $(PART_BUILD)/picture_routed.log 2>&1 || { tail -20 $(PART_BUILD)/picture_routed.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(POOL_FINAL)/emt_pool.def PICTURE_PNG=runs/emt_pool_routed.png PICTURE_LAYERS='M2 M3 M4 M5 M6 M7' \
+	  PICTURE_LEFS='$(PICTURE_TECH_LEFS) $(ASAP7_DIR)/lef/fakeregfile_64x64.lef $(PART_ABSTRACT)/emt_part.lef' \
+	  openroad -exit -no_splash flow/picture.tcl > $(POOL_BUILD)/picture_routed.log 2>&1 || { tail -20 $(POOL_BUILD)/picture_routed.log; exit 1; }
+
+HELP_TARGETS += picture-routed
+.PHONY: picture-routed

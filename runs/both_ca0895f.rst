@@ -6,7 +6,7 @@ placement (``pool_670bed3.rst``), the partition got the same step, since
 its only failing end at a6a107f was 13.4 ps short. This run places both
 levels from one export of ca0895f::
 
-    make ci-place place-part picture-part eqcheck-part synth-pool place-pool BUILD=<folder>
+    make ci-place place-part picture-part equiv-part synth-pool place-pool BUILD=<folder>
 
 The partition's RTL is as at a6a107f (19,839 cells). The repair removed
 399 buffers, added 205 and resized 11,494 cells, which took the BIST

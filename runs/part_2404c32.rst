@@ -4,7 +4,7 @@ Partition, first placement (2404c32)
 This run settled the partition's outline and showed that the RTL meets the
 clock at placement with scan in. It was made with::
 
-    make place-part picture-part eqcheck-part BUILD=<folder>
+    make place-part picture-part equiv-part BUILD=<folder>
 
 from an export of commit 2404c32.
 

@@ -5,7 +5,7 @@ The RTL between 2404c32 and 85f4b24 registered the slot compare and the
 ECC outcome and took the queue and bank control off decoded counts. This
 run checks that the partition still places at the clock. It was made with::
 
-    make ci-place place-part eqcheck-part BUILD=<folder>
+    make ci-place place-part equiv-part BUILD=<folder>
 
 Synthesis gave 17,824 cells with 4,571 registers, and the outline grew by
 half a micron to a core of 216.00 x 99.36 um. All CI checks and floorplan

@@ -5,7 +5,7 @@ Partition at queue depth 10 (a6a107f)
 partition and redraws its picture (``emt_part_placed.png``). It was made
 with::
 
-    make ci-place place-part picture-part eqcheck-part abstract-part BUILD=<folder>
+    make ci-place place-part picture-part equiv-part abstract-part BUILD=<folder>
 
 Synthesis gave 19,839 cells with 5,187 registers. The outline script
 widened the core to 223.02 x 99.36 um for 3,316 um2 of cells, so the

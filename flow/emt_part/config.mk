@@ -9,7 +9,9 @@ export PLATFORM = asap7
 
 # Synthesis is run by the project, and its netlist is handed in
 export VERILOG_FILES =
-export SDC_FILE ?= $(PROJECT_ROOT)/constraints/emt_part.func.sdc
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/emt_part/flow.sdc
+# The flow clears SDC_FILE before the clock tree step, which reads it again
+export FLOW_SDC := $(SDC_FILE)
 
 # Libraries
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -46,3 +48,6 @@ export SCAN_MAX_LENGTH = 300
 # Placement
 export PLACE_DENSITY = 0.62
 export TNS_END_PERCENT = 100
+
+# Clock tree and routing
+include $(PART_FLOW)/route.mk

@@ -2,7 +2,7 @@
 
 POOL_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(POOL_FLOW)/../..)
-PART_ABSTRACT ?= $(PROJECT_ROOT)/build/flow/emt_part/abstract
+export PART_ABSTRACT ?= $(PROJECT_ROOT)/build/flow/emt_part/abstract
 
 export DESIGN_NAME = emt_pool
 export DESIGN_NICKNAME = emt_pool
@@ -11,6 +11,8 @@ export PLATFORM = asap7
 # Synthesis is run by the project, and its netlist is handed in
 export VERILOG_FILES =
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/emt_pool/flow.sdc
+# The flow clears SDC_FILE before the clock tree step, which reads it again
+export FLOW_SDC := $(SDC_FILE)
 
 # Libraries; the partition comes as its abstract, one view per corner
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -51,6 +53,9 @@ export SCAN_SYNC_FIRST = *meta_q*
 # Placement
 export PLACE_DENSITY = 0.45
 export TNS_END_PERCENT = 100
+
+# Clock tree and routing
+include $(POOL_FLOW)/route.mk
 
 # M8 and M9 carry no resistance in the platform, which stops the final
 # power report

@@ -15,11 +15,14 @@ foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[string match "ring_*" $name]} {
     lappend south $name
-  } elseif {![string match "pscan_*" $name]} {
+  } elseif {$name ne "clk" && ![string match "pscan_*" $name]} {
     lappend west $name
   }
 }
 set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$middle - 150}] [expr {$middle + 150}]] -pin_names $west
+
+# The clock enters at the column's mid-height, where its trunks start
+set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$middle - 2}] [expr {$middle + 2}]] -pin_names clk
 set_io_pin_constraint -region [format "bottom:%.2f-%.2f" 2.0 $strip_width] -pin_names $south
 
 # Each partition's scan inputs are low on its east edge and its outputs

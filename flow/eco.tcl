@@ -1,0 +1,102 @@
+# ECO round on a routed level: repair against sign-off's parasitics, reroute what changed
+
+define_corners slow fast
+foreach lib $::env(ECO_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(ECO_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_ODB)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Sign-off's extraction, one file for each corner
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+
+# Parasitics of another layout leave most drivers partly annotated, and a
+# repair on them breaks a good design, so the round stops there.
+with_output_to_variable annotation {report_parasitic_annotation}
+if {![regexp {Found (\d+) partially unannotated} $annotation -> partial] || $partial > 100} {
+  error "eco: the parasitics do not fit this database\n$annotation"
+}
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+puts "eco: before"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Cells and their places before the repair, to find the nets it touches
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
+  source $::env(ECO_EDITS)
+}
+# Only new and resized cells may move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Every net on a new, resized or moved cell loses its wires and is routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  if {[[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+detailed_route -output_drc $::env(ECO_OUT)/eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+puts "eco: after, on placement estimates for the new wires"
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+write_db $::env(ECO_OUT)/6_1_fill.odb
+write_sdc -no_timestamp $::env(ECO_OUT)/6_1_fill.sdc

@@ -1,0 +1,32 @@
+# Flow settings of emt_pool from the clock tree on
+
+# Clock tree. The tree builder makes the top's own tree from a root buffer
+# beside the group 0 clock gate. Each partition gets a buffered trunk of its
+# own from its group's source, and the trunk step brings every partition's
+# clk pin to the arrival of the latest one. The register files are tapped
+# from the register tree as the partition's SRAMs are.
+export PRE_CTS_TCL = $(POOL_FLOW)/clock_roots.tcl
+export GROUP_SOURCE = u_clock_ctrl.u_core_gate.u_cell/GCLK
+export GROUP_MUXES = u_clock_ctrl.u_group_mux*
+export GROUP_SOURCE_CELL = ICGx3_ASAP7_75t_R
+export GROUP_SOURCE_INPUT = CLK
+export CLOCK_PORT = clk
+export CLOCK_CELLS = u_clock_ctrl.u_shift_mux0.* u_clock_ctrl.u_group_mux* u_clock_ctrl.u_core_gate.* u_clock_ctrl.core_sequence_q*
+export CLOCK_CELLS_OFFSET = 8
+export TRUNK_SPACING = 100
+export TOP_ROOT_PIN = top_clock_root/A
+export CONTROLLER_ROOT_PIN = controller_clock_root/A
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
+export TREE_TCL = $(POOL_FLOW)/trunks.tcl
+export TRUNK_PINS = u_part*/clk
+export TRUNK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export TRUNK_BUFFERS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export TAP_MACROS = fakeregfile_64x64
+export TAP_MACRO_PINS = rclk wclk
+export TAP_LEAD = 20
+export TAP_SCENE = slow
+export TAP_BUFFER = BUFx12f_ASAP7_75t_L
+export TAP_REACH = 50
+export CTS_ARGS = -repair_clock_nets -max_skew 25 -no_tree_balance
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 5

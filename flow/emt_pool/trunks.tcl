@@ -1,0 +1,124 @@
+# Group trunks: every partition's clk pin at the arrival of the latest one
+
+set block [ord::get_db_block]
+set scene $::env(TAP_SCENE)
+set step_cells $::env(TRUNK_BUFFERS)
+
+# Each partition's trunk runs from its group's source along the strip, then
+# east to the pin, with a buffer at the source and every TRUNK_SPACING um.
+set spacing $::env(TRUNK_SPACING)
+foreach entry $::trunk_pins {
+  lassign $entry name net_name
+  regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set net [$block findNet $net_name]
+  $iterm connect $net
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  lassign [$driver getLocation] x0 y0
+  set box [$iterm getBBox]
+  set x0 [ord::dbu_to_microns $x0]
+  set y0 [ord::dbu_to_microns $y0]
+  set x1 [ord::dbu_to_microns [$box xMin]]
+  set y1 [ord::dbu_to_microns [$box yMin]]
+  set rise [expr {abs($y1 - $y0)}]
+  set length [expr {$rise + abs($x1 - $x0)}]
+  set count 0
+  for {set along 0} {$along < $length} {set along [expr {$along + $spacing}]} {
+    if {$along <= $rise} {
+      set location [list $x0 [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]]
+    } else {
+      set location [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $rise)}] $y1]
+    }
+    set buffer [insert_buffer -load_pins [get_pins $name] -buffer_cell $::env(TRUNK_ROOT_BUFFER) \
+      -location $location -buffer_name trunk -net_name trunk]
+    set_dont_touch $buffer
+    incr count
+  }
+  puts [format "trunks: %s on %s, %.0f um with %d buffers" $name $net_name $length $count]
+}
+detailed_placement
+estimate_parasitics -placement
+
+set arrivals {}
+foreach pin [get_pins $::env(TRUNK_PINS)] {
+  dict set arrivals [get_full_name $pin] [clock_rise_arrival $pin $scene]
+}
+set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+puts [format "trunks: target %.1f ps at every partition clk pin" $target]
+
+# Delay steps go in at a pin, one buffer at a time, until what the pin
+# drives is within 10 ps of the target. Each new buffer takes the size that
+# lands nearest. measure is a command that gives the arrival to match.
+proc pad_pin {name target measure} {
+  set block [ord::get_db_block]
+  regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
+  set box [[[$block findInst $inst_name] findITerm $pin_name] getBBox]
+  set location [list [ord::dbu_to_microns [expr {[$box xMin] - 4000}]] [ord::dbu_to_microns [$box yMin]]]
+  set arrival [{*}$measure]
+  set steps 0
+  while {$target - $arrival > 10 && $steps < 24} {
+    set buffer [insert_buffer -load_pins [get_pins $name] -buffer_cell [lindex $::env(TRUNK_BUFFERS) 0] \
+      -location $location -buffer_name trunk_step -net_name trunk_step]
+    set best ""
+    foreach cell $::env(TRUNK_BUFFERS) {
+      replace_cell $buffer $cell
+      estimate_parasitics -placement
+      set trial [{*}$measure]
+      if {$best eq "" || abs($trial - $target) < [lindex $best 0]} {
+        set best [list [expr {abs($trial - $target)}] $cell $trial]
+      }
+    }
+    replace_cell $buffer [lindex $best 1]
+    set arrival [lindex $best 2]
+    set_dont_touch $buffer
+    incr steps
+  }
+  puts [format "trunks: %s brings %.1f ps after %d delay steps" $name $arrival $steps]
+}
+
+dict for {name arrival} $arrivals {
+  pad_pin $name $target [list clock_rise_arrival [get_pins $name] $scene]
+}
+
+# The top's registers are brought to the partitions' registers, which see
+# the pin's arrival and the partition's own tree, as its slow view gives it.
+set view [open $::env(PART_ABSTRACT)/emt_part_slow.lib]
+set text [read $view]
+close $view
+if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([^"]+)"\)} $text -> values]} {
+  error "trunks: no max_clock_tree_path in the partition's slow view"
+}
+set inside [lindex [split $values ,] 2]
+set registers {}
+foreach pin [all_registers -clock_pins] {
+  if {![get_property [get_cells -of_objects $pin] is_macro]} {
+    lappend registers $pin
+  }
+}
+set sample [lmap index [lsearch -all $registers *] { expr {$index % 40 == 0 ? [lindex $registers $index] : [continue]} }]
+proc mean_arrival {pins scene} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_rise_arrival $pin $scene]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+puts [format "trunks: partitions' registers at %.1f ps (pin and %.1f ps inside), top's at %.1f ps over %d of %d" \
+  [expr {$target + $inside}] $inside [mean_arrival $sample $scene] [llength $sample] [llength $registers]]
+pad_pin $::env(TOP_ROOT_PIN) [expr {$target + $inside}] [list mean_arrival $sample $scene]
+
+# The controller's own registers launch the scan enable into every register
+# of the pool, so they are clocked with the top's registers, behind the same
+# delay steps. Their paths into the clock cells are constant in every mode.
+regexp {^(.*)/([^/]+)$} $::env(TOP_ROOT_PIN) -> root_name root_pin
+set late_net [[[$block findInst $root_name] findITerm $root_pin] getNet]
+regexp {^(.*)/([^/]+)$} $::env(CONTROLLER_ROOT_PIN) -> controller_name controller_pin
+set controller_input [[$block findInst $controller_name] findITerm $controller_pin]
+$controller_input disconnect
+$controller_input connect $late_net
+estimate_parasitics -placement

@@ -1,0 +1,176 @@
+# After the tree: tap the macro clock pins, time against the built tree, repair
+
+set block [ord::get_db_block]
+set lead $::env(TAP_LEAD)
+set scene $::env(TAP_SCENE)
+
+# Clock arrival of a rising edge at a pin, midway between early and late
+proc clock_rise_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} [string trim $line] -> clock early late]} {
+      return [expr {($early + $late) / 2.0}]
+    }
+  }
+  return ""
+}
+
+estimate_parasitics -placement
+
+# A level's own step on the built tree, before the macros are tapped
+if {[info exists ::env(TREE_TCL)]} {
+  source $::env(TREE_TCL)
+}
+
+# Tap points: the inputs of tree cells that pass a rising edge, with their
+# arrival and place. A macro's buffer joins the net there, so the wire that
+# it adds to the tree stays short.
+set taps {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUF|HB)} $master]} {
+    continue
+  }
+  set output [get_pins [$inst getName]/Y]
+  if {[llength $output] == 0 || ![sta::is_clock $output]} {
+    continue
+  }
+  set input [$inst findITerm A]
+  set arrival [clock_rise_arrival [get_pins [$inst getName]/A] $scene]
+  if {$arrival ne "" && [$input getNet] ne "NULL"} {
+    lassign [$inst getLocation] x y
+    lappend taps [list [$input getNet] $arrival $x $y]
+  }
+}
+puts "clock taps: [llength $taps] tap points on the tree"
+
+# Each macro clock pin gets a buffer of its own just outside the pin edge,
+# so the pin's load stays off the tree.
+set tap_master [[ord::get_db] findMaster $::env(TAP_BUFFER)]
+set tap_buffers {}
+foreach entry $::macro_clock_pins {
+  lassign $entry name pin_name
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm $pin_name]
+  set box [$iterm getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set macro_box [$inst getBBox]
+  set offset [ord::microns_to_dbu 3.0]
+  if {$px - [$macro_box xMin] < [$macro_box xMax] - $px} {
+    set bx [expr {[$macro_box xMin] - $offset - [$tap_master getWidth]}]
+  } else {
+    set bx [expr {[$macro_box xMax] + $offset}]
+  }
+  set buffer [odb::dbInst_create $block $tap_master "${name}_${pin_name}_tap"]
+  $buffer setLocation $bx $py
+  $buffer setPlacementStatus PLACED
+  set pin_net [odb::dbNet_create $block "${name}_${pin_name}_tapped"]
+  $pin_net setSigType CLOCK
+  [$buffer findITerm Y] connect $pin_net
+  $iterm connect $pin_net
+  lappend tap_buffers [list $name $pin_name $buffer $bx $py]
+}
+
+# The buffer's input goes on the tree net that brings the pin nearest to the
+# mean arrival of the registers that launch into the macro, less the lead.
+# Of the tap points within TAP_REACH, twelve are tried and timed in turn, each
+# picked by its arrival and the delay that the last try added, and twice the
+# reach is searched where none comes within 15 ps. Points more
+# than 100 ps ahead are left out, since a tap near the root moves the whole
+# tree. A second round picks again once every tap has loaded the tree.
+for {set round 0} {$round < 2} {incr round} {
+  foreach tap_buffer $tap_buffers {
+    lassign $tap_buffer name pin_name buffer bx py
+    set buffer_input [$buffer findITerm A]
+    if {[$buffer_input getNet] ne "NULL"} {
+      $buffer_input disconnect
+    }
+    estimate_parasitics -placement
+    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    set launch {}
+    foreach start [get_fanin -to $inputs -startpoints_only] {
+      if {[string first / [get_full_name $start]] < 0} {
+        continue
+      }
+      set arrival [clock_rise_arrival $start $scene]
+      if {$arrival ne ""} {
+        lappend launch $arrival
+      }
+    }
+    if {[llength $launch] == 0} {
+      error "clock taps: no launching register found for $name"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$launch] / [llength $launch]}]
+    set target [expr {$mean - $lead}]
+
+    set best ""
+    foreach reach [list $::env(TAP_REACH) [expr {2 * $::env(TAP_REACH)}]] {
+      if {$best ne "" && [lindex $best 0] < 15} {
+        break
+      }
+      set candidates {}
+      foreach tap $taps {
+        lassign $tap net arrival x y
+        set distance [ord::dbu_to_microns [expr {abs($x - $bx) + abs($y - $py)}]]
+        if {$distance <= $reach && $arrival > $target - 100} {
+          lappend candidates [list $net $arrival]
+        }
+      }
+      set added 20.0
+      for {set try 0} {$try < 12 && [llength $candidates] > 0} {incr try} {
+        set ranked [lsort -real -index 0 [lmap candidate $candidates {
+          list [expr {abs([lindex $candidate 1] + $added - $target)}] {*}$candidate
+        }]]
+        lassign [lindex $ranked 0] cost net tap_arrival
+        set candidates [lmap candidate [lrange $ranked 1 end] { lrange $candidate 1 2 }]
+        $buffer_input connect $net
+        estimate_parasitics -placement
+        set arrival [clock_rise_arrival [get_pins $name/$pin_name] $scene]
+        $buffer_input disconnect
+        if {$arrival eq ""} {
+          continue
+        }
+        set added [expr {$arrival - $tap_arrival}]
+        if {$best eq "" || abs($arrival - $target) < [lindex $best 0]} {
+          set best [list [expr {abs($arrival - $target)}] $net $arrival]
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "clock taps: no tap point within $::env(TAP_REACH) um of $name"
+    }
+    lassign $best miss net arrival
+    $buffer_input connect $net
+    puts [format "clock taps: round %d, %s/%s from %s, %.1f ps against launch mean %.1f ps over %d registers" \
+      $round $name $pin_name [$net getName] $arrival $mean [llength $launch]]
+  }
+}
+foreach tap_buffer $tap_buffers {
+  set_dont_touch [get_cells [[lindex $tap_buffer 2] getName]]
+}
+
+# Port budgets count from the built tree, so the constraints are read again
+# with it before any repair.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+foreach entry $::macro_clock_pins {
+  lassign $entry name pin_name
+  puts [format "clock taps: %s/%s arrives at %.1f ps" $name $pin_name [clock_rise_arrival [get_pins $name/$pin_name] $scene]]
+}
+report_clock_latency -digits 1
+report_checks -path_delay min -format end -group_path_count 20
+report_checks -path_delay min -format end -group_path_count 10 \
+  -to [get_pins -of_objects [get_cells -filter "ref_name =~ $::env(TAP_MACROS)"] -filter "direction == input"]
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
