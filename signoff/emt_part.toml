@@ -54,3 +54,10 @@ reason = "scan flops are swapped in and stitched into 24 chains by the layout fl
 [power]
 mode = "func"
 workload = "test=workload"
+
+# The partition's scan enable is its scan_en port, so nothing inside reads
+# test_mode; the port stays for the pool's wiring and the partition's LEF.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode reaches the partition for integration only; its flops take scan_en directly"
