@@ -13,11 +13,11 @@ proc pin_net {block name} {
   return [[$inst findITerm $pin_name] getNet]
 }
 
-# The partitions' clk pins are held off their group nets. The trunk step
-# joins them again once the top's tree stands, each on a buffered trunk of
-# its own from its group's source.
+# The partitions' clk pins, and the ring mux's input from the controller,
+# are held off their nets. The trunk step joins them again once the top's
+# tree stands, each on a buffered trunk of its own from its net's driver.
 set ::trunk_pins {}
-foreach pin [get_pins $::env(TRUNK_PINS)] {
+foreach pin [get_pins [concat $::env(TRUNK_PINS) $::env(TRUNK_EXTRA_PINS)]] {
   set name [get_full_name $pin]
   regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -35,7 +35,7 @@ proc is_clock_cell {name} {
 
 proc split_registers {block net root_name} {
   set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TRUNK_ROOT_BUFFER)] $root_name]
-  set root_net [odb::dbNet_create $block $root_name]
+  set root_net [odb::dbNet_create $block ${root_name}_net]
   $root_net setSigType CLOCK
   [$root findITerm Y] connect $root_net
   set moved 0
@@ -67,6 +67,9 @@ split_registers $block $port_net controller_clock_root
 set pin_ys {}
 set pin_x 0
 foreach entry $::trunk_pins {
+  if {![string match $::env(TRUNK_PINS) [lindex $entry 0]]} {
+    continue
+  }
   regexp {^(.*)/([^/]+)$} [lindex $entry 0] -> inst_name pin_name
   set box [[[$block findInst $inst_name] findITerm $pin_name] getBBox]
   lappend pin_ys [$box yMin]

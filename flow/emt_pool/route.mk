@@ -19,6 +19,7 @@ export CONTROLLER_ROOT_PIN = controller_clock_root/A
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export TREE_TCL = $(POOL_FLOW)/trunks.tcl
 export TRUNK_PINS = u_part*/clk
+export TRUNK_EXTRA_PINS = u_clock_ctrl.u_ring_mux.u_and_or/B1
 export TRUNK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export TRUNK_BUFFERS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export TAP_MACROS = fakeregfile_64x64
