@@ -2,8 +2,10 @@ Partition, first whole sign-off run
 ===================================
 
 This was the first whole run of ``signoff run signoff/emt_part.toml -j 8`` on
-the routed partition (``build/flow/emt_part/final``), made while the RTL and
-testbench stood between commits 348338e and 62baedb. It judged the layout
+the routed partition (``build/flow/emt_part/final``). The layout was built from
+the RTL before 348338e (5,187 registers), so it lacks the 48 flops of the
+BIST compare register that 348338e added; the function checks ran on the RTL
+and testbench of that moment. It judged the layout
 clean in every mode and corner, and failed on the function checks and on two
 configuration items.
 

@@ -19,5 +19,5 @@ a6a107f                emt_part     detailed placement  -13.4    -13.4    +2.9  
 ca0895f                emt_part     placement repair    +43.9    0        +4.0     0.099     11,881      both_ca0895f.rst
 ca0895f                emt_pool     placement repair    +98.0    0        +18.3    0.100     188,776     both_ca0895f.rst
 5d18b70, density 0.30  emt_pool     placement repair    +85.6    0        n/a      n/a       n/a         pool_density.rst
-348338e                emt_part     sign-off, routed    +92.5    0        +1.8     0         11,924      part_signoff_first.rst
+before 348338e         emt_part     sign-off, routed    +92.5    0        +1.8     0         11,924      part_signoff_first.rst
 =====================  ===========  ==================  =======  =======  =======  ========  ==========  ====================
