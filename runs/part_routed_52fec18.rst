@@ -60,11 +60,37 @@ buffered 352 nets that met. The round now refuses parasitics that leave over
 ==========================  ================  ================
 Figure                      Routed            After the ECO
 ==========================  ================  ================
-Setup, sign-off SS          +50.9 ps          see below
-Hold, sign-off FF           +3.8 ps           see below
+Setup, sign-off SS          +50.9 ps          +50.9 ps
+Hold, sign-off FF           +3.8 ps           +11.3 ps
+Static IR drop, VDD / VSS   not run           0.78% / 1.09%
 Hold buffers                962 (2.4% area)   1,122 (2.7%)
 Cells, without fill         22,270            22,430
 SLVT share                  0.5%              0.5%
 Overflow, global route      0                 0
 Router violations           0                 0
 ==========================  ================  ================
+
+Sign-off of the ECO layout
+--------------------------
+
+The ECO layout was run through sign-off's layout and timing checks::
+
+    signoff run signoff/emt_part.toml --only placement,grid,routing,parasitics,electrical,slack,clocks,ir,drc,lvs,macros,rtl,structure,equiv -j 4 --out build/signoff-part-eco
+
+All of them pass but the static IR drop, which is over the partition's
+0.6% share at two clock buffers of the upper tree::
+
+    FAIL  ir           0 of 2 items passed, 1363 s
+            fail drop/VDD: 0.78129 % (at most 0.6), 5.47 mV at clkbuf_4_8__f_clk (83.16, 59.13)
+            fail drop/VSS: 1.0916 % (at most 0.6), 7.64 mV at clkbuf_4_11__f_clk (136.512, 52.92)
+    figures: ... setup_slack_ns=0.050946 hold_slack_ns=0.011303
+
+Those two nets are the ones that the SRAM taps of memories 2 and 5 load
+(see above), and the first whole run, whose taps were elsewhere, read 0.37%
+and 0.47%. The drop was not read on the routed layout before the ECO, so we
+cannot say which of the taps and the ECO's hold buffers caused it. Not run
+on this layout: the function checks (bench, coverage, mutants, gate-level
+simulation), crossings, power, corners and the constraint checks, which the
+first whole run covered on the earlier layout. The hold figure is now above
+the 4 to 6 ps that the partition keeps, because the round repaired to 6 ps
+on estimates for the new wires.

@@ -1,23 +1,31 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean export of the commit named.
+Each row is one run of the flow from a clean export of the commit named,
+or for the routed runs from the working tree that became it.
 Timing is at the slow corner with 5% derates and the 27 ps setup
 uncertainty, from wire estimates after placement with ideal clocks, so hold
 says little before the clock tree is built. The SRAM has a typical view
 only, so every figure that crosses it is an estimate. Overflow is the global
-placer's final density overflow. Area is the standard cells and macros
-reported after detailed placement.
+placer's final density overflow for a placed level, and the global route's
+overflowing gcell edges for a routed one. DRC is the router's violation
+count. Area is the standard cells and macros after detailed placement, or
+in the final layout without fill. Routed rows give sign-off's slack (SS for
+setup, FF for hold) where sign-off timed the layout, else the flow's final
+report.
 
-=====================  ===========  ==================  =======  =======  =======  ========  ==========  ====================
-Run                    Level        Stage reached       WNS ps   TNS ps   Hold ps  Overflow  Area um2    Record
-=====================  ===========  ==================  =======  =======  =======  ========  ==========  ====================
-2404c32                emt_part     detailed placement  +49.5    0        +3.8     0.099     11,620      part_2404c32.rst
-85f4b24                emt_part     detailed placement  +8.2     0        +3.1     0.099     11,638      part_85f4b24.rst
-a6a107f                emt_part     detailed placement  -13.4    -13.4    +2.9     0.099     12,024      part_a6a107f.rst
-670bed3                emt_pool     placement repair    +17.5    0        +20.5    0.099     188,783     pool_670bed3.rst
-ca0895f                emt_part     placement repair    +43.9    0        +4.0     0.099     11,881      both_ca0895f.rst
-ca0895f                emt_pool     placement repair    +98.0    0        +18.3    0.100     188,776     both_ca0895f.rst
-5d18b70, density 0.30  emt_pool     placement repair    +85.6    0        n/a      n/a       n/a         pool_density.rst
-before 348338e         emt_part     sign-off, routed    +92.5    0        +1.8     0         11,924      part_signoff_first.rst
-=====================  ===========  ==================  =======  =======  =======  ========  ==========  ====================
+=====================  ===========  ==================  =======  =======  =======  ========  =====  ==========  ========================
+Run                    Level        Stage reached       WNS ps   TNS ps   Hold ps  Overflow  DRC    Area um2    Record
+=====================  ===========  ==================  =======  =======  =======  ========  =====  ==========  ========================
+2404c32                emt_part     detailed placement  +49.5    0        +3.8     0.099     n/a    11,620      part_2404c32.rst
+85f4b24                emt_part     detailed placement  +8.2     0        +3.1     0.099     n/a    11,638      part_85f4b24.rst
+a6a107f                emt_part     detailed placement  -13.4    -13.4    +2.9     0.099     n/a    12,024      part_a6a107f.rst
+670bed3                emt_pool     placement repair    +17.5    0        +20.5    0.099     n/a    188,783     pool_670bed3.rst
+ca0895f                emt_part     placement repair    +43.9    0        +4.0     0.099     n/a    11,881      both_ca0895f.rst
+ca0895f                emt_pool     placement repair    +98.0    0        +18.3    0.100     n/a    188,776     both_ca0895f.rst
+5d18b70, density 0.30  emt_pool     placement repair    +85.6    0        n/a      n/a       n/a    n/a         pool_density.rst
+before 348338e         emt_part     sign-off, routed    +92.5    0        +1.8     0         0      11,924      part_signoff_first.rst
+52fec18                emt_part     GDS, sign-off       +50.9    0        +3.8     0         0      11,960      part_routed_52fec18.rst
+52fec18, ECO           emt_part     GDS, sign-off       +50.9    0        +11.3    0         0      11,974      part_routed_52fec18.rst
+52fec18, trunks kept   emt_pool     GDS, flow report    -63.0    -3,931   +0.0     73        0      190,420     pool_routed_52fec18.rst
+=====================  ===========  ==================  =======  =======  =======  ========  =====  ==========  ========================
