@@ -122,3 +122,26 @@ set controller_input [[$block findInst $controller_name] findITerm $controller_p
 $controller_input disconnect
 $controller_input connect $late_net
 estimate_parasitics -placement
+
+# The global route's slew repair would buffer the trunks again and undo the
+# balance, so every net from a group source down to a partition or root pin
+# is kept as built.
+set kept 0
+foreach name [concat [lmap entry $::trunk_pins { lindex $entry 0 }] $::env(TOP_ROOT_PIN) $::env(CONTROLLER_ROOT_PIN)] {
+  regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  while {$iterm ne ""} {
+    set net [$iterm getNet]
+    set_dont_touch [get_nets [$net getName]]
+    incr kept
+    set iterm ""
+    foreach other [$net getITerms] {
+      set driver [$other getInst]
+      if {[$other isOutputSignal] && [regexp {^trunk} [$driver getName]]} {
+        set iterm [$driver findITerm A]
+      }
+    }
+  }
+}
+puts "trunks: $kept trunk nets kept from repair"
+
