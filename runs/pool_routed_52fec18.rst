@@ -128,3 +128,30 @@ for them. Turning them off is the next change to try, ahead of the register
 file move, since it may cure the overflow too. Not checked in this run:
 ``make check-pool``, whose reset synchronizer fault is still open with the
 constraints.
+
+Sign-off
+--------
+
+The final pool was run through sign-off's layout and timing checks with
+the partition's routed views and GDS (after its ECO round)::
+
+    signoff run signoff/emt_pool.toml --only placement,grid,routing,parasitics,electrical,slack,clocks,macros -j 8 --out build/signoff-pool-full
+
+Placement, grid, macros, electrical and parasitics pass. Slack fails in
+three places::
+
+    fail setup/func/SS: -0.063002 ns (at least 0), scan_in[20] to u_ring_node.out_data_q[30]$_SDFF_PP0_/SI; 99 of 31711 endpoints miss, by 2.974 ns in all
+    fail hold/shift/SS: -0.46879 ns (at least 0), u_clock_ctrl.ring_sequence_q[1]$_DFF_P_/QN to u_port0.u_verify_sink.g_slots[6].u_slots.entry[1][8]$_DFFE_PP_/SI; 56 of 31713 endpoints miss, by 15.08 ns in all
+    fail output_hold/shift/SS: -0.19137 ns (at least 0), u_ring_node.out_data_q[0]$_SDFF_PP0_/QN to scan_out[19]; 1 of 327 endpoints miss, by 0.1914 ns in all
+    fail setup/capture/SS: -0.3411 ns (at least 0), u_clock_ctrl.core_sequence_q[1]$_DFF_P_/QN to u_clock_ctrl.core_sequence_q[0]$_DFF_P_/D; 100 of 31713 endpoints miss, by 3.315 ns in all
+
+The functional setup miss is the one the flow saw. The shift hold misses
+come from the ring domain, which in shift takes ``shift_clk0`` through the
+ring mux at about the controller's early arrival, while the top's registers
+that follow it in a chain sit behind the 12 delay steps of the top's root.
+The flow times only the functional mode, so it never saw them. The capture
+setup miss starts and ends in the controller's own capture sequencer
+(``core_sequence_q``), whose flops stay on the gate's early input net, and
+was not diagnosed further. Hold buffers at the 56 chain links, by the ECO
+round with the shift constraints, are the fix we would try next for shift. The whole run of sign-off, its
+function checks and DRC and LVS at the pool were not run, for lack of time.

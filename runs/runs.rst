@@ -27,5 +27,9 @@ ca0895f                emt_pool     placement repair    +98.0    0        +18.3 
 before 348338e         emt_part     sign-off, routed    +92.5    0        +1.8     0         0      11,924      part_signoff_first.rst
 52fec18                emt_part     GDS, sign-off       +50.9    0        +3.8     0         0      11,960      part_routed_52fec18.rst
 52fec18, ECO           emt_part     GDS, sign-off       +50.9    0        +11.3    0         0      11,974      part_routed_52fec18.rst
-52fec18, trunks kept   emt_pool     GDS, flow report    -63.0    -3,931   +0.0     73        0      190,420     pool_routed_52fec18.rst
+52fec18, trunks kept   emt_pool     GDS, sign-off       -63.0    -2,974   -468.8    73        0      190,420     pool_routed_52fec18.rst
 =====================  ===========  ==================  =======  =======  =======  ========  =====  ==========  ========================
+
+The pool's row gives sign-off's functional setup at SS and its worst hold,
+which is in the shift mode (``pool_routed_52fec18.rst``).
+
