@@ -137,8 +137,8 @@ the partition's routed views and GDS (after its ECO round)::
 
     signoff run signoff/emt_pool.toml --only placement,grid,routing,parasitics,electrical,slack,clocks,macros -j 8 --out build/signoff-pool-full
 
-Placement, grid, macros, electrical and parasitics pass. Slack fails in
-three places::
+Placement, grid, macros, electrical, parasitics and routing pass. Slack
+fails in three places::
 
     fail setup/func/SS: -0.063002 ns (at least 0), scan_in[20] to u_ring_node.out_data_q[30]$_SDFF_PP0_/SI; 99 of 31711 endpoints miss, by 2.974 ns in all
     fail hold/shift/SS: -0.46879 ns (at least 0), u_clock_ctrl.ring_sequence_q[1]$_DFF_P_/QN to u_port0.u_verify_sink.g_slots[6].u_slots.entry[1][8]$_DFFE_PP_/SI; 56 of 31713 endpoints miss, by 15.08 ns in all
@@ -155,3 +155,8 @@ setup miss starts and ends in the controller's own capture sequencer
 was not diagnosed further. Hold buffers at the 56 chain links, by the ECO
 round with the shift constraints, are the fix we would try next for shift. The whole run of sign-off, its
 function checks and DRC and LVS at the pool were not run, for lack of time.
+
+``make handoff`` then gathered both levels' views into build/handoff from
+these layouts. The generated pin order puts 346 pins on the west edge
+(``clk`` at y = 443.1 um), 68 on the south and 384 on the east, as the
+floorplan specifies.
