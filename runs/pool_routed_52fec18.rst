@@ -155,6 +155,8 @@ setup miss starts and ends in the controller's own capture sequencer
 was not diagnosed further. Hold buffers at the 56 chain links, by the ECO
 round with the shift constraints, are the fix we would try next for shift. The whole run of sign-off, its
 function checks and DRC and LVS at the pool were not run, for lack of time.
+The ``clocks`` check of this run had not finished after 38 minutes and was
+stopped, so the pool's clock slew and port skew at sign-off are unknown.
 
 ``make handoff`` then gathered both levels' views into build/handoff from
 these layouts. The generated pin order puts 346 pins on the west edge
