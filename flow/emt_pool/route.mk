@@ -31,3 +31,6 @@ export TAP_REACH = 50
 export CTS_ARGS = -repair_clock_nets -max_skew 25 -no_tree_balance
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 5
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_hook.tcl
