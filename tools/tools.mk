@@ -6,7 +6,7 @@ LAYPNR ?= /usr/local/bin/laypnr
 POPPY ?= poppy
 EQCHECK ?= eqcheck
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
 ASAP7_LIB_DIR := $(ASAP7_DIR)/lib/NLDM
