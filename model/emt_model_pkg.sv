@@ -184,13 +184,21 @@ package emt_model_pkg;
         counts[p] = '{0, 0, 0, 0};
     endfunction
 
+    // Unwritten buckets and rows read as zero. The read stays behind its
+    // exists test because Verilator reads both arms of a ?: first, and
+    // a read of a missing key adds it with the array's default value, which
+    // a random or all-ones start fills.
     function bucket_t bucket(int part, int index);
       int id = part * 256 + index;
-      return bucket_now.exists(id) ? bucket_now[id] : '0;
+      if (!bucket_now.exists(id))
+        return '0;
+      return bucket_now[id];
     endfunction
 
     function row_t row(int ptr);
-      return row_now.exists(ptr) ? row_now[ptr] : '0;
+      if (!row_now.exists(ptr))
+        return '0;
+      return row_now[ptr];
     endfunction
 
     function logic [31:0] slot(int part, int index, int number);

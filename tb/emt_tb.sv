@@ -475,11 +475,18 @@ module emt_tb;
     return -1;
   endfunction
 
+  // Key searches take no simulated time, so the watchdog cannot end one that
+  // never succeeds. Each gives up after this many draws.
+  localparam int unsigned KEY_DRAWS = 100000;
+
   function automatic key_t key_in_part(int part);
     key_t key;
-    do
+    int unsigned draws = 0;
+    do begin
       key = random_key();
-    while (hash_key(key).part != part || free_slot(part, hash_key(key).bucket) < 0);
+      if (++draws > KEY_DRAWS)
+        fail($sformatf("bench: no key with a free slot in partition %0d after %0d draws", part, KEY_DRAWS));
+    end while (hash_key(key).part != part || free_slot(part, hash_key(key).bucket) < 0);
     return key;
   endfunction
 

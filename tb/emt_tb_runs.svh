@@ -2,17 +2,23 @@
 
   function automatic key_t key_in_empty_bucket(int part);
     key_t key;
-    do
+    int unsigned draws = 0;
+    do begin
       key = random_key();
-    while (hash_key(key).part != part || tables.bucket(part, hash_key(key).bucket) != 0);
+      if (++draws > KEY_DRAWS)
+        fail($sformatf("bench: no key with an empty bucket in partition %0d after %0d draws", part, KEY_DRAWS));
+    end while (hash_key(key).part != part || tables.bucket(part, hash_key(key).bucket) != 0);
     return key;
   endfunction
 
   function automatic key_t miss_key(int part);
     key_t key;
-    do
+    int unsigned draws = 0;
+    do begin
       key = random_key();
-    while (hash_key(key).part != part);
+      if (++draws > KEY_DRAWS)
+        fail($sformatf("bench: no key in partition %0d after %0d draws", part, KEY_DRAWS));
+    end while (hash_key(key).part != part);
     return key;
   endfunction
 
