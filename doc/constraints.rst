@@ -155,6 +155,8 @@ Mux selects (``u_and_or/B2``,      0 (from      0            1
 Gate test enables (``u_cell/SE``)  1 (from      0            1
                                    test_mode)
 Ring mux arc cut                   B1 to Y      B1 to Y      A1 to Y
+Scan enables (``*/SE``,            free         free         1
+``u_part*/scan_en``)
 =================================  ===========  ===========  ===========
 
 The partition holds only its ``scan_en``: 0 in ``func`` and ``capture``, 1 in
@@ -181,6 +183,19 @@ and the bench runs ``ring``, ``ring_reset`` and ``core_reset`` exercise the
 handshake. In ``shift`` both domains run on ``shift_clk0`` and the paths are
 timed as ordinary ones.
 
+The scan inputs that start a chain in the ring domain are the one exception.
+Their budget is given on ``clk`` at the tree's mean arrival, and
+``-ignore_clock_latency`` does not take that arrival off an input delay, so
+the routed pool of 52fec18 missed the 909 ps bound by 63 ps on
+``scan_in[20]`` whatever the wire. Outside shift, ``scan_enable_int`` is low
+(the clock controller clears it on every edge while ``test_mode`` is low, and
+it falls before any capture pulse), so no ring register takes its scan input.
+The paths from ``scan_in*`` to ``ring_clk`` are false in ``func`` and
+``capture``. They are timed in ``shift``, where they belong. The bench's
+``rewrite`` run drives random values on ``scan_en`` and ``scan_in`` for 1,000
+cycles of traffic with ``test_mode`` low and checks every result against the
+model.
+
 Asynchronous resets
 ~~~~~~~~~~~~~~~~~~~
 
@@ -204,6 +219,16 @@ gives the sequence. The select is 1 from edge S+2 until two cycles after
 F+4. The values rest on that sequence alone. No testbench assertion checks the
 select at each shift and capture edge yet, and the scan shift simulation that
 should carry one is not written.
+
+In ``shift`` the scan enables are held at 1 at their loads, as the
+partition holds its ``scan_en`` port. Shift is scan's steady state, and
+``scan_enable_int`` comes from a register on ``clk`` whose edges fall at
+least two ``clk`` cycles away from any shift clock edge (doc/clocking.rst).
+The shift clocks are made by the divider on ``clk`` and reach the flops one
+divider and one gate later than ``clk`` reaches the controller, so without the
+case analysis every scan enable would show a hold miss against a shift edge
+that it never meets. Its edges into and out of shift are timed on ``clk`` in
+``capture``, and ``make check-scan-shift`` drops ``scan_en`` inside a round.
 
 Each mode also cuts the ring mux's unused arc with ``set_disable_timing``. The
 timer's clock network follows a mux input whatever its select, so without the

@@ -10,6 +10,13 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 
+# Internal scan enable
+# Shift is the steady state of scan, in which every flop and partition takes
+# its scan input. scan_enable_int comes from a register on clk, whose edges
+# lie far from any shift clock edge, so it is held at its loads here. Its
+# edges into and out of shift are timed on clk in capture.
+set_case_analysis 1 [get_pins {*/SE u_part*/scan_en}]
+
 # Clock controller
 # While a shift round runs, the muxes take the divider and the gates are held
 # open. Held here on the muxes' own select pins because the select is a
