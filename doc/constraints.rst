@@ -222,8 +222,9 @@ should carry one is not written.
 
 In ``shift`` the scan enables are held at 1 at their loads, as the
 partition holds its ``scan_en`` port. Shift is scan's steady state, and
-``scan_enable_int`` comes from a register on ``clk`` whose edges fall at
-least two ``clk`` cycles away from any shift clock edge (doc/clocking.rst).
+``scan_enable_int`` comes from a register on ``clk`` whose edges come at
+least three ``clk`` cycles away from any rising shift clock edge (edges S+1
+and F+1 against S+4 and F-4 in doc/clocking.rst).
 The shift clocks are made by the divider on ``clk`` and reach the flops one
 divider and one gate later than ``clk`` reaches the controller, so without the
 case analysis every scan enable would show a hold miss against a shift edge
