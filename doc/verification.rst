@@ -27,8 +27,10 @@ File                           Contents
 =============================  ===============================================
 
 The bench draws its keys from its own xorshift generator seeded by
-``+seed=`` (default 1), so every simulator sees the same stimulus. It reads
-the vector files and writes none.
+``+seed=`` (default 1), so every simulator sees the same stimulus. The one
+exception is the order in which the two ports draw at the same clock edge,
+which the simulator chooses, so a build may swap the ports' random offers.
+The bench reads the vector files and writes none.
 
 How results are checked
 -----------------------
@@ -77,7 +79,9 @@ through the ring, and the same tasks record them in the model.
 
 Every run has a watchdog of 100,000 clock cycles, about four times the
 longest run (``ecc``, 23,988 cycles), and every wait in the bench has a
-limit of its own.
+limit of its own. The searches for a random key of some partition or bucket
+take no simulated time, so the watchdog cannot end them, and each fails
+after 100,000 draws instead.
 
 Lookup and partition counters are compared with the bench's own counts where
 a run has drained its lookups. ``LKP_COUNT``, ``HIT_COUNT`` and ``ERR_COUNT``
@@ -365,26 +369,30 @@ and the run prints these times as ``FIGURE shift_start_ns`` and
 In RTL the chains are not stitched, so the ports show nothing of the shift
 itself. The run checks what they do show:
 
-* ``lkpN_ready`` and ``resN_valid`` stay 0 throughout test mode, because
-  ``rst_n`` is low and the reset bypass holds the core in reset. This is the
-  scoreboard's core reset check.
-* No result appears between the first and the last load.
+* The scoreboard judges no result between the first and the last load.
 * After the reset every lookup is right and the counters match.
+
+The ports are not judged while ``test_mode`` is 1, because interface.rst
+gives them no meaning there, and the reset blackout starts again when test
+mode ends. In RTL ``lkpN_ready`` and ``resN_valid`` stay 0 in test mode
+because the reset bypass holds the core in reset.
 
 ``scan_out`` and ``pscan_out`` are not judged, because a netlist with
 stitched chains shifts real data out. Releasing ``rst_n`` in test mode with
 lookups offered, in a private copy of the bench at ``99139c9``, failed with
-``BENCH FAIL port 0: ready during core reset``.
+``BENCH FAIL port 0: ready during core reset``. Since ``7ff6016`` that check
+is not made in test mode.
 
 Results
 -------
 
 The table gives the figures of ``tb/run_bench.sh`` at commit ``c578798``,
-built with random initial state (``--x-initial unique``, run with
-``+verilator+seed+1``) and the clock at 0.909 ns. All twelve runs pass. They
-took 31.0 s of processor time together in an unoptimized build, measured
-while other jobs loaded the machine, of which ``ecc`` took 5.6 s, ``rewrite``
-4.4 s and ``hot_partition`` 4.1 s.
+built with ``--x-initial unique`` and the clock at 0.909 ns. Such a build
+starts from zeros unless a run asks for ``+verilator+rand+reset+1`` (all
+ones) or ``+verilator+rand+reset+2`` (random), so these runs start from
+zeros. All twelve runs pass. They took 31.0 s of processor time together in
+an unoptimized build, measured while other jobs loaded the machine, of which
+``ecc`` took 5.6 s, ``rewrite`` 4.4 s and ``hot_partition`` 4.1 s.
 
 ======================  ================  ========  ==================
 Figure                  Run               Value     Goal
@@ -407,6 +415,35 @@ The same runs with ``+seed=`` 2, 3 and 4 (and the matching
 at ``c578798`` (72 runs), so the bench does not lean on one draw or one phase
 of the ring clock. The simulator's four-state runs were last made at
 ``4acb810`` and were not repeated.
+
+Gate-level runs
+---------------
+
+Sign-off's ``gatesim`` check runs all twelve runs on the synthesized and
+the final netlist of a level, from all ones and from three random starts,
+so 96 runs per level. At the partition every ``emt_part`` instance is a
+netlist, and at the pool the top is. Both levels pass at ``6897a8b``, in
+530 s at the partition and 380 s at the pool, most of it spent building.
+No run took longer than 16.8 s (``ecc`` on the partition's final netlist).
+``runs/gatesim.rst`` names the netlists and gives the times of each run.
+
+Before that commit the check never gave a verdict, because runs from random
+and all-ones starts hung in the bench's key searches. The model's read of
+an unwritten bucket went through the array's default value, which such a
+start fills, so every bucket looked full. The searches take no simulated
+time, and the watchdog could not end them. The model now reads only
+buckets and rows that were written, and each search fails after 100,000
+draws. The runs were never slow on the netlists.
+
+A start is repeated in RTL with the bench of ``tb/run_bench.sh``, for
+example::
+
+    build/tb/obj/emt_tb +test=false_hit +verilator+rand+reset+1
+    build/tb/obj/emt_tb +test=false_hit +verilator+rand+reset+2 +verilator+seed+2
+
+The twelve runs pass in RTL from the same four starts. Every run printed the
+same ``CHECK`` and ``FIGURE`` lines on the partition's netlists as in RTL
+from the same start.
 
 Coverage
 --------
@@ -469,25 +506,25 @@ Known failures
 None of the twelve runs fails at ``c578798``. ``core_reset`` failed until
 commit ``74aedcf``, because a read of ``ID`` met by a core reset 8 to 10
 cycles after its request came back with status 0 and data 0. That commit
-keeps the core half's read data and status through the reset. Sign-off's
-mutant check could not start at ``4acb810``, because its runs with no mutant
-on failed on the instrumented netlist after slot writes. It runs now (see
-Mutants). Before commit ``7ded10b`` the bench itself failed ``core_reset``
-at clock periods of 1.3 and 2.0 ns. It looked for ``lkpN_ready`` right after
-a reset, took the ready of before the reset as the release, and read ``ID``
-with the core still in reset. It now waits out the reset window first.
+keeps the core half's read data and status through the reset. Before
+``6897a8b`` the bench hung from all ones in every run that searched for a key
+with a free slot, and from a random start in every run that searched for an
+empty bucket (see Gate-level runs). Sign-off's mutant check could not start
+at ``4acb810``, because its runs with no mutant on failed on the instrumented
+netlist after slot writes. It runs now (see Mutants). Before commit
+``7ded10b`` the bench itself failed ``core_reset`` at clock periods of 1.3
+and 2.0 ns. It looked for ``lkpN_ready`` right after a reset, took the ready
+of before the reset as the release, and read ``ID`` with the core still in
+reset. It now waits out the reset window first.
 
 These weaknesses are known:
 
-* The ``shift`` run holds ``rst_n`` low in test mode and expects
-  ``lkpN_ready`` and ``resN_valid`` at 0 throughout. That holds in RTL. In
-  the pool's netlist with stitched chains these outputs come from scan flops
-  that shift chain data, so the run is expected to fail there in
-  gate-level simulation. The specification does not say what the lookup ports do in
-  test mode. It should, and the run should then judge them only where it
-  does. The pool's final netlist does not exist yet, so this was not run.
-  The partition's netlist is not affected, because the top's RTL holds its
-  own outputs in reset.
+* The ``shift`` run judges nothing in test mode (``7ff6016``), so on a
+  netlist with stitched chains it shows only that the pool recovers after
+  test mode. It passes on both final netlists (``runs/gatesim.rst``).
+* The ports' random offers depend on the order of their draws at one edge
+  (see Bench). On the pool's final netlist they came out swapped, so the
+  counts that a run prints can differ between builds of the same design.
 * ``one_port_rate`` asks for 330 results per 1000 cycles. The figure follows
   from the measured credit loop of about eight cycles, not from the
   specification, because review row 14 is still open.
