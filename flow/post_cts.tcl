@@ -37,7 +37,8 @@ foreach inst [$block getInsts] {
   }
   set input [$inst findITerm A]
   set arrival [clock_rise_arrival [get_pins [$inst getName]/A] $scene]
-  if {$arrival ne "" && [$input getNet] ne "NULL"} {
+  # Nets that a level keeps as built, such as the pool's trunks, take no tap
+  if {$arrival ne "" && [$input getNet] ne "NULL" && ![[$input getNet] isDoNotTouch]} {
     lassign [$inst getLocation] x y
     lappend taps [list [$input getNet] $arrival $x $y]
   }
@@ -48,8 +49,32 @@ puts "clock taps: [llength $taps] tap points on the tree"
 # so the pin's load stays off the tree.
 set tap_master [[ord::get_db] findMaster $::env(TAP_BUFFER)]
 set tap_buffers {}
+# A macro may be tapped only from the tree of its own clock net. At the pool
+# other trees reach the same arrival, such as the controller's on clk
+# itself, which the gate and the shift mux do not switch.
+proc downstream_nets {net} {
+  set found [dict create [$net getName] 1]
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set next [[$inst findITerm Y] getNet]
+      if {$next ne "NULL" && ![dict exists $found [$next getName]]} {
+        dict set found [$next getName] 1
+        lappend nets $next
+      }
+    }
+  }
+  return $found
+}
+
 foreach entry $::macro_clock_pins {
-  lassign $entry name pin_name
+  lassign $entry name pin_name net_name
   set inst [$block findInst $name]
   set iterm [$inst findITerm $pin_name]
   set box [$iterm getBBox]
@@ -69,7 +94,7 @@ foreach entry $::macro_clock_pins {
   $pin_net setSigType CLOCK
   [$buffer findITerm Y] connect $pin_net
   $iterm connect $pin_net
-  lappend tap_buffers [list $name $pin_name $buffer $bx $py]
+  lappend tap_buffers [list $name $pin_name $buffer $bx $py [downstream_nets [$block findNet $net_name]]]
 }
 
 # The buffer's input goes on the tree net that brings the pin nearest to the
@@ -81,7 +106,7 @@ foreach entry $::macro_clock_pins {
 # tree. A second round picks again once every tap has loaded the tree.
 for {set round 0} {$round < 2} {incr round} {
   foreach tap_buffer $tap_buffers {
-    lassign $tap_buffer name pin_name buffer bx py
+    lassign $tap_buffer name pin_name buffer bx py allowed
     set buffer_input [$buffer findITerm A]
     if {[$buffer_input getNet] ne "NULL"} {
       $buffer_input disconnect
@@ -113,7 +138,7 @@ for {set round 0} {$round < 2} {incr round} {
       foreach tap $taps {
         lassign $tap net arrival x y
         set distance [ord::dbu_to_microns [expr {abs($x - $bx) + abs($y - $py)}]]
-        if {$distance <= $reach && $arrival > $target - 100} {
+        if {$distance <= $reach && $arrival > $target - 100 && [dict exists $allowed [$net getName]]} {
           lappend candidates [list $net $arrival]
         }
       }

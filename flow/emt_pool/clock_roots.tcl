@@ -85,9 +85,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The ring mux and gate go beside the ring_clk pin at the south edge, by the
+# ring node. Left where the placer put them, ring_clk reached the mux over
+# 300 um of bare wire, with a 376 ps slew at the slow corner.
+set ring_box [[$block findBTerm $::env(RING_CLOCK_PORT)] getBBox]
+set ring_x [$ring_box xMin]
+set ring_y [expr {[$ring_box yMax] + [ord::microns_to_dbu 5.0]}]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[lsearch -exact [lmap pattern $::env(RING_CLOCK_CELLS) { string match $pattern $name }] 1] >= 0} {
+    $inst setLocation $ring_x $ring_y
+    puts "clock roots: $name moved beside $::env(RING_CLOCK_PORT)"
+  }
+}
+
 # The gate drives the muxes, the top's root and two trunks, too much for
 # its smallest size.
 replace_cell [get_cells [regsub {/[^/]+$} $::env(GROUP_SOURCE) {}]] $::env(GROUP_SOURCE_CELL)
+
+# The ring gate's smallest size took 200 ps to drive its tree's root.
+replace_cell [get_cells $::env(RING_GATE)] $::env(GROUP_SOURCE_CELL)
 
 # The tree builder gets only the nets that drive registers and no clock
 # cell. The gate's input net with its two sequencer flops stays as it is,

@@ -61,7 +61,7 @@ proc pad_pin {name target measure} {
   set location [list [ord::dbu_to_microns [expr {[$box xMin] - 4000}]] [ord::dbu_to_microns [$box yMin]]]
   set arrival [{*}$measure]
   set steps 0
-  while {$target - $arrival > 10 && $steps < 24} {
+  while {$target - $arrival > 10 && $steps < 40} {
     set buffer [insert_buffer -load_pins [get_pins $name] -buffer_cell [lindex $::env(TRUNK_BUFFERS) 0] \
       -location $location -buffer_name trunk_step -net_name trunk_step]
     set best ""
@@ -113,21 +113,78 @@ puts [format "trunks: partitions' registers at %.1f ps (pin and %.1f ps inside),
 pad_pin $::env(TOP_ROOT_PIN) [expr {$target + $inside}] [list mean_arrival $sample $scene]
 
 # The controller's own registers launch the scan enable into every register
-# of the pool, so they are clocked with the top's registers, behind the same
-# delay steps. Their paths into the clock cells are constant in every mode.
-regexp {^(.*)/([^/]+)$} $::env(TOP_ROOT_PIN) -> root_name root_pin
-set late_net [[[$block findInst $root_name] findITerm $root_pin] getNet]
+# of the pool, so their root is delayed to the top's registers too. They stay
+# on clk itself, ahead of the gate and the shift mux, because the divider
+# among them makes the shift clocks and must run while the gate is shut.
+proc tree_sinks {root_name} {
+  set block [ord::get_db_block]
+  set sinks {}
+  set nets [list [[[$block findInst $root_name] findITerm Y] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $sinks
+}
+
 regexp {^(.*)/([^/]+)$} $::env(CONTROLLER_ROOT_PIN) -> controller_name controller_pin
-set controller_input [[$block findInst $controller_name] findITerm $controller_pin]
-$controller_input disconnect
-$controller_input connect $late_net
+set controller_sinks [tree_sinks $controller_name]
+puts [format "trunks: controller's registers at %.1f ps over %d" [mean_arrival $controller_sinks $scene] [llength $controller_sinks]]
+pad_pin $::env(CONTROLLER_ROOT_PIN) [expr {$target + $inside}] [list mean_arrival $controller_sinks $scene]
+
+# The capture sequencers sit on the scan chains between the top's registers
+# but hang on their gates' inputs. Each gets a delayed branch of its own, so
+# that a chain link into or out of it needs no hold buffers, which would also
+# lie on its own capture path. The ring sequencer is brought to the ring
+# domain's registers, which ring_clk times here.
+set ring_sinks {}
+foreach pin [all_registers -clock ring_clk -clock_pins] {
+  if {![get_property [get_cells -of_objects $pin] is_macro]} {
+    lappend ring_sinks $pin
+  }
+}
+set ring_mean [mean_arrival $ring_sinks $scene]
+set sequencer_pins {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]/$::env(SEQUENCER_CLOCK_PIN)
+  if {[$inst findITerm $::env(SEQUENCER_CLOCK_PIN)] eq "NULL"} {
+    continue
+  }
+  if {[string match $::env(SEQUENCER_CELLS) [$inst getName]]} {
+    pad_pin $name [expr {$target + $inside}] [list clock_rise_arrival [get_pins $name] $scene]
+    lappend sequencer_pins $name
+  } elseif {[string match $::env(RING_SEQUENCER_CELLS) [$inst getName]]} {
+    pad_pin $name $ring_mean [list clock_rise_arrival [get_pins $name] $scene]
+    lappend sequencer_pins $name
+  }
+}
+
+# In shift the ring domain runs on shift_clk0 through the ring mux's other
+# input, which is padded so that its registers meet the top's there too. The
+# ring domain's own tree from the mux is measured on ring_clk.
+regexp {^(.*)/([^/]+)$} $::env(TRUNK_EXTRA_PINS) -> ring_mux_name ring_mux_pin
+set ring_entry [clock_rise_arrival [get_pins $ring_mux_name/$::env(RING_MUX_CLOCK_PIN)] $scene]
+set ring_target [expr {$target + $inside - ($ring_mean - $ring_entry)}]
+puts [format "trunks: ring domain %.1f ps behind its mux, shift input aimed at %.1f ps" [expr {$ring_mean - $ring_entry}] $ring_target]
+pad_pin $::env(TRUNK_EXTRA_PINS) $ring_target [list clock_rise_arrival [get_pins $::env(TRUNK_EXTRA_PINS)] $scene]
 estimate_parasitics -placement
 
 # The global route's slew repair would buffer the trunks again and undo the
 # balance, so every net from a group source down to a partition or root pin
 # is kept as built.
 set kept 0
-foreach name [concat [lmap entry $::trunk_pins { lindex $entry 0 }] $::env(TOP_ROOT_PIN) $::env(CONTROLLER_ROOT_PIN)] {
+foreach name [concat [lmap entry $::trunk_pins { lindex $entry 0 }] $::env(TOP_ROOT_PIN) $::env(CONTROLLER_ROOT_PIN) $sequencer_pins] {
   regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   while {$iterm ne ""} {
