@@ -26,12 +26,15 @@ Level      Netlist      File                                         sha256
 =========  ===========  ===========================================  ================
 partition  synthesized  ``build/flow/emt_part/synth/emt_part.v``     ``6aca514b2a17``
 partition  final        ``build/flow/emt_part/final/emt_part.def``   ``dda7fce85ff2``
+partition  final, ECO   ``build/flow/emt_part/final/emt_part.def``   ``c631c8fe98e0``
 pool       synthesized  ``build/flow/emt_pool/synth/emt_pool.v``     ``78a0f936ab7f``
 pool       final        ``build/flow/emt_pool/final/emt_pool.def``   ``4ba0e5f8047c``
 =========  ===========  ===========================================  ================
 
 The final netlists hold the scan flops and chains of the layout flow, with
-``scan_en`` held at 0 as ``[[inserted]]`` says.
+``scan_en`` held at 0 as ``[[inserted]]`` says. The partition's layout went
+through an ECO round while these runs were made, so its check was repeated
+on the new final netlist, with ``--out build/gatesim-part-2``.
 
 Why the runs hung
 -----------------
@@ -89,6 +92,7 @@ Level      Commit     Netlists                     Result                       
 =========  =========  ===========================  ===================================  =======
 partition  35134b9    synthesized                  6 runs passed, 4 hung, stopped       11.5 min
 partition  6897a8b    synthesized and final        96 of 96 pass                        530 s
+partition  6897a8b    synthesized and final, ECO   96 of 96 pass                        569 s
 pool       6897a8b    synthesized and final        96 of 96 pass                        380 s
 =========  =========  ===========================  ===================================  =======
 
@@ -119,13 +123,14 @@ Run                Partition    Partition    Pool         Pool
 =================  ===========  ===========  ===========  ===========
 
 The partition's 48 runs took 228 s together on the synthesized netlist and
-396 s on the final one. Most of the check's time goes to building. The
+396 s on the final one (413 s on the final one after the ECO round, where
+the longest run took 15.8 s). Most of the check's time goes to building. The
 conversion of the bench with eight partition netlists took 107 s and 129 s
 on one thread. The longest run took 16.8 s, so ``patience`` was not set.
 
 The twelve runs also pass in RTL from the same four starts (48 runs, built
 by ``tb/run_bench.sh``), and ``tb/run_bench.sh`` takes 28.4 s for all
-twelve from its usual zero start. On both netlists of the partition and on
+twelve from its usual zero start. On the partition's netlists and on
 the pool's synthesized one, every run printed the same ``CHECK`` and
 ``FIGURE`` lines as the RTL run from the same start (``lookups_per_kcycle``
 2000, ``latency_cycles`` 24). On the pool's final netlist 36 of the 48 runs
