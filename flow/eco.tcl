@@ -1,11 +1,9 @@
 # ECO round on a routed level: repair against sign-off's parasitics, reroute what changed
 
-define_corners slow fast
-foreach lib $::env(ECO_SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(ECO_FAST_LIBS) {
-  read_liberty -corner fast $lib
+# Every mode at both corners, so that a repair for one mode is timed in the
+# others too. A mode is named after its constraints file.
+foreach lib [concat $::env(ECO_SLOW_LIBS) $::env(ECO_FAST_LIBS)] {
+  read_liberty $lib
 }
 read_db $::env(ECO_ODB)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -14,8 +12,22 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Sign-off's extraction, one file for each corner
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
+read_spef -name slow $::env(ECO_SPEF_SLOW)
+read_spef -name fast $::env(ECO_SPEF_FAST)
+
+set ::clock_tree_built 1
+set modes {}
+foreach sdc $::env(ECO_SDC) {
+  set mode [file rootname [file tail $sdc]]
+  lappend modes $mode
+  set_mode $mode
+  source $sdc
+  set_propagated_clock [all_clocks]
+}
+foreach mode $modes {
+  define_scene ${mode}_slow -mode $mode -liberty $::env(ECO_SLOW_LIBS) -spef slow
+  define_scene ${mode}_fast -mode $mode -liberty $::env(ECO_FAST_LIBS) -spef fast
+}
 
 # Parasitics of another layout leave most drivers partly annotated, and a
 # repair on them breaks a good design, so the round stops there.
@@ -23,9 +35,6 @@ with_output_to_variable annotation {report_parasitic_annotation}
 if {![regexp {Found (\d+) partially unannotated} $annotation -> partial] || $partial > 100} {
   error "eco: the parasitics do not fit this database\n$annotation"
 }
-set ::clock_tree_built 1
-source $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
 
 puts "eco: before"
 report_worst_slack -max -digits 1
@@ -41,6 +50,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+repair_design
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   source $::env(ECO_EDITS)
@@ -99,4 +109,5 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 write_db $::env(ECO_OUT)/6_1_fill.odb
+set_mode [lindex $modes 0]
 write_sdc -no_timestamp $::env(ECO_OUT)/6_1_fill.sdc

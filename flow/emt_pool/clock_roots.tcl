@@ -85,9 +85,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The ring mux and gate go beside the ring_clk pin at the south edge, by the
-# ring node. Left where the placer put them, ring_clk reached the mux over
-# 300 um of bare wire, with a 376 ps slew at the slow corner.
+# The ring mux, gate and sequencer go beside the ring_clk pin at the south
+# edge, by the ring node. Left where the placer put them, ring_clk reached
+# the mux over 300 um of bare wire, with a 376 ps slew at the slow corner,
+# and the mux drove the sequencer 400 um away.
 set ring_box [[$block findBTerm $::env(RING_CLOCK_PORT)] getBBox]
 set ring_x [$ring_box xMin]
 set ring_y [expr {[$ring_box yMax] + [ord::microns_to_dbu 5.0]}]
@@ -109,10 +110,13 @@ replace_cell [get_cells $::env(RING_GATE)] $::env(GROUP_SOURCE_CELL)
 # The tree builder gets only the nets that drive registers and no clock
 # cell. The gate's input net with its two sequencer flops stays as it is,
 # and the group nets are left to the trunk step.
+# The ring mux's output, with the ring gate and its sequencer, is kept the
+# same way: a tree there put 170 ps ahead of the gate.
+set ring_net [pin_net $block $::env(RING_SOURCE)]
 set tree_nets {}
 foreach pin [all_registers -clock_pins] {
   set net [pin_net $block [get_full_name $pin]]
-  if {$net ne "NULL" && $net ni [list $group_net $gate_net $port_net] && [lsearch -exact $tree_nets [$net getName]] < 0} {
+  if {$net ne "NULL" && $net ni [list $group_net $gate_net $port_net $ring_net] && [lsearch -exact $tree_nets [$net getName]] < 0} {
     lappend tree_nets [$net getName]
   }
 }
