@@ -1,6 +1,7 @@
 # Checks of the targets that sign-off does not measure
 
-# Inputs: the final databases of the flow under CHECK_FLOW, or the placed ones
+# Inputs: the final views of each level under CHECK_FLOW (after its ECO
+# round, where one was run), or the placed databases
 # with CHECK_STAGE=placed, whose netlists and parasitics are written here
 
 CHECK_BUILD := $(BUILD)/checks
@@ -14,12 +15,12 @@ CHECK_PART_CHAINS = $(CHECK_FLOW)/emt_part/reports/asap7/emt_part/base/scan_chai
 CHECK_POOL_CHAINS = $(CHECK_FLOW)/emt_pool/reports/asap7/emt_pool/base/scan_chains.tsv
 
 ifeq ($(CHECK_STAGE),final)
-CHECK_PART_ODB = $(CHECK_PART_BASE)/6_final.odb
-CHECK_POOL_ODB = $(CHECK_POOL_BASE)/6_final.odb
-CHECK_PART_NETLIST = $(CHECK_PART_BASE)/6_final.v
-CHECK_POOL_NETLIST = $(CHECK_POOL_BASE)/6_final.v
-CHECK_PART_SPEF = $(CHECK_PART_BASE)/6_final.spef
-CHECK_POOL_SPEF = $(CHECK_POOL_BASE)/6_final.spef
+CHECK_PART_ODB = $(CHECK_FLOW)/emt_part/final/emt_part.odb
+CHECK_POOL_ODB = $(CHECK_FLOW)/emt_pool/final/emt_pool.odb
+CHECK_PART_NETLIST = $(CHECK_FLOW)/emt_part/final/emt_part.v
+CHECK_POOL_NETLIST = $(CHECK_FLOW)/emt_pool/final/emt_pool.v
+CHECK_PART_SPEF = $(CHECK_FLOW)/emt_part/final/emt_part_slow.spef
+CHECK_POOL_SPEF = $(CHECK_FLOW)/emt_pool/final/emt_pool_slow.spef
 CHECK_TREE_BUILT = 1
 else ifeq ($(CHECK_STAGE),placed)
 CHECK_PART_ODB = $(CHECK_PART_BASE)/3_place.odb

@@ -61,6 +61,7 @@ ci-step-early-part:
 	$(MAKE) --no-print-directory early-part NUM_CORES=4
 	signoff run signoff/emt_part.toml --early $(PART_BUILD)/views/emt_part.def -j 4 --out $(CI_BUILD)/early-part
 
+# The pool's early run reads the placed partition's views, so CI routes no level
 ci-step-early-pool:
-	$(MAKE) --no-print-directory synth-pool NUM_CORES=4
+	$(MAKE) --no-print-directory synth-pool NUM_CORES=4 PART_ABSTRACT_STAGE=place
 	signoff run signoff/emt_pool.toml --early $(POOL_BUILD)/synth/emt_pool.v -j 4 --out $(CI_BUILD)/early-pool

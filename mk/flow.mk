@@ -171,7 +171,11 @@ endif
 
 PART_VIEWS = $(addprefix $(PART_ABSTRACT)/emt_part,.lef _slow.lib _fast.lib _typical.lib)
 
-$(PART_VIEWS) &: $(if $(PART_ABSTRACT_SPEF),$(PART_FINAL)/emt_part.gds,$(PART_ABSTRACT_ODB)) $(PART_VIEW_SDC) flow/write_abstract.tcl
+# The routed partition's views follow its ECO round (mk/signoff.mk).
+PART_ECO_STAMP := $(PART_BUILD)/eco.stamp
+POOL_ECO_STAMP := $(POOL_BUILD)/eco.stamp
+
+$(PART_VIEWS) &: $(if $(PART_ABSTRACT_SPEF),$(PART_ECO_STAMP),$(PART_ABSTRACT_ODB)) $(PART_VIEW_SDC) flow/write_abstract.tcl
 	@mkdir -p $(PART_ABSTRACT)
 	$(call run-layout-script,flow/write_abstract.tcl,$(PART_ABSTRACT)/slow.log,\
 	  ABSTRACT_NAME=emt_part ABSTRACT_ODB=$(PART_ABSTRACT_ODB) ABSTRACT_SPEF=$(call PART_ABSTRACT_SPEF,slow) ABSTRACT_SDC=$(PART_VIEW_SDC) ABSTRACT_CORNER=slow \
@@ -306,7 +310,7 @@ POOL_VIEWS = $(addprefix $(POOL_ABSTRACT)/emt_pool,.lef _slow.lib _fast.lib _typ
 POOL_CORNER_LIBS = $(if $(filter slow,$(1)),$(SS_LIBS),$(subst _SS_,$(if $(filter fast,$(1)),_FF_,_TT_),$(SS_LIBS))) \
   $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib $(PART_ABSTRACT)/emt_part_$(1).lib
 
-$(POOL_VIEWS) &: $(POOL_FINAL)/emt_pool.gds $(PART_VIEWS) flow/write_abstract.tcl
+$(POOL_VIEWS) &: $(POOL_ECO_STAMP) $(PART_VIEWS) flow/write_abstract.tcl
 	@mkdir -p $(POOL_ABSTRACT)
 	$(foreach corner,$(CORNER_NAMES),$(call run-layout-script,flow/write_abstract.tcl,$(POOL_ABSTRACT)/$(corner).log,\
 	  ABSTRACT_NAME=emt_pool ABSTRACT_ODB=$(POOL_FINAL)/emt_pool.odb ABSTRACT_SPEF=$(POOL_FINAL)/emt_pool_$(corner).spef \
@@ -321,7 +325,7 @@ abstract-pool: $(POOL_VIEWS)
 HANDOFF := $(BUILD)/handoff
 MODES := func shift capture
 
-handoff: $(PART_VIEWS) $(POOL_VIEWS) $(PART_FINAL)/emt_part.gds $(POOL_FINAL)/emt_pool.gds scripts/pin_order.py flow/write_mode_sdc.tcl
+handoff: $(PART_VIEWS) $(POOL_VIEWS) $(PART_ECO_STAMP) $(POOL_ECO_STAMP) scripts/pin_order.py flow/write_mode_sdc.tcl
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/emt_part $(HANDOFF)/emt_pool
 	cp $(PART_FINAL)/emt_part.gds $(PART_FINAL)/emt_part.v $(PART_FINAL)/emt_part_*.spef $(PART_VIEWS) $(HANDOFF)/emt_part/
 	cp $(POOL_FINAL)/emt_pool.gds $(POOL_FINAL)/emt_pool.v $(POOL_FINAL)/emt_pool_*.spef $(POOL_VIEWS) $(HANDOFF)/emt_pool/
@@ -338,9 +342,9 @@ handoff: $(PART_VIEWS) $(POOL_VIEWS) $(PART_FINAL)/emt_part.gds $(POOL_FINAL)/em
 HELP_TARGETS += cts-part route-part gds-part cts-pool route-pool gds-pool abstract-pool handoff
 .PHONY: cts-part route-part gds-part cts-pool route-pool gds-pool abstract-pool handoff
 
-# ECO round on a routed level, for the last misses that sign-off reports.
-# It reads the sign-off run's parasitics (ECO_SIGNOFF, a run's --out folder)
-# and writes the repaired database as a variant of the flow named eco, whose
+# ECO round on a routed level, for the last misses that sign-off reports,
+# timed in every mode at both corners. It reads the sign-off run's
+# parasitics (ECO_SIGNOFF, a run's --out folder) and writes the repaired database as a variant of the flow named eco, whose
 # final report and GDS the stock flow then makes, and which then replaces
 # the level's final views. ECO_EDITS may name a Tcl file of hand edits
 # (insert_buffer and the like) run after the repair.
@@ -354,7 +358,7 @@ define run-eco
 	@test -f $(5)/parasitics/SS.spef -a -f $(5)/parasitics/FF.spef || { echo "eco: no sign-off parasitics in $(5)"; exit 1; }
 	@mkdir -p $(3)
 	$(call run-layout-script,flow/eco.tcl,$(3)/eco.log,\
-	  ECO_ODB=$(2) ECO_OUT=$(3) ECO_SDC=$(4) ECO_SPEF_SLOW=$(5)/parasitics/SS.spef ECO_SPEF_FAST=$(5)/parasitics/FF.spef \
+	  ECO_ODB=$(2) ECO_OUT=$(3) ECO_SDC='$(12)' ECO_SPEF_SLOW=$(5)/parasitics/SS.spef ECO_SPEF_FAST=$(5)/parasitics/FF.spef \
 	  ECO_SLOW_LIBS='$(6)' ECO_FAST_LIBS='$(7)' ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_EDITS=$(ECO_EDITS) FLOW_HOME=$(FLOW_HOME) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(8) MIN_CLK_ROUTING_LAYER=M4 \
 	  DONT_USE_CELLS='$(FLOW_DONT_USE)' FILL_CELLS='$(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))')
@@ -368,11 +372,11 @@ endef
 
 eco-part: $(PART_FINAL)/emt_part.gds
 	$(call run-eco,flow/emt_part/config.mk,$(PART_FINAL)/emt_part.odb,$(PART_ECO),$(PART_SDC),$(ECO_SIGNOFF),\
-	  $(PART_SLOW_LIBS),$(PART_FAST_LIBS),M6,$(PART_BUILD),,$(PART_FINAL)/emt_part)
+	  $(PART_SLOW_LIBS),$(PART_FAST_LIBS),M6,$(PART_BUILD),,$(PART_FINAL)/emt_part,$(MODES:%=constraints/emt_part/%.sdc))
 
 eco-pool: $(POOL_FINAL)/emt_pool.gds
 	$(call run-eco,flow/emt_pool/config.mk,$(POOL_FINAL)/emt_pool.odb,$(POOL_ECO),$(POOL_SDC),$(ECO_SIGNOFF),\
-	  $(call POOL_CORNER_LIBS,slow),$(call POOL_CORNER_LIBS,fast),M7,$(POOL_BUILD),$(POOL_LAYOUT_ENV),$(POOL_FINAL)/emt_pool)
+	  $(call POOL_CORNER_LIBS,slow),$(call POOL_CORNER_LIBS,fast),M7,$(POOL_BUILD),$(POOL_LAYOUT_ENV),$(POOL_FINAL)/emt_pool,$(MODES:%=constraints/emt_pool/%.sdc))
 
 HELP_TARGETS += eco-part eco-pool
 .PHONY: eco-part eco-pool
