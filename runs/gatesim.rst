@@ -29,12 +29,15 @@ partition  final        ``build/flow/emt_part/final/emt_part.def``   ``dda7fce85
 partition  final, ECO   ``build/flow/emt_part/final/emt_part.def``   ``c631c8fe98e0``
 pool       synthesized  ``build/flow/emt_pool/synth/emt_pool.v``     ``78a0f936ab7f``
 pool       final        ``build/flow/emt_pool/final/emt_pool.def``   ``4ba0e5f8047c``
+pool       rebuilt      ``build/flow/emt_pool/synth/emt_pool.v``     ``b16d0404201f``
+pool       rebuilt      ``build/flow/emt_pool/final/emt_pool.def``   ``2137da0a5843``
 =========  ===========  ===========================================  ================
 
 The final netlists hold the scan flops and chains of the layout flow, with
 ``scan_en`` held at 0 as ``[[inserted]]`` says. The partition's layout went
-through an ECO round while these runs were made, so its check was repeated
-on the new final netlist, with ``--out build/gatesim-part-2``.
+through an ECO round while these runs were made, and the pool was
+synthesized and laid out again, so both checks were repeated on the new
+netlists, with ``--out build/gatesim-part-2`` and ``build/gatesim-pool-2``.
 
 Why the runs hung
 -----------------
@@ -94,6 +97,7 @@ partition  35134b9    synthesized                  6 runs passed, 4 hung, stoppe
 partition  6897a8b    synthesized and final        96 of 96 pass                        530 s
 partition  6897a8b    synthesized and final, ECO   96 of 96 pass                        569 s
 pool       6897a8b    synthesized and final        96 of 96 pass                        380 s
+pool       6897a8b    both rebuilt                 96 of 96 pass                        396 s
 =========  =========  ===========================  ===================================  =======
 
 At the partition the check itself fails, only because the pending row
