@@ -6,9 +6,10 @@ left to us. The scripts in ``scripts/checks`` measure them, each behind a make
 target in ``mk/checks.mk``. Every target exits non-zero on a miss, on a
 missing input and on a line of a report that it can't read.
 
-The inputs are the flow's final databases of both levels (``6_final.odb``,
-``.v`` and ``.spef`` under ``build/flow/emt_part`` and ``build/flow/emt_pool``).
-Until they exist every target stops on the missing file. With
+The inputs are the final views of both levels (``emt_part.odb``, ``.v`` and
+``_slow.spef`` under ``build/flow/emt_part/final`` and
+``build/flow/emt_pool/final``), which hold each level's ECO round where one
+was run. Until they exist every target stops on the missing file. With
 ``CHECK_STAGE=placed`` the checks read the placed databases (``3_place.odb``)
 instead, and write their netlists and parasitics estimated from placement.
 ``CHECK_FLOW`` names another flow folder, such as a saved run::
@@ -92,7 +93,9 @@ shift clock edge (S+8+2g+8r). The pattern is random and differs between
 chains.
 
 ``scan_shift.py`` then judges the log. Every output must change only just
-after its group's rising shift edge (S+4+2g+8r). For each of the 224 chains
+after its group's rising shift edge (S+4+2g+8r), or at the two capture
+pulses (F+4 and F+5) that follow the last round when the pattern has loaded
+ones into the capture sequencer. For each of the 224 chains
 (32 of the top, 192 of the partitions through ``pscan``) it looks for the one
 length at which every later strobe equals the bit applied that many rounds
 before, inverted once per flop because SDFH has only QN. That length must

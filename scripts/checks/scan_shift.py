@@ -85,11 +85,16 @@ def judge(log_path, pattern_path, part_chains, pool_chains):
     failures = 0
 
     # Stagger and phase: a group's outputs change only just after its shift
-    # clock rises, at S+4+2g+8r
+    # clock rises, at S+4+2g+8r. After the last round ends at F = S+8n+6,
+    # the capture pulses at F+4 and F+5 may change them too, whenever the
+    # pattern has loaded ones into the capture sequencer.
+    capture_edges = {8 * rounds + 6 + 4, 8 * rounds + 6 + 5}
     previous = start
     for edge, bits in changes:
         for chain in range(CHAINS):
             if bits[CHAINS - 1 - chain] == previous[CHAINS - 1 - chain]:
+                continue
+            if edge in capture_edges:
                 continue
             offset = edge - 4 - 2 * group_of(chain)
             if offset < 0 or offset % 8 != 0 or offset // 8 >= rounds:
