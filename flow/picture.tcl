@@ -27,6 +27,16 @@ if {[info exists ::env(PICTURE_LAYERS)]} {
   }
 }
 
+# PICTURE_AREA draws only that part, in um, at 0.2 um a pixel. The viewer
+# leaves out shapes smaller than a pixel, so the pool's strip of cells shows
+# only this way.
+if {[info exists ::env(PICTURE_AREA)]} {
+  set resolution 0.2
+  set area "-area {$::env(PICTURE_AREA)}"
+} else {
+  set area ""
+}
+
 # The drawing commands need the viewer, which runs them and closes again
-lappend commands "save_image -resolution $resolution $::env(PICTURE_PNG)"
+lappend commands "save_image $area -resolution $resolution $::env(PICTURE_PNG)"
 gui::show [join $commands "; "] false

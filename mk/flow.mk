@@ -391,6 +391,9 @@ picture-routed: $(PART_FINAL)/emt_part.gds $(POOL_FINAL)/emt_pool.gds
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(POOL_FINAL)/emt_pool.def PICTURE_PNG=runs/emt_pool_routed.png PICTURE_LAYERS='M2 M3 M4 M5 M6 M7' \
 	  PICTURE_LEFS='$(PICTURE_TECH_LEFS) $(ASAP7_DIR)/lef/fakeregfile_64x64.lef $(PART_ABSTRACT)/emt_part.lef' \
 	  openroad -exit -no_splash flow/picture.tcl > $(POOL_BUILD)/picture_routed.log 2>&1 || { tail -20 $(POOL_BUILD)/picture_routed.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(POOL_FINAL)/emt_pool.def PICTURE_PNG=runs/emt_pool_strip.png PICTURE_LAYERS='M2 M3 M4 M5 M6 M7' \
+	  PICTURE_AREA='0 330 150 560' PICTURE_LEFS='$(PICTURE_TECH_LEFS) $(ASAP7_DIR)/lef/fakeregfile_64x64.lef $(PART_ABSTRACT)/emt_part.lef' \
+	  openroad -exit -no_splash flow/picture.tcl > $(POOL_BUILD)/picture_strip.log 2>&1 || { tail -20 $(POOL_BUILD)/picture_strip.log; exit 1; }
 
 HELP_TARGETS += picture-routed
 .PHONY: picture-routed
