@@ -424,8 +424,7 @@ the final netlist of a level, from all ones and from three random starts,
 so 96 runs per level. At the partition every ``emt_part`` instance is a
 netlist, and at the pool the top is. Both levels pass at ``6897a8b``, in
 530 s at the partition and 380 s at the pool, most of it spent building.
-They pass again on the partition's final netlist after its ECO round and on
-the pool's rebuilt netlists. No run took longer than 16.8 s (``ecc`` on the
+They pass again on the netlists of both levels after their ECO rounds. No run took longer than 16.8 s (``ecc`` on the
 partition's final netlist). ``runs/gatesim.rst`` names the netlists and
 gives the times of each run.
 

@@ -31,13 +31,15 @@ pool       synthesized  ``build/flow/emt_pool/synth/emt_pool.v``     ``78a0f936a
 pool       final        ``build/flow/emt_pool/final/emt_pool.def``   ``4ba0e5f8047c``
 pool       rebuilt      ``build/flow/emt_pool/synth/emt_pool.v``     ``b16d0404201f``
 pool       rebuilt      ``build/flow/emt_pool/final/emt_pool.def``   ``2137da0a5843``
+pool       final, ECO   ``build/flow/emt_pool/final/emt_pool.def``   ``55a66faf52cb``
 =========  ===========  ===========================================  ================
 
 The final netlists hold the scan flops and chains of the layout flow, with
 ``scan_en`` held at 0 as ``[[inserted]]`` says. The partition's layout went
 through an ECO round while these runs were made, and the pool was
-synthesized and laid out again, so both checks were repeated on the new
-netlists, with ``--out build/gatesim-part-2`` and ``build/gatesim-pool-2``.
+synthesized and laid out again and went through its own ECO round, so the
+checks were repeated on the new netlists (``--out build/gatesim-part-2``,
+``build/gatesim-pool-2`` and ``build/gatesim-pool-3``).
 
 Why the runs hung
 -----------------
@@ -98,6 +100,7 @@ partition  6897a8b    synthesized and final        96 of 96 pass                
 partition  6897a8b    synthesized and final, ECO   96 of 96 pass                        569 s
 pool       6897a8b    synthesized and final        96 of 96 pass                        380 s
 pool       6897a8b    both rebuilt                 96 of 96 pass                        396 s
+pool       6897a8b    rebuilt, final after ECO     96 of 96 pass                        389 s
 =========  =========  ===========================  ===================================  =======
 
 At the partition the check itself fails, only because the pending row
