@@ -434,7 +434,7 @@ an unwritten bucket went through the array's default value, which such a
 start fills, so every bucket looked full. The searches take no simulated
 time, and the watchdog could not end them. The model now reads only
 buckets and rows that were written, and each search fails after 100,000
-draws. The runs were never slow on the netlists.
+draws. None of the runs is slow on the netlists.
 
 A start is repeated in RTL with the bench of ``tb/run_bench.sh``, for
 example::

@@ -70,9 +70,9 @@ random or all-ones start fills it. Every bucket that was never written then
 read as junk. From all ones every slot looked valid, so no key ever found a
 free slot. From a random start no bucket was ever empty. The searches take
 no simulated time, so the bench's watchdog of 100,000 cycles never fired.
-This also explains the earlier attempts, where runs from ``false_hit`` on
-gave no verdict in 20 minutes and ``workload`` hung from all ones in RTL.
-The runs were never slow.
+The earlier attempts fit the same cause, where runs from ``false_hit`` on
+gave no verdict in 20 minutes and ``workload`` hung from all ones in RTL,
+but their logs were not kept. None of the runs is slow on the netlists.
 
 Commit ``6897a8b`` keeps the model's reads of ``bucket_now`` and ``row_now``
 behind their ``exists`` test, and makes the three key searches fail after
