@@ -103,9 +103,9 @@ pool       6897a8b    both rebuilt                 96 of 96 pass                
 pool       6897a8b    rebuilt, final after ECO     96 of 96 pass                        389 s
 =========  =========  ===========================  ===================================  =======
 
-At the partition the check itself fails, only because the pending row
-``emt_part:gatesim`` still stands (``nothing fails under the pending row
-emt_part:gatesim: remove the row``). At the pool it passes, and the verdict
+At the partition the check itself failed, only because the pending row
+``emt_part:gatesim`` still stood (``nothing fails under the pending row
+emt_part:gatesim: remove the row``). The row was removed in ``29bb38b``. At the pool it passes, and the verdict
 is ``SIGNOFF PARTIAL`` as for any ``--only`` run.
 
 The longest run from any start, in seconds of wall time, with four runs
