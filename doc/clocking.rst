@@ -184,6 +184,12 @@ The controller's own flops run on the free ``clk`` and stay off the chains:
 two sequencers are on the chains, ``core_sequence_q`` behind
 ``u_shift_mux0`` and ``ring_sequence_q`` behind ``u_ring_mux``.
 
+The first stage of every synchronizer (``*meta_q``) stays a plain flop, off
+the chains, so that it feeds only its second stage and takes no scan data
+from the other domain. The ring domain's flops, those behind ``u_ring_mux``,
+form the last of the top's 32 chains on their own, so that no chain link
+joins ``clk`` and ``ring_clk`` outside shift.
+
 Clock-domain crossings
 ----------------------
 

@@ -183,15 +183,16 @@ and the bench runs ``ring``, ``ring_reset`` and ``core_reset`` exercise the
 handshake. In ``shift`` both domains run on ``shift_clk0`` and the paths are
 timed as ordinary ones.
 
-The scan inputs that start a chain in the ring domain are the one exception.
+The scan ports of the ring domain's chain are the one exception.
 Their budget is given on ``clk`` at the tree's mean arrival, and
 ``-ignore_clock_latency`` does not take that arrival off an input delay, so
 the routed pool of 52fec18 missed the 909 ps bound by 63 ps on
 ``scan_in[20]`` whatever the wire. Outside shift, ``scan_enable_int`` is low
 (the clock controller clears it on every edge while ``test_mode`` is low, and
 it falls before any capture pulse), so no ring register takes its scan input.
-The paths from ``scan_in*`` to ``ring_clk`` are false in ``func`` and
-``capture``. They are timed in ``shift``, where they belong. The bench's
+The paths from ``scan_in*`` to ``ring_clk``, and from ``ring_clk`` to
+``scan_out*``, whose values the tester reads only in shift, are false in
+``func`` and ``capture``. They are timed in ``shift``, where they belong. The bench's
 ``rewrite`` run drives random values on ``scan_en`` and ``scan_in`` for 1,000
 cycles of traffic with ``test_mode`` low and checks every result against the
 model.

@@ -37,6 +37,40 @@ foreach entry [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] {
   lappend ordered [lindex $entry 2]
 }
 
+# Flops under a root of SCAN_SEPARATE_ROOTS get chains of their own at the
+# end, so that no chain link crosses between clocks outside shift.
+set groups [list $ordered]
+set group_chains [list $chain_count]
+if {[info exists ::env(SCAN_SEPARATE_ROOTS)] && $::env(SCAN_SEPARATE_ROOTS) ne ""} {
+  set root_of {}
+  set root_file [open $::env(RESULTS_DIR)/scan_roots.tsv]
+  foreach line [split [read $root_file] "\n"] {
+    if {$line ne ""} {
+      dict set root_of {*}[split $line "\t"]
+    }
+  }
+  close $root_file
+  set rest {}
+  set separate {}
+  foreach inst $ordered {
+    if {![dict exists $root_of [$inst getName]]} {
+      error "scan: no clock root recorded for [$inst getName]"
+    }
+    if {[dict get $root_of [$inst getName]] in $::env(SCAN_SEPARATE_ROOTS)} {
+      lappend separate $inst
+    } else {
+      lappend rest $inst
+    }
+  }
+  set own [expr {max(1, ([llength $separate] + $max_length - 1) / $max_length)}]
+  if {[llength $rest] > ($chain_count - $own) * $max_length} {
+    error "scan: [llength $rest] flops do not fit [expr {$chain_count - $own}] chains of $max_length"
+  }
+  set groups [list $rest $separate]
+  set group_chains [list [expr {$chain_count - $own}] $own]
+  puts "scan: [llength $separate] flops under $::env(SCAN_SEPARATE_ROOTS) on $own chains of their own"
+}
+
 # Net on a port, made if the port has none
 proc scan_port_net {block name} {
   set bterm [$block findBTerm $name]
@@ -93,17 +127,25 @@ proc scan_remove_dead {net} {
   }
 }
 
-# Cut into chains of nearly equal length and connect. SDFH has only QN, so
-# every flop inverts the shifted data and the tester must allow for that.
-set base [expr {$total / $chain_count}]
-set extra [expr {$total % $chain_count}]
-set start 0
+# Cut each group into chains of nearly equal length and connect. SDFH has
+# only QN, so every flop inverts the shifted data and the tester must allow
+# for that.
+set chains {}
+foreach group $groups count $group_chains {
+  set base [expr {[llength $group] / $count}]
+  set extra [expr {[llength $group] % $count}]
+  set start 0
+  for {set index 0} {$index < $count} {incr index} {
+    set length [expr {$base + ($index < $extra ? 1 : 0)}]
+    lappend chains [lrange $group $start [expr {$start + $length - 1}]]
+    incr start $length
+  }
+}
 set report [open $::env(REPORTS_DIR)/scan_chains.tsv w]
 puts $report "chain\tposition\tinstance"
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set length [expr {$base + ($chain < $extra ? 1 : 0)}]
-  set members [lrange $ordered $start [expr {$start + $length - 1}]]
-  incr start $length
+  set members [lindex $chains $chain]
+  set length [llength $members]
 
   # A chain must not end on a synchronizer's first stage, because its output
   # would then feed the scan-out port straight from a crossing.
@@ -139,4 +181,5 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $out_port connect $previous
 }
 close $report
-puts "scan: $total flops in $chain_count chains of $base to [expr {$base + ($extra > 0)}]"
+set lengths [lmap members $chains { llength $members }]
+puts "scan: $total flops in $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"

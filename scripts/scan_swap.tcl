@@ -66,8 +66,16 @@ proc scan_clock_root {net roots} {
 
 # A flop whose clock traces back to none of SCAN_CLOCK_ROOTS stays plain
 # and is listed. Instance names are kept, so registers still pair with the RTL.
+# A synchronizer's first stage stays a plain flop, off the chains, so that it
+# feeds its second stage alone and takes no scan data from another domain.
+set sync_first ""
+if {[info exists ::env(SCAN_SYNC_FIRST)]} {
+  set sync_first $::env(SCAN_SYNC_FIRST)
+}
+
 set swapped 0
 set skipped {}
+set roots {}
 foreach inst [$block getInsts] {
   set cell [[$inst getMaster] getName]
   if {![regexp {^DFF(H|L)QNx([123])_(ASAP7_75t_\w+)$} $cell -> edge size suffix]} {
@@ -77,6 +85,10 @@ foreach inst [$block getInsts] {
   set root [scan_clock_root $clock_net $clock_roots]
   if {[lsearch -exact $clock_roots $root] < 0} {
     lappend skipped "[$inst getName] ($root)"
+    continue
+  }
+  if {$sync_first ne "" && [string match $sync_first [$inst getName]]} {
+    lappend skipped "[$inst getName] (synchronizer)"
     continue
   }
 
@@ -95,8 +107,14 @@ foreach inst [$block getInsts] {
   [$replacement findITerm SE] connect $enable_net
   odb::dbInst_destroy $inst
   $replacement rename $name
+  lappend roots "$name\t$root"
   incr swapped
 }
+
+# The stitch step reads each flop's clock root, to keep domains apart
+set root_file [open $::env(RESULTS_DIR)/scan_roots.tsv w]
+puts $root_file [join $roots "\n"]
+close $root_file
 
 # Flops with an asynchronous control have no scan twin and stay plain
 set unscannable 0

@@ -11,9 +11,10 @@ set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks r
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
-# Scan inputs into the ring domain
+# Scan ports of the ring domain's chain
 # The scan ports are budgeted on clk at the tree's arrival, which the latency
 # option above does not take off, so the bound could never be met. The ring
 # registers take their scan inputs only in shift, where both run on
-# shift_clk0; here scan_enable_int is low and the paths carry nothing.
+# shift_clk0, and the scan outputs carry nothing outside shift.
 set_false_path -from [get_ports scan_in*] -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -to [get_ports scan_out*]
