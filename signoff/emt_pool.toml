@@ -137,6 +137,8 @@ stage = "layout"
 reason = "scan flops are swapped in and the top's 32 chains stitched by the layout flow; the RTL ties scan_out low and passes pscan through the partitions"
 
 # Power
+# The workload runs ring_clk at the 5 ns that func signs off, not the
+# bench's faster default, since no clock may run faster than signed off.
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,ring_ns=5"
