@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   source $::env(ECO_EDITS)

@@ -348,7 +348,7 @@ HELP_TARGETS += cts-part route-part gds-part cts-pool route-pool gds-pool abstra
 # final report and GDS the stock flow then makes, and which then replaces
 # the level's final views. ECO_EDITS may name a Tcl file of hand edits
 # (insert_buffer and the like) run after the repair.
-ECO_SETUP_MARGIN ?= 0
+ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 5
 ECO_EDITS ?=
 PART_ECO := $(PART_BUILD)/results/asap7/emt_part/eco

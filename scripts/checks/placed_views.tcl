@@ -11,7 +11,8 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 estimate_parasitics -placement -spef_file $::env(CHECK_SPEF)
-write_verilog -remove_cells {TAPCELL*} $::env(CHECK_NETLIST)
+# Physical cells have no function: taps, and fill and decap in a routed level
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(CHECK_NETLIST)
 if {[info exists ::env(CHECK_DEF)]} {
   write_def $::env(CHECK_DEF)
 }
