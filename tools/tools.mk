@@ -93,3 +93,6 @@ define run-simulation
 	$(POPPY) sim -f $(1) --top $(2) --seed $(3) $(5) > $(4) 2>&1; \
 	  status=$$?; tail -20 $(4); exit $$status
 endef
+
+# Tool settings of the ECO round (flow/eco.tcl)
+ECO_HOOK := tools/eco_hook.tcl
