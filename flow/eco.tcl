@@ -48,6 +48,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+if {[info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} {
+  source $::env(ECO_HOOK)
+}
+
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10

@@ -360,7 +360,7 @@ define run-eco
 	$(call run-layout-script,flow/eco.tcl,$(3)/eco.log,\
 	  ECO_ODB=$(2) ECO_OUT=$(3) ECO_SDC='$(12)' ECO_SPEF_SLOW=$(5)/parasitics/SS.spef ECO_SPEF_FAST=$(5)/parasitics/FF.spef \
 	  ECO_SLOW_LIBS='$(6)' ECO_FAST_LIBS='$(7)' ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  ECO_EDITS=$(ECO_EDITS) FLOW_HOME=$(FLOW_HOME) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(8) MIN_CLK_ROUTING_LAYER=M4 \
+	  ECO_EDITS=$(ECO_EDITS) ECO_HOOK=$(ECO_HOOK) FLOW_HOME=$(FLOW_HOME) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(8) MIN_CLK_ROUTING_LAYER=M4 \
 	  DONT_USE_CELLS='$(FLOW_DONT_USE)' FILL_CELLS='$(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))')
 	$(call run-layout,$(1),$(9),$(4),FLOW_VARIANT=eco $(10) do-6_report do-gds)
 	cp $(3)/6_final.odb $(11).odb
