@@ -15,6 +15,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # The scan ports are budgeted on clk at the tree's arrival, which the latency
 # option above does not take off, so the bound could never be met. The ring
 # registers take their scan inputs only in shift, where both run on
-# shift_clk0, and the scan outputs carry nothing outside shift.
-set_false_path -from [get_ports scan_in*] -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -to [get_ports scan_out*]
+# shift_clk0, and the scan outputs carry nothing outside shift. The chains
+# exist only in a layout netlist, whose flops are scan flops.
+if {[llength [get_cells -quiet -filter "ref_name =~ SDF*" *]] > 0} {
+  set_false_path -from [get_ports scan_in*] -to [get_clocks ring_clk]
+  set_false_path -from [get_clocks ring_clk] -to [get_ports scan_out*]
+}
