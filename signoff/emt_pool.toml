@@ -141,4 +141,4 @@ reason = "scan flops are swapped in and the top's 32 chains stitched by the layo
 # bench's faster default, since no clock may run faster than signed off.
 [power]
 mode = "func"
-workload = "test=workload,ring_ns=5"
+workload = "test=workload +ring_ns=5"
