@@ -66,11 +66,14 @@ proc scan_clock_root {net roots} {
 
 # A flop whose clock traces back to none of SCAN_CLOCK_ROOTS stays plain
 # and is listed. Instance names are kept, so registers still pair with the RTL.
-# A synchronizer's first stage stays a plain flop, off the chains, so that it
-# feeds its second stage alone and takes no scan data from another domain.
-set sync_first ""
-if {[info exists ::env(SCAN_SYNC_FIRST)]} {
-  set sync_first $::env(SCAN_SYNC_FIRST)
+# A synchronizer's stages stay plain flops, off the chains, so that nothing
+# but the first stage's output reaches the second and no scan data from
+# another domain enters the first.
+set sync_stages {}
+foreach setting {SCAN_SYNC_FIRST SCAN_SYNC_STAGES} {
+  if {[info exists ::env($setting)]} {
+    lappend sync_stages {*}$::env($setting)
+  }
 }
 
 set swapped 0
@@ -87,7 +90,7 @@ foreach inst [$block getInsts] {
     lappend skipped "[$inst getName] ($root)"
     continue
   }
-  if {$sync_first ne "" && [string match $sync_first [$inst getName]]} {
+  if {[lsearch -exact [lmap pattern $sync_stages { string match $pattern [$inst getName] }] 1] >= 0} {
     lappend skipped "[$inst getName] (synchronizer)"
     continue
   }

@@ -49,6 +49,7 @@ export SCAN_OUT_PORT = scan_out
 export SCAN_CHAINS = 32
 export SCAN_MAX_LENGTH = 300
 export SCAN_SYNC_FIRST = *meta_q*
+export SCAN_SYNC_STAGES = *meta_q* *sync_q*
 export SCAN_SEPARATE_ROOTS = u_clock_ctrl.u_ring_mux.u_and_or/Y
 
 # Placement
