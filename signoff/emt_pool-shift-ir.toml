@@ -158,4 +158,4 @@ reason = "scan flops are swapped in and the top's 32 chains stitched by the layo
 # The workload is the bench's shift run, with random bits on every scan input
 [power]
 mode = "shift"
-workload = "test=shift"
+workload = "test=shift +ring_ns=5"
