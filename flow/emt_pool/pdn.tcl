@@ -29,6 +29,10 @@ add_pdn_connect -grid pool -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells emt_part -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# Register files: their M4 rails meet the M5 straps that cross them
+# Register files: M5 straps of their own every 1.35 um meet their M4 rails.
+# With only the strip's straps every 5.4 um crossing them, the static drop
+# reached 3.7% at a register file, against the pool's 1.8% share.
 define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
