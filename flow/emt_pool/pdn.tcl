@@ -10,7 +10,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name pool -voltage_domains CORE -pins M9
 add_pdn_stripe -grid pool -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid pool -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid pool -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 straps every 2.7 um, as in the partition: at 5.4 um the strip dropped
+# 2.8% beside the register files, where the clock cells stand and the
+# macros cut the rails.
+add_pdn_stripe -grid pool -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid pool -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid pool -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 # Bumps sit at a 50 um pitch, so each rail gets a strap every 50 um on M8 and M9
