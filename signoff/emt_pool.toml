@@ -145,10 +145,10 @@ reason = "the internal scan enable changes only in shift, when the ring node als
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "SDFH*/SE" = 0, "u_part*/scan_en" = 0 }
 ports = ["scan_in*", "scan_out*", "pscan_in*", "pscan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the top's 32 chains stitched by the layout flow; the RTL ties scan_out low and passes pscan through the partitions"
+reason = "scan flops are swapped in and the top's 32 chains stitched by the layout flow; the RTL ties scan_out low and passes pscan through the partitions; the scan enables come from scan_enable_int, a register that is low whenever test_mode is, so they are held low too"
 
 # Power
 # The workload runs ring_clk at the 5 ns that func signs off, not the

@@ -101,12 +101,22 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 set sample [lmap index [lsearch -all $registers *] { expr {$index % 40 == 0 ? [lindex $registers $index] : [continue]} }]
+# Pins that no clock reaches, such as a synchronizer's data-only pins on a
+# tree net, are left out of the mean.
 proc mean_arrival {pins scene} {
   set total 0.0
+  set count 0
   foreach pin $pins {
-    set total [expr {$total + [clock_rise_arrival $pin $scene]}]
+    set arrival [clock_rise_arrival $pin $scene]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
   }
-  return [expr {$total / [llength $pins]}]
+  if {$count == 0} {
+    error "trunks: no clock arrival at any of [llength $pins] pins"
+  }
+  return [expr {$total / $count}]
 }
 puts [format "trunks: partitions' registers at %.1f ps (pin and %.1f ps inside), top's at %.1f ps over %d of %d" \
   [expr {$target + $inside}] $inside [mean_arrival $sample $scene] [llength $sample] [llength $registers]]
