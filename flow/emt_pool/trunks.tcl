@@ -138,7 +138,7 @@ proc tree_sinks {root_name} {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      if {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
         lappend nets [[$inst findITerm Y] getNet]
       } else {
         lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
