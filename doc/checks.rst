@@ -150,77 +150,99 @@ Target                      Case                                              Se
                             in-flight store's retire index loses its reset)
 ==========================  ================================================  ==========================================
 
-The clock tree case proves less than the others, because the check already
-fails on the placed databases, which have no tree (see below).
+The flat timing and clock tree cases prove less than the others, because
+both checks already fail on the final views (see below). Every case was
+caught on the final views at 37ef9dd.
 
 Last figures
 ------------
 
-All figures below come from the scripts at commit e97bb3c, run with
-``CHECK_STAGE=placed`` on the placed databases of run ca0895f
-(runs/both_ca0895f.rst). They are figures of a placement with ideal clocks and
-parasitics estimated from placement, not of a routed design.
+All figures below come from the scripts at commit 37ef9dd on the final views
+of both levels: the partition of ``runs/part_signoff_29bb38b.rst`` and the
+pool after its two ECO rounds (``runs/pool_routed_a109467.rst``). Both SPEFs
+are the flow's own extraction, which serves both corners.
 
 Flat timing, in ps:
 
 =======  ======  =========  =========  ========  ========
 Mode     Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS
 =======  ======  =========  =========  ========  ========
-func     slow    43.9       0          18.3      0
-func     fast    287.5      0          3.2       0
-shift    slow    137.8      0          18.3      0
-shift    fast    337.3      0          3.2       0
-capture  slow    43.9       0          18.3      0
-capture  fast    287.7      0          3.2       0
+func     slow    -3.0       -3.0       4.6       0
+func     fast    239.0      0          -23.1     -1,988
+shift    slow    307.8      0          -87.6     -12,791
+shift    fast    328.7      0          -76.5     -14,444
+capture  slow    -3.0       -3.0       4.6       0
+capture  fast    239.0      0          -23.1     -1,988
 =======  ======  =========  =========  ========  ========
 
-The worst setup path in ``func`` is inside every partition, from
-``u_key.c_row_q[15]`` to ``u_key.d_differs_q[2]``, with the same 43.9 ps as in
-the partition's own run.
+The setup miss is the one input of ``u_part0`` that sign-off also reports.
+The hold misses in ``func`` are the register files' write data straight from
+the lookup ports (``lkp0_key`` to ``u_key_low``), which sign-off, timing the
+pool with the partitions as views, finds met. The flat run takes the ports'
+reference from the mean arrival of every register of the flat design, the
+partitions' included, and so later. The hold misses in ``shift`` are of the
+same kind, on register-file inputs and on the data pins of scan flops, which
+the timer still times with the scan enable held. They are listed, not
+explained further.
+
+Clock tree, slow corner, in ps:
+
+=====================  ==========  =========  =====  =====  =======
+Clock, mode            Insertion   Limit      Skew   Limit  Result
+=====================  ==========  =========  =====  =====  =======
+clk (func, capture)    828.2       600        276.6  100    fail
+clk (shift)            828.2       600        99.8   100    fail
+ring_clk               287.9       none       8.0    100    pass
+shift_clk0             1,655.7     700        188.6  100    fail
+shift_clk1 to 3        1,432 to    700        110 to 100    fail
+                       1,504                  123
+=====================  ==========  =========  =====  =====  =======
+
+The latest ``clk`` sink is the controller's falling-edge ``shift_select_q``
+and the earliest the partitions' SRAMs, which are tapped ahead of their
+registers on purpose, so the skew counts that lead too. The partitions'
+registers see their pin's 443 ps and 230 ps of their own tree, and the
+controller is delayed to meet them. The shift clocks come from the divider
+on ``clk``, so their insertion adds the controller's arrival, the divider and
+the whole top tree.
 
 Cell mix:
 
 ==========  =======  =====  ============  =========  ======
 Level       Cells    SLVT   Hold buffers  Hold area  Macros
 ==========  =======  =====  ============  =========  ======
-emt_part    20,700   1.8%   0             0%         6
-emt_pool    47,267   12.6%  22            0.02%      6
-Pool        212,867                                  54
+emt_part    22,132   0.3%   991           2.41%      6
+emt_pool    56,007   18.8%  5,516         5.92%      6
+Pool        233,063                                  54
 ==========  =======  =====  ============  =========  ======
 
-The pool holds 212,867 cells against the plan's 176,000, because the top's
-own logic is 47,267 cells after placement where 20,000 were expected.
-
-The scan shift passed. All 224 chains kept the pattern over 348 rounds, the
-partitions' at 216 and 217 flops and the top's at 290 and 291, each as
-stitched. All 721 output changes came at their group's shift edges. The
-four-state run passed with three ring responses and no unknown control output.
+The scan shift passed on the final netlists. All 224 chains kept the pattern
+over 348 rounds, at lengths of 162 (the ring domain's chain) to 297 flops,
+each as stitched, and all 734 output changes came at their group's shift
+edges or at the two capture pulses. The four-state run passed with three
+ring responses and no unknown control output.
 
 Open
 ----
 
-* The clock tree check fails on the placed databases, since no tree is built
-  there. ``clk`` reaches its sinks after up to 228.6 ns through unbuffered
-  nets. The check is meaningful only on the final databases, and has not been
-  run on any.
-* ``check-shift-ir`` fails at both levels because sign-off takes a workload
-  only from the design's own bench, and that bench holds ``test_mode`` at 0 and
-  has no shift run. Sign-off reported this for both variants::
-
-      ERROR power        0 of 1 items passed, 3 s
-              error run: power.workload is plusargs, or one of the bench's runs: test=workload, test=latency, test=false_hit, test=rewrite, test=hot_partition, test=ecc, test=commands, test=core_reset, test=ring_reset, test=ring, test=backpressure
-
-  The bench needs a run ``shift`` that raises ``test_mode`` and ``scan_en``
-  and gives every scan input a new random bit on every falling ``clk`` edge.
-  Until then the static IR drop in shift is not measured.
-* No final netlist exists yet, so the flat timing, scan shift and cell
-  figures above are of the placement. The flat timing uses one SPEF for both
-  corners.
-* A bench run ``ring_reset`` that reads an unknown ring response was reported
-  on the RTL, and its cause is not found. We did not see it. The run passed in
-  the four-state simulator with seeds 1 to 5 on the RTL and bench as they
-  stood at f4ea2b4, and with seed 1 on the bench from before 803f88f. The
-  whole tree at 803f88f~1 and 5e91a04~1 stops earlier, on the assertion at
-  ``emt_req_queue.sv`` line 81 while reset is still unknown, which 5e91a04
-  mended. The four-state check above, which puts a ring reset on a read in the
-  core, found nothing unknown either.
+* Flat timing misses setup by 3 ps and hold in ``func`` (fast) and ``shift``,
+  as above, and the clock tree misses every insertion limit and the skew
+  limit of ``clk`` and the shift clocks.
+* The pool holds 233,063 cells against the plan's 176,000, because the top's
+  own logic is 56,007 cells after routing where 20,000 were expected.
+* Each level's one SPEF serves both corners in the flat run, whereas
+  sign-off extracts minimum and maximum RC for each.
+* ``check-shift-ir`` fails at the partition on sign-off's period check.
+  Sign-off takes the partition's ``clk`` period from the bench's core clock,
+  0.909 ns, while in shift the partition's pin runs at the divided shift
+  clock, 7.272 ns, so no run of the pool's bench meets the 7.273 ns at which
+  shift is signed off there. This stands in ``signoff/pending`` as a tool
+  limitation. The pool's variant runs the bench's ``shift`` run with
+  ``ring_clk`` at 5 ns, and counts each partition at the power of its
+  functional run, so the drop inside a partition in shift is not measured.
+  At 37ef9dd the pool's variant stopped on sign-off's period check, since
+  the bench's default ``ring_clk`` of 1.25 ns is faster than the 5 ns that
+  shift signs off. With ``+ring_ns=5`` (cd3b5ae) the bench's ``shift`` run
+  fails on the final netlist (``ring clock pulses not given``), because it
+  waits a bounded time for the capture pulses that it asks of ``ring_clk``.
+  The static drop in shift is therefore not measured at either level.
