@@ -184,9 +184,16 @@ structure,
 design
 =============  ======  ==========================================================
 
-DRC, clocks, mutants and the constraint checks had not finished when this
-record was written; the run's log is kept with its report under
-``build/signoff/emt_pool``.
+``clocks`` and ``constrained`` stopped with an error after 115 minutes,
+because the shift mode's clock audit at SS had not finished within its 60
+minutes::
+
+    ERROR clocks       0 of 1 items passed, 6879 s
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+
+The configuration now sets ``patience = 6``. DRC, which the pool runs in 534
+windows, and the mutants had not finished when this record was written, so
+the run wrote no row to ``runs/signoff.csv``.
 
 A rebuild of the partition at a7ae52c, whose result was identical to the
 first, copied the partition's views from before its ECO round back over the

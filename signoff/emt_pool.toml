@@ -2,6 +2,10 @@
 include = "signoff/emt_pool.limits.toml"
 design = "designs/emt_pool.json"
 
+# The shift mode's clock audit did not finish in 60 minutes at the default
+# patience on the routed pool.
+patience = 6
+
 # The partition's views; an early run can point them elsewhere with -D
 [vars]
 part_views = "build/flow/emt_part/abstract"
