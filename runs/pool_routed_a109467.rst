@@ -236,5 +236,17 @@ The denser straps took the drop down by a third but not under the share. It
 still peaks at the register files, so their supply pins and the rails cut by
 them are the next thing to look at. The setup miss sits on the scan enable's
 long wires to the far partitions, launched by the controller, which is now
-delayed to the top's registers. A second ECO round was started on this
-layout (below).
+delayed to the top's registers.
+
+A second ECO round, on the parasitics of that run, did not help. Sign-off's
+slack afterwards (``--only slack,electrical``)::
+
+    fail setup/func/SS: -0.054304 ns (at least 0), lkp1_key[4] to u_port1.u_key_low.u_macro/wdata_in[4]; 205 of 31690 endpoints miss, by 6.172 ns in all
+
+The repair reported that further steps gained less than they cost, even at
+the raised price. The misses sit on the long wires from the west pins and
+the controller to the register files and the far partitions, which the
+denser M5 straps leave fewer tracks for. The layout of f13359b, with the
+straps every 5.4 um, met timing after the same rounds. Closing both IR drop
+and timing needs a grid that is dense where the register files and clock
+cells stand and sparse elsewhere, which was not tried.

@@ -31,7 +31,7 @@ before 348338e         emt_part     sign-off, routed    +92.5    0        +1.8  
 83daaf7, ECO           emt_part     whole sign-off      +98.6    0        +6.8      0         0      11,964      part_signoff_29bb38b.rst
 a109467, ECO           emt_pool     sign-off, stopped   -10.1    -13.7    -0.1      76        0      n/a         pool_routed_a109467.rst
 f13359b, 2 ECOs        emt_pool     whole, unfinished   +3.7     0        +5.0      n/a       0      n/a         pool_routed_a109467.rst
-b7f9ddb, ECO           emt_pool     key checks          -50.0    -6,030   +7.3      91        0      n/a         pool_routed_a109467.rst
+b7f9ddb, 2 ECOs        emt_pool     key checks          -54.3    -6,172   +7.3      91        0      n/a         pool_routed_a109467.rst
 =====================  ===========  ==================  =======  =======  =======  ========  =====  ==========  ========================
 
 The pool's rows give sign-off's functional setup at SS and its worst hold
