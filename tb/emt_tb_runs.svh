@@ -1467,7 +1467,9 @@
     // Capture pulses at S+8n+10 and S+8n+11; ring_clk may pulse after the first
     clk_wait(11 - late);
     ring_pulses = 2;
-    clk_wait(5);
+    // Two pulses take two ring periods, plus up to half a period before
+    // the first: wait that long in core cycles, and two more.
+    clk_wait(2 + int'($ceil(2.5 * ring_ns / period_ns)));
     if (ring_pulses != 0 || ring_clk)
       fail("bench: ring clock pulses not given");
   endtask
