@@ -55,7 +55,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into 24 chains by the layout flow; the RTL ties scan_out low"
 
-# The workload is the bench's shift run, with random bits on every scan input
+# The workload is the bench's shift_power run: test mode from the first edge,
+# scan_en high and random bits on every scan input, so each chain toggles at 50%
 [power]
 mode = "shift"
-workload = "test=shift"
+workload = "test=shift_power"

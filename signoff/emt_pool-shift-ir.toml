@@ -154,7 +154,8 @@ stage = "layout"
 reason = "scan flops are swapped in and the top's 32 chains stitched by the layout flow; the RTL ties scan_out low and passes pscan through the partitions; the scan enables come from scan_enable_int, a register that is low whenever test_mode is, so they are held low too"
 
 # Power
-# The workload is the bench's shift run, with random bits on every scan input
+# The workload is the bench's shift_power run: test mode from the first edge,
+# scan_en high and random bits on every scan input, so each chain toggles at 50%
 [power]
 mode = "shift"
-workload = "test=shift +ring_ns=5"
+workload = "test=shift_power +ring_ns=5"

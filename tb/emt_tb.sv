@@ -883,6 +883,7 @@ module emt_tb;
       "ring":          run_ring();
       "backpressure":  run_backpressure();
       "shift":         run_shift();
+      "shift_power":   run_shift_power();
       "model":         ;
       default:         fail($sformatf("unknown test %s", test_name));
     endcase

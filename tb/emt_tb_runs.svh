@@ -1474,6 +1474,23 @@
       fail("bench: ring clock pulses not given");
   endtask
 
+  // Power workload of scan shift, for the static IR drop in shift: the pool
+  // is in test mode from before the first clock edge, with scan_en high and
+  // the ring clock held, so every chain shifts random bits (each scan flop
+  // toggles at 50%) and the partitions' clk pins see only their shift
+  // clocks. 640 rounds are over twice the longest chain. Nothing is judged
+  // here beyond the bench's own checks; make check-scan-shift judges the
+  // chains.
+  task automatic run_shift_power();
+    int unsigned rounds = 640;
+    ring_clock_held = 1'b1;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    scan_data = 1'b1;
+    clk_wait(8 * rounds);
+    $display("CHECK shift_power: %0d shift rounds of random scan data in test mode", rounds);
+  endtask
+
   task automatic run_shift();
     int unsigned rounds[4] = '{40, 33, 47, 40};
     int late[4] = '{0, -5, 2, -1};
