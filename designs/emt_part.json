@@ -71,7 +71,8 @@
       "+test=ring_reset",
       "+test=ring",
       "+test=backpressure",
-      "+test=shift"
+      "+test=shift",
+      "+test=shift_power"
     ]
   },
   "spec": "doc/spec.rst",
