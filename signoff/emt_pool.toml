@@ -159,3 +159,7 @@ reason = "scan flops are swapped in and the top's 32 chains stitched by the layo
 [power]
 mode = "func"
 workload = "test=workload +ring_ns=5"
+# Each partition draws its own whole run's power through the pool's grid:
+# 53.47 mW (runs/signoff.csv, emt_part, the workload at TT). Without this
+# key the partitions were counted at 0 W in the pool's power and IR drop.
+macro_mw.emt_part = 53.47
