@@ -15,9 +15,14 @@ add_pdn_stripe -grid pool -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # macros cut the rails.
 add_pdn_stripe -grid pool -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid pool -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid pool -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-# Bumps sit at a 50 um pitch, so each rail gets a strap every 50 um on M8 and M9
-add_pdn_stripe -grid pool -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+# M7 every 5.4 um and M8 every 8 um: with M7 every 10.8 um and M8 every
+# 25 um, the drop beside the register files (2.64% VDD at sign-off) lay
+# mostly in the M6, M7 and M8 straps that carry the current sideways from
+# the M9 straps, about a third in each. M8 carries no signals, and M7 was
+# under 8% used by them.
+add_pdn_stripe -grid pool -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
+# Bumps sit at a 50 um pitch, so each rail gets an M9 strap every 50 um
+add_pdn_stripe -grid pool -layer M8 -width 1.6 -spacing 1.6 -pitch 8.0 -offset 5.0
 add_pdn_stripe -grid pool -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
 # The cut pitches keep pdngen's via arrays above M6 from breaking the
 # spacing of the upper vias, which the default arrays do.
