@@ -124,10 +124,26 @@ Shift IR drop
 
 ``signoff/emt_part-shift-ir.toml`` and ``signoff/emt_pool-shift-ir.toml``
 include the locked limits and repeat each level's configuration, with
-``[power] mode = "shift"`` and the workload ``test=shift``. The target runs
+``[power] mode = "shift"`` and the workload ``test=shift_power``: the bench
+puts the pool in test mode before the first clock edge, with ``scan_en``
+high, the ring clock held and random bits on every scan input, so that every
+chain shifts for 640 rounds, each scan flop toggles at 50%, and a
+partition's ``clk`` pin sees only its shift clock. The pool's variant counts
+each partition at 30.01 mW, the partition's own shift figure. The target runs
 ``signoff run ... --only power,ir`` for each into ``build/checks/shift-ir-LEVEL``.
 The two files must be kept in step with ``signoff/emt_part.toml`` and
 ``signoff/emt_pool.toml``.
+
+Sign-off's power and ir checks on both variants passed at 29df971 on the bench's ``shift_power``
+run: the partition (signoff 1.6d, its final layout) drew 30.01 mW and
+dropped 0.080% on VDD and 0.079% on VSS against its 0.6% share; the pool
+(layout of b7f9ddb, the partitions then counted at 0 W) drew 22.73 mW and
+dropped 0.83% on VDD and 0.82% on VSS against 1.8%. The bench's ``shift``
+run, the workload before, spends most of its time in functional traffic,
+so the partition's ``clk`` pin ran at 0.909 ns and sign-off's period check
+failed there; it also waited only five core cycles for two ``ring_clk``
+pulses, which fails with ``ring_clk`` at 5 ns, and now waits for them in
+ring periods.
 
 Bad inputs
 ----------
@@ -232,17 +248,3 @@ Open
   own logic is 56,007 cells after routing where 20,000 were expected.
 * Each level's one SPEF serves both corners in the flat run, whereas
   sign-off extracts minimum and maximum RC for each.
-* ``check-shift-ir`` fails at the partition on sign-off's period check.
-  Sign-off takes the partition's ``clk`` period from the bench's core clock,
-  0.909 ns, while in shift the partition's pin runs at the divided shift
-  clock, 7.272 ns, so no run of the pool's bench meets the 7.273 ns at which
-  shift is signed off there. This stands in ``signoff/pending`` as a tool
-  limitation. The pool's variant runs the bench's ``shift`` run with
-  ``ring_clk`` at 5 ns, and counts each partition at the power of its
-  functional run, so the drop inside a partition in shift is not measured.
-  At 37ef9dd the pool's variant stopped on sign-off's period check, since
-  the bench's default ``ring_clk`` of 1.25 ns is faster than the 5 ns that
-  shift signs off. With ``+ring_ns=5`` (cd3b5ae) the bench's ``shift`` run
-  fails on the final netlist (``ring clock pulses not given``), because it
-  waits a bounded time for the capture pulses that it asks of ``ring_clk``.
-  The static drop in shift is therefore not measured at either level.
