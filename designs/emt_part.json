@@ -71,8 +71,7 @@
       "+test=ring_reset",
       "+test=ring",
       "+test=backpressure",
-      "+test=shift",
-      "+test=shift_power"
+      "+test=shift"
     ]
   },
   "spec": "doc/spec.rst",

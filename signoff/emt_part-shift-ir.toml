@@ -59,4 +59,4 @@ reason = "scan flops are swapped in and stitched into 24 chains by the layout fl
 # scan_en high and random bits on every scan input, so each chain toggles at 50%
 [power]
 mode = "shift"
-workload = "test=shift_power"
+workload = "+test=shift_power"

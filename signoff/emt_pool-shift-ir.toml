@@ -158,7 +158,7 @@ reason = "scan flops are swapped in and the top's 32 chains stitched by the layo
 # scan_en high and random bits on every scan input, so each chain toggles at 50%
 [power]
 mode = "shift"
-workload = "test=shift_power +ring_ns=5"
+workload = "+test=shift_power +ring_ns=5"
 # Each partition draws its own power in shift through the pool's grid:
 # 30.01 mW, by signoff/emt_part-shift-ir.toml on the bench's shift_power run
 macro_mw.emt_part = 30.01
