@@ -6,6 +6,8 @@ LAYPNR ?= /usr/local/bin/laypnr
 POPPY ?= poppy
 EQCHECK ?= eqcheck
 FLOW_HOME ?= /opt/orfs/flow
+# Layout scripts read it from their environment
+export FLOW_HOME
 NUM_CORES ?= 8
 
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
