@@ -39,6 +39,9 @@ Target                      Reads                           Limit               
                                                             its reset has acted
 ``check-shift-ir``          signoff/\*-shift-ir.toml        3% per rail at 1.25 times the    sign-off's power or ir check
                                                             shift power (sign-off's split)
+``check-pool-ir``           the pool's database, its grid   1.8% per rail at the pool, with  a rail above 1.8%, or no
+                            script, the power of its        each partition's current spread  figure from the solver
+                            sign-off run                    over its supply pins
 ==========================  ==============================  ===============================  ==============================
 
 Flat timing
@@ -145,6 +148,27 @@ failed there; it also waited only five core cycles for two ``ring_clk``
 pulses, which fails with ``ring_clk`` at 5 ns, and now waits for them in
 ring periods.
 
+Pool IR drop
+~~~~~~~~~~~~
+
+Sign-off's ir check on the pool counts each partition at its own run's
+53.47 mW (``signoff/emt_pool.toml``) but puts that current at one point of
+the partition's M6 supply pins, at x 170.2 um, so that 76 mA runs out along
+0.288 um pin shapes: its worst drop on the routed pool with the grid of
+9291f54 was 1.97% on VDD, at ``u_part3`` (170.21, 389.45), with 8 mV across
+the first 4 um of pin shape, where a partition really draws its current
+over its whole area through its own grid (measured there at 0.25%).
+``signoff/pending`` lists this as a limitation of the tool. ``make
+check-pool-ir`` stands in: ``scripts/ir_trial.tcl`` takes the grid off the
+final pool, builds it again from ``flow/emt_pool/pdn.tcl`` and solves each
+net with the router's solver, each instance at the power of the pool's
+sign-off run (``build/signoff/emt_pool/power/instances.tsv``), each register
+file at 1.5 mW more and each partition at 53.47 mW spread over its supply
+pins. On that final pool it gave 1.19% on VDD and 1.43% on
+VSS, at the register files by the west edge; with the grid before (M7 every
+10.8 um, M8 every 25 um) it gives 2.71% and 2.62%, near sign-off's 2.64%
+and 2.58% on that grid.
+
 Bad inputs
 ----------
 
@@ -160,6 +184,8 @@ Target                      Case                                              Se
                             source latency)
 ``check-cells``             ``checks_cells_lost_macro.tcl`` (one SRAM         46 macros for 54
                             removed from the partition)
+``check-pool-ir``           ``checks_pool_ir_sparse_grid.tcl`` (the grid      VDD 2.71%, VSS 2.62% against 1.8%
+                            with M7 every 10.8 um and M8 every 25 um)
 ``check-scan-shift``        ``checks_scan_broken_chain.tcl`` (one scan flop   chain 2 of every partition keeps no
                             of the partition loses its scan input)            pattern, 8 misses
 ``check-four-state``        ``checks_four_state_no_reset.patch`` (the         ``resN_valid`` unknown from edge 18 on

@@ -35,9 +35,9 @@ $(error CHECK_STAGE is final or placed)
 endif
 
 HELP_TARGETS += check-flat-timing check-clock-tree check-cells check-scan-shift \
-  check-four-state check-shift-ir check-cases
+  check-four-state check-shift-ir check-pool-ir check-cases
 .PHONY: check-flat-timing check-clock-tree check-cells check-scan-shift \
-  check-four-state check-shift-ir check-cases
+  check-four-state check-shift-ir check-pool-ir check-cases
 
 # Libraries. The kit's ICGx1 passes no rising edge in the timer while its SE
 # or ENA is held at 1, because of a condition on its falling arc, so the
@@ -193,8 +193,37 @@ check-shift-ir:
 	done; \
 	test $$failed -eq 0
 
+# 7. Static IR drop of the pool with each partition's current spread over
+# its supply pins. Sign-off's ir check puts a partition's whole current at
+# one point of its M6 pins, and its worst drop lies there, inside the
+# partition's pin shapes (signoff/pending); this own solve stands in. It
+# takes the pool's grid off the final database, builds it again from
+# CHECK_POOL_IR_PDN and solves each net at the power of the pool's sign-off
+# run, with 1.5 mW for each register file and each partition's own 53.47 mW.
+CHECK_POOL_IR_PDN ?= flow/emt_pool/pdn.tcl
+CHECK_POOL_POWER ?= $(BUILD)/signoff/emt_pool/power/instances.tsv
+CHECK_POOL_MACRO_MW = fakeregfile_64x64 1.5 emt_part 53.47
+CHECK_POOL_IR_LIMIT = 1.8
+
+check-pool-ir: $(CHECK_POOL_ODB)
+	@mkdir -p $(CHECK_BUILD)/pool-ir
+	@test -f $(CHECK_POOL_POWER) || { echo "POOL-IR no power report $(CHECK_POOL_POWER) FAIL"; exit 1; }
+	@failed=0; \
+	for net in VDD VSS; do \
+	  log=$(CHECK_BUILD)/pool-ir/$$net.log; \
+	  TRIAL_ODB=$(CHECK_POOL_ODB) TRIAL_PDN=$(CHECK_POOL_IR_PDN) TRIAL_POWER=$(CHECK_POOL_POWER) \
+	    TRIAL_MACRO='$(CHECK_POOL_MACRO_MW)' TRIAL_NET=$$net TRIAL_OUT=$(CHECK_BUILD)/pool-ir/trial \
+	    $(LAYPNR) -exit -no_splash -threads 1 scripts/ir_trial.tcl > $$log 2>&1; \
+	  drop=$$(sed -n 's/^Percentage drop *: *\([0-9.]*\) %$$/\1/p' $$log); \
+	  if [ -z "$$drop" ]; then echo "POOL-IR $$net no result ($$log) FAIL"; failed=1; \
+	  elif awk "BEGIN{exit !($$drop <= $(CHECK_POOL_IR_LIMIT))}"; then echo "POOL-IR $$net $$drop% (at most $(CHECK_POOL_IR_LIMIT)%) PASS"; \
+	  else echo "POOL-IR $$net $$drop% (at most $(CHECK_POOL_IR_LIMIT)%) FAIL"; failed=1; fi; \
+	done; \
+	test $$failed -eq 0
+
 # Each check must fail on its bad input
 CHECK_CASES = \
+  check-pool-ir:CHECK_POOL_IR_PDN=tests/cases/checks_pool_ir_sparse_grid.tcl \
   check-flat-timing:CHECK_EXTRA_SDC=tests/cases/checks_flat_timing_uncertainty.sdc \
   check-clock-tree:CHECK_EXTRA_SDC=tests/cases/checks_clock_tree_latency.sdc \
   check-cells:CHECK_EDIT=tests/cases/checks_cells_lost_macro.tcl \

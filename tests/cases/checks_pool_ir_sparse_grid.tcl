@@ -1,0 +1,14 @@
+# Bad input for check-pool-ir: the pool's grid with M7 straps every 10.8 um
+# and M8 straps every 25 um, as before the drop beside the register files
+# was mended (2.64% at sign-off on the layout of b7f9ddb)
+set file [open flow/emt_pool/pdn.tcl]
+set text [read $file]
+close $file
+set sparse [string map {
+  "-layer M7 -width 0.544 -spacing 0.544 -pitch 5.4" "-layer M7 -width 0.544 -spacing 0.544 -pitch 10.8"
+  "-layer M8 -width 1.6 -spacing 1.6 -pitch 8.0" "-layer M8 -width 1.6 -spacing 1.6 -pitch 25.0"
+} $text]
+if {$sparse eq $text} {
+  error "case: the grid's M7 and M8 straps were not found"
+}
+eval $sparse
