@@ -2,8 +2,21 @@
 
 # Every mode at both corners, so that a repair for one mode is timed in the
 # others too. A mode is named after its constraints file.
-foreach lib [concat $::env(ECO_SLOW_LIBS) $::env(ECO_FAST_LIBS)] {
-  read_liberty $lib
+# ECO_CORNERS names the corners loaded: with both in one session a divided
+# or muxed clock can take the slow corner's latency at the fast one too, and
+# the port budgets, which follow the mean arrival of the registers' clocks
+# when the SDC is read, take one corner's figure for both. The repair then
+# mends hold misses that sign-off, one corner at a time, does not see. A
+# round with the slow corner alone repairs setup; one with the fast corner
+# alone repairs hold. Each reads only its corner's Liberty and parasitics.
+set corners "slow fast"
+if {[info exists ::env(ECO_CORNERS)] && $::env(ECO_CORNERS) ne ""} {
+  set corners $::env(ECO_CORNERS)
+}
+foreach corner $corners {
+  foreach lib [expr {$corner eq "slow" ? $::env(ECO_SLOW_LIBS) : $::env(ECO_FAST_LIBS)}] {
+    read_liberty $lib
+  }
 }
 read_db $::env(ECO_ODB)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -12,8 +25,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Sign-off's extraction, one file for each corner
-read_spef -name slow $::env(ECO_SPEF_SLOW)
-read_spef -name fast $::env(ECO_SPEF_FAST)
+foreach corner $corners {
+  read_spef -name $corner [expr {$corner eq "slow" ? $::env(ECO_SPEF_SLOW) : $::env(ECO_SPEF_FAST)}]
+}
 
 set ::clock_tree_built 1
 set modes {}
@@ -25,8 +39,9 @@ foreach sdc $::env(ECO_SDC) {
   set_propagated_clock [all_clocks]
 }
 foreach mode $modes {
-  define_scene ${mode}_slow -mode $mode -liberty $::env(ECO_SLOW_LIBS) -spef slow
-  define_scene ${mode}_fast -mode $mode -liberty $::env(ECO_FAST_LIBS) -spef fast
+  foreach corner $corners {
+    define_scene ${mode}_$corner -mode $mode -liberty [expr {$corner eq "slow" ? $::env(ECO_SLOW_LIBS) : $::env(ECO_FAST_LIBS)}] -spef $corner
+  }
 }
 
 # Parasitics of another layout leave most drivers partly annotated, and a
@@ -55,7 +70,13 @@ if {[info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10
-repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+if {$corners eq "slow"} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+} elseif {$corners eq "fast"} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+} else {
+  repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
 if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   source $::env(ECO_EDITS)
 }
