@@ -32,6 +32,9 @@ before 348338e         emt_part     sign-off, routed    +92.5    0        +1.8  
 a109467, ECO           emt_pool     sign-off, stopped   -10.1    -13.7    -0.1      76        0      n/a         pool_routed_a109467.rst
 f13359b, 2 ECOs        emt_pool     whole, unfinished   +3.7     0        +5.0      n/a       0      n/a         pool_routed_a109467.rst
 b7f9ddb, 2 ECOs        emt_pool     key checks          -54.3    -6,172   +7.3      91        0      n/a         pool_routed_a109467.rst
+a630705 (b7f9ddb)      emt_pool     whole sign-off      -54.3    -6,172   +7.3      91        0      n/a         pool_signoff_a630705.rst
+9291f54                emt_pool     GDS, sign-off       -25.3    -46.8    -55.4     51        0      n/a         pool_routed_9291f54.rst
+9291f54, ECO 1a098e0   emt_pool     sign-off timing     -25.1    -38.2    +5.4      51        0      n/a         pool_routed_9291f54.rst
 =====================  ===========  ==================  =======  =======  =======  ========  =====  ==========  ========================
 
 The pool's rows give sign-off's functional setup at SS and its worst hold
