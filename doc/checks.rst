@@ -264,13 +264,29 @@ each as stitched, and all 734 output changes came at their group's shift
 edges or at the two capture pulses. The four-state run passed with three
 ring responses and no unknown control output.
 
+Figures on the pool of 9291f54 after its first ECO round (1a098e0), with the
+partition as above, from ``make check-cells check-clock-tree
+check-flat-timing`` at 92fbc61:
+
+* Flat timing, in ps: func and capture slow setup -27.1 (TNS -116.6), hold
+  -30.9; fast setup +210.8, hold -29.9; shift slow setup +325.8, hold -118.5;
+  shift fast setup +346.3, hold -74.0. Sign-off read setup -25.1 and hold
+  met on the same layout; the hold misses are of the kinds named above.
+* Clock tree, slow corner: ``clk`` 813.9 ps insertion and 257.0 ps skew in
+  func and capture (limit 600 and 100), 813.9 and 94.6 in shift;
+  ``ring_clk`` 319.5 and 6.4; ``shift_clk0`` 1,655.0 and 195.4,
+  ``shift_clk1`` to ``shift_clk3`` 1,444.8 to 1,497.6 and 104.4 to 117.9
+  (limit 700 and 100). Every limit of ``clk`` and the shift clocks is missed.
+* Cells: partition 22,147 cells, SLVT 0.3%, hold area 2.44%; top 53,147
+  cells, SLVT 16.9%, hold area 5.25%; pool 230,323 cells and 54 macros.
+
 Open
 ----
 
-* Flat timing misses setup by 3 ps and hold in ``func`` (fast) and ``shift``,
-  as above, and the clock tree misses every insertion limit and the skew
-  limit of ``clk`` and the shift clocks.
-* The pool holds 233,063 cells against the plan's 176,000, because the top's
-  own logic is 56,007 cells after routing where 20,000 were expected.
+* Flat timing misses setup (by 27.1 ps on the layout of 9291f54) and hold in
+  every mode, as above, and the clock tree misses every insertion limit and
+  the skew limit of ``clk`` and the shift clocks.
+* The pool holds 230,323 cells against the plan's 176,000, because the top's
+  own logic is 53,147 cells after routing where 20,000 were expected.
 * Each level's one SPEF serves both corners in the flat run, whereas
   sign-off extracts minimum and maximum RC for each.
