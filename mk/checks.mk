@@ -211,9 +211,9 @@ check-pool-ir: $(CHECK_POOL_ODB)
 	@failed=0; \
 	for net in VDD VSS; do \
 	  log=$(CHECK_BUILD)/pool-ir/$$net.log; \
-	  TRIAL_ODB=$(CHECK_POOL_ODB) TRIAL_PDN=$(CHECK_POOL_IR_PDN) TRIAL_POWER=$(CHECK_POOL_POWER) \
-	    TRIAL_MACRO='$(CHECK_POOL_MACRO_MW)' TRIAL_NET=$$net TRIAL_OUT=$(CHECK_BUILD)/pool-ir/trial \
-	    $(LAYPNR) -exit -no_splash -threads 1 scripts/ir_trial.tcl > $$log 2>&1; \
+	  $(call run-layout-script,scripts/ir_trial.tcl,$$log,TRIAL_ODB=$(CHECK_POOL_ODB) TRIAL_PDN=$(CHECK_POOL_IR_PDN) \
+	    TRIAL_POWER=$(CHECK_POOL_POWER) TRIAL_MACRO='$(CHECK_POOL_MACRO_MW)' TRIAL_NET=$$net \
+	    TRIAL_OUT=$(CHECK_BUILD)/pool-ir/trial) > /dev/null; \
 	  drop=$$(sed -n 's/^Percentage drop *: *\([0-9.]*\) %$$/\1/p' $$log); \
 	  if [ -z "$$drop" ]; then echo "POOL-IR $$net no result ($$log) FAIL"; failed=1; \
 	  elif awk "BEGIN{exit !($$drop <= $(CHECK_POOL_IR_LIMIT))}"; then echo "POOL-IR $$net $$drop% (at most $(CHECK_POOL_IR_LIMIT)%) PASS"; \
