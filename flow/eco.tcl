@@ -77,8 +77,12 @@ if {$corners eq "slow"} {
 } else {
   repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
-if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
-  source $::env(ECO_EDITS)
+# Edits in files of their own; one may add nets to ::eco_nets to be routed again
+set ::eco_nets {}
+if {[info exists ::env(ECO_EDITS)]} {
+  foreach edits $::env(ECO_EDITS) {
+    source $edits
+  }
 }
 # Only new and resized cells may move
 set locked {}
@@ -117,6 +121,14 @@ foreach inst [$block getInsts] {
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+  }
+}
+foreach net $::eco_nets {
+  if {![dict exists $touched [$net getName]]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set touched [$net getName] $net
   }
 }
 puts "eco: [dict size $touched] nets to route again"
