@@ -1,5 +1,5 @@
-Pool routed with the grid of 9291f54, and its ECO round (1a098e0)
-==================================================================
+Pool routed with the grid of 9291f54, and its ECO rounds (1a098e0, 20d06f5)
+============================================================================
 
 The layout
 ----------
@@ -84,6 +84,35 @@ sequencer's register stands on a branch padded by 24 delay steps to the
 top's registers, while the gate's clock comes straight from ``clk``, so the
 path has about 330 ps; the repair could not shorten it. The others are
 wire-bound paths to the far partition and to the register files.
+
+The second round (20d06f5)
+--------------------------
+
+``make eco-pool`` again, on sign-off's run of the first round's layout
+(``build/signoff/pool-v10b``), with ``flow/emt_pool/eco_sequencer.tcl``:
+the sequencer register's other paths had +258 ps of setup or more and its
+chain link +67 ps (fast) and +124 ps (slow) of hold, so two of its 24 delay
+steps (about 26 ps each at the slow corner) were taken off. No endpoint was
+short of hold, the setup repair changed nothing, and one net was routed
+again. Sign-off (``--only slack,electrical,routing`` into
+``build/signoff/pool-v10c``):
+
+=============  ==================  ==================
+Mode, corner   setup               hold
+=============  ==================  ==================
+func SS        -7.9 ps, 8 ends     +19.6 ps
+func FF        +201.8 ps           +5.6 ps
+shift SS       +339.7 ps           +5.4 ps
+shift FF       +352.8 ps           +6.4 ps
+=============  ==================  ==================
+
+Capture gives the figures of func. The gate's enable now has +25.1 ps. The
+eight misses, 16.7 ps in all: ``u_cfg_master.cfg_wdata_q[22]`` to
+``u_part7/cfg_wdata[22]`` (-7.9 ps), the far partition's configuration
+input, and ``lkp0_key`` bits 24, 14, 35, 61, 2, 6 and 63 to
+``u_port0.u_key_low.u_macro/wdata_in`` (-2.6 to -0.1 ps), port paths that
+carry the hold buffers which the register file's hold time needs. Electrical
+passed (19 of 19).
 
 IR drop
 -------

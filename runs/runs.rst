@@ -35,6 +35,7 @@ b7f9ddb, 2 ECOs        emt_pool     key checks          -54.3    -6,172   +7.3  
 a630705 (b7f9ddb)      emt_pool     whole sign-off      -54.3    -6,172   +7.3      91        0      n/a         pool_signoff_a630705.rst
 9291f54                emt_pool     GDS, sign-off       -25.3    -46.8    -55.4     51        0      n/a         pool_routed_9291f54.rst
 9291f54, ECO 1a098e0   emt_pool     sign-off timing     -25.1    -38.2    +5.4      51        0      n/a         pool_routed_9291f54.rst
+9291f54, ECO 20d06f5   emt_pool     sign-off timing     -7.9     -16.7    +5.4      51        0      n/a         pool_routed_9291f54.rst
 =====================  ===========  ==================  =======  =======  =======  ========  =====  ==========  ========================
 
 The pool's rows give sign-off's functional setup at SS and its worst hold
