@@ -2,7 +2,7 @@ name,figure,value
 emt_part,bench_cycles,8151
 emt_part,bench_latency_cycles,24
 emt_part,bench_lookups_per_kcycle,2000
-emt_part,bench_shift_end_ns,2764
+emt_part,bench_shift_end_ns,2767
 emt_part,bench_shift_start_ns,1541
 emt_part,cell_area_um2,3537.2
 emt_part,core_area_um2,22212.9
