@@ -127,7 +127,9 @@ Shift IR drop
 
 ``signoff/emt_part-shift-ir.toml`` and ``signoff/emt_pool-shift-ir.toml``
 include the locked limits and repeat each level's configuration, with
-``[power] mode = "shift"`` and the workload ``test=shift_power``: the bench
+``[power] mode = "shift"`` and the workload ``+test=shift_power``, given as
+plusargs since sign-off's design check allows the bench at most twelve runs
+of its own: the bench
 puts the pool in test mode before the first clock edge, with ``scan_en``
 high, the ring clock held and random bits on every scan input, so that every
 chain shifts for 640 rounds, each scan flop toggles at 50%, and a
@@ -137,8 +139,8 @@ each partition at 30.01 mW, the partition's own shift figure. The target runs
 The two files must be kept in step with ``signoff/emt_part.toml`` and
 ``signoff/emt_pool.toml``.
 
-Sign-off's power and ir checks on both variants passed at 29df971 on the bench's ``shift_power``
-run: the partition (signoff 1.6d, its final layout) drew 30.01 mW and
+Sign-off's power and ir checks on both variants passed at 29df971 on the
+bench's ``shift_power`` run: the partition (signoff 1.6d, its final layout) drew 30.01 mW and
 dropped 0.080% on VDD and 0.079% on VSS against its 0.6% share; the pool
 (layout of b7f9ddb, the partitions then counted at 0 W) drew 22.73 mW and
 dropped 0.83% on VDD and 0.82% on VSS against 1.8%. The bench's ``shift``
@@ -146,7 +148,8 @@ run, the workload before, spends most of its time in functional traffic,
 so the partition's ``clk`` pin ran at 0.909 ns and sign-off's period check
 failed there; it also waited only five core cycles for two ``ring_clk``
 pulses, which fails with ``ring_clk`` at 5 ns, and now waits for them in
-ring periods.
+ring periods. With the workload given as plusargs, the partition's variant
+passed power and ir again at 8ca3f17.
 
 Pool IR drop
 ~~~~~~~~~~~~
