@@ -149,7 +149,11 @@ so the partition's ``clk`` pin ran at 0.909 ns and sign-off's period check
 failed there; it also waited only five core cycles for two ``ring_clk``
 pulses, which fails with ``ring_clk`` at 5 ns, and now waits for them in
 ring periods. With the workload given as plusargs, the partition's variant
-passed power and ir again at 8ca3f17.
+passed power and ir again at 8ca3f17, and the pool's, on the layout of
+9291f54 after its two ECO rounds and with each partition at 30.01 mW, drew
+262.9 mW and dropped 1.11% on VDD and 0.86% on VSS (at ``u_part3`` and
+``u_part5``, where sign-off puts a partition's current) against 1.8%, at
+adccdf4.
 
 Pool IR drop
 ~~~~~~~~~~~~
