@@ -25,3 +25,8 @@ uncertainty_ns = [0.008, 0.027]
 
 [power]
 macro_mw.fakeram_256x128 = 4.0
+
+# Outline of the frozen design at the specification's 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 22600

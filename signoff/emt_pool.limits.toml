@@ -70,3 +70,8 @@ min = 1800
 [[goal]]
 figure = "bench_latency_cycles"
 max = 24
+
+# Outline of the frozen design: the strip and the column of eight partitions
+[[goal]]
+figure = "die_area_um2"
+max = 258200
