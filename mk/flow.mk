@@ -277,7 +277,7 @@ $(PART_FINAL)/emt_part.gds: $(PART_RESULTS)/6_final.gds
 
 # Pool clock tree, routing and final views, as for the partition. The
 # partition's GDS is merged into the pool's.
-POOL_TREE_FILES = flow/emt_pool/route.mk flow/emt_pool/trunks.tcl flow/emt_pool/clock_roots.tcl flow/clock_taps.tcl flow/post_cts.tcl
+POOL_TREE_FILES = flow/emt_pool/route.mk flow/emt_pool/trunks.tcl flow/emt_pool/balance.tcl flow/emt_pool/clock_roots.tcl flow/clock_taps.tcl flow/post_cts.tcl
 POOL_LAYOUT_ENV = PART_ABSTRACT=$(abspath $(PART_ABSTRACT)) ADDITIONAL_GDS=$(abspath $(PART_FINAL)/emt_part.gds)
 
 cts-pool: $(POOL_RESULTS)/4_cts.odb

@@ -130,15 +130,55 @@ proc scan_remove_dead {net} {
 # Cut each group into chains of nearly equal length and connect. SDFH has
 # only QN, so every flop inverts the shifted data and the tester must allow
 # for that.
+# Registers on the unpadded clock roots, such as the capture sequencers,
+# end the chain of their group whose last flop lies nearest. A chain link
+# out of them into a register clocked hundreds of ps later would miss hold
+# in shift.
+proc scan_is_tail {inst} {
+  if {![info exists ::env(SCAN_CHAIN_TAIL)]} {
+    return 0
+  }
+  foreach pattern $::env(SCAN_CHAIN_TAIL) {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set chains {}
 foreach group $groups count $group_chains {
-  set base [expr {[llength $group] / $count}]
-  set extra [expr {[llength $group] % $count}]
+  set tail {}
+  set rest {}
+  foreach inst $group {
+    if {[scan_is_tail $inst]} {
+      lappend tail $inst
+    } else {
+      lappend rest $inst
+    }
+  }
+  set base [expr {[llength $rest] / $count}]
+  set extra [expr {[llength $rest] % $count}]
   set start 0
+  set group_first [llength $chains]
   for {set index 0} {$index < $count} {incr index} {
     set length [expr {$base + ($index < $extra ? 1 : 0)}]
-    lappend chains [lrange $group $start [expr {$start + $length - 1}]]
+    lappend chains [lrange $rest $start [expr {$start + $length - 1}]]
     incr start $length
+  }
+  foreach inst $tail {
+    lassign [$inst getLocation] x y
+    set nearest ""
+    for {set index $group_first} {$index < [llength $chains]} {incr index} {
+      lassign [[lindex $chains $index end] getLocation] cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+        set nearest [list $index $distance]
+      }
+    }
+    set index [lindex $nearest 0]
+    lset chains $index [concat [lindex $chains $index] [list $inst]]
+    puts "scan: [$inst getName] ends chain $index, [ord::dbu_to_microns [lindex $nearest 1]] um from the flop before it"
   }
 }
 set report [open $::env(REPORTS_DIR)/scan_chains.tsv w]

@@ -60,28 +60,47 @@ set port_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
 split_registers $block $group_net top_clock_root
 split_registers $block $port_net controller_clock_root
 
-# The clock cells of the controller go to the column's mid-height, next to
-# the partitions, so that the longest trunk is half the column. The placer
-# put each group mux near its partitions, at the end of an unbuffered wire
-# from the gate. The next legalization finds them rows.
-set pin_ys {}
-set pin_x 0
-foreach entry $::trunk_pins {
-  if {![string match $::env(TRUNK_PINS) [lindex $entry 0]]} {
-    continue
-  }
-  regexp {^(.*)/([^/]+)$} [lindex $entry 0] -> inst_name pin_name
-  set box [[[$block findInst $inst_name] findITerm $pin_name] getBBox]
-  lappend pin_ys [$box yMin]
-  set pin_x [$box xMin]
-}
-set x [expr {$pin_x - [ord::microns_to_dbu $::env(CLOCK_CELLS_OFFSET)]}]
-set y [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2}]
+# The controller's clock cells, the divider and its root go beside the clk
+# pin, so that the shift clocks and the group sources start without a run of
+# bare wire. The trunks to the partitions start there.
+set clock_box [[$block findBTerm $::env(CLOCK_PORT)] getBBox]
+set x [expr {[$clock_box xMax] + [ord::microns_to_dbu $::env(CLOCK_CELLS_OFFSET)]}]
+set y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {$name in {top_clock_root controller_clock_root} || [is_clock_cell $name]} {
+  set divider [lsearch -exact [lmap pattern $::env(DIVIDER_CELLS) { string match $pattern $name }] 1]
+  if {$name in {top_clock_root controller_clock_root} || [is_clock_cell $name] || $divider >= 0} {
     $inst setLocation $x $y
-    puts "clock roots: $name moved to the column's mid-height"
+    puts "clock roots: $name moved beside $::env(CLOCK_PORT)"
+  }
+}
+
+# The divider's outputs are clock paths into the muxes. The cells between
+# each phase flop and its mux go beside the pin too, and the flop takes a
+# stronger size: left as placed, shift_clk0 took 300 ps to reach its mux.
+foreach pin [get_pins $::env(DIVIDER_MUX_PINS)] {
+  set net [pin_net $block [get_full_name $pin]]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "clock roots: no driver on [$net getName]"
+    }
+    set master [[$driver getMaster] getName]
+    $driver setLocation $x $y
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[regexp {^DFF} $master]} {
+      replace_cell [get_cells [$driver getName]] $::env(DIVIDER_FLOP_CELL)
+      puts "clock roots: [$driver getName] drives [get_full_name $pin] as $::env(DIVIDER_FLOP_CELL)"
+      set net NULL
+    } else {
+      error "clock roots: [$driver getName] ($master) between the divider and [get_full_name $pin]"
+    }
   }
 }
 
@@ -101,15 +120,19 @@ foreach inst [$block getInsts] {
 }
 
 # The gate drives the muxes, the top's root and two trunks, too much for
-# its smallest size.
+# its smallest size. The muxes and the gate take the fastest threshold,
+# since every clock of the pool passes them.
 replace_cell [get_cells [regsub {/[^/]+$} $::env(GROUP_SOURCE) {}]] $::env(GROUP_SOURCE_CELL)
+foreach cell [get_cells $::env(CLOCK_MUX_CELLS)] {
+  replace_cell $cell $::env(CLOCK_MUX_CELL)
+}
 
 # The ring gate's smallest size took 200 ps to drive its tree's root.
 replace_cell [get_cells $::env(RING_GATE)] $::env(GROUP_SOURCE_CELL)
 
 # The tree builder gets only the nets that drive registers and no clock
-# cell. The gate's input net with its two sequencer flops stays as it is,
-# and the group nets are left to the trunk step.
+# cell. The gate's input net with its sequencer flops stays as it is, and
+# the group nets are left to the trunk step.
 # The ring mux's output, with the ring gate and its sequencer, is kept the
 # same way: a tree there put 170 ps ahead of the gate.
 set ring_net [pin_net $block $::env(RING_SOURCE)]

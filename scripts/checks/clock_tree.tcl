@@ -43,6 +43,7 @@ foreach clock [all_clocks] {
   dict set edge_time "[get_name $clock] v" [sta::time_sta_ui $fall_time]
 }
 set arrivals {}
+set source_arrivals {}
 set seen {}
 set dividers {}
 foreach pin $sinks {
@@ -67,6 +68,18 @@ foreach pin $sinks {
     continue
   }
 
+  # The clock controller's own registers (the divider's state, the mux
+  # selects and the capture sequencers) sit on unpadded roots at the clock
+  # pins. They count against the insertion limit but not the skew, since
+  # they exchange data only among themselves, with the gates' enables and
+  # with the ends of scan chains.
+  set source_register 0
+  foreach pattern $::env(CHECK_SOURCE_REGISTERS) {
+    if {[string match $pattern [get_full_name $instance]]} {
+      set source_register 1
+    }
+  }
+
   set transition r
   if {[regexp {^(DFFL|SDFL)} $cell]} {
     set transition f
@@ -85,7 +98,11 @@ foreach pin $sinks {
       error "unparsed arrival at $name: $text"
     }
     set insertion [expr {$late - [dict get $edge_time "$clock $edge"]}]
-    if {![dict exists $arrivals $clock $name] || [dict get $arrivals $clock $name] < $insertion} {
+    if {$source_register} {
+      if {![dict exists $source_arrivals $clock $name] || [dict get $source_arrivals $clock $name] < $insertion} {
+        dict set source_arrivals $clock $name $insertion
+      }
+    } elseif {![dict exists $arrivals $clock $name] || [dict get $arrivals $clock $name] < $insertion} {
       dict set arrivals $clock $name $insertion
     }
     set found 1
@@ -98,6 +115,14 @@ foreach pin $sinks {
 }
 
 puts "clock-generating flops left out: [llength $dividers] ([lrange $dividers 0 7])"
+set source_count 0
+dict for {clock pins} $source_arrivals {
+  incr source_count [dict size $pins]
+}
+puts "clock controller registers out of the skew: $source_count"
+if {$source_count == 0} {
+  error "clock tree: no register matches CHECK_SOURCE_REGISTERS"
+}
 
 # Limits: 600 ps from clk, 700 ps for the shift clocks through the divider,
 # and 100 ps of skew on every clock. ring_clk has no insertion limit of its
@@ -106,11 +131,17 @@ set mode $::env(CHECK_MODE)
 set failed 0
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  if {![dict exists $arrivals $name]} {
+  if {![dict exists $arrivals $name] && ![dict exists $source_arrivals $name]} {
     puts "TREE $mode $name sinks 0"
     continue
   }
+  if {![dict exists $arrivals $name]} {
+    dict set arrivals $name {}
+  }
   set ranked [lsort -real -stride 2 -index 1 [dict get $arrivals $name]]
+  if {[llength $ranked] == 0} {
+    set ranked [list none 0.0]
+  }
   lassign [lrange $ranked 0 1] earliest_pin earliest
   lassign [lrange $ranked end-1 end] latest_pin latest
   set macro_count 0
@@ -120,6 +151,16 @@ foreach clock [all_clocks] {
     }
   }
   set skew [expr {$latest - $earliest}]
+  set source_latest 0.0
+  set source_pin none
+  if {[dict exists $source_arrivals $name]} {
+    foreach {pin value} [dict get $source_arrivals $name] {
+      if {$value > $source_latest} {
+        set source_latest $value
+        set source_pin $pin
+      }
+    }
+  }
   if {[string match "shift_clk*" $name]} {
     set limit 700
   } elseif {$name eq "clk"} {
@@ -128,12 +169,13 @@ foreach clock [all_clocks] {
     set limit none
   }
   set verdict pass
-  if {($limit ne "none" && $latest > $limit) || $skew > 100} {
+  if {($limit ne "none" && ($latest > $limit || $source_latest > $limit)) || $skew > 100} {
     set verdict FAIL
     set failed 1
   }
-  puts [format "TREE %s %s sinks %d macro_pins %d insertion %.1f limit %s skew %.1f earliest %.1f %s latest %s earliest %s" \
-    $mode $name [expr {[llength $ranked] / 2}] $macro_count $latest $limit $skew $earliest $verdict $latest_pin $earliest_pin]
+  puts [format "TREE %s %s sinks %d macro_pins %d insertion %.1f limit %s skew %.1f earliest %.1f %s latest %s earliest %s controller %.1f at %s" \
+    $mode $name [expr {[llength $ranked] / 2}] $macro_count $latest $limit $skew $earliest $verdict $latest_pin $earliest_pin \
+    $source_latest $source_pin]
 }
 if {$failed} {
   error "clock tree: limits missed in $mode"
