@@ -19,8 +19,14 @@ CHECK_PART_ODB = $(CHECK_FLOW)/emt_part/final/emt_part.odb
 CHECK_POOL_ODB = $(CHECK_FLOW)/emt_pool/final/emt_pool.odb
 CHECK_PART_NETLIST = $(CHECK_FLOW)/emt_part/final/emt_part.v
 CHECK_POOL_NETLIST = $(CHECK_FLOW)/emt_pool/final/emt_pool.v
-CHECK_PART_SPEF = $(CHECK_FLOW)/emt_part/final/emt_part_slow.spef
-CHECK_POOL_SPEF = $(CHECK_FLOW)/emt_pool/final/emt_pool_slow.spef
+# Sign-off's own extraction of each corner, from its runs of the final layouts
+CHECK_SIGNOFF ?= $(BUILD)/signoff
+CHECK_PART_PARASITICS ?= $(CHECK_SIGNOFF)/emt_part/parasitics
+CHECK_POOL_PARASITICS ?= $(CHECK_SIGNOFF)/emt_pool/parasitics
+CHECK_PART_SPEF = $(CHECK_PART_PARASITICS)/SS.spef
+CHECK_POOL_SPEF = $(CHECK_POOL_PARASITICS)/SS.spef
+CHECK_PART_SPEF_FAST = $(CHECK_PART_PARASITICS)/FF.spef
+CHECK_POOL_SPEF_FAST = $(CHECK_POOL_PARASITICS)/FF.spef
 CHECK_TREE_BUILT = 1
 else ifeq ($(CHECK_STAGE),placed)
 CHECK_PART_ODB = $(CHECK_PART_BASE)/3_place.odb
@@ -29,6 +35,8 @@ CHECK_PART_NETLIST = $(CHECK_WORK)/views/emt_part.v
 CHECK_POOL_NETLIST = $(CHECK_WORK)/views/emt_pool.v
 CHECK_PART_SPEF = $(CHECK_WORK)/views/emt_part.spef
 CHECK_POOL_SPEF = $(CHECK_WORK)/views/emt_pool.spef
+CHECK_PART_SPEF_FAST = $(CHECK_PART_SPEF)
+CHECK_POOL_SPEF_FAST = $(CHECK_POOL_SPEF)
 CHECK_TREE_BUILT = 0
 else
 $(error CHECK_STAGE is final or placed)
@@ -71,6 +79,7 @@ $(CHECK_WORK)/views/emt_pool.v $(CHECK_WORK)/views/emt_pool.spef &: $(CHECK_WORK
 	  CHECK_SPEF=$(CHECK_WORK)/views/emt_pool.spef)
 
 CHECK_FLAT_INPUTS = $(CHECK_PART_NETLIST) $(CHECK_POOL_NETLIST) $(CHECK_PART_SPEF) $(CHECK_POOL_SPEF) \
+  $(CHECK_PART_SPEF_FAST) $(CHECK_POOL_SPEF_FAST) \
   $(CHECK_SLOW_LIBS) $(CHECK_FAST_LIBS)
 CHECK_FLAT_ENV = CHECK_PART_NETLIST=$(CHECK_PART_NETLIST) CHECK_POOL_NETLIST=$(CHECK_POOL_NETLIST) \
   CHECK_PART_SPEF=$(CHECK_PART_SPEF) CHECK_POOL_SPEF=$(CHECK_POOL_SPEF) \
@@ -92,11 +101,12 @@ check-flat-timing: $(CHECK_FLAT_INPUTS)
 	@failed=0; \
 	for mode in $(CHECK_MODES); do \
 	  for corner in slow fast; do \
-	    if [ $$corner = slow ]; then libs='$(CHECK_SLOW_LIBS)'; else libs='$(CHECK_FAST_LIBS)'; fi; \
+	    if [ $$corner = slow ]; then libs='$(CHECK_SLOW_LIBS)'; part_spef=$(CHECK_PART_SPEF); pool_spef=$(CHECK_POOL_SPEF); \
+	    else libs='$(CHECK_FAST_LIBS)'; part_spef=$(CHECK_PART_SPEF_FAST); pool_spef=$(CHECK_POOL_SPEF_FAST); fi; \
 	    log=$(CHECK_WORK)/flat_$${mode}_$$corner.log; \
 	    $(call run-layout-script,scripts/checks/flat_timing.tcl,$$log,\
-	      $(CHECK_FLAT_ENV) CHECK_LIBS="$$libs" CHECK_SDC=constraints/emt_pool/$$mode.sdc \
-	      CHECK_MODE=$$mode CHECK_CORNER=$$corner) > /dev/null || failed=1; \
+	      $(CHECK_FLAT_ENV) CHECK_PART_SPEF=$$part_spef CHECK_POOL_SPEF=$$pool_spef CHECK_LIBS="$$libs" \
+	      CHECK_SDC=constraints/emt_pool/$$mode.sdc CHECK_MODE=$$mode CHECK_CORNER=$$corner) > /dev/null || failed=1; \
 	    grep -q "^FLAT $$mode $$corner " $$log || { echo "no result in $$log"; failed=1; }; \
 	  done; \
 	done; \
@@ -250,3 +260,17 @@ check-cases:
 	  fi; \
 	done; \
 	test $$failed -eq 0
+
+# Trunk wire figures of the specification: extraction of each wire option on
+# the kit's rules, the repeated-wire formula, and buffer chains in the timer
+TRUNK_RC_WORK := $(BUILD)/trunk_rc
+trunk-rc:
+	@mkdir -p $(TRUNK_RC_WORK)
+	cd $(TRUNK_RC_WORK) && export TRUNK_RC_WORK=$(abspath $(TRUNK_RC_WORK)) FLOW_HOME=$(FLOW_HOME) && \
+	  python3 $(abspath scripts/trunk_rc/wire_rc.py) > wire_rc.txt && \
+	  python3 $(abspath scripts/trunk_rc/repeater_formula.py) M7_1w1s_rcx M7_1w2s_rcx M6_1w2s_rcx M7_setrc > formula.txt && \
+	  python3 $(abspath scripts/trunk_rc/chain_sta.py) > chains.txt && \
+	  python3 $(abspath scripts/trunk_rc/chain_sta.py) --wires M7_1w1s_rcx M7_1w2s_rcx M6_1w2s_rcx \
+	    --spacings 80 90 100 110 120 130 140 150 --via-ohm 83.4 > chains_via.txt
+	@echo "trunk-rc: results in $(TRUNK_RC_WORK)"
+HELP_TARGETS += trunk-rc

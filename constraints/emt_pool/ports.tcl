@@ -11,8 +11,17 @@ set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# Reference register of each interface's budget. A flat timing run of both
+# levels defines its own, so that the budgets count from the pool's own
+# registers as they do with the partitions as blocks.
+if {[info procs port_reference] eq ""} {
+  proc port_reference {clock} {
+    at_mean_arrival $clock
+  }
+}
+
 # Lookup and result ports
-set outside [at_mean_arrival $lookup_clock]
+set outside [port_reference $lookup_clock]
 set lookup_inputs [get_ports -filter "direction == input" {lkp0_* lkp1_*}]
 set lookup_outputs [get_ports -filter "direction == output" {lkp0_* lkp1_* res0_* res1_*}]
 set_input_delay {*}$outside -max 410 $lookup_inputs
@@ -21,7 +30,7 @@ set_output_delay {*}$outside -max 410 $lookup_outputs
 set_output_delay {*}$outside -min 0 $lookup_outputs
 
 # Register ring
-set outside [at_mean_arrival $ring_port_clock]
+set outside [port_reference $ring_port_clock]
 set_input_delay {*}$outside -max 2500 [get_ports ring_in_*]
 set_input_delay {*}$outside -min 0 [get_ports ring_in_*]
 set_output_delay {*}$outside -max 2500 [get_ports ring_out_*]
@@ -29,7 +38,7 @@ set_output_delay {*}$outside -min 0 [get_ports ring_out_*]
 
 # Scan data by stagger group, partition P on bits 24P to 24P+23
 for {set group 0} {$group < 4} {incr group} {
-  set outside [at_mean_arrival [lindex $scan_clocks $group]]
+  set outside [port_reference [lindex $scan_clocks $group]]
   set inputs {}
   set outputs {}
   for {set bit [expr {48 * $group}]} {$bit < 48 * $group + 48} {incr bit} {
