@@ -117,7 +117,9 @@ runs about 465 um, from the middle of the strip to the far pins of
 buffered wire at the slow corner, which leaves the stage about 0.3 ns of slack
 after the flops, the uncertainty and OCV. We chose one flop per crossing
 rather than two because the response credit loop grows by two cycles with
-each extra flop pair (see `Flow control`_).
+each extra flop pair (see `Flow control`_). The configuration bus is the one
+exception, with a second register on its way out, as described under
+`Table writes and commands`_.
 
 ========================================================  ======
 Step                                                      Cycles
@@ -266,6 +268,22 @@ written as one row with fresh check bits, so no lookup can return the action
 of another key. A bank serves a table access before any queued lookup. The
 outcomes when a lookup meets a write, and the fence that software uses to move
 a key, are given in doc/interface.rst.
+
+The configuration bus leaves the master (``u_cfg_master``) from registers and
+passes one more register set in the strip (``cfg_stage_*_q`` in ``emt_pool``)
+before it reaches the partitions' capture registers. The placer puts the
+master about a third of the way up the strip, and without the stage its
+wires to ``u_part7`` ran up to about 600 um and missed setup by 7.9 ps
+(``runs/pool_routed_9291f54.rst``). The bus has no latency requirement, and
+an access now takes one cycle more on its way out. Completion and read data
+come back through the master's own register for each partition
+(``part_rvalid_q``, ``part_rdata_q``), which the placer puts part of the way
+along, so the return already has its second register. The master starts an
+access only after the previous one has completed and counts no cycles while
+it waits, so the extra cycle changes no handshake.
+
+One stage serves all eight partitions, because a stage for each would not
+fit the top's scan chains (see `Scan`_).
 
 The top's command sequencer runs BIST and table clear. Both close the lookup
 ports, wait for both in-flight stores to drain, start the partitions' engines
@@ -638,9 +656,11 @@ Total                    7,434
 =======================  =====  ==================================================
 
 A partition's 24 chains would hold only 7,200, which is why the top gets 32.
-If closure adds pipeline stages or the verify queue grows, the top can reach
-about 9,500 flops, which 32 chains still hold. The chain check in CI reads
-the real counts.
+The ring domain's flops take the last chain on their own, so the core's
+flops must fit the other 31, or 9,300. The layout of 9291f54 stitched 9,178
+core flops. A configuration bus stage for each partition (8 x 50 flops)
+would not fit, and the one shared stage (50) leaves 72. The chain check in
+CI reads the real counts.
 
 Reset
 -----

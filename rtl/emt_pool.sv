@@ -150,6 +150,28 @@ module emt_pool
     .rf_bist_rdata   (rf_bist_rdata)
   );
 
+  // Configuration bus stage. From the master the bus runs the length of the
+  // column, more than a cycle of wire to the far partitions, so one register
+  // set in the strip drives all eight. One set rather than one per partition
+  // keeps the top's core flops within its 31 chains of 300.
+  logic                  cfg_stage_valid_q;
+  logic                  cfg_stage_write_q;
+  logic [CFG_ADDR_W-1:0] cfg_stage_addr_q;
+  logic [CFG_DATA_W-1:0] cfg_stage_wdata_q;
+
+  always_ff @(posedge group_clk[0]) begin
+    if (!core_rst_n)
+      cfg_stage_valid_q <= 1'b0;
+    else
+      cfg_stage_valid_q <= cfg_valid;
+  end
+
+  always_ff @(posedge group_clk[0]) begin
+    cfg_stage_write_q <= cfg_write;
+    cfg_stage_addr_q  <= cfg_addr;
+    cfg_stage_wdata_q <= cfg_wdata;
+  end
+
   // Crossbar buses of both ports, partition returns packed by partition
   logic                    hreq_valid  [PORTS];
   logic [ID_W-1:0]         hreq_id     [PORTS];
@@ -338,10 +360,10 @@ module emt_pool
     .vrsp1_error  (vrsp_error[1][0]),
     .vrsp1_action (vrsp_action[1][0*ACTION_W +: ACTION_W]),
     .vrsp1_credit (vrsp_credit[1][0]),
-    .cfg_valid    (cfg_valid),
-    .cfg_write    (cfg_write),
-    .cfg_addr     (cfg_addr),
-    .cfg_wdata    (cfg_wdata),
+    .cfg_valid    (cfg_stage_valid_q),
+    .cfg_write    (cfg_stage_write_q),
+    .cfg_addr     (cfg_stage_addr_q),
+    .cfg_wdata    (cfg_stage_wdata_q),
     .cfg_rvalid   (part_cfg_rvalid[0]),
     .cfg_rdata    (part_cfg_rdata[31:0]),
     .test_mode    (test_mode),
@@ -404,10 +426,10 @@ module emt_pool
     .vrsp1_error  (vrsp_error[1][1]),
     .vrsp1_action (vrsp_action[1][1*ACTION_W +: ACTION_W]),
     .vrsp1_credit (vrsp_credit[1][1]),
-    .cfg_valid    (cfg_valid),
-    .cfg_write    (cfg_write),
-    .cfg_addr     (cfg_addr),
-    .cfg_wdata    (cfg_wdata),
+    .cfg_valid    (cfg_stage_valid_q),
+    .cfg_write    (cfg_stage_write_q),
+    .cfg_addr     (cfg_stage_addr_q),
+    .cfg_wdata    (cfg_stage_wdata_q),
     .cfg_rvalid   (part_cfg_rvalid[1]),
     .cfg_rdata    (part_cfg_rdata[63:32]),
     .test_mode    (test_mode),
@@ -470,10 +492,10 @@ module emt_pool
     .vrsp1_error  (vrsp_error[1][2]),
     .vrsp1_action (vrsp_action[1][2*ACTION_W +: ACTION_W]),
     .vrsp1_credit (vrsp_credit[1][2]),
-    .cfg_valid    (cfg_valid),
-    .cfg_write    (cfg_write),
-    .cfg_addr     (cfg_addr),
-    .cfg_wdata    (cfg_wdata),
+    .cfg_valid    (cfg_stage_valid_q),
+    .cfg_write    (cfg_stage_write_q),
+    .cfg_addr     (cfg_stage_addr_q),
+    .cfg_wdata    (cfg_stage_wdata_q),
     .cfg_rvalid   (part_cfg_rvalid[2]),
     .cfg_rdata    (part_cfg_rdata[95:64]),
     .test_mode    (test_mode),
@@ -536,10 +558,10 @@ module emt_pool
     .vrsp1_error  (vrsp_error[1][3]),
     .vrsp1_action (vrsp_action[1][3*ACTION_W +: ACTION_W]),
     .vrsp1_credit (vrsp_credit[1][3]),
-    .cfg_valid    (cfg_valid),
-    .cfg_write    (cfg_write),
-    .cfg_addr     (cfg_addr),
-    .cfg_wdata    (cfg_wdata),
+    .cfg_valid    (cfg_stage_valid_q),
+    .cfg_write    (cfg_stage_write_q),
+    .cfg_addr     (cfg_stage_addr_q),
+    .cfg_wdata    (cfg_stage_wdata_q),
     .cfg_rvalid   (part_cfg_rvalid[3]),
     .cfg_rdata    (part_cfg_rdata[127:96]),
     .test_mode    (test_mode),
@@ -602,10 +624,10 @@ module emt_pool
     .vrsp1_error  (vrsp_error[1][4]),
     .vrsp1_action (vrsp_action[1][4*ACTION_W +: ACTION_W]),
     .vrsp1_credit (vrsp_credit[1][4]),
-    .cfg_valid    (cfg_valid),
-    .cfg_write    (cfg_write),
-    .cfg_addr     (cfg_addr),
-    .cfg_wdata    (cfg_wdata),
+    .cfg_valid    (cfg_stage_valid_q),
+    .cfg_write    (cfg_stage_write_q),
+    .cfg_addr     (cfg_stage_addr_q),
+    .cfg_wdata    (cfg_stage_wdata_q),
     .cfg_rvalid   (part_cfg_rvalid[4]),
     .cfg_rdata    (part_cfg_rdata[159:128]),
     .test_mode    (test_mode),
@@ -668,10 +690,10 @@ module emt_pool
     .vrsp1_error  (vrsp_error[1][5]),
     .vrsp1_action (vrsp_action[1][5*ACTION_W +: ACTION_W]),
     .vrsp1_credit (vrsp_credit[1][5]),
-    .cfg_valid    (cfg_valid),
-    .cfg_write    (cfg_write),
-    .cfg_addr     (cfg_addr),
-    .cfg_wdata    (cfg_wdata),
+    .cfg_valid    (cfg_stage_valid_q),
+    .cfg_write    (cfg_stage_write_q),
+    .cfg_addr     (cfg_stage_addr_q),
+    .cfg_wdata    (cfg_stage_wdata_q),
     .cfg_rvalid   (part_cfg_rvalid[5]),
     .cfg_rdata    (part_cfg_rdata[191:160]),
     .test_mode    (test_mode),
@@ -734,10 +756,10 @@ module emt_pool
     .vrsp1_error  (vrsp_error[1][6]),
     .vrsp1_action (vrsp_action[1][6*ACTION_W +: ACTION_W]),
     .vrsp1_credit (vrsp_credit[1][6]),
-    .cfg_valid    (cfg_valid),
-    .cfg_write    (cfg_write),
-    .cfg_addr     (cfg_addr),
-    .cfg_wdata    (cfg_wdata),
+    .cfg_valid    (cfg_stage_valid_q),
+    .cfg_write    (cfg_stage_write_q),
+    .cfg_addr     (cfg_stage_addr_q),
+    .cfg_wdata    (cfg_stage_wdata_q),
     .cfg_rvalid   (part_cfg_rvalid[6]),
     .cfg_rdata    (part_cfg_rdata[223:192]),
     .test_mode    (test_mode),
@@ -800,10 +822,10 @@ module emt_pool
     .vrsp1_error  (vrsp_error[1][7]),
     .vrsp1_action (vrsp_action[1][7*ACTION_W +: ACTION_W]),
     .vrsp1_credit (vrsp_credit[1][7]),
-    .cfg_valid    (cfg_valid),
-    .cfg_write    (cfg_write),
-    .cfg_addr     (cfg_addr),
-    .cfg_wdata    (cfg_wdata),
+    .cfg_valid    (cfg_stage_valid_q),
+    .cfg_write    (cfg_stage_write_q),
+    .cfg_addr     (cfg_stage_addr_q),
+    .cfg_wdata    (cfg_stage_wdata_q),
     .cfg_rvalid   (part_cfg_rvalid[7]),
     .cfg_rdata    (part_cfg_rdata[255:224]),
     .test_mode    (test_mode),
