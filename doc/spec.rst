@@ -237,7 +237,8 @@ written once and read once per cycle.
 ===========  ======================================  ======================  ======================
 File         Contents                                Written                 Read
 ===========  ======================================  ======================  ======================
-key low      key 63:0                                at accept               verify issue, retry
+key low      key 63:0                                one cycle after         verify issue
+                                                     accept
 key high     key 95:64, hash fields 28:0 of the CRC  one cycle after         verify issue, retry
                                                      accept, with the CRC
 result       hit, action                             verify response that    retire
@@ -246,6 +247,15 @@ result       hit, action                             verify response that    ret
 
 The files are numbered ``3*N + k`` for port ``N``, as the BIST registers in
 doc/interface.rst expect.
+
+Both key files are written from the port's input register, with its valid,
+index and key. The key arrives late from the pins, and a write straight from
+them needed hold buffers for the register file's 50 ps of hold, which then
+broke setup (``runs/pool_routed_9291f54.rst``). A key is first read when its
+verify request is issued, after the whole hash trip, and a retry reads only
+the key high file after a verify. An entry is allocated again only after its
+lookup has retired, and the BIST takes the files only once both ports have
+drained, so no read can meet a write still in the register.
 
 Some state of each entry is kept in flops instead, because it is written at
 accept and at completion in the same cycle, which a single write port can't

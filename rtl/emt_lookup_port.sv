@@ -124,7 +124,10 @@ module emt_lookup_port
     .crc  (in_crc)
   );
 
-  // Key files: key low at accept, key high and hash fields a cycle later
+  // Key files, both written from the input register a cycle after accept.
+  // The key comes late from the pins and the file needs 50 ps of hold, so
+  // its write is taken from a register. The key is read only at verify,
+  // which comes after the hash trip, long after the write has landed.
   logic              key_low_re;
   logic              key_high_re;
   logic [ID_W-1:0]   key_raddr;
@@ -139,9 +142,9 @@ module emt_lookup_port
 
   emt_rf_64x64 u_key_low (
     .clk         (clk),
-    .we          (accept),
-    .waddr       (alloc_index),
-    .wdata       (lkp_key[63:0]),
+    .we          (in_valid),
+    .waddr       (in_index),
+    .wdata       (in_key[63:0]),
     .re          (key_low_re),
     .raddr       (key_raddr),
     .rdata       (key_low_rdata),
