@@ -180,9 +180,30 @@ Gate test enables (``u_core_gate``,                1       1        0
 
 The controller's own flops run on the free ``clk`` and stay off the chains:
 ``scan_request_q``, ``running_q``, ``count_q``, ``phase_q``,
-``scan_enable_q``, ``tail_q`` and the falling-edge ``shift_select_q``. The
-two sequencers are on the chains, ``core_sequence_q`` behind
-``u_shift_mux0`` and ``ring_sequence_q`` behind ``u_ring_mux``.
+``scan_enable_q``, ``tail_q``, the falling-edge ``shift_select_q`` and
+``scan_enable_out_q``. The two sequencers are on the chains,
+``core_sequence_q`` behind ``u_shift_mux0`` and ``ring_sequence_q`` behind
+``u_ring_mux``.
+
+Two registers hold the internal scan enable, with the same input
+(``shift_busy``) and the same clear while ``test_mode`` is 0, so both rise
+at S+1 and fall at F+1.
+
+======================  ==================================================
+Register                Loads
+======================  ==================================================
+``scan_enable_q``       ``tail_q`` and the next value of ``shift_select_q``
+``scan_enable_out_q``   ``scan_enable_int``: every scan flop's ``SE`` and
+                        every partition's ``scan_en``
+======================  ==================================================
+
+The layout is to clock the divider and its control registers from a root
+beside the ``clk`` pin, without the delay that balances the rest of the
+pool, so that the shift clocks start early. ``scan_enable_out_q`` must stay
+on the balanced tree with the registers that it launches to, or every scan
+enable would change early by the difference and lose that much hold.
+Synthesis keeps the two registers apart because every register is kept as
+written (``tools/README.rst``), and the synthesized netlist holds both.
 
 The first stage of every synchronizer (``*meta_q``) stays a plain flop, off
 the chains, so that it feeds only its second stage and takes no scan data

@@ -56,6 +56,7 @@ module emt_clock_ctrl (
   // Internal scan enable, high until shift_clk3 has fallen after its last round
   logic       shift_busy;
   logic       scan_enable_q;
+  logic       scan_enable_out_q;
   logic [1:0] tail_q;
   logic       select_next;
 
@@ -71,7 +72,17 @@ module emt_clock_ctrl (
     end
   end
 
-  assign scan_enable_int = scan_enable_q;
+  // A copy of scan_enable_q drives every scan enable of the pool. The
+  // controller's own registers sit on an early clock root, and this one
+  // must stay on the pool's balanced tree with the loads it launches to.
+  always_ff @(posedge clk) begin
+    if (!test_mode)
+      scan_enable_out_q <= 1'b0;
+    else
+      scan_enable_out_q <= shift_busy;
+  end
+
+  assign scan_enable_int = scan_enable_out_q;
   assign select_next     = scan_enable_q || (|tail_q);
 
   // The muxes switch on the falling edge of clk, where clk, the gated clock and

@@ -143,7 +143,7 @@ reason = "the ring domain's chain drives scan_out, which the tester reads only i
 
 [[crossing]]
 scheme = "static"
-from = ["u_clock_ctrl.scan_enable_q*"]
+from = ["u_clock_ctrl.scan_enable_out_q*"]
 reason = "the internal scan enable changes only in shift, when the ring node also runs on shift_clk0"
 
 # Scan
