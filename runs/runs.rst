@@ -44,6 +44,10 @@ over all modes. ``signoff.csv`` holds the figures of each recorded whole
 run, written by ``signoff run --record`` from ``make signoff-part`` and
 ``make signoff-pool``.
 
+The pool's RTL changes after the freeze (9d849f0, 6c6d82c and fec4d25) have
+sign-off's function checks and a synthesis, but no layout yet
+(``pool_rtl_fec4d25.rst``).
+
 Gate-level simulation of both levels at 6897a8b, 96 runs per level on the
 synthesized and final netlists and again after each level's ECO round, all
 pass (``gatesim.rst``).
