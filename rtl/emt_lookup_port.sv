@@ -187,6 +187,14 @@ module emt_lookup_port
 
   assign rf_bist_rdata = {result_rdata, key_high_rdata, key_low_rdata};
 
+  // No key read of an entry from its accept until its write has landed, and
+  // no BIST while a key write waits in the input register
+  key_written_before_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (key_low_re || key_high_re) |->
+      !(accept && key_raddr == alloc_index) && !(in_valid && key_raddr == in_index));
+  key_write_before_bist: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    in_valid |-> !rf_bist_active);
+
   // Hash trip
   logic              retry_push;
   logic [ID_W-1:0]   retry_push_id;
