@@ -255,7 +255,8 @@ broke setup (``runs/pool_routed_9291f54.rst``). A key is first read when its
 verify request is issued, after the whole hash trip, and a retry reads only
 the key high file after a verify. An entry is allocated again only after its
 lookup has retired, and the BIST takes the files only once both ports have
-drained, so no read can meet a write still in the register.
+drained, so no read can meet a write still in the register. Two assertions
+in ``emt_lookup_port`` check this in every bench run.
 
 Some state of each entry is kept in flops instead, because it is written at
 accept and at completion in the same cycle, which a single write port can't

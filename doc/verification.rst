@@ -457,6 +457,7 @@ Sign-off's coverage check ran with all twelve runs at both levels, with
 Level          Commit       Lines                    Branches
 =============  ===========  =======================  =====================
 ``emt_pool``   ``c578798``  99.2% (1,013 of 1,021)   99.0% (482 of 487)
+``emt_pool``   ``2359b00``  99.0% (1,023 of 1,033)   98.8% (485 of 491)
 ``emt_part``   ``c578798``  99.6% (467 of 469)       99.5% (213 of 214)
 =============  ===========  =======================  =====================
 
@@ -480,6 +481,13 @@ Not reached                         Reason
 ``emt_part_counter.sv:28`` and      the carry into a counter's upper half,
 ``:29``                             which needs 65,536 events of one counter
 ==================================  ========================================
+
+From ``9d849f0`` on, a partition access takes one more cycle, and the
+bench's core resets no longer meet the ring node in ``WAIT_ACK_LOW``, so
+the branch at ``emt_ring_node.sv:138`` is not reached. It can be reached,
+and is listed as a bench gap rather than proposed for exclusion. A test
+that sends a ring access while the previous one's acknowledge is still high
+and resets the core in that window would reach them.
 
 Not tested
 ----------
@@ -559,6 +567,7 @@ Level          Commit       All drawn           Control logic
 ``emt_pool``   ``62baedb``  27 of 30            17 of 20
 ``emt_pool``   ``d9dfb66``  27 of 30            17 of 20
 ``emt_pool``   ``c578798``  28 of 30            17 of 20
+``emt_pool``   ``2359b00``  28 of 30            17 of 20
 ``emt_part``   ``882fb6f``  25 of 30, failed    16 of 20
 ``emt_part``   ``62baedb``  27 of 30            17 of 20
 ``emt_part``   ``d9dfb66``  29 of 30            17 of 20

@@ -20,12 +20,13 @@ Sign-off's function checks
 --------------------------
 
 ``signoff run signoff/emt_pool.toml --only lock,design,bench,coverage,mutants
--j 6``, at 5587931 into ``build/signoff/rtl-pool-before`` and at fec4d25
-into ``build/signoff/rtl-pool``. Both end in SIGNOFF PARTIAL with all five
-checks passing.
+-j 6``, at 5587931 into ``build/signoff/rtl-pool-before`` and at 2359b00
+(fec4d25 with the assertions below) into ``build/signoff/rtl-pool``. Both
+end in SIGNOFF PARTIAL with all five checks passing. A run at fec4d25 gave
+the same figures.
 
 =============================  ===========================  ===========================
-Figure                         5587931                      fec4d25
+Figure                         5587931                      2359b00
 =============================  ===========================  ===========================
 bench_latency_cycles           24                           24
 bench_lookups_per_kcycle       2000                         2000
@@ -37,8 +38,9 @@ Mutants, all                   28 of 30                     28 of 30
 Mutants, control               17 of 20                     17 of 20
 =============================  ===========================  ===========================
 
-Latency and throughput do not move. The runs take longer because every ring
-access to a partition takes one more core cycle. The same five mutants
+Latency and throughput do not move. The runs take more cycles, since every
+ring access to a partition takes one more core cycle and the bench waits
+for each. The same five mutants
 survive in both runs, none of them in the changed logic, and the draw took
 one mutant from the new stage (the reset of ``cfg_stage_valid_q``
 inverted), which ``ring_reset`` caught.
@@ -56,15 +58,37 @@ only in the layout. The bench therefore cannot tell ``scan_enable_out_q``
 from ``scan_enable_q``. The scan shift simulation of the layout netlist is
 the check for it, and it was not run.
 
+Assertions
+----------
+
+Two assertions in ``emt_lookup_port`` (2359b00) check the delayed key write:
+no key read addresses the entry being accepted or the entry whose write
+waits in the input register, and the BIST is not active while a write
+waits. Every bench run passes with them (``tb/run_bench.sh`` into
+``build/tb-assert``). Each was seen to fail on a design changed to break it,
+and the changes were then taken out:
+
+* Reads of the entry in its write cycle, added to the key high file's read
+  port: ``key_written_before_read`` failed in ``latency`` and ``workload``
+  (``build/tb-fault-read``).
+* Port 0's BIST select raised with ``lkp0_valid``:
+  ``key_write_before_bist`` failed in ``workload``
+  (``build/tb-fault-bist``).
+
+Letting the command sequencer skip the drain, with the ports still blocked,
+made ``commands`` fail on a wrong result before the assertion fired, and
+leaving the ports open made it fail on its status check.
+
 Synthesis
 ---------
 
-``make synth-pool NUM_CORES=4`` at fec4d25, with the partition's views of
-its signed-off layout in ``build/flow/emt_part/abstract`` and given to make
-as old (``-o``), so that no layout step ran:
+``make synth-pool NUM_CORES=4`` at fec4d25, and again at 2359b00, which
+wrote the same netlist. The partition's views of its signed-off layout were
+copied to ``build/flow/emt_part/abstract`` and given to make as old
+(``-o``), so that no layout step ran:
 
 =============================  ===========  ===========
-Figure                         5587931      fec4d25
+Figure                         5587931      2359b00
 =============================  ===========  ===========
 Cells                          37,456       37,270
 Registers                      9,363        9,414
@@ -80,8 +104,8 @@ controller's two loads, and the second, through one inverter, the
 of ``u_shift_mux0`` and ``u_ring_mux``, the ``*meta_q*`` and ``*sync_q*``
 stages) are all in the netlist. The 5587931 column is the same target run
 on that commit with the same views. The latest estimated path is now
-``u_port1.in_key[86]`` into ``u_port1.u_key_high``, which fans out to the
-key low file too.
+from the input register ``u_port1.in_key[86]`` into the write data of
+``u_port1.u_key_high``.
 
 Not run
 -------
