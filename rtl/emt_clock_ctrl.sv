@@ -73,8 +73,8 @@ module emt_clock_ctrl (
   end
 
   // A copy of scan_enable_q drives every scan enable of the pool. The
-  // controller's own registers sit on an early clock root, and this one
-  // must stay on the pool's balanced tree with the loads it launches to.
+  // layout gives the controller's own registers an early clock root, and
+  // this one must stay on the balanced tree with the loads it launches to.
   always_ff @(posedge clk) begin
     if (!test_mode)
       scan_enable_out_q <= 1'b0;

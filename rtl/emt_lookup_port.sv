@@ -126,8 +126,8 @@ module emt_lookup_port
 
   // Key files, both written from the input register a cycle after accept.
   // The key comes late from the pins and the file needs 50 ps of hold, so
-  // its write is taken from a register. The key is read only at verify,
-  // which comes after the hash trip, long after the write has landed.
+  // its write is taken from a register. A key is first read at verify, after
+  // the hash trip, long after the write has landed.
   logic              key_low_re;
   logic              key_high_re;
   logic [ID_W-1:0]   key_raddr;
