@@ -203,7 +203,8 @@ pool, so that the shift clocks start early. ``scan_enable_out_q`` must stay
 on the balanced tree with the registers that it launches to, or every scan
 enable would change early by the difference and lose that much hold.
 Synthesis keeps the two registers apart because every register is kept as
-written (``tools/README.rst``), and the synthesized netlist holds both.
+written (``tools/README.rst``), and the synthesized netlist holds both
+(``runs/pool_rtl_fec4d25.rst``).
 
 The first stage of every synchronizer (``*meta_q``) stays a plain flop, off
 the chains, so that it feeds only its second stage and takes no scan data

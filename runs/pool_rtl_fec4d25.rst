@@ -22,8 +22,9 @@ Sign-off's function checks
 ``signoff run signoff/emt_pool.toml --only lock,design,bench,coverage,mutants
 -j 6``, at 5587931 into ``build/signoff/rtl-pool-before`` and at 2359b00
 (fec4d25 with the assertions below) into ``build/signoff/rtl-pool``. Both
-end in SIGNOFF PARTIAL with all five checks passing. A run at fec4d25 gave
-the same figures.
+end in SIGNOFF PARTIAL with all five checks passing. Runs at fec4d25 and
+at e033219, which changes only comments, gave the same figures, the last of
+them into ``build/signoff/rtl-pool``.
 
 =============================  ===========================  ===========================
 Figure                         5587931                      2359b00
