@@ -117,7 +117,9 @@ runs about 465 um, from the middle of the strip to the far pins of
 buffered wire at the slow corner, which leaves the stage about 0.3 ns of slack
 after the flops, the uncertainty and OCV. We chose one flop per crossing
 rather than two because the response credit loop grows by two cycles with
-each extra flop pair (see `Flow control`_).
+each extra flop pair (see `Flow control`_). The configuration bus is the one
+exception, with a second register on its way out, as described under
+`Table writes and commands`_.
 
 ========================================================  ======
 Step                                                      Cycles
@@ -235,7 +237,8 @@ written once and read once per cycle.
 ===========  ======================================  ======================  ======================
 File         Contents                                Written                 Read
 ===========  ======================================  ======================  ======================
-key low      key 63:0                                at accept               verify issue, retry
+key low      key 63:0                                one cycle after         verify issue
+                                                     accept
 key high     key 95:64, hash fields 28:0 of the CRC  one cycle after         verify issue, retry
                                                      accept, with the CRC
 result       hit, action                             verify response that    retire
@@ -244,6 +247,16 @@ result       hit, action                             verify response that    ret
 
 The files are numbered ``3*N + k`` for port ``N``, as the BIST registers in
 doc/interface.rst expect.
+
+Both key files are written from the port's input register, with its valid,
+index and key. The key arrives late from the pins, and a write straight from
+them needed hold buffers for the register file's 50 ps of hold, which then
+broke setup (``runs/pool_routed_9291f54.rst``). A key is first read when its
+verify request is issued, after the whole hash trip, and a retry reads only
+the key high file after a verify. An entry is allocated again only after its
+lookup has retired, and the BIST takes the files only once both ports have
+drained, so no read can meet a write still in the register. Two assertions
+in ``emt_lookup_port`` check this in every bench run.
 
 Some state of each entry is kept in flops instead, because it is written at
 accept and at completion in the same cycle, which a single write port can't
@@ -266,6 +279,22 @@ written as one row with fresh check bits, so no lookup can return the action
 of another key. A bank serves a table access before any queued lookup. The
 outcomes when a lookup meets a write, and the fence that software uses to move
 a key, are given in doc/interface.rst.
+
+The configuration bus leaves the master (``u_cfg_master``) from registers and
+passes one more register set in the strip (``cfg_stage_*_q`` in ``emt_pool``)
+before it reaches the partitions' capture registers. The placer puts the
+master about a third of the way up the strip, and without the stage its
+wires to ``u_part7`` ran up to about 600 um and missed setup by 7.9 ps
+(``runs/pool_routed_9291f54.rst``). The bus has no latency requirement, and
+an access now takes one cycle more on its way out. Completion and read data
+come back through the master's own register for each partition
+(``part_rvalid_q``, ``part_rdata_q``), which the placer puts part of the way
+along, so the return already has its second register. The master starts an
+access only after the previous one has completed and counts no cycles while
+it waits, so the extra cycle changes no handshake.
+
+One stage serves all eight partitions, because a stage for each would not
+fit the top's scan chains (see `Scan`_).
 
 The top's command sequencer runs BIST and table clear. Both close the lookup
 ports, wait for both in-flight stores to drain, start the partitions' engines
@@ -638,9 +667,11 @@ Total                    7,434
 =======================  =====  ==================================================
 
 A partition's 24 chains would hold only 7,200, which is why the top gets 32.
-If closure adds pipeline stages or the verify queue grows, the top can reach
-about 9,500 flops, which 32 chains still hold. The chain check in CI reads
-the real counts.
+The ring domain's flops take the last chain on their own, so the core's
+flops must fit the other 31, or 9,300. The layout of 9291f54 stitched 9,178
+core flops. A configuration bus stage for each partition (8 x 50 flops)
+would not fit, and the one shared stage (50) leaves 72. The chain check in
+CI reads the real counts.
 
 Reset
 -----

@@ -124,7 +124,10 @@ module emt_lookup_port
     .crc  (in_crc)
   );
 
-  // Key files: key low at accept, key high and hash fields a cycle later
+  // Key files, both written from the input register a cycle after accept.
+  // The key comes late from the pins and the file needs 50 ps of hold, so
+  // its write is taken from a register. A key is first read at verify, after
+  // the hash trip, long after the write has landed.
   logic              key_low_re;
   logic              key_high_re;
   logic [ID_W-1:0]   key_raddr;
@@ -139,9 +142,9 @@ module emt_lookup_port
 
   emt_rf_64x64 u_key_low (
     .clk         (clk),
-    .we          (accept),
-    .waddr       (alloc_index),
-    .wdata       (lkp_key[63:0]),
+    .we          (in_valid),
+    .waddr       (in_index),
+    .wdata       (in_key[63:0]),
     .re          (key_low_re),
     .raddr       (key_raddr),
     .rdata       (key_low_rdata),
@@ -183,6 +186,14 @@ module emt_lookup_port
   );
 
   assign rf_bist_rdata = {result_rdata, key_high_rdata, key_low_rdata};
+
+  // No key read of an entry from its accept until its write has landed, and
+  // no BIST while a key write waits in the input register
+  key_written_before_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (key_low_re || key_high_re) |->
+      !(accept && key_raddr == alloc_index) && !(in_valid && key_raddr == in_index));
+  key_write_before_bist: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    in_valid |-> !rf_bist_active);
 
   // Hash trip
   logic              retry_push;
