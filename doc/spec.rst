@@ -551,30 +551,100 @@ most two pulses. The phase of each shift clock after ``scan_en`` rises, the
 end of a shift round after ``scan_en`` falls, and the capture sequence are
 specified in doc/clocking.rst.
 
-Insertion delay and skew
-~~~~~~~~~~~~~~~~~~~~~~~~
+Clock distribution
+~~~~~~~~~~~~~~~~~~
 
-============================================  ==========
-Part of the clock path                        Budget
-============================================  ==========
-Clock controller (mux and gate)               80 ps
-Group trunk to each partition's ``clk`` pin   250 ps
-Tree inside a partition                       220 ps
-Total, against 600 ps                         550 ps
-============================================  ==========
+``clk`` enters on the west edge at the column's mid-height. Beside the pin
+stand the clock controller's cells: the divider and its control registers on
+a small root of their own, the shift mux, the core gate and the three group
+muxes. Each partition's ``clk`` pin gets a trunk of its own from its group's
+source, which runs along the strip to the level of the pin and turns east
+into it. The trunks to the nearer partitions are padded so that all eight
+pins see the arrival of the farthest one. The top's registers hang on a
+tree from a root buffer beside the gate. The register files are tapped from
+that tree as the partition taps its SRAMs.
 
-The four group trunks are balanced so that every partition's ``clk`` pin sees
-the same arrival, and the top's own tree is built to the same target. That
-leaves 50 ps of the insertion limit for the spread between corners and
-levels. Shift clocks also pass the divider's flop, for which we allow another
-100 ps against their 700 ps limit.
+The divider, the mux selects and the two capture sequencers stay on the
+unpadded roots at the clock pins. They exchange data only among
+themselves, with the gates' enables and with the ends of scan chains, so
+the sequencers end their chains (a chain link out of them into a register
+clocked 500 ps later would miss hold in shift). The scan enable is the one
+signal that these registers send into the whole pool, so it has a register
+of its own (``scan_enable_out_q``) on a branch that is delayed to the
+registers' arrival. The ring node's mux, gate and sequencer stand beside the
+``ring_clk`` pin, and the ring domain's shift input comes from the
+controller on a trunk of its own.
 
-SRAM clock pins are tapped about 40 ps ahead of the registers that drive
-them. The SRAM needs 50 ps of hold, and with the early tap a launch flop's
-clock-to-output delay and a short wire cover the remaining 10 ps, so hold
-is met without hold buffers on the 128-bit SRAM buses. The same 40 ps is lost
-from setup on paths into the SRAMs and gained on the read paths out of them,
-which are the longer ones. The early tap counts against the 100 ps skew limit.
+Trunks
+^^^^^^
+
+Each trunk is BUFx16f_ASAP7_75t_L every 100 um on M7 (vertical) and M6 (the
+east leg), with a rule of minimum width and double spacing. Clock nets that
+drive no register or macro clock pin route on M6 and M7 only. The rule does
+not double the width: 0.064 um is not a legal M7 width in the kit (M7.W.3 and
+the LEF's width table), and the extraction rules give a wider wire the same
+resistance per micron, so it would gain nothing at sign-off. The figures below
+come from the kit's extraction rules on a short wire with two neighbours on
+each side and dense crossing wires above and below (``make trunk-rc``).
+
+==================================  ========  ========
+Wire (width / spacing, um)          R ohm/um  C fF/um
+==================================  ========  ========
+M7 0.032 / 0.032                    12.53     0.267
+M7 0.032 / 0.064 (trunk rule)       12.53     0.185
+M6 0.032 / 0.064                    11.90     0.175
+==================================  ========  ========
+
+With the driver resistance and intrinsic delay of BUFx16f fitted to the slow
+corner's tables (332 ohm, 29.9 ps, 2.26 fF of input capacitance), the classic
+repeated-wire optimum lies at 186 um and 0.41 ps/um. A chain of eight buffers
+timed on a distributed model of each segment agrees within 6% up to 150 um:
+
+===========  ==========  ===========  ==============
+Spacing um   ps/um       Stage ps     Input slew ps
+===========  ==========  ===========  ==============
+100          0.462       46           46
+150          0.441       66           83
+200          0.452       90           134
+===========  ==========  ===========  ==============
+
+Delay changes by less than 3% between 150 and 200 um, but slew does not. With
+the via stack at each end of a segment, the input slew reaches 60 ps at about
+115 um, so we place the buffers 100 um apart, for about 0.48 ps/um and 50 ps
+of slew. The placement estimate takes buffered clock nets as signal wires at
+the platform's 32 ohm/um, which read the trunks 40% slow and padded the near
+trunks by 60 ps too much, so the trunks are balanced on the values above.
+
+Budget
+^^^^^^
+
+Times are the late arrival at the slow corner, with the 5% derate, from the
+``clk`` pin.
+
+===============================================  ===========  ==============
+Part of the clock path                           Derived      Measured
+===============================================  ===========  ==============
+Pin, shift mux, gate and group mux               100 ps       MEAS_SOURCE
+Trunk to the far partition's ``clk`` pin (440    210 ps       MEAS_TRUNK
+um, five buffers)
+Tree inside a partition, to its latest register  230 ps       MEAS_INSIDE
+Partition registers, latest                      540 ps       MEAS_PART
+Top's registers, latest                          540 ps       MEAS_TOP
+Shift clocks: divider flop and its output        +110 ps      MEAS_SHIFT
+===============================================  ===========  ==============
+
+The 600 ps limit leaves about 50 ps for the spread of the partition's and the
+top's trees. Skew over all sinks of ``clk`` is set by the partition: its SRAM
+clock pins are tapped ahead of its registers, so they are the earliest sinks,
+and its latest registers are the latest. The controller's own registers are
+counted against the insertion limit but not the skew.
+
+SRAM clock pins are tapped ahead of the registers that drive them. The SRAM
+needs 50 ps of hold, and with the early tap a launch flop's clock-to-output
+delay and a short wire cover most of it, so few hold buffers are needed on the
+128-bit SRAM buses. The lead is lost from setup on paths into the SRAMs and
+gained on the read paths out of them, which are the longer ones. The lead
+counts against the 100 ps skew limit.
 
 Power
 -----

@@ -92,6 +92,9 @@ foreach pin [get_pins $::env(DIVIDER_MUX_PINS)] {
     }
     set master [[$driver getMaster] getName]
     $driver setLocation $x $y
+    if {[regexp {^INV} $master]} {
+      replace_cell [get_cells [$driver getName]] $::env(DIVIDER_INVERTER_CELL)
+    }
     if {[regexp {^(BUF|INV|HB)} $master]} {
       set net [[$driver findITerm A] getNet]
     } elseif {[regexp {^DFF} $master]} {
@@ -101,6 +104,9 @@ foreach pin [get_pins $::env(DIVIDER_MUX_PINS)] {
     } else {
       error "clock roots: [$driver getName] ($master) between the divider and [get_full_name $pin]"
     }
+
+    # Repair would take the sizes back, as it did phase_q[0] to its smallest
+    set_dont_touch [get_cells [$driver getName]]
   }
 }
 

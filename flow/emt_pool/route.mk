@@ -14,6 +14,7 @@ export CLOCK_PORT = clk
 export CLOCK_CELLS = u_clock_ctrl.u_shift_mux0.* u_clock_ctrl.u_group_mux* u_clock_ctrl.u_core_gate.* u_clock_ctrl.core_sequence_q*
 export DIVIDER_MUX_PINS = u_clock_ctrl.u_shift_mux0.u_and_or/B1 u_clock_ctrl.u_group_mux*.u_and_or/B1
 export DIVIDER_FLOP_CELL = DFFHQNx3_ASAP7_75t_SL
+export DIVIDER_INVERTER_CELL = INVx8_ASAP7_75t_SL
 export DIVIDER_CELLS = u_clock_ctrl.scan_request_q* u_clock_ctrl.running_q* u_clock_ctrl.count_q* u_clock_ctrl.phase_q* \
   u_clock_ctrl.tail_q* u_clock_ctrl.scan_enable_q* u_clock_ctrl.shift_select_q*
 export CLOCK_CELLS_OFFSET = 3
@@ -31,7 +32,7 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export TREE_TCL = $(POOL_FLOW)/balance.tcl
 export TRUNK_PINS = u_part*/clk
 export TOP_ROOT_PIN = top_clock_root/A
-export TOP_ROOT_TRIM = -45
+export TOP_ROOT_TRIM = -65
 export TRUNK_EXTRA_PINS = u_clock_ctrl.u_ring_mux.u_and_or/B1
 export RING_MUX_CLOCK_PIN = A1
 export SCAN_ENABLE_CELLS = u_clock_ctrl.scan_enable_out_q*
