@@ -183,7 +183,10 @@ The controller's own flops run on the free ``clk`` and stay off the chains:
 ``scan_enable_q``, ``tail_q``, the falling-edge ``shift_select_q`` and
 ``scan_enable_out_q``. The two sequencers are on the chains,
 ``core_sequence_q`` behind ``u_shift_mux0`` and ``ring_sequence_q`` behind
-``u_ring_mux``.
+``u_ring_mux``. Each is clocked from the unpadded root beside its gate, so it
+ends its chain: a link out of it into a register clocked 500 ps later would
+miss hold in shift, while the link into it from the register before gains
+that time.
 
 Two registers hold the internal scan enable, with the same input
 (``shift_busy``) and the same clear while ``test_mode`` is 0, so both rise
@@ -197,9 +200,9 @@ Register                Loads
                         every partition's ``scan_en``
 ======================  ==================================================
 
-The layout is to clock the divider and its control registers from a root
-beside the ``clk`` pin, without the delay that balances the rest of the
-pool, so that the shift clocks start early. ``scan_enable_out_q`` must stay
+The layout clocks the divider and its control registers from a root beside
+the ``clk`` pin, without the delay that balances the rest of the pool, so
+that the shift clocks start early. ``scan_enable_out_q`` must stay
 on the balanced tree with the registers that it launches to, or every scan
 enable would change early by the difference and lose that much hold.
 Synthesis keeps the two registers apart because every register is kept as

@@ -360,7 +360,7 @@ define run-eco
 	$(call run-layout-script,flow/eco.tcl,$(3)/eco.log,\
 	  ECO_ODB=$(2) ECO_OUT=$(3) ECO_SIGNOFF=$(5) ECO_SDC='$(12)' ECO_SPEF_SLOW=$(5)/parasitics/SS.spef ECO_SPEF_FAST=$(5)/parasitics/FF.spef \
 	  ECO_SLOW_LIBS='$(6)' ECO_FAST_LIBS='$(7)' ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  ECO_EDITS='$(ECO_EDITS)' ECO_SEQUENCER_STEPS=$(ECO_SEQUENCER_STEPS) ECO_CORNERS='$(strip $(13))' ECO_HOOK=$(ECO_HOOK) FLOW_HOME=$(FLOW_HOME) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(8) MIN_CLK_ROUTING_LAYER=M4 \
+	  ECO_EDITS='$(ECO_EDITS)' ECO_CORNERS='$(strip $(13))' ECO_HOOK=$(ECO_HOOK) FLOW_HOME=$(FLOW_HOME) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(8) MIN_CLK_ROUTING_LAYER=$(ECO_MIN_CLK_LAYER) \
 	  DONT_USE_CELLS='$(FLOW_DONT_USE)' FILL_CELLS='$(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))')
 	$(call run-layout,$(1),$(9),$(4),FLOW_VARIANT=eco $(10) do-6_report do-gds)
 	cp $(3)/6_final.odb $(11).odb
@@ -379,11 +379,10 @@ eco-part: $(PART_FINAL)/emt_part.gds
 # So its round loads the slow corner alone and repairs setup, and puts hold
 # buffers only at the endpoints that sign-off's own run finds short of hold
 # (flow/eco_hold_ends.tcl).
-eco-pool: ECO_EDITS = flow/eco_hold_ends.tcl $(POOL_ECO_EXTRA_EDITS)
-# A second round takes delay steps off the capture sequencer's clock
-# (flow/emt_pool/eco_sequencer.tcl), once the first has left it the worst.
-POOL_ECO_EXTRA_EDITS ?=
-ECO_SEQUENCER_STEPS ?= 2
+eco-pool: ECO_EDITS = flow/eco_hold_ends.tcl
+# Clock nets above the leaves stay on the trunk layers at the pool
+ECO_MIN_CLK_LAYER ?= M4
+eco-pool: ECO_MIN_CLK_LAYER = M6
 eco-pool: $(POOL_FINAL)/emt_pool.gds
 	$(call run-eco,flow/emt_pool/config.mk,$(POOL_FINAL)/emt_pool.odb,$(POOL_ECO),$(POOL_SDC),$(ECO_SIGNOFF),\
 	  $(call POOL_CORNER_LIBS,slow),$(call POOL_CORNER_LIBS,fast),M7,$(POOL_BUILD),$(POOL_LAYOUT_ENV),$(POOL_FINAL)/emt_pool,$(MODES:%=constraints/emt_pool/%.sdc),slow)

@@ -13,8 +13,7 @@ HELP_TARGETS += signoff signoff-part signoff-pool
 .PHONY: signoff signoff-part signoff-pool
 
 # ECO rounds. Each repairs against sign-off's own extraction of the routed
-# level, so its parasitics are taken first, in a folder of their own. The
-# pool takes a second round, which also moves the capture sequencer's clock.
+# level, so its parasitics are taken first, in a folder of their own.
 $(PART_ECO_STAMP): $(PART_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory $(PART_FINAL)/emt_part.gds
 	signoff run signoff/emt_part.toml --only parasitics -j $(SIGNOFF_PART_JOBS) \
@@ -29,11 +28,6 @@ $(POOL_ECO_STAMP): $(POOL_RESULTS)/6_final.gds $(PART_ECO_STAMP)
 	  --out $(POOL_BUILD)/eco-parasitics > $(POOL_BUILD)/eco-parasitics.log 2>&1 \
 	  || { tail -20 $(POOL_BUILD)/eco-parasitics.log; exit 1; }
 	$(MAKE) --no-print-directory eco-pool ECO_SIGNOFF=$(POOL_BUILD)/eco-parasitics
-	signoff run signoff/emt_pool.toml --only parasitics -j $(SIGNOFF_POOL_JOBS) \
-	  --out $(POOL_BUILD)/eco-parasitics-2 > $(POOL_BUILD)/eco-parasitics-2.log 2>&1 \
-	  || { tail -20 $(POOL_BUILD)/eco-parasitics-2.log; exit 1; }
-	$(MAKE) --no-print-directory eco-pool ECO_SIGNOFF=$(POOL_BUILD)/eco-parasitics-2 \
-	  POOL_ECO_EXTRA_EDITS=flow/emt_pool/eco_sequencer.tcl
 	touch $@
 
 # Whole runs, one at a time, each recorded in runs/signoff.csv
