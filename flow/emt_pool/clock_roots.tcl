@@ -58,7 +58,10 @@ regexp {^(.*)/([^/]+)$} $::env(GROUP_SOURCE) -> source_name source_pin
 set gate_net [pin_net $block $source_name/$::env(GROUP_SOURCE_INPUT)]
 set port_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
 split_registers $block $group_net top_clock_root
-split_registers $block $port_net controller_clock_root
+# The divider's registers stand beside the controller's root, which drives
+# them without a tree: a tree of two levels there cost every shift clock
+# 65 ps.
+set controller_net [split_registers $block $port_net controller_clock_root]
 
 # The controller's clock cells, the divider and its root go beside the clk
 # pin, so that the shift clocks and the group sources start without a run of
@@ -137,15 +140,15 @@ foreach cell [get_cells $::env(CLOCK_MUX_CELLS)] {
 replace_cell [get_cells $::env(RING_GATE)] $::env(GROUP_SOURCE_CELL)
 
 # The tree builder gets only the nets that drive registers and no clock
-# cell. The gate's input net with its sequencer flops stays as it is, and
-# the group nets are left to the trunk step.
+# cell. The gate's input net with its sequencer flops and the controller's
+# root stay as they are, and the group nets are left to the trunk step.
 # The ring mux's output, with the ring gate and its sequencer, is kept the
 # same way: a tree there put 170 ps ahead of the gate.
 set ring_net [pin_net $block $::env(RING_SOURCE)]
 set tree_nets {}
 foreach pin [all_registers -clock_pins] {
   set net [pin_net $block [get_full_name $pin]]
-  if {$net ne "NULL" && $net ni [list $group_net $gate_net $port_net $ring_net] && [lsearch -exact $tree_nets [$net getName]] < 0} {
+  if {$net ne "NULL" && $net ni [list $group_net $gate_net $port_net $ring_net $controller_net] && [lsearch -exact $tree_nets [$net getName]] < 0} {
     lappend tree_nets [$net getName]
   }
 }
