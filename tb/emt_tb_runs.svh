@@ -1166,6 +1166,48 @@
       $display("CHECK core reset in access: %0d of 12 accesses ended with status 1, the rest completed; %0d of the 12 that followed at once found the core in reset",
                met, met_after);
     end
+
+    // A core reset while the node waits for the previous access's
+    // acknowledge to fall. A request sent right after a response reaches the
+    // node only once that acknowledge is back low, so the node spends a single
+    // ring cycle in the state. The idle ring cycles before the read and the
+    // reset's delay after the response are both swept, so that some pair
+    // meets that cycle whatever the phase of the two clocks. The access
+    // before is a write, so a read answered with its stale data is caught.
+    begin
+      int met = 0;
+      for (int gap = 0; gap < 4; gap++) begin
+        for (int delay = 0; delay < 4; delay++) begin
+          logic [1:0] status;
+          logic [31:0] data;
+          ring_write(BIST_INJECT, 32'h0);
+
+          ring_idle(gap);
+          last_issue = $realtime;
+          response_state = RESPONSE_HEADER;
+          queue_request(1'b0, ID, 32'h0);
+          ring_idle(2);
+          clk_wait(delay);
+          rst_n = 1'b0;
+          reset_cycle = cycle;
+          clk_wait(3);
+          rst_n = 1'b1;
+          ring_response(1'b0, ID, status, data, last_done);
+          if (status == 2'd1)
+            met++;
+          else if (status != 2'd0 || data != ID_VALUE)
+            fail($sformatf("core reset: read %0d ring cycles after a write's response, met by a reset %0d cycles after it, gave status %0d data %08h",
+                           gap, delay, status, data));
+
+          first_lookup_after_reset(1'b0);
+          expect_read(ID, '1, ID_VALUE, "ID after a reset behind an access");
+        end
+      end
+      if (met == 0)
+        fail("core reset: no read behind an access was met by a reset");
+      $display("CHECK core reset behind an access: %0d of 16 reads sent 0 to 3 ring cycles after a write's response and met by a reset 0 to 3 cycles after it ended with status 1, the rest with the right data",
+               met);
+    end
   endtask
 
   // -------------------------------------------------------------------------
