@@ -227,7 +227,12 @@ with random contents.
        3-cycle core reset 0 to 11 cycles after the request: each must end
        with status 1 or with the right data, and at least one with status 1,
        and each is followed at once by another read of ``ID`` under the same
-       rule. Then ``reset_with_full_queues``.
+       rule. Sixteen more reads of ``ID`` follow a write of ``BIST_INJECT``
+       after 0 to 3 idle ring cycles, each with a 3-cycle core reset 0 to 3
+       cycles after the write's response, which puts the reset on the ring
+       node's wait for the write's acknowledge to fall. The same rule holds,
+       and the next access after the reset must succeed. Then
+       ``reset_with_full_queues``.
      - Core reset, review row 6
    * - ``ring_reset``
      - A ring reset while a write is in the core and lookups run: no
@@ -451,19 +456,23 @@ Coverage
 
 Sign-off's coverage check ran with all twelve runs at both levels, with
 ``signoff run signoff/emt_pool.toml --only coverage -j 4`` and the same for
-``emt_part``.
+``emt_part``. The pool's last two rows come from ``--only bench,coverage``,
+at ``bf156e2`` into ``build/signoff/tb-pool-before`` and at ``4002f00``
+into ``build/signoff/tb-pool``.
 
 =============  ===========  =======================  =====================
 Level          Commit       Lines                    Branches
 =============  ===========  =======================  =====================
 ``emt_pool``   ``c578798``  99.2% (1,013 of 1,021)   99.0% (482 of 487)
 ``emt_pool``   ``2359b00``  99.0% (1,023 of 1,033)   98.8% (485 of 491)
+``emt_pool``   ``bf156e2``  99.0% (1,023 of 1,033)   98.8% (485 of 491)
+``emt_pool``   ``4002f00``  99.2% (1,025 of 1,033)   99.0% (486 of 491)
 ``emt_part``   ``c578798``  99.6% (467 of 469)       99.5% (213 of 214)
 =============  ===========  =======================  =====================
 
 The ``shift`` run brought in the clock controller's and reset controller's
-test paths, and the ring reset sweep of ``ring_reset`` and the access right
-after a core reset in ``core_reset`` the ring node's remaining paths. What is
+test paths, and the ring reset sweep of ``ring_reset`` and the accesses
+around core resets in ``core_reset`` the ring node's remaining paths. What is
 left is not reached by design, as far as the ports show, and is proposed for
 exclusion:
 
@@ -482,12 +491,17 @@ Not reached                         Reason
 ``:29``                             which needs 65,536 events of one counter
 ==================================  ========================================
 
-From ``9d849f0`` on, a partition access takes one more cycle, and the
-bench's core resets no longer meet the ring node in ``WAIT_ACK_LOW``, so
-the branch at ``emt_ring_node.sv:138`` is not reached. It can be reached,
-and is listed as a bench gap rather than proposed for exclusion. A test
-that sends a ring access while the previous one's acknowledge is still high
-and resets the core in that window would reach them.
+From ``9d849f0`` on, a partition access takes one more cycle, and the core
+resets of ``core_reset`` stopped meeting the ring node in ``WAIT_ACK_LOW``,
+so the branch at ``emt_ring_node.sv:138`` went unreached at ``2359b00`` and
+``bf156e2``. The reads behind a write's response, added at ``4002f00``,
+reach it again. A request that the bench sends after a response reaches
+the node only once the acknowledge is back low, so the node stays in that
+state for a single ring cycle. In a private copy of the bench that printed
+the node's state, 4 of the 16 pairs of gap and delay met that cycle. With
+that branch changed in a private copy of the RTL to answer status 0, the
+run failed with ``BENCH FAIL core reset: read 1 ring cycles after a write's
+response, met by a reset 0 cycles after it, gave status 0 data 00000000``.
 
 Not tested
 ----------
@@ -512,8 +526,9 @@ Not tested
 Known failures
 --------------
 
-None of the twelve runs fails at ``c578798``. ``core_reset`` failed until
-commit ``74aedcf``, because a read of ``ID`` met by a core reset 8 to 10
+None of the twelve runs fails at ``c578798``, nor at ``4002f00`` in
+sign-off's bench check (``build/signoff/tb-pool``). ``core_reset`` failed
+until commit ``74aedcf``, because a read of ``ID`` met by a core reset 8 to 10
 cycles after its request came back with status 0 and data 0. That commit
 keeps the core half's read data and status through the reset. Before
 ``6897a8b`` the bench hung from all ones in every run that searched for a key
@@ -528,6 +543,13 @@ reset. It now waits out the reset window first.
 
 These weaknesses are known:
 
+* The ports do not show which of the sixteen reads behind a write in
+  ``core_reset`` met the ring node in ``WAIT_ACK_LOW``, because a read met
+  on its way into the core also ends with status 1, and at 0.909 ns all
+  sixteen do. Only the coverage report shows that the branch was reached.
+  The copy that printed the node's state saw the branch taken in
+  ``core_reset`` at clock periods of 0.8, 1.3 and 2.0 ns as well, where the
+  run also passes.
 * The ``shift`` run judges nothing in test mode (``7ff6016``), so on a
   netlist with stitched chains it shows only that the pool recovers after
   test mode. It passes on both final netlists (``runs/gatesim.rst``).
