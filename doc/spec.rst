@@ -579,8 +579,9 @@ Trunks
 ^^^^^^
 
 Each trunk is BUFx16f_ASAP7_75t_L every 100 um on M7 (vertical) and M6 (the
-east leg), with a rule of minimum width and double spacing. Clock nets that
-drive no register or macro clock pin route on M6 and M7 only. The rule does
+east leg), with a rule of minimum width and double spacing. At the pool,
+clock nets that drive no register or macro clock pin route on M6 and M7
+only. The partitions keep their own layer rules. The rule does
 not double the width: 0.064 um is not a legal M7 width in the kit (M7.W.3 and
 the LEF's width table), and the extraction rules give a wider wire the same
 resistance per micron, so it would gain nothing at sign-off. The figures below
