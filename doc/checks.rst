@@ -23,9 +23,10 @@ Checks
 ==========================  ==============================  ===============================  ==============================
 Target                      Reads                           Limit                            Fails
 ==========================  ==============================  ===============================  ==============================
-``check-flat-timing``       both netlists, the pool's SPEF  no negative setup or hold slack  any negative slack
-                            and the partition's eight
-                            times, SS and FF Liberty
+``check-flat-timing``       both netlists, sign-off's       no negative setup or hold slack  any negative slack
+                            extraction of each level at
+                            each corner (the partition's
+                            eight times), SS and FF Liberty
 ``check-clock-tree``        the same, slow corner only      600 ps insertion from ``clk``,   either limit in any mode
                                                             700 ps for the shift clocks,
                                                             100 ps skew on every clock
@@ -51,7 +52,14 @@ One timing session runs for each mode and corner. It reads the partition's
 netlist and the pool's, links ``emt_pool`` with all eight copies as real
 logic, reads the pool's SPEF and then the partition's once for each copy
 (``read_spef -path u_partN``), and applies the mode's SDC from
-``constraints/emt_pool``. The partition's ``derates.tcl`` follows, so that
+``constraints/emt_pool``. The SPEFs are sign-off's own extraction of the
+corner, from the levels' whole runs (``build/signoff/NAME/parasitics``), so a
+missing run stops the check. The port budgets count from the pool register
+nearest the mean clock arrival of the pool's own registers, as they do in
+sign-off's run of the pool with the partitions as blocks. Counted over every
+register of the flat design, the partitions' earlier registers had moved the
+reference by about 40 ps and read hold misses of up to 118.5 ps on the lookup
+ports and scan inputs that were not there. The partition's ``derates.tcl`` follows, so that
 its SRAMs keep their 10% derate. With a built tree the clocks are propagated
 and ``::clock_tree_built`` is set, as the SDC's port budgets expect.
 
@@ -59,8 +67,7 @@ Every driver with a load must have parasitics. Tie cells and the unused carry
 outputs of adders have none and are passed over. The kit's ``ICGx1`` passes
 no rising edge in the timer while its ``SE`` or ``ENA`` is held at 1, so the
 sequential Liberty files are read from copies in ``build/checks/lib`` with
-that condition removed. Note that each level's one SPEF serves both corners,
-whereas sign-off extracts minimum and maximum RC for each.
+that condition removed.
 
 Clock tree
 ~~~~~~~~~~
@@ -72,8 +79,11 @@ edge (the fall for ``DFFL`` and ``SDFL`` flops) less the time of the clock
 edge, derates included. Skew is the spread of those arrivals over one clock's
 sinks, so the SRAMs' early tap and the clock controller's own flops count.
 The divider flops that drive the shift clocks are part of the tree and are
-left out. ``ring_clk`` has no insertion limit of its own and is only
-reported.
+left out. The clock controller's other registers on the unpadded roots at the
+clock pins (``CHECK_SOURCE_REGISTERS`` in ``mk/checks.mk``: the divider's
+state, the mux selects and the capture sequencers) count against the
+insertion limit but not the skew, and the latest of them is reported on its
+own. ``ring_clk`` has no insertion limit of its own and is only reported.
 
 Cell mix
 ~~~~~~~~

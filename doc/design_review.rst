@@ -11,7 +11,10 @@ the test or run that covers it. Rows 1 to 9 come from that review, and rows 10
 to 13 from a second review of the software rules, the test clocking and the
 error reporting. Row 14 was found afterwards by counting the response credit
 loop in the partition's RTL, and is still open. Rows 15 to 17 are the
-counterexamples of the protocol models (doc/protocol_model.rst). Bench runs are named by the
+counterexamples of the protocol models (doc/protocol_model.rst). Rows 18 to
+26 come from a review of the pool's new clock distribution (the
+specification's "Clock distribution" and doc/clocking.rst), given only the
+requirements and those sections. Bench runs are named by the
 testbench's ``+test=`` argument.
 
 .. list-table::
@@ -190,3 +193,90 @@ testbench's ``+test=`` argument.
      - A hash miss completes in the entry flops alone. Only verify responses
        write the result file.
      - bench run ``latency`` (``miss_and_verify_same_cycle``)
+   * - 18
+     - ``scan_enable_out_q`` takes ``shift_busy``, which is decoded from the
+       divider's registers on the unpadded root. Its own clock arrives about
+       500 ps later, so the path misses hold by about 400 ps in every mode
+       with a test mode (sign-off on the first routed layout: -274 ps SS,
+       -171 ps FF).
+     - high
+     - The path is named in the specification. A chain of 16 BUFx2 ahead of
+       the register's input, sized at the fast corner by the ECO round's hold
+       steps, with 897 ps of setup to spare.
+     - sign-off's slack check, hold in every mode at every corner
+       (``runs/pool_clock_4df28be.rst``)
+   * - 19
+     - Requirement 5 exempts no sink from the 100 ps skew limit. The divider
+       and select registers sit at about 40 ps, 500 ps ahead of the latest
+       registers. The divider cannot be balanced, since a shift clock would
+       then arrive at about 1,140 ps. That argument does not cover the two
+       capture sequencers or ``scan_request_q``.
+     - medium
+     - Open. The clock-tree check counts the controller's registers against
+       the insertion limit only, sequencers and ``scan_request_q`` included.
+       Moving those three to delayed branches, as ``scan_enable_out_q`` is,
+       would put them under the skew limit at the cost of two more delay
+       lines.
+     - ``make check-clock-tree`` (reports the controller's latest register
+       separately)
+   * - 20
+     - The SRAM lead is not given at either corner. If it is 25 ps at the
+       fast corner, the SRAM's 50 ps hold needs 38 ps of clock-to-output and
+       wire on about 7,500 SRAM input pins, so "few hold buffers" is not
+       shown.
+     - medium
+     - The partition's hold repair adds the buffers, within its hold-area
+       limit. The lead is measured and stated with the partition's tree.
+     - the partition's sign-off run (hold at FF) and ``make check-cells``
+       (hold area)
+   * - 21
+     - The ring domain's registers in shift pass the divider and the ring
+       mux's shift input. With an unpadded trunk they would arrive about
+       156 ps ahead of group 0, and the ring-to-core paths timed in shift
+       would need that much hold delay.
+     - medium
+     - The ring mux's shift input is padded to group 0's registers. The
+       remaining 20 to 36 ps at the fast corner, on the core-to-ring paths in
+       shift, take hold steps in the ECO round.
+     - ``make check-clock-tree`` in shift (ring registers among shift_clk0's
+       sinks) and sign-off's slack check in shift
+   * - 22
+     - The trunk's 211 ps carries no derate, though the budget says it does.
+       Derated it is about 222 ps, which leaves 49 ps in func and 39 ps in
+       shift.
+     - low
+     - The budget's trunk row is derated.
+     - the specification's budget table
+   * - 23
+     - The far trunks carry about 45 ps of wire, but the near trunks and the
+       top's root are padded with cells. At the fast corner the cells run
+       about twice as fast and the near partitions and the top come about
+       23 ps early.
+     - low
+     - Open. Skew is checked at the slow corner only. Hold at the fast
+       corner is met by sign-off's run, with the ECO round's steps where it
+       was short.
+     - sign-off's slack check at FF
+   * - 24
+     - ``shift_select_q`` switches at F+3.5 beside the ``clk`` pin and drives
+       the ring mux select and the ring gate's test enable at the south
+       edge. Case analysis fixes both pins, so static timing never checks
+       that flight, and the tester may raise ``ring_clk`` at F+4.
+     - low
+     - Open. The fix is a tester rule (first ``ring_clk`` rise no earlier
+       than F+6) and a bound on the select's flight.
+     - none yet
+   * - 25
+     - The rule that keeps clock nets above the leaves on M6 and M7 would
+       leave a partition's tree, which has no vertical layer above M5, no
+       room.
+     - low
+     - The rule is set at the pool only. The partitions keep their own
+       layers.
+     - the pool's and the partition's routing checks in sign-off
+   * - 26
+     - The partitions close shift at 7.273 ns, the top at 7.272 ns.
+     - low
+     - None. Shift paths keep more than 300 ps of setup, and hold does not
+       depend on the period.
+     - sign-off's slack check in shift at both levels

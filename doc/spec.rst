@@ -620,22 +620,26 @@ Budget
 ^^^^^^
 
 Times are the late arrival at the slow corner, with the 5% derate, from the
-``clk`` pin.
+``clk`` pin. The measured column is the layout of 73ea808 on the router's
+extraction (``runs/pool_clock_4df28be.rst``).
 
 ===============================================  ===========  ==============
 Part of the clock path                           Derived      Measured
 ===============================================  ===========  ==============
-Pin, shift mux, gate and group mux               100 ps       MEAS_SOURCE
-Trunk to the far partition's ``clk`` pin (440    210 ps       MEAS_TRUNK
+Pin, shift mux, gate and group mux               100 ps       109 ps
+Trunk to the far partition's ``clk`` pin (440    222 ps       183 ps
 um, five buffers)
-Tree inside a partition, to its latest register  230 ps       MEAS_INSIDE
-Partition registers, latest                      540 ps       MEAS_PART
-Top's registers, latest                          540 ps       MEAS_TOP
-Shift clocks: divider flop and its output        +110 ps      MEAS_SHIFT
+Tree inside a partition, to its latest register  242 ps       256 ps
+Partition registers, latest                      564 ps       578 ps
+Top's registers, latest                          564 ps       546 ps
+Latest shift clock sink                          674 ps       659 ps
 ===============================================  ===========  ==============
 
-The 600 ps limit leaves about 50 ps for the spread of the partition's and the
-top's trees. Skew over all sinks of ``clk`` is set by the partition: its SRAM
+The 600 ps limit leaves about 35 ps for the spread of the partition's and
+the top's trees. The near partitions' pins came out 30 ps later than the far
+ones on that layout, because their trunks are mostly delay cells, which the
+estimate times well, while the far trunks' wire came out faster than
+estimated. Skew over all sinks of ``clk`` is set by the partition: its SRAM
 clock pins are tapped ahead of its registers, so they are the earliest sinks,
 and its latest registers are the latest. The controller's own registers are
 counted against the insertion limit but not the skew.
