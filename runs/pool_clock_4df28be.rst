@@ -48,7 +48,7 @@ divider at the pin, one spine
 C: divider flops sized, trunks along the       578.3       143.0  90.7        760     90
 strip to each partition's level
 4df28be: new RTL, full build                   570.7       139.6  102.8       713.7   57
-73ea808: controller root without a tree,       577.5       145.5  93.2        659.4   not run
+73ea808: controller root without a tree,       577.5       145.5  93.2        659.4   99
 register files tapped 10 ps ahead
 =============================================  ==========  =====  ==========  ======  =========
 

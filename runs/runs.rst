@@ -37,6 +37,9 @@ a630705 (b7f9ddb)      emt_pool     whole sign-off      -54.3    -6,172   +7.3  
 9291f54                emt_pool     GDS, sign-off       -25.3    -46.8    -55.4     51        0      n/a         pool_routed_9291f54.rst
 9291f54, ECO 1a098e0   emt_pool     sign-off timing     -25.1    -38.2    +5.4      51        0      n/a         pool_routed_9291f54.rst
 9291f54, ECO 20d06f5   emt_pool     sign-off timing     -7.9     -16.7    +5.4      51        0      n/a         pool_routed_9291f54.rst
+4df28be                emt_pool     GDS, sign-off       +4.5     0        -274.1    57        0      n/a         pool_clock_4df28be.rst
+4df28be, ECO bf156e2   emt_pool     whole sign-off      +10.8    0        +5.1      57        0      n/a         pool_clock_4df28be.rst
+73ea808                emt_pool     GDS                 n/a      n/a      n/a       99        0      n/a         pool_clock_4df28be.rst
 =====================  ===========  ==================  =======  =======  =======  ========  =====  ==========  ========================
 
 The pool's rows give sign-off's functional setup at SS and its worst hold
@@ -44,9 +47,9 @@ over all modes. ``signoff.csv`` holds the figures of each recorded whole
 run, written by ``signoff run --record`` from ``make signoff-part`` and
 ``make signoff-pool``.
 
-The pool's RTL changes after the freeze (9d849f0, 6c6d82c and fec4d25) have
-sign-off's function checks and a synthesis, but no layout yet
-(``pool_rtl_fec4d25.rst``).
+The pool's RTL changes after the freeze (9d849f0, 6c6d82c and fec4d25) were
+first checked by sign-off's function checks and a synthesis
+(``pool_rtl_fec4d25.rst``), and are in every layout from 4df28be on.
 
 Gate-level simulation of both levels at 6897a8b, 96 runs per level on the
 synthesized and final netlists and again after each level's ECO round, all
