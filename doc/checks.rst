@@ -196,114 +196,90 @@ check fails with its own verdict line. The cases are in ``tests/cases``.
 Target                      Case                                              Seen
 ==========================  ================================================  ==========================================
 ``check-flat-timing``       ``checks_flat_timing_uncertainty.sdc`` (227 ps    func and capture at the slow corner,
-                            setup uncertainty on ``clk``)                     setup WNS -156.1 ps
-``check-clock-tree``        ``checks_clock_tree_latency.sdc`` (700 ps of      ``clk`` earliest sink at 746.1 ps
+                            setup uncertainty on ``clk``)                     setup WNS -187.9 ps
+``check-clock-tree``        ``checks_clock_tree_latency.sdc`` (700 ps of      ``clk`` latest sink at 1,269.5 ps
                             source latency)
 ``check-cells``             ``checks_cells_lost_macro.tcl`` (one SRAM         46 macros for 54
                             removed from the partition)
-``check-pool-ir``           ``checks_pool_ir_sparse_grid.tcl`` (the grid      VDD 2.71%, VSS 2.62% against 1.8%
+``check-pool-ir``           ``checks_pool_ir_sparse_grid.tcl`` (the grid      VDD 2.75%, VSS 2.64% against 1.8%
                             with M7 every 10.8 um and M8 every 25 um)
 ``check-scan-shift``        ``checks_scan_broken_chain.tcl`` (one scan flop   chain 2 of every partition keeps no
                             of the partition loses its scan input)            pattern, 8 misses
-``check-four-state``        ``checks_four_state_no_reset.patch`` (the         ``resN_valid`` unknown from edge 18 on
+``check-four-state``        ``checks_four_state_no_reset.patch`` (the         a core control unknown from edge 20 on
                             in-flight store's retire index loses its reset)
 ==========================  ================================================  ==========================================
 
-The flat timing and clock tree cases prove less than the others, because
-both checks already fail on the final views (see below). Every case was
-caught on the final views at 37ef9dd.
+The clock tree case proves less than the others, because that check already
+fails on the final views (see below), and the flat timing case is caught at
+the slow corner while the check's own miss is at the fast one. Every case was
+caught on the final views named below.
 
 Last figures
 ------------
 
-All figures below come from the scripts at commit 37ef9dd on the final views
-of both levels: the partition of ``runs/part_signoff_29bb38b.rst`` and the
-pool after its two ECO rounds (``runs/pool_routed_a109467.rst``). Both SPEFs
-are the flow's own extraction, which serves both corners.
+All figures below come from the scripts at 264c65c on the final views of
+both levels: the partition of ``runs/part_signoff_92fbc61.rst`` and the pool
+of 4df28be after its ECO round (bf156e2), each with sign-off's own
+extraction from its whole run (``runs/pool_clock_4df28be.rst``).
 
 Flat timing, in ps:
 
 =======  ======  =========  =========  ========  ========
 Mode     Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS
 =======  ======  =========  =========  ========  ========
-func     slow    -3.0       -3.0       4.6       0
-func     fast    239.0      0          -23.1     -1,988
-shift    slow    307.8      0          -87.6     -12,791
-shift    fast    328.7      0          -76.5     -14,444
-capture  slow    -3.0       -3.0       4.6       0
-capture  fast    239.0      0          -23.1     -1,988
+func     slow    12.1       0          20.5      0
+func     fast    212.7      0          5.9       0
+shift    slow    218.7      0          20.5      0
+shift    fast    294.0      0          -1.6      -2.4
+capture  slow    12.2       0          20.5      0
+capture  fast    213.0      0          5.9       0
 =======  ======  =========  =========  ========  ========
 
-The setup miss is the one input of ``u_part0`` that sign-off also reports.
-The hold misses in ``func`` are the register files' write data straight from
-the lookup ports (``lkp0_key`` to ``u_key_low``), which sign-off, timing the
-pool with the partitions as views, finds met. The flat run takes the ports'
-reference from the mean arrival of every register of the flat design, the
-partitions' included, and so later. The hold misses in ``shift`` are of the
-same kind, on register-file inputs and on the data pins of scan flops, which
-the timer still times with the scan enable held. They are listed, not
-explained further.
+The one miss is ``u_clock_ctrl.tail_q[0]`` into the falling-edge
+``shift_select_q``, both on the divider's root, which sign-off times at
+better than +6.3 ps in the same mode and corner. The cause of the 8 ps
+between the two runs on a path inside the pool has not been found.
 
 Clock tree, slow corner, in ps:
 
 =====================  ==========  =========  =====  =====  =======
 Clock, mode            Insertion   Limit      Skew   Limit  Result
 =====================  ==========  =========  =====  =====  =======
-clk (func, capture)    828.2       600        276.6  100    fail
-clk (shift)            828.2       600        99.8   100    fail
-ring_clk               287.9       none       8.0    100    pass
-shift_clk0             1,655.7     700        188.6  100    fail
-shift_clk1 to 3        1,432 to    700        110 to 100    fail
-                       1,504                  123
+clk (func, capture)    569.5       600        133.6  100    fail
+ring_clk               283.2       none       1.9    100    pass
+shift_clk0             717.7       700        107.1  100    fail
+shift_clk1 to 3        666.0 to    700        112.9  100    fail
+                       674.7                  to
+                                              117.4
 =====================  ==========  =========  =====  =====  =======
 
-The latest ``clk`` sink is the controller's falling-edge ``shift_select_q``
-and the earliest the partitions' SRAMs, which are tapped ahead of their
-registers on purpose, so the skew counts that lead too. The partitions'
-registers see their pin's 443 ps and 230 ps of their own tree, and the
-controller is delayed to meet them. The shift clocks come from the divider
-on ``clk``, so their insertion adds the controller's arrival, the divider and
-the whole top tree.
+Every clock's earliest sink is a partition's SRAM clock pin (435.9 ps for
+``clk``), which the partition taps ahead of its registers, and its latest a
+partition register. The controller's latest register is ``shift_select_q``
+at 100.3 ps. On the layout of 73ea808, whose controller root drives the
+divider without a tree, the router's extraction gives ``shift_clk0`` 659.4 ps
+and the other limits as above.
 
 Cell mix:
 
 ==========  =======  =====  ============  =========  ======
 Level       Cells    SLVT   Hold buffers  Hold area  Macros
 ==========  =======  =====  ============  =========  ======
-emt_part    22,132   0.3%   991           2.41%      6
-emt_pool    56,007   18.8%  5,516         5.92%      6
-Pool        233,063                                  54
+emt_part    22,147   0.3%   1,006         2.44%      6
+emt_pool    52,480   20.1%  1,947         2.21%      6
+Pool        229,656                                  54
 ==========  =======  =====  ============  =========  ======
 
-The scan shift passed on the final netlists. All 224 chains kept the pattern
-over 348 rounds, at lengths of 162 (the ring domain's chain) to 297 flops,
-each as stitched, and all 734 output changes came at their group's shift
-edges or at the two capture pulses. The four-state run passed with three
-ring responses and no unknown control output.
-
-Figures on the pool of 9291f54 after its first ECO round (1a098e0), with the
-partition as above, from ``make check-cells check-clock-tree
-check-flat-timing`` at 92fbc61:
-
-* Flat timing, in ps: func and capture slow setup -27.1 (TNS -116.6), hold
-  -30.9; fast setup +210.8, hold -29.9; shift slow setup +325.8, hold -118.5;
-  shift fast setup +346.3, hold -74.0. Sign-off read setup -25.1 and hold
-  met on the same layout; the hold misses are of the kinds named above.
-* Clock tree, slow corner: ``clk`` 813.9 ps insertion and 257.0 ps skew in
-  func and capture (limit 600 and 100), 813.9 and 94.6 in shift;
-  ``ring_clk`` 319.5 and 6.4; ``shift_clk0`` 1,655.0 and 195.4,
-  ``shift_clk1`` to ``shift_clk3`` 1,444.8 to 1,497.6 and 104.4 to 117.9
-  (limit 700 and 100). Every limit of ``clk`` and the shift clocks is missed.
-* Cells: partition 22,147 cells, SLVT 0.3%, hold area 2.44%; top 53,147
-  cells, SLVT 16.9%, hold area 5.25%; pool 230,323 cells and 54 macros.
+The scan shift passed: 224 of 224 chains intact at lengths of 159 to 299,
+and all 633 output changes at their group's shift edges. The four-state run
+passed. The pool IR solve read 1.20% on VDD and 1.44% on VSS. Every bad-input
+case was caught on these views, the pool IR case at 2.75% and 2.64%.
 
 Open
 ----
 
-* Flat timing misses setup (by 27.1 ps on the layout of 9291f54) and hold in
-  every mode, as above, and the clock tree misses every insertion limit and
-  the skew limit of ``clk`` and the shift clocks.
-* The pool holds 230,323 cells against the plan's 176,000, because the top's
-  own logic is 53,147 cells after routing where 20,000 were expected.
-* Each level's one SPEF serves both corners in the flat run, whereas
-  sign-off extracts minimum and maximum RC for each.
+* The clock tree misses the skew limit on every clock, and ``shift_clk0``'s
+  insertion on this layout, as above.
+* Flat timing misses hold by 1.6 ps in shift at the fast corner, as above.
+* The pool holds 229,656 cells against the plan's 176,000, because the top's
+  own logic is 52,480 cells after routing where 20,000 were expected.
