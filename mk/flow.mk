@@ -203,7 +203,7 @@ $(POOL_BUILD)/synth/emt_pool.v: $(POOL_BUILD)/synth.stamp
 # Pool floorplan and placement, through the abstract of the placed partition.
 # The crossings to the far partitions need repeaters before they can be
 # judged, so the pool also runs the flow's timing repair after placement.
-POOL_LAYOUT_FILES = $(filter-out %/route.mk %/trunks.tcl %/clock_roots.tcl %/eco_sequencer.tcl,$(wildcard flow/emt_pool/*)) scripts/scan_swap.tcl scripts/scan_stitch.tcl
+POOL_LAYOUT_FILES = $(filter-out %/route.mk %/trunks.tcl %/balance.tcl %/clock_roots.tcl,$(wildcard flow/emt_pool/*)) scripts/scan_swap.tcl scripts/scan_stitch.tcl
 POOL_STEPS = do-1_synth do-floorplan do-place do-3_6_place_repair_timing
 
 $(POOL_BUILD)/place.stamp: $(POOL_BUILD)/synth/emt_pool.v FORCE
