@@ -3,6 +3,13 @@
 set block [ord::get_db_block]
 set lead $::env(TAP_LEAD)
 set scene $::env(TAP_SCENE)
+# With TAP_PLACE = tree, a feed buffer beside the tapped tree cell drives the
+# wire to the tap buffer, so the tree carries one small input per tap.
+set tap_place [expr {[info exists ::env(TAP_PLACE)] ? $::env(TAP_PLACE) : "macro"}]
+set tap_rounds [expr {[info exists ::env(TAP_ROUNDS)] ? $::env(TAP_ROUNDS) : 2}]
+set tap_tolerance [expr {[info exists ::env(TAP_TOLERANCE)] ? $::env(TAP_TOLERANCE) : ""}]
+set tap_tries [expr {[info exists ::env(TAP_TRIES)] ? $::env(TAP_TRIES) : 12}]
+set wide_miss [expr {$tap_tolerance ne "" ? $tap_tolerance : 15}]
 
 # Clock arrival of a rising edge at a pin, midway between early and late
 proc clock_rise_arrival {pin scene} {
@@ -13,6 +20,25 @@ proc clock_rise_arrival {pin scene} {
     }
   }
   return ""
+}
+
+# Mean clock arrival of the registers that launch into a macro
+proc launch_mean {name scene} {
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set launch {}
+  foreach start [get_fanin -to $inputs -startpoints_only] {
+    if {[string first / [get_full_name $start]] < 0} {
+      continue
+    }
+    set arrival [clock_rise_arrival $start $scene]
+    if {$arrival ne ""} {
+      lappend launch $arrival
+    }
+  }
+  if {[llength $launch] == 0} {
+    error "clock taps: no launching register found for $name"
+  }
+  return [list [expr {[tcl::mathop::+ {*}$launch] / [llength $launch]}] [llength $launch]]
 }
 
 estimate_parasitics -placement
@@ -94,44 +120,56 @@ foreach entry $::macro_clock_pins {
   $pin_net setSigType CLOCK
   [$buffer findITerm Y] connect $pin_net
   $iterm connect $pin_net
-  lappend tap_buffers [list $name $pin_name $buffer $bx $py [downstream_nets [$block findNet $net_name]]]
+  set input_cell $buffer
+  if {$tap_place eq "tree"} {
+    set input_cell [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TAP_FEED_BUFFER)] "${name}_${pin_name}_feed"]
+    $input_cell setLocation $bx $py
+    $input_cell setPlacementStatus PLACED
+    set feed_net [odb::dbNet_create $block "${name}_${pin_name}_fed"]
+    $feed_net setSigType CLOCK
+    [$input_cell findITerm Y] connect $feed_net
+    [$buffer findITerm A] connect $feed_net
+  }
+  lappend tap_buffers [list $name $pin_name $input_cell $bx $py [downstream_nets [$block findNet $net_name]] $buffer]
 }
 
 # The buffer's input goes on the tree net that brings the pin nearest to the
 # mean arrival of the registers that launch into the macro, less the lead.
-# Of the tap points within TAP_REACH, twelve are tried and timed in turn, each
-# picked by its arrival and the delay that the last try added, and twice the
-# reach is searched where none comes within 15 ps. Points more
-# than 100 ps ahead are left out, since a tap near the root moves the whole
-# tree. A second round picks again once every tap has loaded the tree.
-for {set round 0} {$round < 2} {incr round} {
+# Of the tap points within TAP_REACH, twelve (TAP_TRIES) are tried and timed
+# in turn, each picked by its arrival and the delay that the last try added,
+# and twice the reach is searched where none comes within 15 ps
+# (TAP_TOLERANCE where set). Points more than 100 ps ahead are left out,
+# since a tap near the root moves the whole tree. A second round picks again
+# once every tap has loaded the tree (TAP_ROUNDS rounds in all).
+#
+# With TAP_TOLERANCE, the rounds after the first keep a tap that lands within
+# it of its target, all others connected, and pick again only those that miss.
+for {set round 0} {$round < $tap_rounds} {incr round} {
   foreach tap_buffer $tap_buffers {
-    lassign $tap_buffer name pin_name buffer bx py allowed
-    set buffer_input [$buffer findITerm A]
+    lassign $tap_buffer name pin_name input_cell bx py allowed
+    set buffer_input [$input_cell findITerm A]
+    if {$round > 0 && $tap_tolerance ne ""} {
+      estimate_parasitics -placement
+      lassign [launch_mean $name $scene] mean count
+      set arrival [clock_rise_arrival [get_pins $name/$pin_name] $scene]
+      if {abs($arrival - ($mean - $lead)) <= $tap_tolerance} {
+        puts [format "clock taps: round %d, %s/%s kept, %.1f ps against launch mean %.1f ps" \
+          $round $name $pin_name $arrival $mean]
+        continue
+      }
+      lassign [$input_cell getLocation] x y
+      set standing [list [expr {abs($arrival - ($mean - $lead))}] [$buffer_input getNet] $arrival $x $y]
+    }
     if {[$buffer_input getNet] ne "NULL"} {
       $buffer_input disconnect
     }
     estimate_parasitics -placement
-    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
-    set launch {}
-    foreach start [get_fanin -to $inputs -startpoints_only] {
-      if {[string first / [get_full_name $start]] < 0} {
-        continue
-      }
-      set arrival [clock_rise_arrival $start $scene]
-      if {$arrival ne ""} {
-        lappend launch $arrival
-      }
-    }
-    if {[llength $launch] == 0} {
-      error "clock taps: no launching register found for $name"
-    }
-    set mean [expr {[tcl::mathop::+ {*}$launch] / [llength $launch]}]
+    lassign [launch_mean $name $scene] mean count
     set target [expr {$mean - $lead}]
 
     set best ""
     foreach reach [list $::env(TAP_REACH) [expr {2 * $::env(TAP_REACH)}]] {
-      if {$best ne "" && [lindex $best 0] < 15} {
+      if {$best ne "" && [lindex $best 0] < $wide_miss} {
         break
       }
       set candidates {}
@@ -139,16 +177,19 @@ for {set round 0} {$round < 2} {incr round} {
         lassign $tap net arrival x y
         set distance [ord::dbu_to_microns [expr {abs($x - $bx) + abs($y - $py)}]]
         if {$distance <= $reach && $arrival > $target - 100 && [dict exists $allowed [$net getName]]} {
-          lappend candidates [list $net $arrival]
+          lappend candidates [list $net $arrival $x $y]
         }
       }
       set added 20.0
-      for {set try 0} {$try < 12 && [llength $candidates] > 0} {incr try} {
+      for {set try 0} {$try < $tap_tries && [llength $candidates] > 0} {incr try} {
         set ranked [lsort -real -index 0 [lmap candidate $candidates {
           list [expr {abs([lindex $candidate 1] + $added - $target)}] {*}$candidate
         }]]
-        lassign [lindex $ranked 0] cost net tap_arrival
-        set candidates [lmap candidate [lrange $ranked 1 end] { lrange $candidate 1 2 }]
+        lassign [lindex $ranked 0] cost net tap_arrival x y
+        set candidates [lmap candidate [lrange $ranked 1 end] { lrange $candidate 1 4 }]
+        if {$tap_place eq "tree"} {
+          $input_cell setLocation $x $y
+        }
         $buffer_input connect $net
         estimate_parasitics -placement
         set arrival [clock_rise_arrival [get_pins $name/$pin_name] $scene]
@@ -158,21 +199,28 @@ for {set round 0} {$round < 2} {incr round} {
         }
         set added [expr {$arrival - $tap_arrival}]
         if {$best eq "" || abs($arrival - $target) < [lindex $best 0]} {
-          set best [list [expr {abs($arrival - $target)}] $net $arrival]
+          set best [list [expr {abs($arrival - $target)}] $net $arrival $x $y]
         }
       }
+    }
+    # A tap that missed moves only to a point that lands closer
+    if {$round > 0 && $tap_tolerance ne "" && ($best eq "" || [lindex $standing 0] < [lindex $best 0])} {
+      set best $standing
     }
     if {$best eq ""} {
       error "clock taps: no tap point within $::env(TAP_REACH) um of $name"
     }
-    lassign $best miss net arrival
+    lassign $best miss net arrival x y
+    if {$tap_place eq "tree"} {
+      $input_cell setLocation $x $y
+    }
     $buffer_input connect $net
     puts [format "clock taps: round %d, %s/%s from %s, %.1f ps against launch mean %.1f ps over %d registers" \
-      $round $name $pin_name [$net getName] $arrival $mean [llength $launch]]
+      $round $name $pin_name [$net getName] $arrival $mean $count]
   }
 }
 foreach tap_buffer $tap_buffers {
-  set_dont_touch [get_cells [[lindex $tap_buffer 2] getName]]
+  set_dont_touch [get_cells [lsort -unique [list [[lindex $tap_buffer 2] getName] [[lindex $tap_buffer 6] getName]]]]
 }
 
 # Port budgets count from the built tree, so the constraints are read again
@@ -184,7 +232,8 @@ estimate_parasitics -placement
 
 foreach entry $::macro_clock_pins {
   lassign $entry name pin_name
-  puts [format "clock taps: %s/%s arrives at %.1f ps" $name $pin_name [clock_rise_arrival [get_pins $name/$pin_name] $scene]]
+  puts [format "clock taps: %s/%s arrives at %.1f ps, launch mean %.1f ps" $name $pin_name \
+    [clock_rise_arrival [get_pins $name/$pin_name] $scene] [lindex [launch_mean $name $scene] 0]]
 }
 report_clock_latency -digits 1
 report_checks -path_delay min -format end -group_path_count 20
