@@ -1,17 +1,31 @@
 # Flow settings of emt_part from the clock tree on
 
 # Clock tree. The SRAM clock pins are tapped from the register tree about
-# 40 ps ahead of the registers that launch into them, so that their 50 ps
-# hold is met without buffers on the SRAM buses.
+# 27 ps ahead of the registers that launch into them. Hold at the SRAM
+# inputs then needs buffers on some bus bits, which the repair below adds.
+# Each tap buffer stands beside its SRAM's clock pin (25 fF) and is fed from
+# the tree by a small buffer beside the tree cell that it taps, so the tree
+# carries one small input per tap and no long wire.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_taps.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export TAP_MACROS = fakeram_256x128
 export TAP_MACRO_PINS = clk
-export TAP_LEAD = 40
+export TAP_LEAD = 26
 export TAP_SCENE = slow
-export TAP_BUFFER = BUFx12f_ASAP7_75t_L
-export TAP_REACH = 50
-export CTS_ARGS = -repair_clock_nets -max_skew 25
+export TAP_BUFFER = BUFx12f_ASAP7_75t_SL
+export TAP_FEED_BUFFER = BUFx4f_ASAP7_75t_SL
+export TAP_REACH = 60
+export TAP_PLACE = tree
+export TAP_ROUNDS = 4
+export TAP_TOLERANCE = 4
+export TAP_TRIES = 30
+
+# The tree is built of SLVT buffers. On the placed design they bring the
+# registers' mean clock arrival from 231 to 181 ps after the tree step (SS,
+# late derate), which keeps the partition within its share of the insertion
+# limit.
+export CTS_ARGS = -repair_clock_nets -max_skew 25 \
+  -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Repair at both corners. The pool's flat timing reads hold inside the
