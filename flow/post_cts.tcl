@@ -41,6 +41,16 @@ proc launch_mean {name scene} {
   return [list [expr {[tcl::mathop::+ {*}$launch] / [llength $launch]}] [llength $launch]]
 }
 
+# Of the feed points that land within the tolerance, the one with the
+# shortest wire is taken. The router puts long clock wires partly on M6, so
+# a feed wire of 100 um comes out up to 10 ps faster than estimated here.
+proc feed_cost {miss length tolerance} {
+  if {$tolerance eq "" || $miss > $tolerance} {
+    return $miss
+  }
+  return [expr {$tolerance * $length / 1000.0}]
+}
+
 estimate_parasitics -placement
 
 # A level's own step on the built tree, before the macros are tapped
@@ -158,7 +168,11 @@ for {set round 0} {$round < $tap_rounds} {incr round} {
         continue
       }
       lassign [$input_cell getLocation] x y
-      set standing [list [expr {abs($arrival - ($mean - $lead))}] [$buffer_input getNet] $arrival $x $y]
+      set cost [expr {abs($arrival - ($mean - $lead))}]
+      if {$tap_place eq "tree"} {
+        set cost [feed_cost $cost [ord::dbu_to_microns [expr {abs($x - $bx) + abs($y - $py)}]] $tap_tolerance]
+      }
+      set standing [list $cost [$buffer_input getNet] $arrival $x $y]
     }
     if {[$buffer_input getNet] ne "NULL"} {
       $buffer_input disconnect
@@ -198,8 +212,12 @@ for {set round 0} {$round < $tap_rounds} {incr round} {
           continue
         }
         set added [expr {$arrival - $tap_arrival}]
-        if {$best eq "" || abs($arrival - $target) < [lindex $best 0]} {
-          set best [list [expr {abs($arrival - $target)}] $net $arrival $x $y]
+        set cost [expr {abs($arrival - $target)}]
+        if {$tap_place eq "tree"} {
+          set cost [feed_cost $cost [ord::dbu_to_microns [expr {abs($x - $bx) + abs($y - $py)}]] $tap_tolerance]
+        }
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $net $arrival $x $y]
         }
       }
     }
