@@ -1,23 +1,25 @@
 # Flow settings of emt_part from the clock tree on
 
-# Clock tree. The SRAM clock pins are tapped from the register tree about
-# 27 ps ahead of the registers that launch into them. Hold at the SRAM
-# inputs then needs buffers on some bus bits, which the repair below adds.
-# Each tap buffer stands beside its SRAM's clock pin (25 fF) and is fed from
-# the tree by a small buffer beside the tree cell that it taps, so the tree
-# carries one small input per tap and no long wire.
+# Clock tree. The SRAM clock pins are tapped from the register tree ahead of
+# the registers that launch into them, by TAP_LEAD taken midway between early
+# and late arrival. Hold at the SRAM inputs then needs buffers on some bus
+# bits, which the repair below adds. Each tap buffer stands beside its SRAM's
+# clock pin (25 fF) and is fed from the tree by a small buffer beside the
+# tree cell that it taps, so the tree carries one small input per tap and no
+# long wire. The two SRAMs at the right end lie 40 um beyond the last tree
+# cell, and their long feed wires come out 20 to 36 ps ahead once routed.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_taps.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export TAP_MACROS = fakeram_256x128
 export TAP_MACRO_PINS = clk
-export TAP_LEAD = 26
+export TAP_LEAD = 21
 export TAP_SCENE = slow
 export TAP_BUFFER = BUFx12f_ASAP7_75t_SL
 export TAP_FEED_BUFFER = BUFx4f_ASAP7_75t_SL
 export TAP_REACH = 60
 export TAP_PLACE = tree
 export TAP_ROUNDS = 4
-export TAP_TOLERANCE = 4
+export TAP_TOLERANCE = 3
 export TAP_TRIES = 30
 
 # The tree is built of SLVT buffers. On the placed design they bring the
