@@ -370,6 +370,10 @@ define run-eco
 	cp $(3)/6_final.gds $(11).gds
 endef
 
+# The partition's round repairs setup to 100 ps. Its tree leaves about 30 ps
+# of skew against the key compare paths, which then met at +66 ps, and its
+# recorded sign-off figure is +98.6 ps.
+eco-part: ECO_SETUP_MARGIN = 100
 eco-part: $(PART_FINAL)/emt_part.gds
 	$(call run-eco,flow/emt_part/config.mk,$(PART_FINAL)/emt_part.odb,$(PART_ECO),$(PART_SDC),$(ECO_SIGNOFF),\
 	  $(PART_SLOW_LIBS),$(PART_FAST_LIBS),M6,$(PART_BUILD),,$(PART_FINAL)/emt_part,$(MODES:%=constraints/emt_part/%.sdc))
