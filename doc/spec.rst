@@ -540,12 +540,21 @@ leaves 50 ps of the insertion limit for the spread between corners and
 levels. Shift clocks also pass the divider's flop, for which we allow another
 100 ps against their 700 ps limit.
 
-SRAM clock pins are tapped about 40 ps ahead of the registers that drive
-them. The SRAM needs 50 ps of hold, and with the early tap a launch flop's
-clock-to-output delay and a short wire cover the remaining 10 ps, so hold
-is met without hold buffers on the 128-bit SRAM buses. The same 40 ps is lost
-from setup on paths into the SRAMs and gained on the read paths out of them,
-which are the longer ones. The early tap counts against the 100 ps skew limit.
+SRAM clock pins are tapped from the register tree ahead of the registers
+that drive them. Each SRAM has a tap buffer beside its clock pin, which is
+fed by a small buffer placed beside the tree cell that it taps, so the tree
+carries one small input per SRAM. The SRAM needs 50 ps of hold, which the
+launch flop's clock-to-output delay and the write and address logic cover
+together with the lead. The lead is lost from setup on paths into the SRAMs
+and gained on the read paths out of them, which are the longer ones, and it
+counts against the 100 ps skew limit.
+
+On the layout of ``runs/part_clock_b4dcf91.rst`` the partition's registers
+see 161 to 181 ps of their own tree at SS. The SRAM clock pins lead their
+registers by 20 to 27 ps, except the two SRAMs at the east end, which lie
+40 um beyond the last tree cell and lead by 33 and 36 ps. All sinks lie
+within 61 ps, from the earliest SRAM pin (early) to the latest register
+(late).
 
 Power
 -----

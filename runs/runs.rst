@@ -30,6 +30,7 @@ before 348338e         emt_part     sign-off, routed    +92.5    0        +1.8  
 52fec18, trunks kept   emt_pool     GDS, sign-off       -63.0    -2,974   -468.8    73        0      190,420     pool_routed_52fec18.rst
 83daaf7, ECO           emt_part     whole sign-off      +98.6    0        +6.8      0         0      11,964      part_signoff_29bb38b.rst
 92fbc61, ECO           emt_part     whole, PASS         +98.6    0        +6.8      0         0      n/a         part_signoff_92fbc61.rst
+b4dcf91, ECO           emt_part     whole sign-off      +101.0   0        +11.4     0         0      n/a         part_clock_b4dcf91.rst
 a109467, ECO           emt_pool     sign-off, stopped   -10.1    -13.7    -0.1      76        0      n/a         pool_routed_a109467.rst
 f13359b, 2 ECOs        emt_pool     whole, unfinished   +3.7     0        +5.0      n/a       0      n/a         pool_routed_a109467.rst
 b7f9ddb, 2 ECOs        emt_pool     key checks          -54.3    -6,172   +7.3      91        0      n/a         pool_routed_a109467.rst
