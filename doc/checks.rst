@@ -81,7 +81,7 @@ sinks, so the SRAMs' early tap and the clock controller's own flops count.
 The divider flops that drive the shift clocks are part of the tree and are
 left out. The clock controller's other registers on the unpadded roots at the
 clock pins (``CHECK_SOURCE_REGISTERS`` in ``mk/checks.mk``: the divider's
-state, the mux selects and the capture sequencers) count against the
+state, the mux selects and the ring domain's capture sequencer) count against the
 insertion limit but not the skew, and the latest of them is reported on its
 own. ``ring_clk`` has no insertion limit of its own and is only reported.
 

@@ -183,10 +183,12 @@ The controller's own flops run on the free ``clk`` and stay off the chains:
 ``scan_enable_q``, ``tail_q``, the falling-edge ``shift_select_q`` and
 ``scan_enable_out_q``. The two sequencers are on the chains,
 ``core_sequence_q`` behind ``u_shift_mux0`` and ``ring_sequence_q`` behind
-``u_ring_mux``. Each is clocked from the unpadded root beside its gate, so it
-ends its chain: a link out of it into a register clocked 500 ps later would
-miss hold in shift, while the link into it from the register before gains
-that time.
+``u_ring_mux``. The core sequencer hangs on a delayed branch of its own,
+like ``scan_enable_out_q``, because it sits on the top's chains with the
+balanced registers. The ring sequencer is clocked from the unpadded root
+beside its gate, so it ends its chain: a link out of it into a register
+clocked 250 ps later would miss hold in shift, while the link into it from
+the register before gains that time.
 
 Two registers hold the internal scan enable, with the same input
 (``shift_busy``) and the same clear while ``test_mode`` is 0, so both rise

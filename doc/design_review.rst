@@ -212,11 +212,11 @@ testbench's ``+test=`` argument.
        then arrive at about 1,140 ps. That argument does not cover the two
        capture sequencers or ``scan_request_q``.
      - medium
-     - Open. The clock-tree check counts the controller's registers against
-       the insertion limit only, sequencers and ``scan_request_q`` included.
-       Moving those three to delayed branches, as ``scan_enable_out_q`` is,
-       would put them under the skew limit at the cost of two more delay
-       lines.
+     - In part. The core sequencer moves to a delayed branch, after
+       sign-off's port skew check read it 443 ps off the scan ports' other
+       registers while it ended a chain on the unpadded root. The ring
+       sequencer and ``scan_request_q`` still count against the insertion
+       limit only, with the divider and the selects.
      - ``make check-clock-tree`` (reports the controller's latest register
        separately)
    * - 20

@@ -564,14 +564,16 @@ pins see the arrival of the farthest one. The top's registers hang on a
 tree from a root buffer beside the gate. The register files are tapped from
 that tree as the partition taps its SRAMs.
 
-The divider, the mux selects and the two capture sequencers stay on the
-unpadded roots at the clock pins. They exchange data only among
-themselves, with the gates' enables and with the ends of scan chains, so
-the sequencers end their chains (a chain link out of them into a register
-clocked 500 ps later would miss hold in shift). The scan enable is the one
+The divider, the mux selects and the ring domain's capture sequencer stay
+on the unpadded roots at the clock pins. They exchange data only among
+themselves, with the gates' enables and with the end of the ring domain's
+scan chain, which the ring sequencer ends (a chain link out of it into a
+register clocked later would miss hold in shift). The scan enable is the one
 signal that these registers send into the whole pool, so it has a register
 of its own (``scan_enable_out_q``) on a branch that is delayed to the
-registers' arrival. The ring node's mux, gate and sequencer stand beside the
+registers' arrival. The core capture sequencer shares such a branch, because
+it sits on the top's chains and drives a scan output, whose registers
+sign-off holds within 45 ps of their mean clock. The ring node's mux, gate and sequencer stand beside the
 ``ring_clk`` pin, and the ring domain's shift input comes from the
 controller on a trunk of its own.
 
@@ -642,7 +644,8 @@ estimate times well, while the far trunks' wire came out faster than
 estimated. Skew over all sinks of ``clk`` is set by the partition: its SRAM
 clock pins are tapped ahead of its registers, so they are the earliest sinks,
 and its latest registers are the latest. The controller's own registers are
-counted against the insertion limit but not the skew.
+counted against the insertion limit but not the skew, the core sequencer
+excepted.
 
 SRAM clock pins are tapped from the register tree ahead of the registers
 that drive them. Each SRAM has a tap buffer beside its clock pin, which is

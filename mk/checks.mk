@@ -89,7 +89,7 @@ CHECK_FLAT_ENV = CHECK_PART_NETLIST=$(CHECK_PART_NETLIST) CHECK_POOL_NETLIST=$(C
 # The clock controller's registers on the unpadded roots at the clock pins
 CHECK_SOURCE_REGISTERS = u_clock_ctrl.scan_request_q* u_clock_ctrl.running_q* u_clock_ctrl.count_q* \
   u_clock_ctrl.phase_q* u_clock_ctrl.tail_q* u_clock_ctrl.scan_enable_q* u_clock_ctrl.shift_select_q* \
-  u_clock_ctrl.core_sequence_q* u_clock_ctrl.ring_sequence_q*
+  u_clock_ctrl.ring_sequence_q*
 
 # A case adds constraints after the mode's own (CHECK_EXTRA_SDC) and must fail
 CHECK_MODES = func shift capture

@@ -76,8 +76,38 @@ than at the slow corner. The ECO round put 16 BUFx2 ahead of
 ring end, and rerouted 137 nets. The whole run on that layout is in
 ``runs/signoff.csv``.
 
+On the partition of b4dcf91
+---------------------------
+
+The partition's new tree (``runs/part_clock_b4dcf91.rst``) brings its
+registers 50 ps earlier and its SRAM pins to 20 to 36 ps ahead of them. The
+pool was built again from the placement of 4df28be, with the flow of
+70b8957 and that partition's views, through routing and one ECO round. On
+sign-off's extraction of the layout before the round, ``make
+check-clock-tree`` passes for the first time:
+
+=====================  ==========  =========  =====  =====  =======
+Clock, mode            Insertion   Limit      Skew   Limit  Result
+=====================  ==========  =========  =====  =====  =======
+clk (func, capture)    498.6       600        79.3   100    pass
+ring_clk               284.1       none       2.1    100    pass
+shift_clk0             635.3       700        99.7   100    pass
+shift_clk1 to 3        526.1 to    700        48.2   100    pass
+                       552.4                  to
+                                              55.6
+=====================  ==========  =========  =====  =====  =======
+
+``shift_clk0`` passes by 0.3 ps of skew: its latest sinks are the ring
+node's registers at 635 ps, because the ring domain's shift input arrives at
+249 ps without any delay step against the 199 ps that its balance aimed at.
+Sign-off's timing of that layout read setup +51.4 ps and the same hold
+misses as on 4df28be (``scan_enable_out_q/D`` -234.6 ps, 35 ring node ends in
+shift), which the ECO round mended with 36 hold chains and 233 rerouted
+nets. POST_ECO_SUMMARY
+
 Not run
 -------
 
 73ea808's layout had no sign-off run; its figures above are the router's
-extraction. Skew and insertion were measured at the slow corner only.
+extraction. The layout on the partition of b4dcf91 has had no whole run.
+Skew and insertion were measured at the slow corner only.

@@ -46,10 +46,11 @@ puts [format "balance: partitions' registers at %.1f ps (pin and %.1f ps inside)
 pad_pin $::env(TOP_ROOT_PIN) [expr {$target + $inside + $::env(TOP_ROOT_TRIM)}] [list mean_arrival $sample $scene]
 
 # The scan enable is launched into every register of the pool, so its
-# register gets a branch of its own, delayed to the top's registers. The
-# divider and the capture sequencers stay on the unpadded roots at the pins:
-# they only talk among themselves, to the gates, and to the ends of the scan
-# chains.
+# register gets a branch of its own, delayed to the top's registers. The core
+# capture sequencer sits on the top's scan chains and drives a scan output,
+# so it shares one delayed branch too: left on the gate's root, sign-off read
+# it 443 ps off the port registers' mean clock. The divider and the ring
+# sequencer stay on the unpadded roots at the pins.
 set ring_sinks {}
 foreach pin [all_registers -clock ring_clk -clock_pins] {
   if {![get_property [get_cells -of_objects $pin] is_macro]} {
@@ -68,6 +69,25 @@ foreach inst [$block getInsts] {
 if {[llength $enable_pins] == 0} {
   error "balance: no scan enable register matches $::env(SCAN_ENABLE_CELLS)"
 }
+set sequencer_pins {}
+foreach inst [$block getInsts] {
+  if {[string match $::env(SEQUENCER_CELLS) [$inst getName]] && [$inst findITerm $::env(SEQUENCER_CLOCK_PIN)] ne "NULL"} {
+    lappend sequencer_pins [$inst getName]/$::env(SEQUENCER_CLOCK_PIN)
+  }
+}
+if {[llength $sequencer_pins] == 0} {
+  error "balance: no sequencer register matches $::env(SEQUENCER_CELLS)"
+}
+set first [lindex [split [lindex $sequencer_pins 0] /] 0]
+lassign [[$block findInst $first] getLocation] sequencer_x sequencer_y
+insert_buffer -load_pins [get_pins $sequencer_pins] -buffer_cell $::env(TAP_BUFFER) \
+  -location [list [ord::dbu_to_microns $sequencer_x] [ord::dbu_to_microns $sequencer_y]] \
+  -buffer_name trunk_sequencer -net_name trunk_sequencer
+set sequencer_root [lindex [get_cells trunk_sequencer*] 0]
+set_dont_touch $sequencer_root
+estimate_parasitics -placement
+pad_pin [get_full_name $sequencer_root]/A [expr {$target + $inside}] [list mean_arrival [get_pins $sequencer_pins] $scene]
+lappend enable_pins [get_full_name $sequencer_root]/A
 
 # In shift the ring domain runs on shift_clk0 through the ring mux's other
 # input, which is padded so that its registers meet the top's there too. The

@@ -51,7 +51,7 @@ export SCAN_MAX_LENGTH = 300
 export SCAN_SYNC_FIRST = *meta_q*
 export SCAN_SYNC_STAGES = *meta_q* *sync_q*
 export SCAN_SEPARATE_ROOTS = u_clock_ctrl.u_ring_mux.u_and_or/Y
-export SCAN_CHAIN_TAIL = u_clock_ctrl.core_sequence_q* u_clock_ctrl.ring_sequence_q*
+export SCAN_CHAIN_TAIL = u_clock_ctrl.ring_sequence_q*
 
 # Placement
 export PLACE_DENSITY = 0.45

@@ -36,6 +36,7 @@ export TOP_ROOT_TRIM = -65
 export TRUNK_EXTRA_PINS = u_clock_ctrl.u_ring_mux.u_and_or/B1
 export RING_MUX_CLOCK_PIN = A1
 export SCAN_ENABLE_CELLS = u_clock_ctrl.scan_enable_out_q*
+export SEQUENCER_CELLS = u_clock_ctrl.core_sequence_q*
 export SEQUENCER_CLOCK_PIN = CLK
 export TRUNK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export TRUNK_BUFFERS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
