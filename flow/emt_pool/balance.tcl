@@ -84,9 +84,9 @@ insert_buffer -load_pins [get_pins $sequencer_pins] -buffer_cell $::env(TAP_BUFF
   -location [list [ord::dbu_to_microns $sequencer_x] [ord::dbu_to_microns $sequencer_y]] \
   -buffer_name trunk_sequencer -net_name trunk_sequencer
 set sequencer_root [lindex [get_cells trunk_sequencer*] 0]
-set_dont_touch $sequencer_root
 estimate_parasitics -placement
 pad_pin [get_full_name $sequencer_root]/A [expr {$target + $inside}] [list mean_arrival [get_pins $sequencer_pins] $scene]
+set_dont_touch $sequencer_root
 lappend enable_pins [get_full_name $sequencer_root]/A
 
 # In shift the ring domain runs on shift_clk0 through the ring mux's other
