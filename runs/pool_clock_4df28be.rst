@@ -105,6 +105,21 @@ misses as on 4df28be (``scan_enable_out_q/D`` -234.6 ps, 35 ring node ends in
 shift), which the ECO round mended with 36 hold chains and 233 rerouted
 nets. POST_ECO_SUMMARY
 
+The core sequencer on a delayed branch
+--------------------------------------
+
+The pool's whole run (below) failed sign-off's port skew check at one
+register: ``u_clock_ctrl.core_sequence_q[0]``, which ended a scan chain on the
+unpadded root, sat 443 ps off the mean clock of the other scan port registers
+(limit 45 ps in func). 4d5255f gives both sequencer flops one delayed branch
+(17 delay steps) and stops ending chains with them. Built like the layout
+above (flow of 27bb6c4, no ECO round), the router's extraction puts the
+sequencers at 510.6 ps in func, 40 ps later than the branch aimed at, so the
+flat tree's skew is 96.1 ps, and the sequencer would still sit about 60 ps
+off the port registers' mean, going by the top registers' mean of 445 ps. Its delay steps are placed west of the branch's
+root, which stands beside the ``clk`` pin at the core's edge, and
+legalization moves them. That layout had no sign-off run.
+
 Not run
 -------
 
