@@ -103,7 +103,10 @@ node's registers at 635 ps, because the ring domain's shift input arrives at
 Sign-off's timing of that layout read setup +51.4 ps and the same hold
 misses as on 4df28be (``scan_enable_out_q/D`` -234.6 ps, 35 ring node ends in
 shift), which the ECO round mended with 36 hold chains and 233 rerouted
-nets. POST_ECO_SUMMARY
+nets. After the round sign-off (``--only parasitics,slack,electrical,
+routing,power,ir``, ``build/signoff/pool-eco-check`` of that build) read
+setup +51.4 ps and hold +6.0 ps in every mode at every corner, and electrical
+and power passed.
 
 The core sequencer on a delayed branch
 --------------------------------------
