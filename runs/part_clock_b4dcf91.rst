@@ -128,8 +128,11 @@ Failed and open
 * The two east SRAMs lead by more than the 25 to 30 ps aimed at. Tapping
   them closer would need a tree cell near them, or a feed timed on
   global-route parasitics.
-* This run was not recorded, so ``signoff.csv`` and the record check still
-  refer to 92fbc61.
-* The abstract and the pool were not rebuilt, and the flat check of the pool
-  was not run on this layout. The pool's use of ``flow/post_cts.tcl`` was
-  checked by reading only.
+* The run above was not recorded. A second whole run of the same layout at
+  26af83a, with ``--record`` and ``-j 4`` (``make signoff-part``'s command),
+  said ``SIGNOFF PASS emt_part: 28 passed`` with the same figures (setup
+  +101.0 ps, hold +11.4 ps, 53.59 mW), and ``signoff.csv`` now holds them.
+* The pool was built on this partition only from the placement of 4df28be
+  (``runs/pool_clock_4df28be.rst``). The pool's use of
+  ``flow/post_cts.tcl`` was checked by reading, and by that pool build,
+  whose clock taps of the register files came out as before.
