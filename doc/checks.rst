@@ -26,7 +26,8 @@ Target                      Reads                           Limit               
 ``check-flat-timing``       both netlists, sign-off's       no negative setup or hold slack  any negative slack
                             extraction of each level at
                             each corner (the partition's
-                            eight times), SS and FF Liberty
+                            eight times), SS and FF
+                            Liberty
 ``check-clock-tree``        the same, slow corner only      600 ps insertion from ``clk``,   either limit in any mode
                                                             700 ps for the shift clocks,
                                                             100 ps skew on every clock
