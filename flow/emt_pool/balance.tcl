@@ -85,7 +85,9 @@ insert_buffer -load_pins [get_pins $sequencer_pins] -buffer_cell $::env(TAP_BUFF
   -buffer_name trunk_sequencer -net_name trunk_sequencer
 set sequencer_root [lindex [get_cells trunk_sequencer*] 0]
 estimate_parasitics -placement
-pad_pin [get_full_name $sequencer_root]/A [expr {$target + $inside}] [list mean_arrival [get_pins $sequencer_pins] $scene]
+# Routed, the branch came out later than its estimate, by SEQUENCER_TRIM
+# (negative) as measured on the routed pool.
+pad_pin [get_full_name $sequencer_root]/A [expr {$target + $inside + $::env(SEQUENCER_TRIM)}] [list mean_arrival [get_pins $sequencer_pins] $scene]
 set_dont_touch $sequencer_root
 lappend enable_pins [get_full_name $sequencer_root]/A
 

@@ -38,6 +38,9 @@ export RING_MUX_CLOCK_PIN = A1
 export SCAN_ENABLE_CELLS = u_clock_ctrl.scan_enable_out_q*
 export SEQUENCER_CELLS = u_clock_ctrl.core_sequence_q*
 export SEQUENCER_CLOCK_PIN = CLK
+# Measured on the routed layout of 27bb6c4: the sequencers at 510.6 ps against
+# an aim of 470.8 ps (router's extraction, slow corner)
+export SEQUENCER_TRIM = -40
 export TRUNK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export TRUNK_BUFFERS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export TAP_MACROS = fakeregfile_64x64
