@@ -384,6 +384,10 @@ eco-part: $(PART_FINAL)/emt_part.gds
 # buffers only at the endpoints that sign-off's own run finds short of hold
 # (flow/eco_hold_ends.tcl).
 eco-pool: ECO_EDITS = flow/eco_hold_ends.tcl
+# Its hold margin is 10 ps: on the layout of 4df28be the flat check timed a
+# lookup key input into its port register in shift 1.6 ps short of hold,
+# where sign-off's run, with the 5 ps margin, read it as met.
+eco-pool: ECO_HOLD_MARGIN = 10
 # Clock nets above the leaves stay on the trunk layers at the pool
 ECO_MIN_CLK_LAYER ?= M4
 eco-pool: ECO_MIN_CLK_LAYER = M6
