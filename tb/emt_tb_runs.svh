@@ -229,6 +229,72 @@
       $display("CHECK miss_and_verify_same_cycle: %0d hit-hit-miss triples with gaps of 0 to 16 cycles, in order",
                pairs);
     end
+
+    // burst_shapes: port 0 alone sends 3, 6 and 12 lookups back to back, all
+    // to one partition, then spread over the partitions, from each partition
+    // in turn. Hits go round both trips and misses end at the hash bank. A
+    // bank spends its three response credits per port around a loop of eight
+    // cycles at the key-store bank and seven at the hash bank, so each
+    // further group of three lookups to one partition must wait exactly five
+    // cycles (hits) or four (misses) more than the spread burst. A change to
+    // the credits or to either end of the loop shows here.
+    begin
+      int unsigned sizes[3] = '{3, 6, 12};
+      key_t empty[8];
+      foreach (empty[p])
+        empty[p] = key_in_empty_bucket(p);
+      if (accept_times[0].size() != result_times[0].size())
+        fail("burst_shapes: port 0 has lookups without results");
+      for (int kind = 0; kind < 2; kind++) begin
+        foreach (sizes[s]) begin
+          int unsigned worst[2];
+          int unsigned total[2];
+          int unsigned finish[2];
+          int unsigned hits_before = hits[0];
+          int unsigned expected;
+          string trip = kind == 0 ? "hits" : "misses";
+
+          for (int shape = 0; shape < 2; shape++) begin
+            worst[shape] = 0;
+            total[shape] = 0;
+            finish[shape] = 0;
+            for (int p = 0; p < 8; p++) begin
+              int unsigned first = accept_times[0].size();
+              int unsigned last = first + sizes[s] - 1;
+              int unsigned span;
+              for (int i = 0; i < sizes[s]; i++) begin
+                int part = shape == 0 ? p : (p + i) % 8;
+                script[0].push_back(kind == 0 ? near[part][0] : empty[part]);
+              end
+              drain();
+              if (result_times[0].size() != last + 1)
+                fail($sformatf("burst_shapes: %0d results for a burst of %0d", result_times[0].size() - first,
+                               sizes[s]));
+              for (int i = first; i <= last; i++) begin
+                int unsigned took = $rtoi((result_times[0][i] - accept_times[0][i]) / period_ns + 0.5);
+                total[shape] += took;
+                if (took > worst[shape])
+                  worst[shape] = took;
+              end
+              span = $rtoi((result_times[0][last] - accept_times[0][first]) / period_ns + 0.5);
+              if (span > finish[shape])
+                finish[shape] = span;
+            end
+          end
+
+          if (hits[0] - hits_before != (kind == 0 ? 16 * sizes[s] : 0))
+            fail($sformatf("burst_shapes: %0d hits in bursts of %0d %s", hits[0] - hits_before, sizes[s], trip));
+          $display("CHECK burst_shapes %s %0d: one partition worst %0d mean %0.1f cycles, %0d results per 1000 cycles; spread worst %0d mean %0.1f, %0d per 1000",
+                   trip, sizes[s],
+                   worst[0], real'(total[0]) / (8 * sizes[s]), sizes[s] * 1000 / finish[0],
+                   worst[1], real'(total[1]) / (8 * sizes[s]), sizes[s] * 1000 / finish[1]);
+          expected = (kind == 0 ? 5 : 4) * ((sizes[s] - 1) / 3);
+          if (worst[0] != worst[1] + expected)
+            fail($sformatf("burst_shapes: %0d %s to one partition took %0d cycles against %0d spread, expected %0d more",
+                           sizes[s], trip, worst[0], worst[1], expected));
+        end
+      end
+    end
   endtask
 
   // -------------------------------------------------------------------------
