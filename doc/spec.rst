@@ -170,20 +170,55 @@ Response credits
 ~~~~~~~~~~~~~~~~
 
 Responses also use credits, so that the top never has to refuse one. The top
-keeps ``RESP_CREDITS`` = 3 response slots for each partition, port and trip.
-The partition spends a credit when it loads its response register at edge
-*t*. The top captures the response at *t* + 1 and, taking it at once,
-registers the credit at *t* + 2, and the partition captures the credit at
-*t* + 3, in time to load the next response. Three credits are therefore
-exactly enough for one partition to return a response every cycle. With two
-flops on each crossing the loop would take five cycles and three credits
-would throttle a burst to one partition.
+keeps ``RESP_CREDITS`` = 3 response slots for each partition, port and trip,
+and each bank counts the same three credits for each port. A bank takes a
+credit when it grants a lookup, so that a started lookup never waits inside
+the bank, and gets it back once the top has taken the response out of its
+slot.
 
-Note that this loop is counted from the response register. The partition's
-banks take the credit earlier, when a lookup starts, so that a started lookup
-never waits inside the bank. That adds the bank's two cycles to the loop, and
-three credits then let one partition answer one port only three times in
-about five cycles. This is listed as open in doc/design_review.rst.
+The table follows one credit of port N through the hash bank of partition K.
+Edge 0 is the rising edge at which the bank grants the lookup.
+
+====  ========================================================  ===============================
+Edge  Registers loaded                                          Step
+====  ========================================================  ===============================
+0     ``u_partK.u_hash.credits[N]`` (decremented),              credit taken, lookup starts
+      ``a_lookup_q``, ``a_ce_q``, ``a_addr_q``
+1     SRAM output ``read_row``, ``b_lookup_q``                  bucket read
+2     ``c_match_q``, ``c_lookup_q``                             slot compare
+3     ``rsp_valid[N]`` (``hrspN_valid`` at the pins)            response register
+4     ``u_portN.u_hash_sink.g_slots[K].u_slots`` (``entry``,    response captured in its slot
+      ``count``)
+5     ``u_hash_sink.rsp_credit[K]`` (``hrspN_credit``)          slot read out, credit launched
+6     ``u_partK.hrsp_credit_q[N]``                              credit captured
+7     ``u_hash.a_lookup_q`` (``credits[N]`` gains one and       credit spent again
+      spends one)
+====  ========================================================  ===============================
+
+The bank takes ``credit_ready`` straight from ``hrsp_credit_q``, so a credit
+captured at edge 6 starts a lookup at edge 7, and the hash loop is seven
+cycles. The key-store bank registers its compare once more (``d_lookup_q``)
+before its response register, so from edge 3 on every step of the verify
+trip (``u_verify_sink``, ``vrspN_credit``, ``vrsp_credit_q``) comes one edge
+later and its loop is eight cycles. Both figures assume that the top reads a
+response out of its slot in the cycle after capture, which it does when no
+other partition's response of the same port and trip is waiting and, for a
+hash response, the verify queue has room. Every cycle of waiting adds one to
+the loop.
+
+Three credits therefore let one partition answer one port three times in
+seven cycles on the hash trip and three times in eight on the verify trip,
+which caps one port on one partition at about 428 misses or 375 hits per
+1000 cycles. The return
+path alone, from the response register at edge 3 to the next grant at edge
+7, is four cycles, so three credits would not keep a partition answering
+every cycle even if they were taken at the response register. A same-port
+burst to one partition runs its first three lookups without waiting, and
+each further group of three waits the loop less three cycles longer than the
+group before, which is five cycles for hits and four for misses. The latency
+bound of doc/interface.rst leaves such credit waits out. The measured figures
+are in doc/verification.rst, and the reason the credits stay at three is in
+doc/design_review.rst, row 14.
 
 The top takes at most one hash response and one verify response per port per
 cycle, round-robin over the partitions, and returns a credit for each. A hash
