@@ -10,12 +10,12 @@ with a failing case is listed below with the fix that went into the plan and
 the test or run that covers it. Rows 1 to 9 come from that review, and rows 10
 to 13 from a second review of the software rules, the test clocking and the
 error reporting. Row 14 was found afterwards by counting the response credit
-loop in the partition's RTL, and is still open. Rows 15 to 17 are the
-counterexamples of the protocol models (doc/protocol_model.rst). Rows 18 to
-26 come from a review of the pool's new clock distribution (the
-specification's "Clock distribution" and doc/clocking.rst), given only the
-requirements and those sections. Bench runs are named by the
-testbench's ``+test=`` argument.
+loop in the partition's RTL, and its credits are left as they are in this
+release. Rows 15 to 17 are the counterexamples of the protocol models
+(doc/protocol_model.rst). Rows 18 to 26 come from a review of the pool's new
+clock distribution (the specification's "Clock distribution" and
+doc/clocking.rst), given only the requirements and those sections. Bench runs
+are named by the testbench's ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -155,18 +155,37 @@ testbench's ``+test=`` argument.
      - bench run ``ecc`` (an uncorrectable entry in slot 0, then the key in
        slot 4)
    * - 14
-     - A bank takes its response credit when it starts a lookup, two cycles
-       before the response register, so the credit comes back about five
-       cycles after it was taken. With three credits one partition answers
-       one port at most three times in five cycles, and a same-port burst to
-       one partition falls two cycles further behind for every three lookups
-       after the third.
+     - A bank takes its response credit when it grants a lookup, three edges
+       (hash bank) or four (key-store bank) before its response register, and
+       gets it back four edges after that register, one more than row 8
+       counted, so the loop is seven cycles on the hash trip and eight on the
+       verify trip (specification, "Response credits"). With three credits one
+       partition answers one port at most 375 times per 1000 cycles with hits,
+       and a same-port burst to one partition waits 5 cycles (hits) or 4
+       (misses) longer for every further group of three lookups. Bursts of 3, 6
+       and 12 hits to one partition took 19, 24 and 34 cycles at worst against
+       19 spread over the partitions (``burst_shapes`` at 6d9890f), and one
+       port got 378 results per 1000 cycles from one partition
+       (``one_port_rate``).
      - low
-     - None yet. A burst of up to about a dozen such lookups stays within 24
-       cycles on the 16-cycle plan. The choice between five credits and
-       taking the credit at the response register changes the interface's
-       ``RESP_CREDITS`` or the bank pipeline, so it is left open.
-     - bench run ``latency`` (same-port bursts to one partition)
+     - The credits stay at three in this release. More credits, or taking the
+       credit at the response register, change ``RESP_CREDITS`` or the bank
+       pipeline and so the partition's interface and RTL after the freeze, and
+       both levels would have to be rebuilt and signed off again. The latency
+       bound is still met: the ``latency`` run, with five-lookup bursts, gives
+       24 cycles against 24, a burst of up to six hits to one partition stays
+       within 24, and interface.rst leaves credit waits out of the bound.
+       Throughput is met at 2000 lookups per 1000 cycles against 1800, because
+       uniform random keys send a port about 125 lookups per 1000 cycles to
+       each partition, a third of what the loop allows. The loop matters only
+       if the bound is to cover same-port bursts of seven or more lookups to
+       one partition, or if traffic sends one port more than about 375 lookups
+       per 1000 cycles to one partition for long. Full rate for one port on one
+       partition needs eight credits on the verify trip and seven on the hash
+       trip, or four on each if the banks take the credit at the response
+       register.
+     - bench run ``latency`` (``burst_shapes``, and five-lookup bursts),
+       ``one_port_rate`` in ``hot_partition``
    * - 15
      - A lookup verifies slot 0 false and its retry waits. Software deletes
        the key in slot 0 and moves key K from slot 1 into slot 0. The retry
