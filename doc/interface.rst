@@ -503,11 +503,13 @@ pulses ``hreqN_credit`` or ``vreqN_credit`` for one cycle when an entry leaves
 a queue. The top's counters start at ``QUEUE_DEPTH`` after reset.
 
 Responses use credits the other way. The partition holds ``RESP_CREDITS`` (3)
-credits for each port and trip, sends a response only with a credit, and
-gets one back for each one-cycle pulse on ``hrspN_credit`` or
-``vrspN_credit``. A bank serves at most one request per cycle, so at most one
-of ``hrsp0_valid`` and ``hrsp1_valid`` is 1 in any cycle, and likewise for
-the verify responses.
+credits for each port and trip, sends a response only with a credit, and gets
+one back for each one-cycle pulse on ``hrspN_credit`` or ``vrspN_credit``. A
+bank spends the credit when it starts the lookup, three cycles (hash) or four
+(verify) before the response register, so each credit is away for seven or
+eight cycles (doc/spec.rst, "Response credits"). A bank serves at most one
+request per cycle, so at most one of ``hrsp0_valid`` and ``hrsp1_valid`` is 1
+in any cycle, and likewise for the verify responses.
 
 A configuration access addressed to the partition (``cfg_addr[15]`` = 1 and
 ``cfg_addr[14:12]`` equal to ``part_id``) gets exactly one ``cfg_rvalid``

@@ -166,9 +166,9 @@ with random contents.
        partition. Then five back-to-back lookups of each port to one
        partition, hits and misses. Fails above 24 cycles. Then
        ``shared_bank_bursts`` (both ports send eight lookups at once to each
-       partition, and their worst latencies must stay within two cycles)
-       and ``miss_and_verify_same_cycle``.
-     - latency rule, review row 8, ``FIGURE latency_cycles``
+       partition, and their worst latencies must stay within two cycles),
+       ``miss_and_verify_same_cycle`` and ``burst_shapes``.
+     - latency rule, review rows 8 and 14, ``FIGURE latency_cycles``
    * - ``false_hit``
      - The retry example of interface.rst, seven false hits before the key
        (eight trips), eight false hits and no key, a false hit split by
@@ -317,6 +317,15 @@ The counts are from ``tb/run_bench.sh`` at commit ``c578798``.
      - Every result right and in order. The ports do not show when a
        response arrives, so the sweep of gaps stands in for the exact
        cycle.
+   * - ``burst_shapes``
+     - ``latency``
+     - Port 0 alone sends bursts of 3, 6 and 12 hits, then of as many
+       misses, back to back to one partition, and the same bursts spread
+       over the partitions, starting from each partition in turn.
+     - The worst latency of a burst to one partition must exceed the spread
+       burst's by exactly 5 cycles (hits) or 4 (misses) for every group of
+       three after the first, as the credit loops of the specification's
+       "Response credits" give. Passes, with the figures under Results.
    * - ``verify_queue_full``
      - ``hot_partition``
      - Two bursts of 96 lookups on each port, hashed over all partitions
@@ -351,6 +360,10 @@ accesses. They were made slower as described above. The count check of
 lookups (``BENCH FAIL error_then_index_reuse: port 0 gave 63 errors for 64
 uncorrectable lookups``). ``miss_and_verify_same_cycle`` and
 ``verify_queue_full`` rely on the scoreboard alone and were not probed.
+``burst_shapes`` failed in a private copy of the RTL at ``6d9890f`` with
+``RESP_CREDITS`` = 4 (``BENCH FAIL burst_shapes: 6 hits to one partition took
+23 cycles against 19 spread, expected 5 more``), and with ``+keep_going`` on
+each of the other three bursts longer than three.
 
 Shift run
 ---------
@@ -412,14 +425,54 @@ took 19 cycles at most. In ``hot_partition``, port 1 took 20 cycles at most
 while port 0 saturated partition 3, where port 0 itself waited up to 93. One
 key-store bank served 660 lookups per 1000 cycles, and one hash bank 520 with
 an eight-trip key among its thirteen. One port alone got at least 378 results
-per 1000 cycles from each partition, so its three response credits go round
-a loop of about eight cycles (review row 14).
+per 1000 cycles from each partition. Its three verify-response credits go
+round the key-store bank's loop of eight cycles (specification, "Response
+credits"), which gives 375, and the run's window of 500 cycles holds 63
+rounds of three.
 
 The same runs with ``+seed=`` 2, 3 and 4 (and the matching
 ``+verilator+seed+``), and with the clock at 0.8, 1.3 and 2.0 ns, all pass
 at ``c578798`` (72 runs), so the bench does not lean on one draw or one phase
 of the ring clock. The simulator's four-state runs were last made at
 ``4acb810`` and were not repeated.
+
+Same-port bursts
+~~~~~~~~~~~~~~~~
+
+``burst_shapes`` in ``latency`` measures what a burst of one port to one
+partition loses against the same burst spread over the partitions, at commit
+``6d9890f``. Each shape is sent eight times, to or starting at each
+partition. Worst and mean latency are in cycles over all lookups of the
+eight bursts, and the rate is that of the slowest burst, in results per 1000
+cycles from its first accept to its last result. Each cell gives the burst
+to one partition first and the spread burst second.
+
+======  =====  ===========  =============  ===========
+Trip    Burst  Worst        Mean           Rate
+======  =====  ===========  =============  ===========
+Hits    3      19 / 19      19.0 / 19.0    142 / 142
+Hits    6      24 / 19      21.5 / 19.0    206 / 250
+Hits    12     34 / 19      26.5 / 19.0    266 / 400
+Misses  3      11 / 11      11.0 / 11.0    230 / 230
+Misses  6      15 / 11      13.0 / 11.0    300 / 375
+Misses  12     23 / 11      17.0 / 11.0    352 / 545
+======  =====  ===========  =============  ===========
+
+Three lookups to one partition lose nothing. Each further group of three
+waits 5 more cycles for hits and 4 for misses, the eight- and seven-cycle
+loops less the three credits. A burst of up to six hits to one partition
+stays within the 24 cycles of the latency bound, and from the seventh on it
+does not, which the bound allows because it leaves credit waits out (review
+row 14).
+
+The same figures came out with ``+seed=`` 2, 3 and 4 and with the clock at
+0.8, 1.3 and 2.0 ns, in the build of ``tb/run_bench.sh``. Sign-off's function
+checks at the pool (``--only lock,design,bench,coverage,mutants -j 4``) pass
+at ``6d9890f``, with ``bench_latency_cycles`` 24,
+``bench_lookups_per_kcycle`` 2000, 99.2% of lines (1,025 of 1,033), 98.98%
+of branches (486 of 491) and 28 of 30 mutants (17 of 20 in control logic).
+The gate-level runs below and the four-state runs were not repeated with
+``burst_shapes``.
 
 Gate-level runs
 ---------------
@@ -556,9 +609,11 @@ These weaknesses are known:
 * The ports' random offers depend on the order of their draws at one edge
   (see Bench). On the pool's final netlist they came out swapped, so the
   counts that a run prints can differ between builds of the same design.
-* ``one_port_rate`` asks for 330 results per 1000 cycles. The figure follows
-  from the measured credit loop of about eight cycles, not from the
-  specification, because review row 14 is still open.
+* ``one_port_rate`` asks for 330 results per 1000 cycles, a margin below
+  the 375 that three credits give on the key-store bank's loop of eight
+  cycles. The specification sets no rate for one port on one partition, so
+  the bar follows the derived loop and the decision of review row 14 to
+  keep three credits.
 * ``correction_every_bit`` corrects each row position in two partitions,
   not in all eight, to stay within the bench's time. A mutant of the
   decoder in one partition is therefore caught for a quarter of the

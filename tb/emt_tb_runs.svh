@@ -796,7 +796,7 @@
     end
 
     // one_port_rate: port 0 alone on one partition. Its three response
-    // credits per trip go round a loop of about eight cycles (review row 14),
+    // credits per trip go round the key-store bank's loop of eight cycles,
     // so we ask for three results in nine cycles. Two credits give fewer.
     begin
       int unsigned slowest = 1000;
