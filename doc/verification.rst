@@ -467,12 +467,12 @@ row 14).
 
 The same figures came out with ``+seed=`` 2, 3 and 4 and with the clock at
 0.8, 1.3 and 2.0 ns, in the build of ``tb/run_bench.sh``. Sign-off's function
-checks at the pool (``--only lock,design,bench,coverage,mutants -j 4``) pass
-at ``6d9890f``, with ``bench_latency_cycles`` 24,
-``bench_lookups_per_kcycle`` 2000, 99.2% of lines (1,025 of 1,033), 98.98%
-of branches (486 of 491) and 28 of 30 mutants (17 of 20 in control logic).
-The gate-level runs below and the four-state runs were not repeated with
-``burst_shapes``.
+checks of CI (``--only lock,design,bench,coverage,mutants -j 4``) pass at
+``6d9890f`` at both levels, into ``build/signoff/credit-pool-6d9890f`` and
+``build/signoff/credit-part-6d9890f``, with ``bench_latency_cycles`` 24 and
+``bench_lookups_per_kcycle`` 2000. Their coverage and mutant figures are in
+the tables below. The gate-level runs and the four-state runs were not
+repeated with ``burst_shapes``.
 
 Gate-level runs
 ---------------
@@ -520,7 +520,9 @@ Level          Commit       Lines                    Branches
 ``emt_pool``   ``2359b00``  99.0% (1,023 of 1,033)   98.8% (485 of 491)
 ``emt_pool``   ``bf156e2``  99.0% (1,023 of 1,033)   98.8% (485 of 491)
 ``emt_pool``   ``4002f00``  99.2% (1,025 of 1,033)   99.0% (486 of 491)
+``emt_pool``   ``6d9890f``  99.2% (1,025 of 1,033)   99.0% (486 of 491)
 ``emt_part``   ``c578798``  99.6% (467 of 469)       99.5% (213 of 214)
+``emt_part``   ``6d9890f``  99.6% (467 of 469)       99.5% (213 of 214)
 =============  ===========  =======================  =====================
 
 The ``shift`` run brought in the clock controller's and reset controller's
@@ -645,10 +647,12 @@ Level          Commit       All drawn           Control logic
 ``emt_pool``   ``d9dfb66``  27 of 30            17 of 20
 ``emt_pool``   ``c578798``  28 of 30            17 of 20
 ``emt_pool``   ``2359b00``  28 of 30            17 of 20
+``emt_pool``   ``6d9890f``  28 of 30            17 of 20
 ``emt_part``   ``882fb6f``  25 of 30, failed    16 of 20
 ``emt_part``   ``62baedb``  27 of 30            17 of 20
 ``emt_part``   ``d9dfb66``  29 of 30            17 of 20
 ``emt_part``   ``c578798``  29 of 30            17 of 20
+``emt_part``   ``6d9890f``  29 of 30            17 of 20
 =============  ===========  ==================  ==================
 
 The runs with no mutant on pass at both levels. They last failed on the
