@@ -509,9 +509,10 @@ Coverage
 
 Sign-off's coverage check ran with all twelve runs at both levels, with
 ``signoff run signoff/emt_pool.toml --only coverage -j 4`` and the same for
-``emt_part``. The pool's last two rows come from ``--only bench,coverage``,
-at ``bf156e2`` into ``build/signoff/tb-pool-before`` and at ``4002f00``
-into ``build/signoff/tb-pool``.
+``emt_part``. The pool's rows at ``bf156e2`` and ``4002f00`` come from
+``--only bench,coverage``, into ``build/signoff/tb-pool-before`` and
+``build/signoff/tb-pool``, and the rows at ``6d9890f`` from CI's function
+checks.
 
 =============  ===========  =======================  =====================
 Level          Commit       Lines                    Branches
