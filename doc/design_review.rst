@@ -172,18 +172,18 @@ are named by the testbench's ``+test=`` argument.
        credit at the response register, change ``RESP_CREDITS`` or the bank
        pipeline and so the partition's interface and RTL after the freeze, and
        both levels would have to be rebuilt and signed off again. The latency
-       bound is still met: the ``latency`` run, with five-lookup bursts, gives
-       24 cycles against 24, a burst of up to six hits to one partition stays
-       within 24, and interface.rst leaves credit waits out of the bound.
-       Throughput is met at 2000 lookups per 1000 cycles against 1800, because
-       uniform random keys send a port about 125 lookups per 1000 cycles to
-       each partition, a third of what the loop allows. The loop matters only
-       if the bound is to cover same-port bursts of seven or more lookups to
-       one partition, or if traffic sends one port more than about 375 lookups
-       per 1000 cycles to one partition for long. Full rate for one port on one
-       partition needs eight credits on the verify trip and seven on the hash
-       trip, or four on each if the banks take the credit at the response
-       register.
+       bound is still met. The ``latency`` run at 6d9890f, with five-lookup
+       bursts, gives 24 cycles against 24, a burst of up to six hits to one
+       partition stays within 24, and interface.rst leaves credit waits out of
+       the bound. Throughput is met at 2000 lookups per 1000 cycles against
+       1800 (``workload`` at 6d9890f), because uniform random keys send a port
+       about 125 lookups per 1000 cycles to each partition, a third of what the
+       loop allows. The loop matters only if the bound is to cover same-port
+       bursts of seven or more lookups to one partition, or if traffic sends
+       one port more than about 375 lookups per 1000 cycles to one partition
+       for long. Full rate for one port on one partition needs eight credits on
+       the verify trip and seven on the hash trip, or four on each if the banks
+       take the credit at the response register.
      - bench run ``latency`` (``burst_shapes``, and five-lookup bursts),
        ``one_port_rate`` in ``hot_partition``
    * - 15
