@@ -179,7 +179,7 @@ are named by the testbench's ``+test=`` argument.
        1800 (``workload`` at 6d9890f), because uniform random keys send a port
        about 125 lookups per 1000 cycles to each partition, a third of what the
        loop allows. The loop matters only if the bound is to cover same-port
-       bursts of seven or more lookups to one partition, or if traffic sends
+       bursts of seven or more hits to one partition, or if traffic sends
        one port more than about 375 lookups per 1000 cycles to one partition
        for long. Full rate for one port on one partition needs eight credits on
        the verify trip and seven on the hash trip, or four on each if the banks
