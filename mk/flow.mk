@@ -401,6 +401,9 @@ HELP_TARGETS += eco-part eco-pool
 # Pictures of both routed levels, drawn by OpenROAD from the final DEFs
 PICTURE_TECH_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
+# The clock nets' picture is drawn by the layout viewer's Python module
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
 picture-routed: $(PART_FINAL)/emt_part.gds $(POOL_FINAL)/emt_pool.gds
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PART_FINAL)/emt_part.def PICTURE_PNG=runs/emt_part_routed.png PICTURE_LAYERS='M2 M3 M4 M5 M6' \
 	  PICTURE_LEFS='$(PICTURE_TECH_LEFS) $(ASAP7_DIR)/lef/fakeram_256x128.lef' \
@@ -411,6 +414,8 @@ picture-routed: $(PART_FINAL)/emt_part.gds $(POOL_FINAL)/emt_pool.gds
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(POOL_FINAL)/emt_pool.def PICTURE_PNG=runs/emt_pool_strip.png PICTURE_LAYERS='M2 M3 M4 M5 M6 M7' \
 	  PICTURE_AREA='0 330 150 560' PICTURE_LEFS='$(PICTURE_TECH_LEFS) $(ASAP7_DIR)/lef/fakeregfile_64x64.lef $(PART_ABSTRACT)/emt_part.lef' \
 	  openroad -exit -no_splash flow/picture.tcl > $(POOL_BUILD)/picture_strip.log 2>&1 || { tail -20 $(POOL_BUILD)/picture_strip.log; exit 1; }
+	$(PICTURE_PYTHON) scripts/clock_picture.py $(POOL_FINAL)/emt_pool.def runs/emt_pool_clock.png \
+	  $(ASAP7_DIR)/lef/fakeregfile_64x64.lef $(PART_ABSTRACT)/emt_part.lef
 
 HELP_TARGETS += picture-routed
 .PHONY: picture-routed
