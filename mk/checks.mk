@@ -95,14 +95,18 @@ CHECK_SOURCE_REGISTERS = u_clock_ctrl.scan_request_q* u_clock_ctrl.running_q* u_
 CHECK_MODES = func shift capture
 CHECK_EXTRA_SDC ?=
 
+# Libraries and extraction of the corner in the shell variable corner
+CHECK_CORNER_INPUTS = \
+  if [ $$corner = slow ]; then libs='$(CHECK_SLOW_LIBS)'; part_spef=$(CHECK_PART_SPEF); pool_spef=$(CHECK_POOL_SPEF); \
+  else libs='$(CHECK_FAST_LIBS)'; part_spef=$(CHECK_PART_SPEF_FAST); pool_spef=$(CHECK_POOL_SPEF_FAST); fi
+
 # 1. Flat timing in every mode at both corners
 check-flat-timing: $(CHECK_FLAT_INPUTS)
 	@mkdir -p $(CHECK_WORK)
 	@failed=0; \
 	for mode in $(CHECK_MODES); do \
 	  for corner in slow fast; do \
-	    if [ $$corner = slow ]; then libs='$(CHECK_SLOW_LIBS)'; part_spef=$(CHECK_PART_SPEF); pool_spef=$(CHECK_POOL_SPEF); \
-	    else libs='$(CHECK_FAST_LIBS)'; part_spef=$(CHECK_PART_SPEF_FAST); pool_spef=$(CHECK_POOL_SPEF_FAST); fi; \
+	    $(CHECK_CORNER_INPUTS); \
 	    log=$(CHECK_WORK)/flat_$${mode}_$$corner.log; \
 	    $(call run-layout-script,scripts/checks/flat_timing.tcl,$$log,\
 	      $(CHECK_FLAT_ENV) CHECK_PART_SPEF=$$part_spef CHECK_POOL_SPEF=$$pool_spef CHECK_LIBS="$$libs" \
@@ -115,19 +119,22 @@ check-flat-timing: $(CHECK_FLAT_INPUTS)
 	if [ $$failed -ne 0 ]; then echo "check-flat-timing: FAIL"; exit 1; fi; \
 	echo "check-flat-timing: PASS"
 
-# 2. Clock insertion delay and skew at the slow corner
+# 2. Clock insertion delay and skew in every mode at both corners
 check-clock-tree: $(CHECK_FLAT_INPUTS)
 	@mkdir -p $(CHECK_WORK)
-	@failed=0; \
+	@failed=0; logs=; \
 	for mode in $(CHECK_MODES); do \
-	  log=$(CHECK_WORK)/tree_$$mode.log; \
-	  $(call run-layout-script,scripts/checks/clock_tree.tcl,$$log,\
-	    $(CHECK_FLAT_ENV) CHECK_LIBS='$(CHECK_SLOW_LIBS)' CHECK_SDC=constraints/emt_pool/$$mode.sdc \
-	    CHECK_MODE=$$mode) > /dev/null || failed=1; \
-	  grep -q "^TREE $$mode clk " $$log || { echo "no result in $$log"; failed=1; }; \
+	  for corner in slow fast; do \
+	    $(CHECK_CORNER_INPUTS); \
+	    log=$(CHECK_WORK)/tree_$${mode}_$$corner.log; logs="$$logs $$log"; \
+	    $(call run-layout-script,scripts/checks/clock_tree.tcl,$$log,\
+	      $(CHECK_FLAT_ENV) CHECK_PART_SPEF=$$part_spef CHECK_POOL_SPEF=$$pool_spef CHECK_LIBS="$$libs" \
+	      CHECK_SDC=constraints/emt_pool/$$mode.sdc CHECK_MODE=$$mode CHECK_CORNER=$$corner) > /dev/null || failed=1; \
+	    grep -q "^TREE $$mode $$corner clk " $$log || { echo "no result in $$log"; failed=1; }; \
+	  done; \
 	done; \
-	grep -h '^TREE ' $(CHECK_WORK)/tree_*.log; \
-	grep -h '^TREE .* FAIL ' $(CHECK_WORK)/tree_*.log > /dev/null && failed=1; \
+	grep -h '^TREE ' $$logs; \
+	grep -h '^TREE .* FAIL ' $$logs > /dev/null && failed=1; \
 	if [ $$failed -ne 0 ]; then echo "check-clock-tree: FAIL"; exit 1; fi; \
 	echo "check-clock-tree: PASS"
 

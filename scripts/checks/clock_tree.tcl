@@ -34,8 +34,8 @@ foreach macro $macros {
 }
 puts "sinks: [llength $sinks] clock pins, [llength $macros] macros"
 
-# Late arrival of the active transition at the slow corner, less the time of
-# the clock edge that launched it, for each clock that reaches the pin
+# Late arrival of the active transition, less the time of the clock edge
+# that launched it, for each clock that reaches the pin
 set edge_time {}
 foreach clock [all_clocks] {
   lassign [$clock waveform] rise_time fall_time
@@ -128,11 +128,12 @@ if {$source_count == 0} {
 # and 100 ps of skew on every clock. ring_clk has no insertion limit of its
 # own and is only reported.
 set mode $::env(CHECK_MODE)
+set corner $::env(CHECK_CORNER)
 set failed 0
 foreach clock [all_clocks] {
   set name [get_name $clock]
   if {![dict exists $arrivals $name] && ![dict exists $source_arrivals $name]} {
-    puts "TREE $mode $name sinks 0"
+    puts "TREE $mode $corner $name sinks 0"
     continue
   }
   if {![dict exists $arrivals $name]} {
@@ -173,10 +174,10 @@ foreach clock [all_clocks] {
     set verdict FAIL
     set failed 1
   }
-  puts [format "TREE %s %s sinks %d macro_pins %d insertion %.1f limit %s skew %.1f earliest %.1f %s latest %s earliest %s controller %.1f at %s" \
-    $mode $name [expr {[llength $ranked] / 2}] $macro_count $latest $limit $skew $earliest $verdict $latest_pin $earliest_pin \
+  puts [format "TREE %s %s %s sinks %d macro_pins %d insertion %.1f limit %s skew %.1f earliest %.1f %s latest %s earliest %s controller %.1f at %s" \
+    $mode $corner $name [expr {[llength $ranked] / 2}] $macro_count $latest $limit $skew $earliest $verdict $latest_pin $earliest_pin \
     $source_latest $source_pin]
 }
 if {$failed} {
-  error "clock tree: limits missed in $mode"
+  error "clock tree: limits missed in $mode at the $corner corner"
 }
