@@ -42,9 +42,9 @@ else
 $(error CHECK_STAGE is final or placed)
 endif
 
-HELP_TARGETS += check-flat-timing check-clock-tree check-cells check-scan-shift \
+HELP_TARGETS += check-flat-timing check-clock-tree check-ring-select check-cells check-scan-shift \
   check-four-state check-shift-ir check-pool-ir check-cases
-.PHONY: check-flat-timing check-clock-tree check-cells check-scan-shift \
+.PHONY: check-flat-timing check-clock-tree check-ring-select check-cells check-scan-shift \
   check-four-state check-shift-ir check-pool-ir check-cases
 
 # Libraries. The kit's ICGx1 passes no rising edge in the timer while its SE
@@ -137,6 +137,29 @@ check-clock-tree: $(CHECK_FLAT_INPUTS)
 	grep -h '^TREE .* FAIL ' $$logs > /dev/null && failed=1; \
 	if [ $$failed -ne 0 ]; then echo "check-clock-tree: FAIL"; exit 1; fi; \
 	echo "check-clock-tree: PASS"
+
+# 2a. Flight of the shift select to the ring mux and the ring gate, which
+# case analysis hides in every mode, against the tester's ring_clk rule
+CHECK_RING_EDGE ?= 6
+CHECK_RING_MARGIN ?= 909
+
+check-ring-select: $(CHECK_FLAT_INPUTS)
+	@mkdir -p $(CHECK_WORK)
+	@failed=0; logs=; mode=capture; \
+	for corner in slow fast; do \
+	  $(CHECK_CORNER_INPUTS); \
+	  log=$(CHECK_WORK)/ring_select_$$corner.log; logs="$$logs $$log"; \
+	  $(call run-layout-script,scripts/checks/ring_select.tcl,$$log,\
+	    $(CHECK_FLAT_ENV) CHECK_PART_SPEF=$$part_spef CHECK_POOL_SPEF=$$pool_spef CHECK_LIBS="$$libs" \
+	    CHECK_SDC=constraints/emt_pool/$$mode.sdc CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	    CHECK_RING_EDGE=$(CHECK_RING_EDGE) CHECK_RING_MARGIN=$(CHECK_RING_MARGIN)) > /dev/null || failed=1; \
+	  grep -q "^RING $$mode $$corner flight " $$log || { echo "no result in $$log"; failed=1; }; \
+	done; \
+	grep -h '^RING ' $$logs; \
+	grep -h '^SELECT .* \(clock\|flight\) ' $$logs; \
+	grep -h '^\(RING\|SELECT\) .* FAIL$$' $$logs > /dev/null && failed=1; \
+	if [ $$failed -ne 0 ]; then echo "check-ring-select: FAIL"; exit 1; fi; \
+	echo "check-ring-select: PASS"
 
 # 3. Cell mix of each level; a case edits the database first (CHECK_EDIT)
 CHECK_EDIT ?=
@@ -248,6 +271,7 @@ CHECK_CASES = \
   check-pool-ir:CHECK_POOL_IR_PDN=tests/cases/checks_pool_ir_sparse_grid.tcl \
   check-flat-timing:CHECK_EXTRA_SDC=tests/cases/checks_flat_timing_uncertainty.sdc \
   check-clock-tree:CHECK_EXTRA_SDC=tests/cases/checks_clock_tree_latency.sdc \
+  check-ring-select:CHECK_RING_EDGE=5 \
   check-cells:CHECK_EDIT=tests/cases/checks_cells_lost_macro.tcl \
   check-scan-shift:CHECK_SCAN_EDIT=tests/cases/checks_scan_broken_chain.tcl \
   check-four-state:CHECK_RTL_PATCH=tests/cases/checks_four_state_no_reset.patch
@@ -257,11 +281,12 @@ check-cases:
 	@failed=0; \
 	for case in $(CHECK_CASES); do \
 	  target=$${case%%:*}; setting=$${case#*:}; \
-	  log=$(CHECK_BUILD)/case_$$(basename $${setting#*=}).log; \
+	  log=$(CHECK_BUILD)/case_$${target#check-}.log; \
 	  if $(MAKE) --no-print-directory $$target $$setting > $$log 2>&1; then \
 	    echo "$$setting: not caught by $$target"; failed=1; \
-	  elif grep -Eq '^(FLAT|TREE|CELLS|POOL|FAIL|FOUR-STATE|scan shift:).*FAIL' $$log; then \
-	    echo "$$setting: caught by $$target"; grep -E -m3 '^(FLAT|TREE|CELLS|POOL|FAIL|FOUR-STATE|scan shift:).*FAIL' $$log | cut -c1-160; \
+	  elif grep -Eq '^(FLAT|TREE|RING|SELECT|CELLS|POOL|FAIL|FOUR-STATE|scan shift:).*FAIL' $$log; then \
+	    echo "$$setting: caught by $$target"; \
+	    grep -E -m3 '^(FLAT|TREE|RING|SELECT|CELLS|POOL|FAIL|FOUR-STATE|scan shift:).*FAIL' $$log | cut -c1-160; \
 	  else \
 	    echo "$$setting: $$target failed without a verdict"; tail -5 $$log; failed=1; \
 	  fi; \

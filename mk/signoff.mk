@@ -6,7 +6,7 @@ SIGNOFF_BUILD := $(BUILD)/signoff
 SIGNOFF_PART_JOBS ?= 8
 SIGNOFF_POOL_JOBS ?= 4
 SIGNOFF_RECORD ?= --record
-SIGNOFF_CHECKS := ci-place check-pool check-flat-timing check-clock-tree check-cells check-scan-shift \
+SIGNOFF_CHECKS := ci-place check-pool check-flat-timing check-clock-tree check-ring-select check-cells check-scan-shift \
   check-four-state check-shift-ir check-pool-ir check-cases
 
 HELP_TARGETS += signoff signoff-part signoff-pool
