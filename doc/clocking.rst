@@ -131,9 +131,37 @@ Bits [1:0]     Pulses
 The ring domain's gate passes the first and second rising edges of
 ``ring_clk`` after the switch at F+3 to F+4, as ``ring_sequence_q`` allows.
 Its clock mux switches on the falling edge of ``clk`` without reference to
-``ring_clk``, so in test mode the tester holds ``ring_clk`` low from before
-``scan_en`` rises until edge F+4, and may pulse it only between F+4 and the
-next rise of ``scan_en``.
+``ring_clk``, so the tester must hold ``ring_clk`` low until the select has
+reached the mux and the gate.
+
+Ring clock in test mode
+-----------------------
+
+``shift_select_q`` sits beside the ``clk`` pin, and the ring mux and the ring
+gate sit at the south edge. On the pool of 92be879's flow with its ECO round
+(build of 0dd4569), ``make check-ring-select`` at d7ccfd8 times the select
+to them at 838.8 ps after the falling edge at F+3.5 at the slow corner and
+448.7 ps at the fast corner, counted from the ``clk`` pin with the flop's
+clock arrival (doc/checks.rst). So the earliest safe ``ring_clk`` rise is
+F+4.42. We add one ``clk`` cycle of margin, because ``ring_clk`` comes from a
+tester channel that is asynchronous to ``clk``, and round up to the next
+``clk`` edge::
+
+    N = ceil(3.5 + (838.8 + 909) / 909) = ceil(5.42) = 6
+
+In test mode the tester holds ``ring_clk`` low from before ``scan_en`` rises.
+After ``scan_en`` falls, the first ``ring_clk`` rise comes no earlier than
+edge F+6, and ``ring_clk`` may pulse only between F+6 and the next rise of
+``scan_en``. For n = 3 that is S+36. ``make check-ring-select`` fails if the
+ring mux or gate settles later than the 1,363.5 ps that F+6 leaves after the
+margin.
+
+The same flight is too long for the ``clk`` side. At the slow corner the
+select reaches every mux and gate of the controller 140 to 217 ps after the
+``clk`` rise at F+4, so the first capture pulse reaches the groups late and
+short, and the at-speed pair loses up to 217 ps of its cycle. The cause is
+the placement of the select's AND with ``test_mode``, 146 um from the flop,
+on a path that no mode times. This is open (doc/design_review.rst, row 27).
 
 Clock cells and constraint points
 ---------------------------------
@@ -243,7 +271,7 @@ test modes                      ``capture``                     straight from th
 ``shift_select_q`` to the       static                          the ring mux select and the ring gate's test
 ring domain                                                     enable; held by ``test_mode`` = 0 in ``func``,
                                                                 and in test modes changed only while
-                                                                ``ring_clk`` is low
+                                                                ``ring_clk`` is held low, until F+6
 ``scan_enable_int`` to the      static                          changes only in ``shift``, when the ring
 ring node's scan enables                                        node runs on shift_clk0
 ==============================  ==============================  ===============================================

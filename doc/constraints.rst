@@ -219,7 +219,9 @@ gives the sequence. The select is 1 from edge S+2 until two cycles after
 ``scan_enable_int`` falls, and 0 from F+3, before the first capture pulse at
 F+4. The values rest on that sequence alone. No testbench assertion checks the
 select at each shift and capture edge yet, and the scan shift simulation that
-should carry one is not written.
+should carry one is not written. Because the case analysis hides the select's
+own path, ``make check-ring-select`` times it with the case analysis off
+(doc/checks.rst).
 
 In ``shift`` the scan enables are held at 1 at their loads, as the
 partition holds its ``scan_en`` port. Shift is scan's steady state, and

@@ -548,3 +548,8 @@ accepted. After ``test_mode`` returns to 0 the pool must be reset (both
 ``rst_n`` and ``ring_rst_n``) before functional use. The shift clock phases,
 the stagger of the four groups and the capture sequence are given in
 doc/clocking.rst.
+
+In test mode ``ring_clk`` is held low from before ``scan_en`` rises. After
+``scan_en`` falls, its first rise must come no earlier than ``clk`` edge
+F+6, where F is the last fall of shift_clk3 (doc/clocking.rst derives the
+edge), and it may pulse only until ``scan_en`` rises again.
