@@ -14,7 +14,7 @@ was run. Until they exist every target stops on the missing file. With
 instead, and write their netlists and parasitics estimated from placement.
 ``CHECK_FLOW`` names another flow folder, such as a saved run::
 
-    make check-flat-timing check-clock-tree check-cells check-scan-shift check-four-state
+    make check-flat-timing check-clock-tree check-ring-select check-cells check-scan-shift check-four-state
     make check-cases CHECK_FLOW=build/flow/runs/ca0895f/flow CHECK_STAGE=placed
 
 Checks
@@ -28,9 +28,14 @@ Target                      Reads                           Limit               
                             each corner (the partition's
                             eight times), SS and FF
                             Liberty
-``check-clock-tree``        the same, slow corner only      600 ps insertion from ``clk``,   either limit in any mode
-                                                            700 ps for the shift clocks,
+``check-clock-tree``        the same                        600 ps insertion from ``clk``,   either limit in any mode
+                                                            700 ps for the shift clocks,     at either corner
                                                             100 ps skew on every clock
+``check-ring-select``       the same, ``capture`` mode      the select at every clock mux    a select later than either
+                                                            and gate before ``clk`` rises
+                                                            at F+4, and at the ring mux and
+                                                            gate within the ``ring_clk``
+                                                            rule of doc/clocking.rst
 ``check-cells``             both databases                  SLVT 32% of cells at each        SLVT, hold area, or a
                                                             level, hold buffers under 8% of  macro count other than 54
                                                             cell area, 54 macros
@@ -73,11 +78,11 @@ that condition removed.
 Clock tree
 ~~~~~~~~~~
 
-The same flat session at the slow corner takes every register clock pin and
-the ``clk``, ``rclk`` and ``wclk`` pins of every macro. For each clock that
-reaches a pin, the insertion delay is the late arrival of the pin's active
-edge (the fall for ``DFFL`` and ``SDFL`` flops) less the time of the clock
-edge, derates included. Skew is the spread of those arrivals over one clock's
+The same flat session, once for each mode and corner, takes every register
+clock pin and the ``clk``, ``rclk`` and ``wclk`` pins of every macro. For
+each clock that reaches a pin, the insertion delay is the late arrival of the
+pin's active edge (the fall for ``DFFL`` and ``SDFL`` flops) less the time of
+the clock edge, derates included. Skew is the spread of those arrivals over one clock's
 sinks, so the SRAMs' early tap and the clock controller's own flops count.
 The divider flops that drive the shift clocks are part of the tree and are
 left out. The clock controller's other registers on the unpadded roots at the
@@ -85,6 +90,37 @@ clock pins (``CHECK_SOURCE_REGISTERS`` in ``mk/checks.mk``: the divider's
 state, the mux selects and the ring domain's capture sequencer) count against the
 insertion limit but not the skew, and the latest of them is reported on its
 own. ``ring_clk`` has no insertion limit of its own and is only reported.
+The insertion limits bind at the slow corner, but both corners are held to
+them. The fast corner is there for the skew, since the near trunks and the
+top's root are padded with cells, which speed up more at FF than the far
+trunks' wire.
+
+Select flight
+~~~~~~~~~~~~~
+
+``shift_select_q`` switches every clock mux and gate of the controller on
+the falling edge of ``clk``, at S+1.5 into shift and at F+3.5 out of it. The
+modes hold its loads by case analysis, so no timing run sees that path.
+``make check-ring-select`` runs the flat session of ``capture`` at each
+corner, reads the early rise of ``clk`` at each mux and gate's clock input
+for F+4 under the mode's own case analysis, then takes the case analysis off
+the selects and test enables and reads the late arrival of the select at
+every pin it reaches (``u_select_inv/A``, ``u_and_or/B2`` and, after the
+inverter, ``u_and_or/A2`` of each mux, ``u_cell/SE`` of each gate). Both
+figures count from the falling edge at the ``clk`` pin, with the flop's clock
+arrival and the derates.
+
+The check fails if a select is later than ``clk``'s rise at F+4 at its mux or
+gate, or if the ring mux and gate settle later than the ``ring_clk`` rule
+allows. A rule of F+N (``CHECK_RING_EDGE``, 6) leaves (N - 3.5) x 909 ps,
+less one ``clk`` cycle of margin (``CHECK_RING_MARGIN``), which is
+1,363.5 ps for F+6. The ring gate's clock comes through the ring mux, so the
+rise at the ring mux's shift input stands for both. That rise, and the ones
+at the gates, assume that ``clk`` passes the shift mux on time. Where the
+shift mux's own select is late, they come later than the check assumes, so
+the verdicts of the gates and the ring mux are pessimistic and those of the
+muxes are not. The log also lists the cells from the flop to the ring mux's
+select with their arrivals.
 
 Cell mix
 ~~~~~~~~
@@ -198,8 +234,13 @@ Target                      Case                                              Se
 ==========================  ================================================  ==========================================
 ``check-flat-timing``       ``checks_flat_timing_uncertainty.sdc`` (227 ps    func and capture at the slow corner,
                             setup uncertainty on ``clk``)                     setup WNS -187.9 ps
-``check-clock-tree``        ``checks_clock_tree_latency.sdc`` (700 ps of      ``clk`` latest sink at 1,269.5 ps
-                            source latency)
+``check-clock-tree``        ``checks_clock_tree_latency.sdc`` (700 ps of      14 misses, 7 at each corner: ``clk``
+                            source latency)                                   latest sink at 1,196.5 ps (SS) and
+                                                                              1,013.1 ps (FF), shift_clk0 at
+                                                                              1,347.6 and 1,099.2 ps
+``check-ring-select``       ``CHECK_RING_EDGE=5`` (the ``ring_clk`` rule one  the ring mux and gate at 838.8 ps
+                            edge earlier, which leaves 454.5 ps after the     against 454.5 ps at SS, met at FF
+                            margin)                                           (448.7 ps)
 ``check-cells``             ``checks_cells_lost_macro.tcl`` (one SRAM         46 macros for 54
                             removed from the partition)
 ``check-pool-ir``           ``checks_pool_ir_sparse_grid.tcl`` (the grid      VDD 2.75%, VSS 2.64% against 1.8%
@@ -210,15 +251,119 @@ Target                      Case                                              Se
                             in-flight store's retire index loses its reset)
 ==========================  ================================================  ==========================================
 
-The clock tree case proves less than the others, because that check already
-fails on the final views (see below), and the flat timing case is caught at
-the slow corner while the check's own miss is at the fast one. Every case was
-caught on the final views named below.
+The flat timing case is caught at the slow corner while the check's own miss
+is at the fast one. The select flight case proves less than the others,
+because that check already fails at SS on the final views, but its ``RING``
+line passes there and fails only with the case. The clock tree and select
+flight cases were run by ``make check-cases`` with ``CHECK_CASES`` set to
+those two, on the pool of 92be879 (below), and the clock tree case failed at
+both corners. The other cases were caught on the earlier views named below
+and were not run again.
 
 Last figures
 ------------
 
-All figures below come from the scripts at 264c65c on the final views of
+Clock tree and select flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These figures come from ``check-clock-tree`` and ``check-ring-select`` at
+d7ccfd8 on the pool of 92be879's flow with its ECO round (build of 0dd4569)
+and the partition's final layout of the same build. The pool's extraction is
+sign-off's from its timing run of that layout (``pool-eco-check``), taken
+after the extraction had finished and before that run's report was written,
+and the partition's is from its whole sign-off run, which passed. SS and FF
+are one set of RC rules in sign-off, so the corners differ in their Liberty
+only.
+
+Clock tree, in ps:
+
+=======  ==========  ======  =========  =====  ===========  ==========  ======
+Mode     Clock       Corner  Insertion  Limit  Skew         Controller  Result
+=======  ==========  ======  =========  =====  ===========  ==========  ======
+func     clk         slow    496.5      600    72.6         42.0        pass
+func     clk         fast    313.1      600    65.5         24.0        pass
+func     ring_clk    slow    281.2      none   2.5          29.7        pass
+func     ring_clk    fast    170.1      none   4.1          17.8        pass
+shift    shift_clk0  slow    647.6      700    97.9         396.2       pass
+shift    shift_clk0  fast    399.2      700    82.6         246.9       pass
+shift    shift_clk1  slow    557.7      700    55.3                     pass
+shift    shift_clk1  fast    342.4      700    34.5                     pass
+shift    shift_clk2  slow    556.2      700    58.2                     pass
+shift    shift_clk2  fast    342.4      700    36.5                     pass
+shift    shift_clk3  slow    543.3      700    56.1                     pass
+shift    shift_clk3  fast    342.6      700    33.5                     pass
+shift    clk         slow    443.1      600    0            42.0        pass
+shift    clk         fast    264.9      600    0            24.0        pass
+capture  clk         slow    496.5      600    72.6         42.0        pass
+capture  clk         fast    313.1      600    65.5         24.0        pass
+capture  ring_clk    slow    281.2      none   2.5          29.7        pass
+capture  ring_clk    fast    170.1      none   4.1          17.8        pass
+=======  ==========  ======  =========  =====  ===========  ==========  ======
+
+Controller is the latest of the controller's registers outside the skew:
+``phase_q[1]`` on ``clk``, ``ring_sequence_q[0]`` on ``ring_clk`` and, in
+shift, on shift_clk0. In shift ``clk`` reaches only ``scan_enable_out_q``.
+Every limit is met at both corners, so the check passes. At SS the earliest
+sink of ``clk`` is a partition's SRAM clock pin (424.0 ps). At FF it is the
+write clock of the top's register file ``u_port0.u_key_high`` (247.7 ps),
+since the top's cell-padded root speeds up more than the trunks, as row 23
+of doc/design_review.rst expected, but the skew still shrinks from 72.6 to
+65.5 ps.
+
+Select flight in ``capture``, in ps after the falling edge at F+3.5, with
+the rise of ``clk`` at F+4 at the same mux or gate (all under
+``u_clock_ctrl``):
+
+================  =======  =======  =======  =======  =======  =======
+Switch point      Select   ``clk``  Margin   Select   ``clk``  Margin
+                  SS       SS       SS       FF       FF       FF
+================  =======  =======  =======  =======  =======  =======
+``u_shift_mux0``  677.9    460.5    -217.4   353.6    457.7    104.1
+``u_group_mux1``  674.2    513.1    -161.1   351.6    489.5    137.9
+``u_group_mux2``  679.1    513.1    -166.0   354.5    489.6    135.0
+``u_group_mux3``  677.0    512.9    -164.1   353.2    489.3    136.2
+``u_core_gate``   627.6    487.8    -139.8   324.4    474.1    149.7
+``u_ring_mux``    838.8    663.6    -175.2   448.7    594.0    145.3
+``u_ring_gate``   829.3    663.6    -165.7   434.7    594.0    159.3
+================  =======  =======  =======  =======  =======  =======
+
+The ring mux and gate settle at 838.8 ps at SS and 448.7 ps at FF, so the
+earliest safe ``ring_clk`` rise is F+4.42, and F+6 leaves 1,363.5 ps after
+its margin (``RING capture slow flight 838.8 earliest F+4.42 rule F+6
+margin 909 left 1363.5 pass``). The rule is met at both corners.
+
+The check fails all the same, because at SS every select arrives 140 to
+217 ps after ``clk``'s rise at F+4 has reached its mux or gate. Until its
+select falls, each group mux passes its idle shift source, so the first
+capture pulse reaches every group up to 217 ps late and as much shorter, and
+the at-speed pair F+4 to F+5 loses that time from its 909 ps. The path runs
+from the flop (at 1.8, 443.9 um, beside the muxes) through two buffers to
+the AND with ``test_mode`` (``_44500_``, a NOR2x1 at 45.9, 297.5 um, 146 um
+to the south), and from there back to the muxes and on to the ring mux at
+the south edge (40.0, 4.6 um) through three more buffers. Each stage takes
+77 to 131 ps at SS:
+
+======================  ============  ===========
+Driver                  Cell          Arrival, SS
+======================  ============  ===========
+``shift_select_q``/QN   DFFLQNx2      191.6
+``rebuffer14512``       BUFx3         282.0
+``rebuffer14513``       BUFx2         412.8
+``_44500_``             NOR2x1        515.5
+``rebuffer14476``       BUFx5         617.6
+``rebuffer14477``       BUFx3         723.1
+``rebuffer14478``       BUFx5         800.0
+``u_ring_mux`` B2                     838.8
+======================  ============  ===========
+
+The positions are read from the pool's DEF. Because case analysis hides the
+path in every mode, neither placement nor repair sees it, and nothing keeps
+it under half a ``clk`` cycle. At FF every select is 104 to 159 ps early.
+
+Earlier views
+~~~~~~~~~~~~~
+
+The figures below come from the scripts at 264c65c on the final views of
 both levels: the partition of ``runs/part_signoff_92fbc61.rst`` and the pool
 of 4df28be after its ECO round (bf156e2), each with sign-off's own
 extraction from its whole run (``runs/pool_clock_4df28be.rst``).
@@ -241,7 +386,7 @@ The one miss is ``u_clock_ctrl.tail_q[0]`` into the falling-edge
 better than +6.3 ps in the same mode and corner. The cause of the 8 ps
 between the two runs on a path inside the pool has not been found.
 
-Clock tree, slow corner, in ps:
+Clock tree, slow corner only, in ps:
 
 =====================  ==========  =========  =====  =====  =======
 Clock, mode            Insertion   Limit      Skew   Limit  Result
@@ -279,8 +424,12 @@ case was caught on these views, the pool IR case at 2.75% and 2.64%.
 Open
 ----
 
-* The clock tree misses the skew limit on every clock, and ``shift_clk0``'s
-  insertion on this layout, as above.
+* ``check-ring-select`` fails at SS on the pool of 92be879: every mux and
+  gate of the clock controller gets its select 140 to 217 ps after ``clk``'s
+  rise at F+4, as above.
+* On the pool of 4df28be the clock tree missed the skew limit on every
+  clock, and ``shift_clk0``'s insertion. On the pool of 92be879 it meets
+  every limit at both corners.
 * Flat timing misses hold by 1.6 ps in shift at the fast corner, as above.
 * The pool holds 229,656 cells against the plan's 176,000, because the top's
   own logic is 52,480 cells after routing where 20,000 were expected.

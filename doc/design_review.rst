@@ -14,7 +14,8 @@ loop in the partition's RTL, and its credits are left as they are in this
 release. Rows 15 to 17 are the counterexamples of the protocol models
 (doc/protocol_model.rst). Rows 18 to 26 come from a review of the pool's new
 clock distribution (the specification's "Clock distribution" and
-doc/clocking.rst), given only the requirements and those sections. Bench runs
+doc/clocking.rst), given only the requirements and those sections. Row 27
+was found afterwards by the select flight check of row 24. Bench runs
 are named by the testbench's ``+test=`` argument.
 
 .. list-table::
@@ -272,19 +273,32 @@ are named by the testbench's ``+test=`` argument.
        about twice as fast and the near partitions and the top come about
        23 ps early.
      - low
-     - Open. Skew is checked at the slow corner only. Hold at the fast
-       corner is met by sign-off's run, with the ECO round's steps where it
-       was short.
-     - sign-off's slack check at FF
+     - Measured. ``make check-clock-tree`` now times every mode at the fast
+       corner too, with the same limits. On the pool of 92be879's flow with
+       its ECO round (build of 0dd4569) the skew at FF is 65.5 ps on ``clk``
+       and 82.6 ps on shift_clk0, against 72.6 and 97.9 ps at SS, so the
+       early near trunks stay within 100 ps. Hold at the fast corner is
+       met by sign-off's run, with the ECO round's steps where it was short.
+     - ``make check-clock-tree`` at SS and FF (doc/checks.rst) and
+       sign-off's slack check at FF
    * - 24
      - ``shift_select_q`` switches at F+3.5 beside the ``clk`` pin and drives
        the ring mux select and the ring gate's test enable at the south
        edge. Case analysis fixes both pins, so static timing never checks
        that flight, and the tester may raise ``ring_clk`` at F+4.
      - low
-     - Open. The fix is a tester rule (first ``ring_clk`` rise no earlier
-       than F+6) and a bound on the select's flight.
-     - none yet
+     - The select's flight is measured with the case analysis taken off:
+       838.8 ps at SS and 448.7 ps at FF from the falling edge at the ``clk``
+       pin to the ring mux and gate, on the pool of 92be879's flow with its
+       ECO round (build of 0dd4569). With one ``clk`` cycle of margin the
+       tester's first ``ring_clk`` rise after ``scan_en`` falls comes no
+       earlier than F+6 (doc/clocking.rst, doc/interface.rst). The bench's
+       ``shift`` run still starts its ``ring_clk`` pulses at the second
+       capture pulse (F+5), which the zero-delay RTL does not mind, and has
+       not been moved to the rule.
+     - ``make check-ring-select``, whose rule part passes at both corners
+       and fails with the rule at F+5 (``make check-cases``). The check as a
+       whole fails on row 27.
    * - 25
      - The rule that keeps clock nets above the leaves on M6 and M7 would
        leave a partition's tree, which has no vertical layer above M5, no
@@ -299,3 +313,18 @@ are named by the testbench's ``+test=`` argument.
      - None. Shift paths keep more than 300 ps of setup, and hold does not
        depend on the period.
      - sign-off's slack check in shift at both levels
+   * - 27
+     - ``shift_select_q``'s switch at F+3.5 reaches every clock mux and
+       gate of the controller after ``clk``'s rise at F+4 has reached it, by
+       140 to 217 ps at SS on the pool of 92be879's flow with its ECO round
+       (build of 0dd4569). The first capture pulse then reaches every group
+       up to 217 ps late and as much shorter, so the at-speed pair F+4 to
+       F+5 loses that time, and the ring mux and gate may pass that edge to
+       the ring domain. At FF the selects are 104 to 159 ps early.
+     - medium
+     - Open. The select's AND with ``test_mode`` is placed 146 um from the
+       flop and the muxes beside it, on a path that case analysis hides from
+       placement and repair in every mode. The flow must bound it to about
+       460 ps from the ``clk`` pin at SS, for instance with a maximum delay
+       in a mode without that case analysis, and the layout be rebuilt.
+     - ``make check-ring-select`` (fails at SS)
