@@ -122,6 +122,12 @@ the verdicts of the gates and the ring mux are pessimistic and those of the
 muxes are not. The log also lists the cells from the flop to the ring mux's
 select with their arrivals.
 
+The switch into shift at S+1.5 is not judged. By reasoning, a late select
+there lets the rise of ``clk`` at S+2 through the shift mux as a short pulse,
+which reaches only the core sequencer, then holding zeros, and the closed
+core gate, while the group muxes and the ring mux pass inputs that are low.
+No simulation with delays has shown this.
+
 Cell mix
 ~~~~~~~~
 
