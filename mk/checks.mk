@@ -42,9 +42,9 @@ else
 $(error CHECK_STAGE is final or placed)
 endif
 
-HELP_TARGETS += check-flat-timing check-clock-tree check-cells check-scan-shift \
+HELP_TARGETS += check-flat-timing check-clock-tree check-ring-select check-cells check-scan-shift \
   check-four-state check-shift-ir check-pool-ir check-cases
-.PHONY: check-flat-timing check-clock-tree check-cells check-scan-shift \
+.PHONY: check-flat-timing check-clock-tree check-ring-select check-cells check-scan-shift \
   check-four-state check-shift-ir check-pool-ir check-cases
 
 # Libraries. The kit's ICGx1 passes no rising edge in the timer while its SE
@@ -95,14 +95,18 @@ CHECK_SOURCE_REGISTERS = u_clock_ctrl.scan_request_q* u_clock_ctrl.running_q* u_
 CHECK_MODES = func shift capture
 CHECK_EXTRA_SDC ?=
 
+# Libraries and extraction of the corner in the shell variable corner
+CHECK_CORNER_INPUTS = \
+  if [ $$corner = slow ]; then libs='$(CHECK_SLOW_LIBS)'; part_spef=$(CHECK_PART_SPEF); pool_spef=$(CHECK_POOL_SPEF); \
+  else libs='$(CHECK_FAST_LIBS)'; part_spef=$(CHECK_PART_SPEF_FAST); pool_spef=$(CHECK_POOL_SPEF_FAST); fi
+
 # 1. Flat timing in every mode at both corners
 check-flat-timing: $(CHECK_FLAT_INPUTS)
 	@mkdir -p $(CHECK_WORK)
 	@failed=0; \
 	for mode in $(CHECK_MODES); do \
 	  for corner in slow fast; do \
-	    if [ $$corner = slow ]; then libs='$(CHECK_SLOW_LIBS)'; part_spef=$(CHECK_PART_SPEF); pool_spef=$(CHECK_POOL_SPEF); \
-	    else libs='$(CHECK_FAST_LIBS)'; part_spef=$(CHECK_PART_SPEF_FAST); pool_spef=$(CHECK_POOL_SPEF_FAST); fi; \
+	    $(CHECK_CORNER_INPUTS); \
 	    log=$(CHECK_WORK)/flat_$${mode}_$$corner.log; \
 	    $(call run-layout-script,scripts/checks/flat_timing.tcl,$$log,\
 	      $(CHECK_FLAT_ENV) CHECK_PART_SPEF=$$part_spef CHECK_POOL_SPEF=$$pool_spef CHECK_LIBS="$$libs" \
@@ -115,21 +119,47 @@ check-flat-timing: $(CHECK_FLAT_INPUTS)
 	if [ $$failed -ne 0 ]; then echo "check-flat-timing: FAIL"; exit 1; fi; \
 	echo "check-flat-timing: PASS"
 
-# 2. Clock insertion delay and skew at the slow corner
+# 2. Clock insertion delay and skew in every mode at both corners
 check-clock-tree: $(CHECK_FLAT_INPUTS)
 	@mkdir -p $(CHECK_WORK)
-	@failed=0; \
+	@failed=0; logs=; \
 	for mode in $(CHECK_MODES); do \
-	  log=$(CHECK_WORK)/tree_$$mode.log; \
-	  $(call run-layout-script,scripts/checks/clock_tree.tcl,$$log,\
-	    $(CHECK_FLAT_ENV) CHECK_LIBS='$(CHECK_SLOW_LIBS)' CHECK_SDC=constraints/emt_pool/$$mode.sdc \
-	    CHECK_MODE=$$mode) > /dev/null || failed=1; \
-	  grep -q "^TREE $$mode clk " $$log || { echo "no result in $$log"; failed=1; }; \
+	  for corner in slow fast; do \
+	    $(CHECK_CORNER_INPUTS); \
+	    log=$(CHECK_WORK)/tree_$${mode}_$$corner.log; logs="$$logs $$log"; \
+	    $(call run-layout-script,scripts/checks/clock_tree.tcl,$$log,\
+	      $(CHECK_FLAT_ENV) CHECK_PART_SPEF=$$part_spef CHECK_POOL_SPEF=$$pool_spef CHECK_LIBS="$$libs" \
+	      CHECK_SDC=constraints/emt_pool/$$mode.sdc CHECK_MODE=$$mode CHECK_CORNER=$$corner) > /dev/null || failed=1; \
+	    grep -q "^TREE $$mode $$corner clk " $$log || { echo "no result in $$log"; failed=1; }; \
+	  done; \
 	done; \
-	grep -h '^TREE ' $(CHECK_WORK)/tree_*.log; \
-	grep -h '^TREE .* FAIL ' $(CHECK_WORK)/tree_*.log > /dev/null && failed=1; \
+	grep -h '^TREE ' $$logs; \
+	grep -h '^TREE .* FAIL ' $$logs > /dev/null && failed=1; \
 	if [ $$failed -ne 0 ]; then echo "check-clock-tree: FAIL"; exit 1; fi; \
 	echo "check-clock-tree: PASS"
+
+# 2a. Flight of the shift select to the ring mux and the ring gate, which
+# case analysis hides in every mode, against the tester's ring_clk rule
+CHECK_RING_EDGE ?= 6
+CHECK_RING_MARGIN ?= 909
+
+check-ring-select: $(CHECK_FLAT_INPUTS)
+	@mkdir -p $(CHECK_WORK)
+	@failed=0; logs=; mode=capture; \
+	for corner in slow fast; do \
+	  $(CHECK_CORNER_INPUTS); \
+	  log=$(CHECK_WORK)/ring_select_$$corner.log; logs="$$logs $$log"; \
+	  $(call run-layout-script,scripts/checks/ring_select.tcl,$$log,\
+	    $(CHECK_FLAT_ENV) CHECK_PART_SPEF=$$part_spef CHECK_POOL_SPEF=$$pool_spef CHECK_LIBS="$$libs" \
+	    CHECK_SDC=constraints/emt_pool/$$mode.sdc CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	    CHECK_RING_EDGE=$(CHECK_RING_EDGE) CHECK_RING_MARGIN=$(CHECK_RING_MARGIN)) > /dev/null || failed=1; \
+	  grep -q "^RING $$mode $$corner flight " $$log || { echo "no result in $$log"; failed=1; }; \
+	done; \
+	grep -h '^RING ' $$logs; \
+	grep -h '^SELECT .* \(clock\|flight\) ' $$logs; \
+	grep -h '^\(RING\|SELECT\) .* FAIL$$' $$logs > /dev/null && failed=1; \
+	if [ $$failed -ne 0 ]; then echo "check-ring-select: FAIL"; exit 1; fi; \
+	echo "check-ring-select: PASS"
 
 # 3. Cell mix of each level; a case edits the database first (CHECK_EDIT)
 CHECK_EDIT ?=
@@ -241,6 +271,7 @@ CHECK_CASES = \
   check-pool-ir:CHECK_POOL_IR_PDN=tests/cases/checks_pool_ir_sparse_grid.tcl \
   check-flat-timing:CHECK_EXTRA_SDC=tests/cases/checks_flat_timing_uncertainty.sdc \
   check-clock-tree:CHECK_EXTRA_SDC=tests/cases/checks_clock_tree_latency.sdc \
+  check-ring-select:CHECK_RING_EDGE=5 \
   check-cells:CHECK_EDIT=tests/cases/checks_cells_lost_macro.tcl \
   check-scan-shift:CHECK_SCAN_EDIT=tests/cases/checks_scan_broken_chain.tcl \
   check-four-state:CHECK_RTL_PATCH=tests/cases/checks_four_state_no_reset.patch
@@ -250,11 +281,12 @@ check-cases:
 	@failed=0; \
 	for case in $(CHECK_CASES); do \
 	  target=$${case%%:*}; setting=$${case#*:}; \
-	  log=$(CHECK_BUILD)/case_$$(basename $${setting#*=}).log; \
+	  log=$(CHECK_BUILD)/case_$${target#check-}.log; \
 	  if $(MAKE) --no-print-directory $$target $$setting > $$log 2>&1; then \
 	    echo "$$setting: not caught by $$target"; failed=1; \
-	  elif grep -Eq '^(FLAT|TREE|CELLS|POOL|FAIL|FOUR-STATE|scan shift:).*FAIL' $$log; then \
-	    echo "$$setting: caught by $$target"; grep -E -m3 '^(FLAT|TREE|CELLS|POOL|FAIL|FOUR-STATE|scan shift:).*FAIL' $$log | cut -c1-160; \
+	  elif grep -Eq '^(FLAT|TREE|RING|SELECT|CELLS|POOL|FAIL|FOUR-STATE|scan shift:).*FAIL' $$log; then \
+	    echo "$$setting: caught by $$target"; \
+	    grep -E -m3 '^(FLAT|TREE|RING|SELECT|CELLS|POOL|FAIL|FOUR-STATE|scan shift:).*FAIL' $$log | cut -c1-160; \
 	  else \
 	    echo "$$setting: $$target failed without a verdict"; tail -5 $$log; failed=1; \
 	  fi; \
