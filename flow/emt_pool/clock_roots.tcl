@@ -78,6 +78,29 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The gates that combine the shift select with test_mode drive the muxes'
+# selects and the gates' test enables, and go beside the pin as well. Left
+# where the placer put them, 146 um down the strip, the select reached the
+# group muxes up to 217 ps after the first capture edge at the slow corner.
+foreach inst [$block getInsts] {
+  if {![string match $::env(SELECT_REGISTER) [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set gate [$load getInst]
+      if {[$load isOutputSignal] || [is_clock_cell [$gate getName]]} {
+        continue
+      }
+      $gate setLocation $x $y
+      puts "clock roots: [$gate getName] ([[$gate getMaster] getName]) on the select moved beside $::env(CLOCK_PORT)"
+    }
+  }
+}
+
 # The divider's outputs are clock paths into the muxes. The cells between
 # each phase flop and its mux go beside the pin too, and the flop takes a
 # stronger size: left as placed, shift_clk0 took 300 ps to reach its mux.
@@ -127,6 +150,41 @@ foreach inst [$block getInsts] {
     puts "clock roots: $name moved beside $::env(RING_CLOCK_PORT)"
   }
 }
+
+# The ring mux's select and the ring gate's test enable run from their gates
+# beside the clk pin to the south edge. Buffered by repair alone, the select
+# reached the mux 41 ps after the first capture edge came through the mux's
+# other input at the slow corner, so each gets a chain of trunk buffers every
+# TRUNK_SPACING um, kept from repair.
+proc chain_south {pins x1 y1} {
+  set block [ord::get_db_block]
+  set net [pin_net $block [get_full_name [lindex $pins 0]]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x0 y0
+    }
+  }
+  set corners [list [list $x0 $y0] [list $x0 $y1] [list $x1 $y1]]
+  set spacing [ord::microns_to_dbu $::env(TRUNK_SPACING)]
+  set steps 0
+  foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+    lassign $from xa ya
+    lassign $to xb yb
+    set length [expr {abs($xb - $xa) + abs($yb - $ya)}]
+    for {set along 0} {$along < $length} {incr along $spacing} {
+      set share [expr {double($along) / $length}]
+      set location [list [ord::dbu_to_microns [expr {round($xa + $share * ($xb - $xa))}]] \
+        [ord::dbu_to_microns [expr {round($ya + $share * ($yb - $ya))}]]]
+      set buffer [insert_buffer -load_pins $pins -buffer_cell $::env(TRUNK_ROOT_BUFFER) \
+        -location $location -buffer_name ring_select -net_name ring_select]
+      set_dont_touch $buffer
+      incr steps
+    }
+  }
+  puts "clock roots: [get_full_name [lindex $pins 0]] on a chain of $steps buffers"
+}
+chain_south [get_pins $::env(RING_SELECT_PINS)] $ring_x $ring_y
+chain_south [get_pins $::env(RING_ENABLE_PINS)] $ring_x $ring_y
 
 # The gate drives the muxes, the top's root and two trunks, too much for
 # its smallest size. The muxes and the gate take the fastest threshold,

@@ -18,6 +18,9 @@ export DIVIDER_INVERTER_CELL = INVx8_ASAP7_75t_SL
 export DIVIDER_CELLS = u_clock_ctrl.scan_request_q* u_clock_ctrl.running_q* u_clock_ctrl.count_q* u_clock_ctrl.phase_q* \
   u_clock_ctrl.tail_q* u_clock_ctrl.scan_enable_q* u_clock_ctrl.shift_select_q*
 export CLOCK_CELLS_OFFSET = 3
+export SELECT_REGISTER = u_clock_ctrl.shift_select_q*
+export RING_SELECT_PINS = u_clock_ctrl.u_ring_mux.u_select_inv/A u_clock_ctrl.u_ring_mux.u_and_or/B2
+export RING_ENABLE_PINS = u_clock_ctrl.u_ring_gate.u_cell/SE
 export CLOCK_MUX_CELLS = u_clock_ctrl.u_*mux*.u_and_or
 export CLOCK_MUX_CELL = AO22x2_ASAP7_75t_SL
 export RING_CLOCK_PORT = ring_clk
