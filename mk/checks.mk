@@ -171,7 +171,7 @@ check-cells: $(CHECK_PART_ODB) $(CHECK_POOL_ODB)
 	  CHECK_ODB=$(CHECK_PART_ODB) CHECK_EDIT='$(CHECK_EDIT)') > /dev/null || failed=1; \
 	$(call run-layout-script,scripts/checks/cells.tcl,$(CHECK_WORK)/cells_pool.log,\
 	  CHECK_ODB=$(CHECK_POOL_ODB) CHECK_PART_LOG=$(CHECK_WORK)/cells_part.log) > /dev/null || failed=1; \
-	grep -h '^CELLS \|^POOL ' $(CHECK_WORK)/cells_part.log $(CHECK_WORK)/cells_pool.log; \
+	grep -h '^CELLS \|^SPLIT \|^POOL ' $(CHECK_WORK)/cells_part.log $(CHECK_WORK)/cells_pool.log; \
 	grep -q '^POOL ' $(CHECK_WORK)/cells_pool.log || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "check-cells: FAIL"; exit 1; fi; \
 	echo "check-cells: PASS"

@@ -9,8 +9,10 @@ set level [$block getName]
 set to_um2 [expr {1.0 / ([$block getDbUnitsPerMicron] ** 2)}]
 
 # Physical cells (taps, fill, decap) count nowhere. Hold buffers are the
-# instances that the timing repair adds for hold, which it names hold<N>.
+# instances that the timing repair adds for hold, which it names hold<N>,
+# and the ECO round's hold chains (eco_hold<N>).
 set cells 0
+set kinds {logic 0 flops 0 repeaters 0 hold 0 clock 0}
 set slvt 0
 set area 0.0
 set hold 0
@@ -37,9 +39,20 @@ foreach inst [$block getInsts] {
   if {[string match "*_ASAP7_75t_SL" $name]} {
     incr slvt
   }
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  set inst_name [$inst getName]
+  if {[regexp {^(hold|eco_hold)[0-9]+$} $inst_name]} {
     incr hold
     set hold_area [expr {$hold_area + $cell_area}]
+    dict incr kinds hold
+  } elseif {[regexp {^ICG} $name] || [regexp {^(clkbuf|clkload|trunk|ring_select|top_clock_root|controller_clock_root)} $inst_name]
+            || [regexp {^u_clock_ctrl\.u_[a-z_]*(mux|gate)[0-9]*\.} $inst_name]} {
+    dict incr kinds clock
+  } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $name]} {
+    dict incr kinds flops
+  } elseif {[regexp {^(rebuffer|load_slew|input|output|max_length|max_cap|wire|split)[0-9]+$} $inst_name]} {
+    dict incr kinds repeaters
+  } else {
+    dict incr kinds logic
   }
 }
 if {$cells == 0} {
@@ -52,6 +65,7 @@ set verdict pass
 if {$slvt_pct > 32.0 || $hold_pct >= 8.0} {
   set verdict FAIL
 }
+puts "SPLIT $level $kinds"
 puts [format "CELLS %s cells %d slvt %d slvt_pct %.1f area_um2 %.1f hold %d hold_area_um2 %.1f hold_pct %.2f macros %d partitions %d %s" \
   $level $cells $slvt $slvt_pct $area $hold $hold_area $hold_pct $macros $partitions $verdict]
 
