@@ -1,9 +1,9 @@
 name,figure,value
-emt_part,bench_cycles,8151
+emt_part,bench_cycles,8376
 emt_part,bench_latency_cycles,24
 emt_part,bench_lookups_per_kcycle,2000
-emt_part,bench_shift_end_ns,2767
-emt_part,bench_shift_start_ns,1541
+emt_part,bench_shift_end_ns,2816
+emt_part,bench_shift_start_ns,1590
 emt_part,cell_area_um2,3509.01
 emt_part,core_area_um2,22212.9
 emt_part,die_area_um2,22562.8
@@ -11,7 +11,7 @@ emt_part,excepted_endpoints,0
 emt_part,exceptions,3
 emt_part,hold_slack_ns,0.01135
 emt_part,period_ns,0.909
-emt_part,power_mw,53.5925
+emt_part,power_mw,53.5879
 emt_part,setup_slack_ns,0.101014
 emt_part,synth_cells,20038
 emt_part,timed_endpoints,34431
