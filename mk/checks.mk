@@ -269,6 +269,7 @@ check-pool-ir: $(CHECK_POOL_ODB)
 # Each check must fail on its bad input
 CHECK_CASES = \
   check-pool-ir:CHECK_POOL_IR_PDN=tests/cases/checks_pool_ir_sparse_grid.tcl \
+  check-pool-ir:CHECK_POOL_POWER=tests/cases/checks_pool_ir_short_power.tsv \
   check-flat-timing:CHECK_EXTRA_SDC=tests/cases/checks_flat_timing_uncertainty.sdc \
   check-clock-tree:CHECK_EXTRA_SDC=tests/cases/checks_clock_tree_latency.sdc \
   check-ring-select:CHECK_RING_EDGE=5 \

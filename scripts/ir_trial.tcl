@@ -30,6 +30,23 @@ while {[gets $file line] >= 0} {
   dict set watts [lindex $fields 0] [lindex $fields 5]
 }
 close $file
+# A report still being written lists only some instances. Fill and decap
+# cells may be missing from a complete one.
+set missing 0
+set logic 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr logic
+  if {![dict exists $watts [string map {\\ {}} [$inst getName]]]} {
+    incr missing
+  }
+}
+if {$missing > 0} {
+  error "trial: $::env(TRIAL_POWER) lacks $missing of $logic instances"
+}
+
 set extra [dict create {*}$::env(TRIAL_MACRO)]
 set count 0
 foreach inst [$block getInsts] {
