@@ -238,39 +238,130 @@ check fails with its own verdict line. The cases are in ``tests/cases``.
 ==========================  ================================================  ==========================================
 Target                      Case                                              Seen
 ==========================  ================================================  ==========================================
-``check-flat-timing``       ``checks_flat_timing_uncertainty.sdc`` (227 ps    func and capture at the slow corner,
-                            setup uncertainty on ``clk``)                     setup WNS -187.9 ps
-``check-clock-tree``        ``checks_clock_tree_latency.sdc`` (700 ps of      14 misses, 7 at each corner: ``clk``
-                            source latency)                                   latest sink at 1,196.5 ps (SS) and
-                                                                              1,013.1 ps (FF), shift_clk0 at
-                                                                              1,347.6 and 1,099.2 ps
-``check-ring-select``       ``CHECK_RING_EDGE=5`` (the ``ring_clk`` rule one  the ring mux and gate at 838.8 ps
-                            edge earlier, which leaves 454.5 ps after the     against 454.5 ps at SS, met at FF
-                            margin)                                           (448.7 ps)
+``check-flat-timing``       ``checks_flat_timing_uncertainty.sdc`` (227 ps    func, capture and shift at the slow
+                            setup uncertainty on ``clk``)                     corner, setup WNS -181.8 ps in func
+``check-clock-tree``        ``checks_clock_tree_latency.sdc`` (700 ps of      every clock at both corners: ``clk``
+                            source latency)                                   latest sink at 1,198.7 ps (SS) and
+                                                                              1,014.6 ps (FF), shift_clk0 at
+                                                                              1,337.6 ps (SS)
+``check-ring-select``       ``CHECK_RING_EDGE=5`` (the ``ring_clk`` rule one  the ring mux at 477.3 ps against
+                            edge earlier, which leaves 454.5 ps after the     454.5 ps at SS
+                            margin)
 ``check-cells``             ``checks_cells_lost_macro.tcl`` (one SRAM         46 macros for 54
                             removed from the partition)
-``check-pool-ir``           ``checks_pool_ir_sparse_grid.tcl`` (the grid      VDD 2.75%, VSS 2.64% against 1.8%
+``check-pool-ir``           ``checks_pool_ir_sparse_grid.tcl`` (the grid      VDD 2.72%, VSS 2.62% against 1.8%
                             with M7 every 10.8 um and M8 every 25 um)
+``check-pool-ir``           ``checks_pool_ir_short_power.tsv`` (a power       no result: the report lacks 53,179 of
+                            report cut after two rows)                        53,179 instances
 ``check-scan-shift``        ``checks_scan_broken_chain.tcl`` (one scan flop   chain 2 of every partition keeps no
                             of the partition loses its scan input)            pattern, 8 misses
-``check-four-state``        ``checks_four_state_no_reset.patch`` (the         a core control unknown from edge 20 on
+``check-four-state``        ``checks_four_state_no_reset.patch`` (the         a core control unknown
                             in-flight store's retire index loses its reset)
 ==========================  ================================================  ==========================================
 
-The flat timing case is caught at the slow corner while the check's own miss
-is at the fast one. The select flight case proves less than the others,
-because that check already fails at SS on the final views, but its ``RING``
-line passes there and fails only with the case. The clock tree and select
-flight cases were run by ``make check-cases`` with ``CHECK_CASES`` set to
-those two, on the pool of 92be879 (below), and the clock tree case failed at
-both corners. The other cases were caught on the earlier views named below
-and were not run again.
+Every case was caught by ``make check-cases`` at 164cf10 on the views of
+the layout of 72063f6, the short power report at the commit that added it.
+The IR solve checks that the power report names every instance but fill
+and decap cells, because a run that read the report while sign-off was
+still writing it gave 0.82% for the sparse grid and let that case pass.
 
 Last figures
 ------------
 
-Clock tree and select flight
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Layout of 72063f6
+~~~~~~~~~~~~~~~~~
+
+These figures come from the scripts at 164cf10 on the final views of the
+build whose pool sign-off run is recorded at da5fb80: the pool of 72063f6's
+flow with its ECO round, on the partition of b4dcf91. The pool's extraction
+is sign-off's, from that whole run, and the partition's from its own whole
+run (6b6d9c5), which passed. Every check passes.
+
+Flat timing, in ps:
+
+=======  ======  =========  =========  ========  ========
+Mode     Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS
+=======  ======  =========  =========  ========  ========
+func     slow    18.2       0          23.5      0
+func     fast    244.1      0          10.0      0
+shift    slow    100.3      0          23.5      0
+shift    fast    247.5      0          1.3       0
+capture  slow    18.2       0          23.5      0
+capture  fast    246.1      0          10.0      0
+=======  ======  =========  =========  ========  ========
+
+The least hold is ``ring_in_data[20]`` into the ring node's input register
+``u_ring_node.in_data_q[20]`` in shift at FF, a port input whose reference
+the check takes from the pool's registers.
+
+Clock tree, in ps:
+
+=======  ==========  ======  =========  =====  =====  ==========  ======
+Mode     Clock       Corner  Insertion  Limit  Skew   Controller  Result
+=======  ==========  ======  =========  =====  =====  ==========  ======
+func     clk         slow    498.7      600    75.6   40.8        pass
+func     clk         fast    314.6      600    66.4   23.4        pass
+func     ring_clk    slow    278.6      none   3.5    29.3        pass
+func     ring_clk    fast    167.9      none   3.4    17.6        pass
+shift    shift_clk0  slow    637.6      700    91.0   388.4       pass
+shift    shift_clk0  fast    391.6      700    76.2   241.3       pass
+shift    shift_clk1  slow    556.1      700    57.8               pass
+shift    shift_clk1  fast    342.7      700    35.9               pass
+shift    shift_clk2  slow    554.2      700    57.1               pass
+shift    shift_clk2  fast    341.5      700    35.5               pass
+shift    shift_clk3  slow    542.1      700    56.9               pass
+shift    shift_clk3  fast    342.0      700    34.2               pass
+shift    clk         slow    444.5      600    0      40.8        pass
+shift    clk         fast    266.4      600    0      23.4        pass
+=======  ==========  ======  =========  =====  =====  ==========  ======
+
+``capture`` gives the figures of ``func``. At SS the earliest sink of
+``clk`` is a partition's SRAM clock pin (423.1 ps) and the latest a
+partition register. At FF the earliest is the top register file's write
+clock (248.3 ps).
+
+Select flight in ``capture``, in ps after the falling edge at F+3.5, with
+the rise of ``clk`` at F+4 at the same mux or gate:
+
+================  =======  =======  =======  =======  =======  =======
+Switch point      Select   ``clk``  Margin   Select   ``clk``  Margin
+                  SS       SS       SS       FF       FF       FF
+================  =======  =======  =======  =======  =======  =======
+``u_shift_mux0``  268.8    460.1    191.3    123.1    457.6    334.5
+``u_group_mux1``  263.2    513.7    250.5    120.7    490.1    369.4
+``u_group_mux2``  265.7    513.7    248.0    121.9    490.1    368.3
+``u_group_mux3``  265.8    513.6    247.7    121.7    490.0    368.3
+``u_core_gate``   206.4    487.8    281.5    97.0     474.3    377.3
+``u_ring_mux``    477.3    658.8    181.5    282.3    590.9    308.6
+``u_ring_gate``   431.4    658.8    227.4    249.6    590.9    341.3
+================  =======  =======  =======  =======  =======  =======
+
+The select's gates with ``test_mode`` now stand beside the ``clk`` pin with
+the flop and the muxes, and the ring mux's select and the ring gate's test
+enable reach the south edge over chains of six BUFx16f
+(``flow/emt_pool/clock_roots.tcl``). The ring side settles at F+4.03 at SS,
+and the ``ring_clk`` rule of F+6 leaves 1,363.5 ps after its margin.
+
+Cell mix, with each level's cells split by kind:
+
+==========  =======  =====  ============  =========  ======  ======  =========  =====
+Level       Cells    SLVT   Hold buffers  Hold area  Logic   Flops   Repeaters  Clock
+==========  =======  =====  ============  =========  ======  ======  =========  =====
+emt_part    21,943   1.2%   905           2.31%      13,410  5,236   2,217      175
+emt_pool    53,384   21.9%  3,046         3.31%      28,243  9,414   12,156     525
+Pool        228,928
+==========  =======  =====  ============  =========  ======  ======  =========  =====
+
+The pool's hold buffers include the ECO round's 219 steps at 54 endpoints.
+The pool holds 54 macros. The scan shift passed, with 224 of 224 chains
+intact at lengths of 159 to 298 and all 738 output changes at their group's
+shift edges, and so did the four-state run. The pool IR solve read 1.19% on
+VDD and 1.43% on VSS, and its bad-input case 2.72% and 2.62%. In shift,
+sign-off's ir check read 1.11% on VDD and 0.86% on VSS at the pool (263.4 mW)
+and 0.080% and 0.079% at the partition (30.0 mW), both passes.
+
+Layout of 0dd4569, before the select fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These figures come from ``check-clock-tree`` and ``check-ring-select`` at
 d7ccfd8 on the pool of 92be879's flow with its ECO round (build of 0dd4569)
@@ -338,7 +429,7 @@ earliest safe ``ring_clk`` rise is F+4.42, and F+6 leaves 1,363.5 ps after
 its margin (``RING capture slow flight 838.8 earliest F+4.42 rule F+6
 margin 909 left 1363.5 pass``). The rule is met at both corners.
 
-The check fails all the same, because at SS every select arrives 140 to
+The check failed all the same, because at SS every select arrived 140 to
 217 ps after ``clk``'s rise at F+4 has reached its mux or gate. Until its
 select falls, each group mux passes its idle shift source, so the first
 capture pulse reaches every group up to 217 ps late and as much shorter, and
@@ -363,8 +454,9 @@ Driver                  Cell          Arrival, SS
 ======================  ============  ===========
 
 The positions are read from the pool's DEF. Because case analysis hides the
-path in every mode, neither placement nor repair sees it, and nothing keeps
-it under half a ``clk`` cycle. At FF every select is 104 to 159 ps early.
+path in every mode, neither placement nor repair saw it, and nothing kept
+it under half a ``clk`` cycle. 72063f6 moved the gates and buffered the
+south branches, as above. At FF every select is 104 to 159 ps early.
 
 Earlier views
 ~~~~~~~~~~~~~
@@ -430,12 +522,11 @@ case was caught on these views, the pool IR case at 2.75% and 2.64%.
 Open
 ----
 
-* ``check-ring-select`` fails at SS on the pool of 92be879: every mux and
-  gate of the clock controller gets its select 140 to 217 ps after ``clk``'s
-  rise at F+4, as above.
-* On the pool of 4df28be the clock tree missed the skew limit on every
-  clock, and ``shift_clk0``'s insertion. On the pool of 92be879 it meets
-  every limit at both corners.
-* Flat timing misses hold by 1.6 ps in shift at the fast corner, as above.
-* The pool holds 229,656 cells against the plan's 176,000, because the top's
-  own logic is 52,480 cells after routing where 20,000 were expected.
+* Every own check passes on the layout of 72063f6. The select flight missed
+  by up to 217 ps on the layout of 0dd4569, flat timing missed hold by
+  1.6 ps on that of 4df28be, and the clock tree missed its skew limit there,
+  as above.
+* Flat timing keeps 1.3 ps of hold in shift at FF on a ring input port,
+  against the 10 ps to which the pool's ECO round repairs sign-off's hold.
+* The pool holds 228,928 cells against the plan's 176,000, because the top's
+  own logic is 53,384 cells after routing where 20,000 were expected.

@@ -156,12 +156,16 @@ edge F+6, and ``ring_clk`` may pulse only between F+6 and the next rise of
 ring mux or gate settles later than the 1,363.5 ps that F+6 leaves after the
 margin.
 
-The same flight is too long for the ``clk`` side. At the slow corner the
-select reaches every mux and gate of the controller 140 to 217 ps after the
-``clk`` rise at F+4, so the first capture pulse reaches the groups late and
-short, and the at-speed pair loses up to 217 ps of its cycle. The cause is
-the placement of the select's AND with ``test_mode``, 146 um from the flop,
-on a path that no mode times. This is open (doc/design_review.rst, row 27).
+On that layout the same flight was too long for the ``clk`` side. At the
+slow corner the select reached every mux and gate of the controller 140 to
+217 ps after the ``clk`` rise at F+4, so the first capture pulse would have
+reached the groups late and short. The cause was the placement of the
+select's AND with ``test_mode``, 146 um from the flop, on a path that no mode
+times (doc/design_review.rst, row 27). From 72063f6 on, the select's gates
+stand beside the ``clk`` pin, and the ring mux's select and the ring gate's
+test enable run south over chains of trunk buffers. The selects then reach
+the ``clk`` side's muxes 191 to 282 ps ahead of the F+4 rise at SS, and the
+ring mux and gate settle at 477.3 ps, so F+6 keeps its margin.
 
 Clock cells and constraint points
 ---------------------------------

@@ -297,8 +297,8 @@ are named by the testbench's ``+test=`` argument.
        capture pulse (F+5), which the zero-delay RTL does not mind, and has
        not been moved to the rule.
      - ``make check-ring-select``, whose rule part passes at both corners
-       and fails with the rule at F+5 (``make check-cases``). The check as a
-       whole fails on row 27.
+       and fails with the rule at F+5 (``make check-cases``). On 72063f6 the
+       ring side settles at F+4.03 at SS and the check passes as a whole.
    * - 25
      - The rule that keeps clock nets above the leaves on M6 and M7 would
        leave a partition's tree, which has no vertical layer above M5, no
@@ -322,9 +322,12 @@ are named by the testbench's ``+test=`` argument.
        F+5 loses that time, and the ring mux and gate may pass that edge to
        the ring domain. At FF the selects are 104 to 159 ps early.
      - medium
-     - Open. The select's AND with ``test_mode`` is placed 146 um from the
-       flop and the muxes beside it, on a path that case analysis hides from
-       placement and repair in every mode. The flow must bound it to about
-       460 ps from the ``clk`` pin at SS, for instance with a maximum delay
-       in a mode without that case analysis, and the layout be rebuilt.
-     - ``make check-ring-select`` (fails at SS)
+     - Fixed in 72063f6. The select's AND with ``test_mode`` had been placed
+       146 um from the flop and the muxes beside it, on a path that case
+       analysis hides from placement and repair in every mode. The gates on
+       the select now stand beside the ``clk`` pin with the flop and the
+       muxes, and the ring mux's select and the ring gate's test enable run
+       to the south edge over chains of trunk buffers. On that layout with
+       its ECO round every select is 181 to 282 ps ahead of ``clk``'s rise
+       at SS (doc/checks.rst).
+     - ``make check-ring-select`` (passes at both corners on 72063f6)
