@@ -657,24 +657,24 @@ Budget
 ^^^^^^
 
 Times are the late arrival at the slow corner, with the 5% derate, from the
-``clk`` pin. The measured column is the layout of 73ea808 on the router's
-extraction (``runs/pool_clock_4df28be.rst``).
+``clk`` pin. The measured column is the layout of 72063f6 with its ECO round
+on sign-off's extraction at SS (``runs/pool_signoff_da5fb80.rst``).
 
 ===============================================  ===========  ==============
 Part of the clock path                           Derived      Measured
 ===============================================  ===========  ==============
-Pin, shift mux, gate and group mux               100 ps       109 ps
+Pin, shift mux, gate and group mux               100 ps       106 ps
 Trunk to the far partition's ``clk`` pin (440    222 ps       183 ps
 um, five buffers)
-Tree inside a partition, to its latest register  242 ps       256 ps
-Partition registers, latest                      564 ps       578 ps
-Top's registers, latest                          564 ps       546 ps
-Latest shift clock sink                          674 ps       659 ps
+Tree inside a partition, to its latest register  242 ps       174 ps
+Partition registers, latest                      564 ps       499 ps
+Top's registers, latest                          564 ps       459 ps
+Latest shift clock sink                          674 ps       638 ps
 ===============================================  ===========  ==============
 
 The 600 ps limit leaves about 35 ps for the spread of the partition's and
-the top's trees. The near partitions' pins came out 30 ps later than the far
-ones on that layout, because their trunks are mostly delay cells, which the
+the top's trees. The near partitions' pins came out 35 ps later than the far
+ones on that layout (325 against 290 ps), because their trunks are mostly delay cells, which the
 estimate times well, while the far trunks' wire came out faster than
 estimated. Skew over all sinks of ``clk`` is set by the partition: its SRAM
 clock pins are tapped ahead of its registers, so they are the earliest sinks,
