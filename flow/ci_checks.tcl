@@ -95,8 +95,47 @@ if {$::env(CHECK_STAGE) eq "floorplan"} {
   if {[info exists ::env(CHECK_SETUP_NOTES)]} {
     set notes $::env(CHECK_SETUP_NOTES)
   }
+  set lines [split [sta::redirect_string_end] "\n"]
+
+  # Endpoints that the constraints bound by set_max_delay alone, such as a
+  # reset synchronizer's first stage (CHECK_BOUNDED_ENDPOINTS), are listed as
+  # unconstrained by the timer. Each is passed over once a maximum delay is
+  # seen to end at it.
+  set bounded {}
+  if {[info exists ::env(CHECK_BOUNDED_ENDPOINTS)]} {
+    foreach pattern $::env(CHECK_BOUNDED_ENDPOINTS) {
+      foreach pin [get_pins -quiet $pattern] {
+        set name [get_full_name $pin]
+        with_output_to_variable path [list report_checks -to $pin -path_delay max]
+        if {[regexp {max_delay} $path]} {
+          lappend bounded $name
+        } else {
+          fail "$name is listed as bounded, but no maximum delay ends at it"
+        }
+      }
+    }
+  }
+  set unconstrained {}
+  foreach line $lines {
+    set name [string trim $line]
+    if {[string map {\\ {}} $name] in $bounded || $name in $bounded} {
+      continue
+    }
+    lappend unconstrained $line
+  }
+  set lines {}
+  foreach line $unconstrained {
+    if {[regexp {There are (\d+) unconstrained endpoints} $line -> count]} {
+      set left [expr {$count - [llength $bounded]}]
+      if {$left <= 0} {
+        continue
+      }
+    }
+    lappend lines $line
+  }
+
   set report {}
-  foreach line [split [sta::redirect_string_end] "\n"] {
+  foreach line $lines {
     set note 0
     foreach code $notes {
       if {[string match "*$code*" $line]} {

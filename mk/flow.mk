@@ -230,10 +230,13 @@ early-pool: $(POOL_BUILD)/synth/emt_pool.v
 	@echo "early view: $<"
 
 # The pool's own layout checks, outside CI
+# The reset synchronizers' first stages are bounded from the reset ports by
+# set_max_delay alone (constraints/emt_pool/resets.tcl)
 POOL_CHECK_ENV = CHECK_ODB=$(POOL_RESULTS)/3_place.odb \
   CHECK_FLOORPLAN_ODB=$(POOL_RESULTS)/2_floorplan.odb \
   CHECK_SDC=$(POOL_RESULTS)/2_floorplan.sdc \
-  CHECK_LIBS='$(SS_LIBS) $(POOL_MACRO_LIBS)'
+  CHECK_LIBS='$(SS_LIBS) $(POOL_MACRO_LIBS)' \
+  CHECK_BOUNDED_ENDPOINTS='u_reset_ctrl.u_core_sync.meta_q*/D u_reset_ctrl.u_ring_sync.meta_q*/D'
 
 check-pool: $(POOL_RESULTS)/3_place.odb
 	@failed=0; \

@@ -400,14 +400,28 @@ proc net_loads {net} {
 }
 
 # Every flop on a chain clock is a scan flop; the others (the pool's clock
-# controller) stay plain
+# controller) stay plain. Synchronizer stages (SCAN_SYNC_STAGES) stay off
+# the chains by design, so that no scan mux sits between the stages.
 set scan_roots [setting SCAN_CLOCK_ROOTS]
+set sync_stages {}
+if {[dict exists $settings SCAN_SYNC_STAGES]} {
+  set sync_stages [dict get $settings SCAN_SYNC_STAGES]
+}
 set scan_flops 0
+set sync_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
   set cell [[$inst getMaster] getName]
+  set sync 0
+  foreach pattern $sync_stages {
+    if {[string match $pattern [$inst getName]]} {
+      set sync 1
+    }
+  }
   if {[string match "SDF*" $cell]} {
     incr scan_flops
+  } elseif {$sync && [regexp {^DFF[HL]Q} $cell]} {
+    incr sync_flops
   } elseif {[regexp {^DFF[HL]Q} $cell]} {
     if {[clock_root [[$inst findITerm CLK] getNet]] in $scan_roots} {
       lappend plain_flops [$inst getName]
@@ -416,6 +430,8 @@ foreach inst [$block getInsts] {
 }
 if {[llength $plain_flops]} {
   fail "[llength $plain_flops] flops on a chain clock are not on a chain, such as [lindex $plain_flops 0]"
+} elseif {$sync_flops} {
+  pass "$sync_flops synchronizer stages off the chains, every other flop on a chain clock a scan flop"
 }
 
 set sync_first ""
