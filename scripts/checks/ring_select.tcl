@@ -1,16 +1,6 @@
 # Flight of the clock controller's select to its muxes and gates over the flat pool
 
-foreach lib $::env(CHECK_LIBS) {
-  read_liberty $lib
-}
-read_verilog $::env(CHECK_PART_NETLIST)
-read_verilog $::env(CHECK_POOL_NETLIST)
-link_design emt_pool
-
-read_spef $::env(CHECK_POOL_SPEF)
-for {set part 0} {$part < 8} {incr part} {
-  read_spef -path u_part$part $::env(CHECK_PART_SPEF)
-}
+source [file join [file dirname [info script]] flat_design.tcl]
 
 set ::clock_tree_built $::env(CHECK_CLOCK_TREE_BUILT)
 read_sdc $::env(CHECK_SDC)
