@@ -254,7 +254,12 @@ cts-part: $(PART_RESULTS)/4_cts.odb
 route-part: $(PART_RESULTS)/5_route.odb
 gds-part: $(PART_FINAL)/emt_part.gds
 
-$(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.odb $(PART_TREE_FILES)
+# The tree stage follows its scripts' content, not their dates, so that a
+# checkout does not run the layout again past its ECO round
+$(PART_BUILD)/tree.stamp: FORCE
+	$(call content-stamp,$(PART_TREE_FILES),)
+
+$(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.odb $(PART_BUILD)/tree.stamp
 	$(call run-layout,flow/emt_part/config.mk,$(PART_BUILD),$(PART_SDC),do-4_1_cts do-4_cts)
 
 $(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/4_cts.odb
@@ -287,7 +292,10 @@ cts-pool: $(POOL_RESULTS)/4_cts.odb
 route-pool: $(POOL_RESULTS)/5_route.odb
 gds-pool: $(POOL_FINAL)/emt_pool.gds
 
-$(POOL_RESULTS)/4_cts.odb: $(POOL_RESULTS)/3_place.odb $(POOL_TREE_FILES)
+$(POOL_BUILD)/tree.stamp: FORCE
+	$(call content-stamp,$(POOL_TREE_FILES),)
+
+$(POOL_RESULTS)/4_cts.odb: $(POOL_RESULTS)/3_place.odb $(POOL_BUILD)/tree.stamp
 	$(call run-layout,flow/emt_pool/config.mk,$(POOL_BUILD),$(POOL_SDC),$(POOL_LAYOUT_ENV) do-4_1_cts do-4_cts)
 
 $(POOL_RESULTS)/5_route.odb: $(POOL_RESULTS)/4_cts.odb
@@ -407,7 +415,8 @@ PICTURE_TECH_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L S
 # The clock nets' picture is drawn by the layout viewer's Python module
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-picture-routed: $(PART_FINAL)/emt_part.gds $(POOL_FINAL)/emt_pool.gds
+# Drawn after each level's ECO round, which writes the final views
+picture-routed: $(PART_ECO_STAMP) $(POOL_ECO_STAMP)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PART_FINAL)/emt_part.def PICTURE_PNG=runs/emt_part_routed.png PICTURE_LAYERS='M2 M3 M4 M5 M6' \
 	  PICTURE_LEFS='$(PICTURE_TECH_LEFS) $(ASAP7_DIR)/lef/fakeram_256x128.lef' \
 	  openroad -exit -no_splash flow/picture.tcl > $(PART_BUILD)/picture_routed.log 2>&1 || { tail -20 $(PART_BUILD)/picture_routed.log; exit 1; }
