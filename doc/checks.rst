@@ -271,11 +271,11 @@ Last figures
 Layout of 72063f6
 ~~~~~~~~~~~~~~~~~
 
-These figures come from the scripts at 164cf10 on the final views of the
-build whose pool sign-off run is recorded at da5fb80: the pool of 72063f6's
-flow with its ECO round, on the partition of b4dcf91. The pool's extraction
-is sign-off's, from that whole run, and the partition's from its own whole
-run (6b6d9c5), which passed. Every check passes.
+These figures come from the scripts at 164cf10, and for flat timing, clock
+tree and select flight again at a22892b with the same figures, on the final
+views of the pool of 72063f6's flow with its ECO round, on the partition of
+b4dcf91. The extraction of each level is sign-off's, from its whole run
+(``runs/pool_signoff_da5fb80.rst``). Every check passes.
 
 Flat timing, in ps:
 
