@@ -293,9 +293,9 @@ are named by the testbench's ``+test=`` argument.
        ECO round (build of 0dd4569). With one ``clk`` cycle of margin the
        tester's first ``ring_clk`` rise after ``scan_en`` falls comes no
        earlier than F+6 (doc/clocking.rst, doc/interface.rst). The bench's
-       ``shift`` run still starts its ``ring_clk`` pulses at the second
-       capture pulse (F+5), which the zero-delay RTL does not mind, and has
-       not been moved to the rule.
+       ``shift`` run releases its two ``ring_clk`` pulses at the rising
+       edge F+6 of each scan load, as the rule asks (until the tree of
+       72063f6 it released them at the second capture pulse, F+5).
      - ``make check-ring-select``, whose rule part passes at both corners
        and fails with the rule at F+5 (``make check-cases``). On 72063f6 the
        ring side settles at F+4.03 at SS and the check passes as a whole.

@@ -1572,8 +1572,11 @@
     clk_wait(8 * rounds + late);
     scan_en = 1'b0;
 
-    // Capture pulses at S+8n+10 and S+8n+11; ring_clk may pulse after the first
-    clk_wait(11 - late);
+    // Capture pulses at S+8n+10 and S+8n+11 (F+4 and F+5). The tester's
+    // ring_clk may rise only from F+6 = S+8n+12 on (doc/clocking.rst): the
+    // pulses are released at that rising edge.
+    clk_wait(12 - late);
+    @(posedge clk);
     ring_pulses = 2;
     // Two pulses take two ring periods, plus up to half a period before
     // the first: wait that long in core cycles, and two more.
