@@ -260,7 +260,9 @@ Target                      Case                                              Se
 ==========================  ================================================  ==========================================
 
 Every case was caught by ``make check-cases`` at 164cf10 on the views of
-the layout of 72063f6, the short power report at the commit that added it.
+the layout of 72063f6, the short power report at the commit that added it,
+and every case again in the clean ``make signoff`` at e506f88
+(``runs/signoff_e506f88.rst``).
 The IR solve checks that the power report names every instance but fill
 and decap cells, because a run that read the report while sign-off was
 still writing it gave 0.82% for the sparse grid and let that case pass.
@@ -275,7 +277,10 @@ These figures come from the scripts at 164cf10, and for flat timing, clock
 tree and select flight again at a22892b with the same figures, on the final
 views of the pool of 72063f6's flow with its ECO round, on the partition of
 b4dcf91. The extraction of each level is sign-off's, from its whole run
-(``runs/pool_signoff_da5fb80.rst``). Every check passes.
+(``runs/pool_signoff_da5fb80.rst``). Every check passes. The clean ``make
+signoff`` at e506f88 rebuilt both layouts byte for byte, and its own checks
+gave the same figures, but for the pool IR case, which read 2.72% and 2.62%
+there (``runs/signoff_e506f88.rst``).
 
 Flat timing, in ps:
 

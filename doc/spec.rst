@@ -658,7 +658,11 @@ Budget
 
 Times are the late arrival at the slow corner, with the 5% derate, from the
 ``clk`` pin. The measured column is the layout of 72063f6 with its ECO round
-on sign-off's extraction at SS (``runs/pool_signoff_da5fb80.rst``).
+on sign-off's extraction at SS (``runs/pool_signoff_da5fb80.rst``), which the
+clean ``make signoff`` at e506f88 rebuilt byte for byte; its clock tree
+check read the same latest sinks there (498.7 ps for ``clk``, 637.6 ps for
+``shift_clk0``; ``runs/signoff_e506f88.rst``). The parts between were not
+read again.
 
 ===============================================  ===========  ==============
 Part of the clock path                           Derived      Measured

@@ -126,7 +126,10 @@ again.
 The partition's run at a22892b said SIGNOFF PASS with 28 checks and the same
 figures. The pool's run beside it, on the restored views, had passed 19 checks
 (slack, gate-level simulation, power and mutants among them) when this was
-written, and its DRC had started.
+written, and its DRC had started. The machine was replaced before its report
+was read, so it is not counted. The clean ``make signoff`` at e506f88 rebuilt
+this layout byte for byte and completed both whole runs
+(``signoff_e506f88.rst``).
 
 Not run
 -------

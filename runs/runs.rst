@@ -43,7 +43,9 @@ a630705 (b7f9ddb)      emt_pool     whole sign-off      -54.3    -6,172   +7.3  
 73ea808                emt_pool     GDS                 n/a      n/a      n/a       99        0      n/a         pool_clock_4df28be.rst
 0dd4569, clean         emt_part     whole sign-off      +101.0   0        +11.4     0         0      n/a         pool_signoff_da5fb80.rst
 0dd4569, ECO           emt_pool     whole, stopped      +40.6    0        +10.0     55        0      n/a         pool_signoff_da5fb80.rst
-72063f6, ECO           emt_pool     whole, unfinished   +14.9    0        +10.0     130       0      n/a         pool_signoff_da5fb80.rst
+72063f6, ECO           emt_pool     whole, not counted  +14.9    0        +10.0     130       0      n/a         pool_signoff_da5fb80.rst
+e506f88, clean         emt_part     whole, PASS         +101.0   0        +11.4     0         0      n/a         signoff_e506f88.rst
+e506f88, clean         emt_pool     whole, OPEN (ir)    +14.9    0        +10.0     130       0      n/a         signoff_e506f88.rst
 =====================  ===========  ==================  =======  =======  =======  ========  =====  ==========  ========================
 
 The pool's rows give sign-off's functional setup at SS and its worst hold

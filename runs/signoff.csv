@@ -2,7 +2,7 @@ name,figure,value
 emt_part,bench_cycles,8376
 emt_part,bench_latency_cycles,24
 emt_part,bench_lookups_per_kcycle,2000
-emt_part,bench_shift_end_ns,2816
+emt_part,bench_shift_end_ns,2820
 emt_part,bench_shift_start_ns,1590
 emt_part,cell_area_um2,3509.01
 emt_part,core_area_um2,22212.9
@@ -16,21 +16,21 @@ emt_part,setup_slack_ns,0.101014
 emt_part,synth_cells,20038
 emt_part,timed_endpoints,34431
 emt_part,wire_length_um,218551
-emt_pool,bench_cycles,8151
+emt_pool,bench_cycles,8376
 emt_pool,bench_latency_cycles,24
 emt_pool,bench_lookups_per_kcycle,2000
-emt_pool,bench_shift_end_ns,2764
-emt_pool,bench_shift_start_ns,1541
-emt_pool,cell_area_um2,7711.64
+emt_pool,bench_shift_end_ns,2820
+emt_pool,bench_shift_start_ns,1590
+emt_pool,cell_area_um2,7604.3
 emt_pool,core_area_um2,255563
 emt_pool,die_area_um2,258107
-emt_pool,excepted_endpoints,1000
-emt_pool,exceptions,24
-emt_pool,hold_slack_ns,0.00728
-emt_pool,max_delays_ns,0.909
+emt_pool,excepted_endpoints,1004
+emt_pool,exceptions,26
+emt_pool,hold_slack_ns,0.010006
+emt_pool,max_delays_ns,5.909
 emt_pool,period_ns,0.909
-emt_pool,power_mw,68.2281
-emt_pool,setup_slack_ns,-0.054304
-emt_pool,synth_cells,37442
-emt_pool,timed_endpoints,86709
-emt_pool,wire_length_um,1.01917e+06
+emt_pool,power_mw,496.108
+emt_pool,setup_slack_ns,0.014883
+emt_pool,synth_cells,37192
+emt_pool,timed_endpoints,87115
+emt_pool,wire_length_um,1.05049e+06
