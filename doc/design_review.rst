@@ -236,7 +236,9 @@ are named by the testbench's ``+test=`` argument.
        sign-off's port skew check read it 443 ps off the scan ports' other
        registers while it ended a chain on the unpadded root. The ring
        sequencer and ``scan_request_q`` still count against the insertion
-       limit only, with the divider and the selects.
+       limit only, with the divider and the selects, and the skew that
+       counts them is listed in ``signoff/pending``
+       (``clock-controller-skew``).
      - ``make check-clock-tree`` (reports the controller's latest register
        separately)
    * - 20
