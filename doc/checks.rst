@@ -267,6 +267,21 @@ The IR solve checks that the power report names every instance but fill
 and decap cells, because a run that read the report while sign-off was
 still writing it gave 0.82% for the sparse grid and let that case pass.
 
+Hand-off
+--------
+
+``make handoff`` ends with ``scripts/handoff_manifest.py``, which fails on a
+missing or empty view, on a copy of a final view (GDS, netlist, SPEF) that
+differs from the final one, on a view written from the final database
+(LEF, Liberty, per-mode SDC, pin order) that is older than it, and on an IR
+report whose sign-off run read another DEF than the final one (its
+``report.json`` gives the hash of each input). It copies each level's IR
+logs and voltage maps in func and shift into the hand-off with a summary,
+and writes ``MANIFEST.tsv`` with each file's size, hash, source and run and
+the commit. On the build of e506f88 it failed, as it should, on a netlist
+copy with one added line, on a missing shift IR report and on a pool SDC
+back-dated before the final database, and passed once each was restored.
+
 Last figures
 ------------
 

@@ -336,7 +336,8 @@ abstract-pool: $(POOL_VIEWS)
 HANDOFF := $(BUILD)/handoff
 MODES := func shift capture
 
-handoff: $(PART_VIEWS) $(POOL_VIEWS) $(PART_ECO_STAMP) $(POOL_ECO_STAMP) scripts/pin_order.py flow/write_mode_sdc.tcl
+handoff: $(PART_VIEWS) $(POOL_VIEWS) $(PART_ECO_STAMP) $(POOL_ECO_STAMP) scripts/pin_order.py flow/write_mode_sdc.tcl \
+  scripts/handoff_manifest.py
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/emt_part $(HANDOFF)/emt_pool
 	cp $(PART_FINAL)/emt_part.gds $(PART_FINAL)/emt_part.v $(PART_FINAL)/emt_part_*.spef $(PART_VIEWS) $(HANDOFF)/emt_part/
 	cp $(POOL_FINAL)/emt_pool.gds $(POOL_FINAL)/emt_pool.v $(POOL_FINAL)/emt_pool_*.spef $(POOL_VIEWS) $(HANDOFF)/emt_pool/
@@ -348,6 +349,7 @@ handoff: $(PART_VIEWS) $(POOL_VIEWS) $(PART_ECO_STAMP) $(POOL_ECO_STAMP) scripts
 	  VIEW_SDC=constraints/emt_pool/$(mode).sdc VIEW_OUT=$(HANDOFF)/emt_pool/emt_pool_$(mode).sdc) &&) true
 	python3 scripts/pin_order.py $(POOL_FINAL)/emt_pool.def $(HANDOFF)/emt_pool/emt_pool_pins.txt
 	rm -f $(HANDOFF)/*/*.log
+	python3 scripts/handoff_manifest.py $(HANDOFF) $(FLOW_BUILD) $(SIGNOFF_BUILD) $(CHECK_BUILD)
 	@ls -l $(HANDOFF)/emt_part $(HANDOFF)/emt_pool
 
 HELP_TARGETS += cts-part route-part gds-part cts-pool route-pool gds-pool abstract-pool handoff
