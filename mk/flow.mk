@@ -430,6 +430,8 @@ picture-routed: $(PART_ECO_STAMP) $(POOL_ECO_STAMP)
 	  openroad -exit -no_splash flow/picture.tcl > $(POOL_BUILD)/picture_strip.log 2>&1 || { tail -20 $(POOL_BUILD)/picture_strip.log; exit 1; }
 	$(PICTURE_PYTHON) scripts/clock_picture.py $(POOL_FINAL)/emt_pool.def runs/emt_pool_clock.png \
 	  $(ASAP7_DIR)/lef/fakeregfile_64x64.lef $(PART_ABSTRACT)/emt_part.lef
+	$(PICTURE_PYTHON) scripts/pool_picture.py $(POOL_FINAL)/emt_pool.def $(PART_FINAL)/emt_part.def runs/emt_pool_cells.png 1.2 \
+	  $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeregfile_64x64.lef
 
 HELP_TARGETS += picture-routed
 .PHONY: picture-routed
