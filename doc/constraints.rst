@@ -191,8 +191,12 @@ the routed pool of 52fec18 missed the 909 ps bound by 63 ps on
 (the clock controller clears it on every edge while ``test_mode`` is low, and
 it falls before any capture pulse), so no ring register takes its scan input.
 The paths from ``scan_in*`` to ``ring_clk``, and from ``ring_clk`` to
-``scan_out*``, whose values the tester reads only in shift, are false in
-``func`` and ``capture``. They are timed in ``shift``, where they belong. The bench's
+``scan_out*``, whose values the tester reads only in shift, are therefore
+bounded in ``func`` and ``capture`` by one ring period
+(``set_max_delay 5000 -ignore_clock_latency``), so that the crossing is held
+to a limit, and their hold is cut as for the other crossings
+(``constraints/emt_pool/crossings.tcl``). They are timed in full in
+``shift``, where they belong. The bench's
 ``rewrite`` run drives random values on ``scan_en`` and ``scan_in`` for 1,000
 cycles of traffic with ``test_mode`` low and checks every result against the
 model.
