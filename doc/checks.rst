@@ -143,7 +143,9 @@ Scan shift
 The testbench ``scan_shift_tb.sv`` drives the pool's netlist, with the
 partition's netlist and the macro models of ``sim/``, as doc/clocking.rst has
 the tester do it. It holds ``test_mode`` low for four edges, raises it, applies
-the first bit of every chain and raises ``scan_en`` for 8 x 348 cycles. Each
+the first bit of every chain and raises ``scan_en`` for 8 x 348 - 5 cycles,
+so that its first low sample comes at S+8n-5, inside the last round and
+at the earliest point that doc/clocking.rst allows (``CHECK_SCAN_LATE``). Each
 group's inputs change and its outputs are strobed after the group's falling
 shift clock edge (S+8+2g+8r). The pattern is random and differs between
 chains.
@@ -156,6 +158,11 @@ ones into the capture sequencer. For each of the 224 chains
 length at which every later strobe equals the bit applied that many rounds
 before, inverted once per flop because SDFH has only QN. That length must
 equal the chain's length in the flow's ``scan_chains.tsv`` and be at most 300.
+On the build of e506f88 the check passed with the first low sample at
+S+8n-5 and at S+8n+2, the two ends of the allowed window, and failed one
+edge outside it at each end (118 misses at S+8n-6, outputs
+changing off their shift edges at S+8n+3). ``make check-cases`` runs the
+S+8n-6 case.
 The netlist simulation starts from unknown values and uses the kit's cell
 models with all three threshold names (``cell_models.py``).
 
@@ -255,6 +262,8 @@ Target                      Case                                              Se
                             report cut after two rows)                        53,179 instances
 ``check-scan-shift``        ``checks_scan_broken_chain.tcl`` (one scan flop   chain 2 of every partition keeps no
                             of the partition loses its scan input)            pattern, 8 misses
+``check-scan-shift``        ``CHECK_SCAN_LATE=-6`` (``scan_en`` first low     118 misses: the last round is cut short
+                            one edge before the allowed window)
 ``check-four-state``        ``checks_four_state_no_reset.patch`` (the         a core control unknown
                             in-flight store's retire index loses its reset)
 ==========================  ================================================  ==========================================

@@ -179,8 +179,12 @@ check-cells: $(CHECK_PART_ODB) $(CHECK_POOL_ODB)
 # 4. Scan shift of the netlists through every chain. A case edits the
 # partition's database (CHECK_SCAN_EDIT), whose netlist is then rewritten.
 CHECK_SCAN_ROUNDS = 348
+# scan_en falls inside the last round, at the earliest sample that
+# doc/clocking.rst allows
+CHECK_SCAN_LATE ?= -5
 CHECK_SCAN_EDIT ?=
-CHECK_SCAN_WORK = $(CHECK_WORK)/scan$(if $(CHECK_SCAN_EDIT),_$(basename $(notdir $(CHECK_SCAN_EDIT))))
+CHECK_SCAN_WORK = $(CHECK_WORK)/scan$(if $(CHECK_SCAN_EDIT),_$(basename $(notdir $(CHECK_SCAN_EDIT))))$(if \
+  $(filter-out -5,$(CHECK_SCAN_LATE)),_late$(CHECK_SCAN_LATE))
 CHECK_SCAN_PART = $(if $(CHECK_SCAN_EDIT),$(CHECK_SCAN_WORK)/emt_part.v,$(CHECK_PART_NETLIST))
 CHECK_CELL_MODELS = $(CHECK_BUILD)/cells.v
 CHECK_KIT_MODELS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_2*.v))
@@ -201,10 +205,11 @@ check-scan-shift: $(CHECK_CELL_MODELS) $(CHECK_SCAN_PART) $(CHECK_POOL_NETLIST) 
 	printf '%s\n' $(CHECK_CELL_MODELS) sim/fakeram_256x128.v sim/fakeregfile_64x64.v \
 	  $(CHECK_SCAN_PART) $(CHECK_POOL_NETLIST) scripts/checks/scan_shift_tb.sv > $(CHECK_SCAN_WORK)/files.f
 	$(call run-simulation,$(CHECK_SCAN_WORK)/files.f,checks_scan_tb,1,$(CHECK_SCAN_WORK)/sim.log,\
-	  +rounds=$(CHECK_SCAN_ROUNDS) +pattern=$(CHECK_SCAN_WORK)/pattern.txt)
+	  +rounds=$(CHECK_SCAN_ROUNDS) +pattern=$(CHECK_SCAN_WORK)/pattern.txt +late=$(CHECK_SCAN_LATE))
 	python3 scripts/checks/scan_shift.py judge $(CHECK_SCAN_WORK)/sim.log $(CHECK_SCAN_WORK)/pattern.txt \
 	  $(CHECK_PART_CHAINS) $(CHECK_POOL_CHAINS) > $(CHECK_SCAN_WORK)/judge.log; \
-	  status=$$?; grep -v '^CHAIN .* pass$$' $(CHECK_SCAN_WORK)/judge.log | head -40; exit $$status
+	  status=$$?; grep -v -e '^CHAIN .* pass$$' -e '^scan shift:' $(CHECK_SCAN_WORK)/judge.log | head -40; \
+	  grep '^scan shift:' $(CHECK_SCAN_WORK)/judge.log; exit $$status
 
 # 5. Four-state run of the RTL from an unknown start. A case patches a copy
 # of the RTL (CHECK_RTL_PATCH).
@@ -275,14 +280,15 @@ CHECK_CASES = \
   check-ring-select:CHECK_RING_EDGE=5 \
   check-cells:CHECK_EDIT=tests/cases/checks_cells_lost_macro.tcl \
   check-scan-shift:CHECK_SCAN_EDIT=tests/cases/checks_scan_broken_chain.tcl \
+  check-scan-shift:CHECK_SCAN_LATE=-6 \
   check-four-state:CHECK_RTL_PATCH=tests/cases/checks_four_state_no_reset.patch
 
 check-cases:
 	@mkdir -p $(CHECK_BUILD)
-	@failed=0; \
+	@failed=0; number=0; \
 	for case in $(CHECK_CASES); do \
-	  target=$${case%%:*}; setting=$${case#*:}; \
-	  log=$(CHECK_BUILD)/case_$${target#check-}.log; \
+	  target=$${case%%:*}; setting=$${case#*:}; number=$$((number + 1)); \
+	  log=$(CHECK_BUILD)/case$${number}_$${target#check-}.log; \
 	  if $(MAKE) --no-print-directory $$target $$setting > $$log 2>&1; then \
 	    echo "$$setting: not caught by $$target"; failed=1; \
 	  elif grep -Eq '^(FLAT|TREE|RING|SELECT|CELLS|POOL|FAIL|FOUR-STATE|scan shift:).*FAIL' $$log; then \

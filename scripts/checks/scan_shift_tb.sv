@@ -40,6 +40,7 @@ module checks_scan_tb;
   logic [CHAINS-1:0] pattern [0:MAX_ROUNDS-1];
   int rounds;
   string pattern_file;
+  int late;
 
   function automatic int group_of(int chain);
     return chain < 32 ? 0 : (chain - 32) / 48;
@@ -63,8 +64,9 @@ module checks_scan_tb;
   logic [CHAINS-1:0] last;
 
   initial begin
-    if (!$value$plusargs("rounds=%d", rounds) || !$value$plusargs("pattern=%s", pattern_file)) begin
-      $fatal(1, "checks_scan_tb: +rounds and +pattern are needed");
+    if (!$value$plusargs("rounds=%d", rounds) || !$value$plusargs("pattern=%s", pattern_file)
+        || !$value$plusargs("late=%d", late)) begin
+      $fatal(1, "checks_scan_tb: +rounds, +pattern and +late are needed");
     end
     if (rounds > MAX_ROUNDS) $fatal(1, "checks_scan_tb: at most %0d rounds", MAX_ROUNDS);
     $readmemb(pattern_file, pattern);
@@ -81,7 +83,9 @@ module checks_scan_tb;
     $display("START %b", last);
     scan_en = 1'b1;
     edge_count = -1;
-    repeat (8 * rounds) @(negedge clk);
+    // scan_en may fall inside the last round: the first low sample at
+    // S + 8n + late, which doc/clocking.rst allows from late = -5 to +2
+    repeat (8 * rounds + late) @(negedge clk);
     scan_en = 1'b0;
 
     // The last round ends at F = S + 8n + 6, and capture follows
