@@ -21,8 +21,8 @@ add_pdn_stripe -grid pool -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # the M9 straps, about a third in each. M8 carries no signals, and M7 was
 # under 8% used by them.
 add_pdn_stripe -grid pool -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
-# Bumps sit at a 50 um pitch, so each rail gets an M9 strap every 50 um
 add_pdn_stripe -grid pool -layer M8 -width 1.6 -spacing 1.6 -pitch 8.0 -offset 5.0
+# Each rail gets an M9 strap every 25 um, half the 50 um pitch of its bumps
 add_pdn_stripe -grid pool -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
 # The cut pitches keep pdngen's via arrays above M6 from breaking the
 # spacing of the upper vias, which the default arrays do.
