@@ -290,6 +290,9 @@ and writes ``MANIFEST.tsv`` with each file's size, hash, source and run and
 the commit. On the build of e506f88 it failed, as it should, on a netlist
 copy with one added line, on a missing shift IR report and on a pool SDC
 back-dated before the final database, and passed once each was restored.
+It also fails when the hand-off's ``INTEGRATION.rst`` is not
+``doc/integration.rst`` as committed: on the same build it failed with one
+added line and with the file missing, and passed with the copy.
 
 Last figures
 ------------

@@ -7,9 +7,18 @@ register files and eight placed copies of the hardened partition
 ``emt_part``, 54 memory macros in all. The chip connects to it two lookup
 ports, two result ports, the register ring, two clocks, two resets, the test
 controls and the supply. Everything below can be used with the hand-off
-directory alone, which ``make handoff`` writes to ``build/handoff``. Each
-figure comes from the clean ``make signoff`` at e506f88
-(``runs/signoff_e506f88.rst``) unless another record is named.
+directory alone, which ``make handoff`` writes to ``build/handoff`` with
+these notes in it as ``INTEGRATION.rst``. Paths such as ``doc/spec.rst``,
+``constraints/...`` or ``runs/...`` name files of the design's repository
+at the commit that ``MANIFEST.tsv`` gives; they hold the derivations, and
+nothing here needs them.
+
+Each figure comes from the clean ``make signoff`` at e506f88
+(``runs/signoff_e506f88.rst``) unless another record is named. The final
+netlists of that run have SHA-256 sums that begin ``b1f4dfedd5b8``
+(``emt_part.v``) and ``7f8efaaa9259`` (``emt_pool.v``). Where
+``MANIFEST.tsv`` gives the same sums, the figures are those of the layouts
+in the hand-off.
 
 The partition passed sign-off. The pool passed every check of sign-off but
 ``ir``, which stays open on a limitation of the tool (see `Power`_ and
@@ -38,6 +47,7 @@ File (under ``build/handoff``)         Contents
                                        order, for timing the pool flat
 ``MANIFEST.tsv``                       Size, SHA-256, source and run of every file, and
                                        the commit
+``INTEGRATION.rst``                    These notes
 =====================================  ==================================================
 
 The manifest's script fails on a view that differs from or predates the
@@ -355,7 +365,10 @@ Limits of the views
   they hold arcs on ``clk`` and ``ring_clk`` only: setup and hold, clock to
   output, minimum period and pulse width, and the clock-tree path. Shift and
   capture must be timed on the netlist with its SPEF and the mode's SDC.
-  No timing was signed off at the typical corner.
+  No timing was signed off at the typical corner. Written once without the
+  port drivers, on the build of e506f88, the pool's fast and slow views came
+  out line for line the same, so the drivers of ``flow.sdc`` do not enter
+  the pool's views.
 * The early clock-tree arc on ``clk`` reaches the clock controller's
   registers beside the pin, so it is far earlier than any port register. The
   table in `Clocks`_ gives the port registers' spread.

@@ -332,12 +332,13 @@ abstract-pool: $(POOL_VIEWS)
 
 # Hand-off views of both levels, gathered from the final layouts. Each
 # mode's constraints are written out whole on the final layout, and the
-# pool's pin order is generated from its DEF.
+# pool's pin order is generated from its DEF. The integration notes go with
+# them.
 HANDOFF := $(BUILD)/handoff
 MODES := func shift capture
 
 handoff: $(PART_VIEWS) $(POOL_VIEWS) $(PART_ECO_STAMP) $(POOL_ECO_STAMP) scripts/pin_order.py flow/write_mode_sdc.tcl \
-  scripts/handoff_manifest.py
+  scripts/handoff_manifest.py doc/integration.rst
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/emt_part $(HANDOFF)/emt_pool
 	cp $(PART_FINAL)/emt_part.gds $(PART_FINAL)/emt_part.v $(PART_FINAL)/emt_part_*.spef $(PART_VIEWS) $(HANDOFF)/emt_part/
 	cp $(POOL_FINAL)/emt_pool.gds $(POOL_FINAL)/emt_pool.v $(POOL_FINAL)/emt_pool_*.spef $(POOL_VIEWS) $(HANDOFF)/emt_pool/
@@ -348,6 +349,7 @@ handoff: $(PART_VIEWS) $(POOL_VIEWS) $(PART_ECO_STAMP) $(POOL_ECO_STAMP) scripts
 	  VIEW_LIBS='$(call POOL_CORNER_LIBS,slow)' VIEW_ODB=$(POOL_FINAL)/emt_pool.odb VIEW_SPEF=$(POOL_FINAL)/emt_pool_slow.spef \
 	  VIEW_SDC=constraints/emt_pool/$(mode).sdc VIEW_OUT=$(HANDOFF)/emt_pool/emt_pool_$(mode).sdc) &&) true
 	python3 scripts/pin_order.py $(POOL_FINAL)/emt_pool.def $(HANDOFF)/emt_pool/emt_pool_pins.txt
+	cp doc/integration.rst $(HANDOFF)/INTEGRATION.rst
 	rm -f $(HANDOFF)/*/*.log
 	python3 scripts/handoff_manifest.py $(HANDOFF) $(FLOW_BUILD) $(SIGNOFF_BUILD) $(CHECK_BUILD)
 	@ls -l $(HANDOFF)/emt_part $(HANDOFF)/emt_pool
