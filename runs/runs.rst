@@ -46,6 +46,8 @@ a630705 (b7f9ddb)      emt_pool     whole sign-off      -54.3    -6,172   +7.3  
 72063f6, ECO           emt_pool     whole, not counted  +14.9    0        +10.0     130       0      n/a         pool_signoff_da5fb80.rst
 e506f88, clean         emt_part     whole, PASS         +101.0   0        +11.4     0         0      n/a         signoff_e506f88.rst
 e506f88, clean         emt_pool     whole, OPEN (ir)    +14.9    0        +10.0     130       0      n/a         signoff_e506f88.rst
+c42612e, release 1.0   emt_part     whole, PASS         +101.0   0        +11.4     0         0      n/a         signoff_c42612e.rst
+c42612e, release 1.0   emt_pool     whole, OPEN (ir)    +14.9    0        +10.0     130       0      n/a         signoff_c42612e.rst
 =====================  ===========  ==================  =======  =======  =======  ========  =====  ==========  ========================
 
 The pool's rows give sign-off's functional setup at SS and its worst hold
