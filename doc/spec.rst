@@ -702,6 +702,91 @@ registers by 20 to 27 ps, except the two SRAMs at the east end, which lie
 within 61 ps, from the earliest SRAM pin (early) to the latest register
 (late).
 
+Clock gating
+^^^^^^^^^^^^
+
+Most of the pool's clock pins are loaded far less often than once a cycle.
+At 2.00 lookups a cycle a partition's hash bank is read in about one cycle
+in four and each key-store SRAM in one in sixteen, yet the Liberty of both macros
+charges their clock pins on every edge. We therefore gate the clocks of the
+memories and of the larger flop groups with the kit's latch-based gate
+(``ICGx*``) behind the ``emt_clock_gate`` wrapper. The latch is open while
+the clock is low, so an enable that settles before the rising edge passes
+that edge and no glitch reaches the gated clock.
+
+==========================  ======  ==============================  ===============
+Gate                        Count   Enable, for the edge that it    Test enable
+                                    passes
+==========================  ======  ==============================  ===============
+SRAM clock                  6 per   the macro's ``ce`` after the    low
+                            part    BIST multiplexer
+Register file ``wclk``      6       ``wen`` after the BIST mux      low
+Register file ``rclk``      6       ``ren`` after the BIST mux      low
+Request queue entry         40 per  the entry is the free one at    ``scan_en``
+                            part    ``write_ptr``
+Response slot, new-lookup   232     the entry is at ``write_ptr``   scan enable
+and retry queue entry
+In-flight entry             128     init, hash, verify or retry     scan enable
+                                    write of that entry
+Partition counters and      per     increment, clear or write       ``scan_en``
+configuration registers     group
+==========================  ======  ==============================  ===============
+
+The memory gates take the same access signal as the macro, so every read
+and write, the BIST's included, gets its edge. A macro is never accessed
+with its clock stopped, and an idle macro keeps its read data instead of
+going unknown, which nothing reads. The memory gates have no test enable:
+in ``shift`` the access registers shift with their chains and the macros
+take a few random accesses, which the tables do not survive anyway, and in
+``capture`` the macros see exactly the accesses of a functional cycle. The
+flop groups' gates take the scan enable as their test enable, so every
+scan flop gets every shift edge, and in ``capture`` (scan enable low) each
+of the two pulses passes only where the functional enable is high, as it
+would in ``func``. The BIST runs in ``func`` and uses the macros' own gates.
+
+Each enable comes from registers through at most a decoder and the BIST
+multiplexer, because the gate's clock arrives ahead of its registers by the
+gate's own delay. Where a group's data has a late valid (the response slots
+take ``rsp_valid`` straight from the partitions), the gate opens for the
+slot at ``write_ptr`` in every cycle and the slot keeps its load enable, so
+the other slots stop. The port's new-lookup and retry queues are built the
+same way. A request queue already loads the free entry in every cycle, so
+its gate needs only ``write_ptr`` and ``full``.
+
+Sign-off times the enable into each gate as a setup and hold check at both
+corners and in every mode, the setup at SS being the binding one. Gated
+registers see the gate's delay (about 30 ps at SS) on top of their tree.
+The partition's tree is built through its gates and balanced by the tree
+builder. A memory gate stands beside its macro's clock pin in place of the
+tap buffer, and the tap step picks its tree point so that the macro pin
+keeps its lead over its launch registers (``TAP_LEAD``), so the SRAM lead and
+the skew budget above are unchanged. At the top the group gates hang on the
+top's register tree and add their delay to the top's registers, which lie
+about 40 ps ahead of the latest partition register on the layout of
+release 1.0, so the insertion and skew limits keep their margin.
+
+A gate costs the energy of its own clock pin in every cycle and saves that
+of its flops' clock pins in the cycles that it stays closed, plus the tree
+cells below it. The break-even group size follows from the kit's Liberty at
+TT (``scripts/clock_gate_break_even.py``, ``runs/power_c42612e.rst``):
+
+==========  ==========================  ===========================
+Idle share  Flops to break even,        Flops to break even,
+            ``ICGx1_ASAP7_75t_R``       ``ICGx5_ASAP7_75t_SL``
+==========  ==========================  ===========================
+0.50        4                           5
+0.80        2                           3
+0.90        2                           2
+==========  ==========================  ===========================
+
+A scan flop's clock pin takes about 1.25 fJ a cycle, and the gate's own
+clock pin (2.19 fF) costs 1.07 fJ before it gates anything. The smallest
+group above is a retry queue entry of six flops, clocked in about one cycle
+of 64, and every other group is larger or idle in more than half of the
+cycles, so each is above break-even. The
+memories need no such sum: one clock pin of either macro takes 1.35 pJ an
+edge, a thousand flops' worth.
+
 Power
 -----
 
@@ -739,6 +824,32 @@ Macro                     Power     Count  Total
 ========================  ========  =====  =========
 
 Each partition thus draws 24 mW in its SRAMs alone.
+
+Power at the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power check runs the final netlist of each level on the bench run
+``workload`` with its parasitics, in ``func`` at TT, and adds the fixed
+macro powers above. The pool is placed 64 times on the switch, so we hold
+its power as a target of its own.
+
+==============  ===========  =========================================
+Level           Target       Release 1.0 (``runs/power_c42612e.rst``)
+==============  ===========  =========================================
+``emt_part``    38.0 mW      53.59 mW
+``emt_pool``    370 mW       496.1 mW
+==============  ===========  =========================================
+
+In release 1.0 a third of the partition's power (18.6 mW) went into the six
+SRAMs' clock pins and two thirds of the top's own into the register files'
+clock pins, on every edge whether the macro was accessed or not. The
+clock gates above take most of that, and the flop groups' gates take the
+clock pins of the queue, slot and entry flops that hold their value.
+
+We leave the request buses free to switch while their valid is low. All of
+the top's logic outside the clock tree and the flops, every net's switching
+included, takes 3.7 mW of the pool's 496 mW, so holding the buses still
+would gain less than 1%.
 
 Scan
 ----

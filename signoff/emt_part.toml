@@ -61,3 +61,9 @@ workload = "test=workload"
 what = "unread_input"
 names = ["test_mode"]
 reason = "test_mode reaches the partition for integration only; its flops take scan_en directly"
+
+# Power at the workload run, the target of release 1.1 (doc/spec.rst,
+# "Power at the workload"); not a limit of the specification
+[[goal]]
+figure = "power_mw"
+max = 38.0

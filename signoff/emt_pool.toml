@@ -163,3 +163,9 @@ workload = "test=workload +ring_ns=5"
 # 53.47 mW (runs/signoff.csv, emt_part, the workload at TT). Without this
 # key the partitions were counted at 0 W in the pool's power and IR drop.
 macro_mw.emt_part = 53.47
+
+# Power at the workload run, the target of release 1.1 (doc/spec.rst,
+# "Power at the workload"); not a limit of the specification
+[[goal]]
+figure = "power_mw"
+max = 370.0
