@@ -10,6 +10,7 @@
     "rtl/emt_req_queue.sv",
     "rtl/emt_secded_encode.sv",
     "rtl/emt_secded_decode.sv",
+    "rtl/emt_clock_gate.sv",
     "rtl/emt_sram_256x128.sv",
     "rtl/emt_bist_march.sv"
   ],
@@ -31,7 +32,6 @@
     "files": [
       "rtl/emt_pool.sv",
       "rtl/emt_clock_ctrl.sv",
-      "rtl/emt_clock_gate.sv",
       "rtl/emt_clock_mux.sv",
       "rtl/emt_reset_ctrl.sv",
       "rtl/emt_reset_mux.sv",

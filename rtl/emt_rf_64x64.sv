@@ -26,16 +26,34 @@ module emt_rf_64x64 (
   assign macro_ren   = bist_active ? (bist_ce & ~bist_we) : re;
   assign macro_raddr = bist_active ? bist_addr : raddr;
 
+  // Each port is clocked only on its own accesses
+  logic write_clk;
+  logic read_clk;
+
+  emt_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (macro_wen),
+    .test_enable (1'b0),
+    .gclk        (write_clk)
+  );
+
+  emt_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (macro_ren),
+    .test_enable (1'b0),
+    .gclk        (read_clk)
+  );
+
   fakeregfile_64x64 u_macro (
     .rdata_out (rdata),
     .raddr_in  (macro_raddr),
     .ren_in    (macro_ren),
-    .rclk      (clk),
+    .rclk      (read_clk),
     .waddr_in  (macro_waddr),
     .wdata_in  (macro_wdata),
     .wmask_in  ({64{1'b1}}),
     .wen_in    (macro_wen),
-    .wclk      (clk)
+    .wclk      (write_clk)
   );
 
 endmodule

@@ -23,12 +23,22 @@ module emt_sram_256x128 (
   assign macro_addr  = bist_active ? bist_addr : addr;
   assign macro_wdata = bist_active ? bist_wdata : wdata;
 
+  // Clock only the edges that access the macro
+  logic macro_clk;
+
+  emt_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (macro_ce),
+    .test_enable (1'b0),
+    .gclk        (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
     .rd_out  (rdata),
     .addr_in (macro_addr),
     .we_in   (macro_we),
     .wd_in   (macro_wdata),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce)
   );
 
