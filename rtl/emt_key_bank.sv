@@ -10,6 +10,7 @@ module emt_key_bank
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                hold,
 
   // Requests of both ports
@@ -71,6 +72,7 @@ module emt_key_bank
     ) u_queue (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .push       (req_valid[p]),
       .push_data  ({req_id[p], req_entry[p], req_key[p]}),
       .head_valid (head_valid[p]),

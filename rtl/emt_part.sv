@@ -227,6 +227,7 @@ module emt_part
   emt_part_cfg u_cfg (
     .clk                  (clk),
     .rst_n                (reset_n),
+    .scan_en              (scan_en),
     .part_id              (part_id_q),
     .cfg_valid            (cfg_valid_q),
     .cfg_write            (cfg_write_q),
@@ -274,6 +275,7 @@ module emt_part
   emt_hash_bank u_hash (
     .clk         (clk),
     .rst_n       (reset_n),
+    .scan_en     (scan_en),
     .hold        (hold),
     .req_valid   (hash_push),
     .req_id      (hreq_id_q),
@@ -312,6 +314,7 @@ module emt_part
   emt_key_bank u_key (
     .clk                  (clk),
     .rst_n                (reset_n),
+    .scan_en              (scan_en),
     .hold                 (hold),
     .req_valid            (verify_push),
     .req_id               (vreq_id_q),

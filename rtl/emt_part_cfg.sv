@@ -8,6 +8,7 @@ module emt_part_cfg
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic [PART_W-1:0]     part_id,
 
   // Captured bus
@@ -118,8 +119,18 @@ module emt_part_cfg
     end
   end
 
-  // Staging registers, which keep their values after ENTRY_WRITE
-  always_ff @(posedge clk) begin
+  // Staging registers, which keep their values after ENTRY_WRITE. They are
+  // clocked only to be written or reset.
+  logic stage_clk;
+
+  emt_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (reg_write || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       stage_key    <= '0;
       stage_action <= '0;
@@ -160,6 +171,7 @@ module emt_part_cfg
   emt_part_counter u_count_hash (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .event_pulse (hash_served),
     .count       (count_hash)
   );
@@ -167,6 +179,7 @@ module emt_part_cfg
   emt_part_counter u_count_verify (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .event_pulse (verify_served),
     .count       (count_verify)
   );
@@ -174,6 +187,7 @@ module emt_part_cfg
   emt_part_counter u_count_corrected (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .event_pulse (verify_corrected),
     .count       (count_corrected)
   );
@@ -181,6 +195,7 @@ module emt_part_cfg
   emt_part_counter u_count_uncorrectable (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .event_pulse (verify_uncorrectable),
     .count       (count_uncorrectable)
   );

@@ -6,6 +6,7 @@ module emt_part_counter #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             event_pulse,
   output logic [WIDTH-1:0] count
 );
@@ -17,7 +18,17 @@ module emt_part_counter #(
   logic [HIGH_W-1:0] high;
   logic              low_full_q;
 
-  always_ff @(posedge clk) begin
+  // The counter is clocked only to count or to reset
+  logic count_clk;
+
+  emt_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (event_pulse || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       low        <= '0;
       high       <= '0;

@@ -8,6 +8,7 @@ module emt_req_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   output logic             head_valid,
@@ -51,10 +52,23 @@ module emt_req_queue #(
   end
 
   // The free entry at write_ptr takes the bus in every cycle, bypassed or
-  // idle, so that the entry enables depend on registers alone.
-  always_ff @(posedge clk) begin
-    if (!full)
-      entries[write_ptr] <= push_data;
+  // idle, so that the entry gates' enables depend on registers alone.
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] value;
+
+    emt_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!full && write_ptr == PTR_W'(index)),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= push_data;
+    end
+
+    assign entries[index] = value;
   end
 
   always_ff @(posedge clk) begin
