@@ -9,6 +9,7 @@ module emt_hash_issue
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // New lookups, in allocation order
   input  logic                new_push,
@@ -53,6 +54,7 @@ module emt_hash_issue
   ) u_new (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (new_push),
     .push_data (new_fields),
     .pop       (new_pop),
@@ -68,6 +70,7 @@ module emt_hash_issue
   ) u_retry (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (retry_push),
     .push_data (retry_push_id),
     .pop       (read_pending),

@@ -5,6 +5,7 @@ module emt_lookup_port_fifo #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     push,
   input  logic [WIDTH-1:0]         push_data,
   input  logic                     pop,
@@ -40,9 +41,25 @@ module emt_lookup_port_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push)
-      entry[write_ptr] <= push_data;
+  // Only the entry at write_ptr is clocked. Its gate does not wait for push,
+  // which can arrive late in the cycle, so the entry keeps its load enable.
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] value;
+
+    emt_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_ptr == PTR_W'(index)),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (push)
+        value <= push_data;
+    end
+
+    assign entry[index] = value;
   end
 
   // Select only existing entries, so a depth that is not a power of two
