@@ -110,7 +110,7 @@ proc downstream_nets {net} {
 }
 
 foreach entry $::macro_clock_pins {
-  lassign $entry name pin_name net_name
+  lassign $entry name pin_name net_name gate_name
   set inst [$block findInst $name]
   set iterm [$inst findITerm $pin_name]
   set box [$iterm getBBox]
@@ -118,18 +118,30 @@ foreach entry $::macro_clock_pins {
   set py [expr {([$box yMin] + [$box yMax]) / 2}]
   set macro_box [$inst getBBox]
   set offset [ord::microns_to_dbu 3.0]
+  set master $tap_master
+  if {$gate_name ne ""} {
+    set master [[ord::get_db] findMaster $::env(TAP_GATE_CELL)]
+  }
   if {$px - [$macro_box xMin] < [$macro_box xMax] - $px} {
-    set bx [expr {[$macro_box xMin] - $offset - [$tap_master getWidth]}]
+    set bx [expr {[$macro_box xMin] - $offset - [$master getWidth]}]
   } else {
     set bx [expr {[$macro_box xMax] + $offset}]
   }
-  set buffer [odb::dbInst_create $block $tap_master "${name}_${pin_name}_tap"]
+  # A macro's own clock gate takes the tap buffer's place and size
+  if {$gate_name ne ""} {
+    set buffer [$block findInst $gate_name]
+    $buffer swapMaster $master
+    set input_pin CLK
+  } else {
+    set buffer [odb::dbInst_create $block $tap_master "${name}_${pin_name}_tap"]
+    set pin_net [odb::dbNet_create $block "${name}_${pin_name}_tapped"]
+    $pin_net setSigType CLOCK
+    [$buffer findITerm Y] connect $pin_net
+    $iterm connect $pin_net
+    set input_pin A
+  }
   $buffer setLocation $bx $py
   $buffer setPlacementStatus PLACED
-  set pin_net [odb::dbNet_create $block "${name}_${pin_name}_tapped"]
-  $pin_net setSigType CLOCK
-  [$buffer findITerm Y] connect $pin_net
-  $iterm connect $pin_net
   set input_cell $buffer
   if {$tap_place eq "tree"} {
     set input_cell [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TAP_FEED_BUFFER)] "${name}_${pin_name}_feed"]
@@ -138,9 +150,10 @@ foreach entry $::macro_clock_pins {
     set feed_net [odb::dbNet_create $block "${name}_${pin_name}_fed"]
     $feed_net setSigType CLOCK
     [$input_cell findITerm Y] connect $feed_net
-    [$buffer findITerm A] connect $feed_net
+    [$buffer findITerm $input_pin] connect $feed_net
+    set input_pin A
   }
-  lappend tap_buffers [list $name $pin_name $input_cell $bx $py [downstream_nets [$block findNet $net_name]] $buffer]
+  lappend tap_buffers [list $name $pin_name $input_cell $bx $py [downstream_nets [$block findNet $net_name]] $buffer $input_pin]
 }
 
 # The buffer's input goes on the tree net that brings the pin nearest to the
@@ -156,8 +169,8 @@ foreach entry $::macro_clock_pins {
 # it of its target, all others connected, and pick again only those that miss.
 for {set round 0} {$round < $tap_rounds} {incr round} {
   foreach tap_buffer $tap_buffers {
-    lassign $tap_buffer name pin_name input_cell bx py allowed
-    set buffer_input [$input_cell findITerm A]
+    lassign $tap_buffer name pin_name input_cell bx py allowed buffer input_pin
+    set buffer_input [$input_cell findITerm $input_pin]
     if {$round > 0 && $tap_tolerance ne ""} {
       estimate_parasitics -placement
       lassign [launch_mean $name $scene] mean count

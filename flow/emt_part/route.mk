@@ -3,10 +3,10 @@
 # Clock tree. The SRAM clock pins are tapped from the register tree ahead of
 # the registers that launch into them, by TAP_LEAD taken midway between early
 # and late arrival. Hold at the SRAM inputs then needs buffers on some bus
-# bits, which the repair below adds. Each tap buffer stands beside its SRAM's
-# clock pin (25 fF) and is fed from the tree by a small buffer beside the
-# tree cell that it taps, so the tree carries one small input per tap and no
-# long wire. The two SRAMs at the right end lie 40 um beyond the last tree
+# bits, which the repair below adds. Each SRAM's clock gate stands beside its
+# clock pin (25 fF), sized as a tap buffer, and is fed from the tree by a
+# small buffer beside the tree cell that it taps, so the tree carries one
+# small input per tap and no long wire. The two SRAMs at the right end lie 40 um beyond the last tree
 # cell, and their long feed wires come out 20 to 36 ps ahead once routed.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_taps.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
@@ -15,6 +15,7 @@ export TAP_MACRO_PINS = clk
 export TAP_LEAD = 21
 export TAP_SCENE = slow
 export TAP_BUFFER = BUFx12f_ASAP7_75t_SL
+export TAP_GATE_CELL = ICGx4_ASAP7_75t_SL
 export TAP_FEED_BUFFER = BUFx4f_ASAP7_75t_SL
 export TAP_REACH = 60
 export TAP_PLACE = tree

@@ -201,12 +201,14 @@ replace_cell [get_cells $::env(RING_GATE)] $::env(GROUP_SOURCE_CELL)
 # cell. The gate's input net with its sequencer flops and the controller's
 # root stay as they are, and the group nets are left to the trunk step.
 # The ring mux's output, with the ring gate and its sequencer, is kept the
-# same way: a tree there put 170 ps ahead of the gate.
+# same way: a tree there put 170 ps ahead of the gate. The macros' gated
+# clock nets wait for the tap step.
 set ring_net [pin_net $block $::env(RING_SOURCE)]
 set tree_nets {}
 foreach pin [all_registers -clock_pins] {
   set net [pin_net $block [get_full_name $pin]]
-  if {$net ne "NULL" && $net ni [list $group_net $gate_net $port_net $ring_net $controller_net] && [lsearch -exact $tree_nets [$net getName]] < 0} {
+  if {$net ne "NULL" && $net ni [list $group_net $gate_net $port_net $ring_net $controller_net]
+      && [$net getName] ni $::macro_gate_nets && [lsearch -exact $tree_nets [$net getName]] < 0} {
     lappend tree_nets [$net getName]
   }
 }

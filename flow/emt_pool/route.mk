@@ -3,8 +3,8 @@
 # Clock tree. The tree builder makes the top's own tree from a root buffer
 # beside the group 0 clock gate. Each partition gets a buffered trunk of its
 # own from its group's source, and the trunk step brings every partition's
-# clk pin to the arrival of the latest one. The register files are tapped
-# from the register tree as the partition's SRAMs are.
+# clk pin to the arrival of the latest one. The register files' clock gates
+# are tapped from the register tree as the partition's SRAM gates are.
 export PRE_CTS_TCL = $(POOL_FLOW)/clock_roots.tcl
 export GROUP_SOURCE = u_clock_ctrl.u_core_gate.u_cell/GCLK
 export GROUP_MUXES = u_clock_ctrl.u_group_mux*
@@ -51,6 +51,7 @@ export TAP_MACRO_PINS = rclk wclk
 export TAP_LEAD = 10
 export TAP_SCENE = slow
 export TAP_BUFFER = BUFx12f_ASAP7_75t_L
+export TAP_GATE_CELL = ICGx4_ASAP7_75t_L
 export TAP_REACH = 50
 export CTS_ARGS = -repair_clock_nets -max_skew 25 -no_tree_balance
 export SKIP_CTS_REPAIR_TIMING = 1
