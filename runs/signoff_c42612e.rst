@@ -44,7 +44,7 @@ Sign-off's summary lines, as printed (``build/signoff/signoff-part.log`` and
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no lock beside the clone, so nothing was compared)
     N/A   antenna      the kit has no antenna rules
     PASS  size         2 of 2 items passed, 71 s
     PASS  structure    6 of 6 items passed, 94 s
@@ -77,10 +77,11 @@ Sign-off's summary lines, as printed (``build/signoff/signoff-part.log`` and
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       18 figures were written to runs/signoff.csv, not compared
 
-In both runs the ``lock`` check was not applicable ("there is no
-../shared/lock, so nothing was compared"): the clone stood in a folder with
-no lock beside it, where the run of e506f88 had one and passed it. ``signoff
-lock`` in a clone of c42612e that has the lock beside it said ``LOCK PASS``
+In both runs the ``lock`` check was not applicable, because the clone
+stood in a folder with no lock beside it, so it compared nothing. Its line
+above gives that reason in place of the check's own words, which name the
+lock's folder outside the repository. The run of e506f88 had the lock
+beside it and passed the check. ``signoff lock`` in a clone of c42612e that has the lock beside it said ``LOCK PASS``
 ("0 of 2 locked files are missing or changed"). That is the comparison of
 the check's ``files`` item; its ``limits`` item was not run at c42612e.
 The other checks that were not applicable (``rebuilt``, ``frozen``,
