@@ -714,23 +714,25 @@ memories and of the larger flop groups with the kit's latch-based gate
 the clock is low, so an enable that settles before the rising edge passes
 that edge and no glitch reaches the gated clock.
 
-==========================  ======  ==============================  ===============
+==========================  ======  ==============================  ===================
 Gate                        Count   Enable, for the edge that it    Test enable
                                     passes
-==========================  ======  ==============================  ===============
+==========================  ======  ==============================  ===================
 SRAM clock                  6 per   the macro's ``ce`` after the    low
                             part    BIST multiplexer
 Register file ``wclk``      6       ``wen`` after the BIST mux      low
 Register file ``rclk``      6       ``ren`` after the BIST mux      low
 Request queue entry         40 per  the entry is the free one at    ``scan_en``
                             part    ``write_ptr``
-Response slot, new-lookup   232     the entry is at ``write_ptr``   scan enable
+Response slot, new-lookup   232     the entry is at ``write_ptr``   ``scan_enable_int``
 and retry queue entry
-In-flight entry             128     init, hash, verify or retry     scan enable
+In-flight entry             128     init, hash, verify or retry     ``scan_enable_int``
                                     write of that entry
-Partition counters and      per     increment, clear or write       ``scan_en``
-configuration registers     group
-==========================  ======  ==============================  ===============
+Partition counters          4 per   increment, or reset             ``scan_en``
+                            part
+Partition staging           1 per   register write, or reset        ``scan_en``
+registers                   part
+==========================  ======  ==============================  ===================
 
 The memory gates take the same access signal as the macro, so every read
 and write, the BIST's included, gets its edge. A macro is never accessed
@@ -739,14 +741,22 @@ going unknown, which nothing reads. The memory gates have no test enable:
 in ``shift`` the access registers shift with their chains and the macros
 take a few random accesses, which the tables do not survive anyway, and in
 ``capture`` the macros see exactly the accesses of a functional cycle. The
-flop groups' gates take the scan enable as their test enable, so every
-scan flop gets every shift edge, and in ``capture`` (scan enable low) each
+flop groups' gates take the scan enable as their test enable (at the top
+the controller's ``scan_enable_int``, which the top's scan flops take too,
+not the ``scan_en`` pin), so every scan flop gets every shift edge, and in ``capture`` (scan enable low) each
 of the two pulses passes only where the functional enable is high, as it
 would in ``func``. The BIST runs in ``func`` and uses the macros' own gates.
 
+Every register has a synchronous reset, so a gate whose group has a reset
+value also opens while the reset is asserted. The queue entries, slots and
+in-flight entries have no reset and are written before they are read.
+
 Each enable comes from registers through at most a decoder and the BIST
-multiplexer, because the gate's clock arrives ahead of its registers by the
-gate's own delay. Where a group's data has a late valid (the response slots
+multiplexer where it can, because the gate's clock arrives ahead of its
+registers by the gate's own delay. The in-flight entries' enables and the
+register files' read enables come through the response slots' round-robin
+pick and the verify issue's credit test, so their slack at SS is read from
+sign-off's run. Where a group's data has a late valid (the response slots
 take ``rsp_valid`` straight from the partitions), the gate opens for the
 slot at ``write_ptr`` in every cycle and the slot keeps its load enable, so
 the other slots stop. The port's new-lookup and retry queues are built the
