@@ -15,8 +15,14 @@ release. Rows 15 to 17 are the counterexamples of the protocol models
 (doc/protocol_model.rst). Rows 18 to 26 come from a review of the pool's new
 clock distribution (the specification's "Clock distribution" and
 doc/clocking.rst), given only the requirements and those sections. Row 27
-was found afterwards by the select flight check of row 24. Bench runs
-are named by the testbench's ``+test=`` argument.
+was found afterwards by the select flight check of row 24. Rows 28 to 35
+come from a review of the clock-gating plan (the specification's "Clock
+gating" and "Power at the workload"), given only the requirements, the
+specification and doc/clocking.rst. The same review worked the first access
+after each reset, an access in the cycle that its gate opens, the two
+capture pulses, a March C- element on an SRAM and a register file, scan
+shift and a read a cycle after the clock stops, and found no other fault.
+Bench runs are named by the testbench's ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -333,3 +339,84 @@ are named by the testbench's ``+test=`` argument.
        its ECO round every select is 181 to 282 ps ahead of ``clk``'s rise
        at SS (doc/checks.rst).
      - ``make check-ring-select`` (passes at both corners on 72063f6)
+   * - 28
+     - A gated group with a synchronous reset sees no edge while the reset
+       is asserted, because nothing it counts or loads happens then. Its
+       counter or staging register keeps its value through a core reset, and
+       after power-up stays unknown, so the injection flags can make
+       ``resN_error`` unknown.
+     - high
+     - Fixed in the plan before the RTL. The counters' and staging
+       registers' gates also open while the reset is asserted. The queue
+       entries, slots and in-flight entries have no reset and are written
+       before they are read.
+     - bench run ``core_reset`` (counters and staging registers read after a
+       reset in traffic), ``make check-four-state`` on the netlists
+   * - 29
+     - Some enables are not registers through a decoder: an in-flight
+       entry's hash, verify and retry writes pass the response slots'
+       round-robin pick and the index mux, and a key file's read enable
+       passes the verify issue's credit test. The gate is clocked ahead of
+       its registers, so these paths lose that lead.
+     - medium
+     - Kept, with their slack read at SS in every mode from sign-off's run.
+       The in-flight entry's init takes the port's input register, not the
+       ``lkpN_valid`` pin.
+     - sign-off's slack check at SS on both levels, whose setup paths
+       include each gate's enable
+   * - 30
+     - The gates add a level to the partition's tree. With 30 ps added to
+       the derived 674 ps, the latest shift clock sink would exceed 700 ps.
+     - medium
+     - The partition's tree is built through its gates and balanced by the
+       tree builder, and the SRAM gates take the tap buffers' place, so the
+       level does not add to every path. Insertion is measured.
+     - ``make check-clock-tree`` on the gated layout of both levels
+   * - 31
+     - If every partition sink moves 30 ps later and the top's sinks do not,
+       the register files' clock pins, which lead the top's registers, could
+       lie more than 100 ps ahead of the latest partition register.
+     - medium
+     - The top's registers are balanced to the partitions' registers after
+       the tree (TOP_ROOT_PIN), so they follow the partitions. Skew is
+       measured.
+     - ``make check-clock-tree`` on the gated pool
+   * - 32
+     - The top's gated registers capture later than its free registers by
+       the gate's delay. Scan links and functional paths from free into
+       gated registers lose that time from hold at FF, and paths out of
+       gated registers lose it from setup at SS.
+     - medium
+     - Repaired by the layout flow's and the ECO round's hold and setup
+       repair like any other clock offset. Hold buffers are counted against
+       their 8% limit.
+     - sign-off's slack check in every mode at both corners, ``make
+       check-cells`` (hold buffer area)
+   * - 33
+     - A mutant that ties a power-saving enable high, such as a slot gate's
+       or a memory gate's, changes only when a group or macro is clocked,
+       which no output shows.
+     - medium
+     - None in the design. Sign-off's mutant check replaces a mutant that a
+       proof shows to change no output, and one that only changes a RAM's
+       pins while idle, before it counts survivors.
+     - sign-off's mutant check on both levels
+   * - 34
+     - The plan named the top's test enable "scan enable". At the top the
+       ``scan_en`` pin falls up to five cycles before the last shift edge,
+       so a gate on the pin would stop its flops' last shift.
+     - low
+     - The top's gates take ``scan_enable_int``, which the top's scan flops
+       take too, as the RTL already did. The plan now says so.
+     - ``make check-scan-shift``, which drops ``scan_en`` at S+8n-5
+   * - 35
+     - At 2.00 lookups a cycle the key and result files are read and
+       written in most cycles, so their gates may save little, and a
+       break-even by group size alone passes gates that lose power.
+     - low
+     - Decided on the workload's activity: in the run that sign-off's power
+       check reads, each register file's ``ren`` and ``wen`` are high about
+       20% of the time (release 1.0). The break-even table gives each idle
+       share, and the saving is read from the power check.
+     - sign-off's power check on both levels (``runs/power_c42612e.rst`` and
+       the release record)
