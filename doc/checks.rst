@@ -17,6 +17,11 @@ instead, and write their netlists and parasitics estimated from placement.
     make check-flat-timing check-clock-tree check-ring-select check-cells check-scan-shift check-four-state
     make check-cases CHECK_FLOW=build/flow/runs/ca0895f/flow CHECK_STAGE=placed
 
+The logs go to ``build/checks/final`` (``build/checks/placed`` with
+``CHECK_STAGE=placed``, beside the placed views), except those of the
+four-state run and the pool IR solve, which go to ``build/checks/four_state``
+and ``build/checks/pool-ir``.
+
 Checks
 ------
 
@@ -73,7 +78,9 @@ Every driver with a load must have parasitics. Tie cells and the unused carry
 outputs of adders have none and are passed over. The kit's ``ICGx1`` passes
 no rising edge in the timer while its ``SE`` or ``ENA`` is held at 1, so the
 sequential Liberty files are read from copies in ``build/checks/lib`` with
-that condition removed.
+that condition removed. Until release 1.1 the make pattern that picked those
+files matched none, so the checks of release 1.0 read the kit's own files.
+Whether that changed any of their figures was not checked.
 
 Clock tree
 ~~~~~~~~~~
@@ -241,6 +248,10 @@ Bad inputs
 
 ``make check-cases`` runs each check once on a bad input and fails unless the
 check fails with its own verdict line. The cases are in ``tests/cases``.
+Each case writes everything into a folder of its own,
+``build/checks/cases/caseN_TARGET`` with its console output in ``case.log``,
+so the logs of the real checks are left as they were. With
+``CHECK_STAGE=placed`` the cases read the placed views of the real checks.
 
 ==========================  ================================================  ==========================================
 Target                      Case                                              Seen

@@ -9,6 +9,11 @@ CHECK_FLOW ?= $(BUILD)/flow
 CHECK_STAGE ?= final
 CHECK_WORK = $(CHECK_BUILD)/$(CHECK_STAGE)
 
+# Logs and results. A bad-input case writes into a folder of its own, so
+# that the real checks' logs survive it, and shares the placed views.
+CHECK_OUT ?= $(CHECK_BUILD)
+CHECK_LOGS = $(CHECK_OUT)/$(CHECK_STAGE)
+
 CHECK_PART_BASE = $(CHECK_FLOW)/emt_part/results/asap7/emt_part/base
 CHECK_POOL_BASE = $(CHECK_FLOW)/emt_pool/results/asap7/emt_pool/base
 CHECK_PART_CHAINS = $(CHECK_FLOW)/emt_part/reports/asap7/emt_part/base/scan_chains.tsv
@@ -51,8 +56,8 @@ HELP_TARGETS += check-flat-timing check-clock-tree check-ring-select check-cells
 # or ENA is held at 1, because of a condition on its falling arc, so the
 # sequential libraries are read from copies without that condition.
 CHECK_MACRO_LIBS = $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
-check-libs = $(filter-out %SEQ%,$(1)) \
-  $(patsubst $(ASAP7_LIB_DIR)/%,$(CHECK_BUILD)/lib/%,$(filter %SEQ%,$(1))) $(CHECK_MACRO_LIBS)
+check-libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(patsubst \
+  $(ASAP7_LIB_DIR)/%,$(CHECK_BUILD)/lib/%,$(lib)),$(lib))) $(CHECK_MACRO_LIBS)
 CHECK_SLOW_LIBS = $(call check-libs,$(SS_LIBS))
 CHECK_FAST_LIBS = $(call check-libs,$(subst _SS_,_FF_,$(SS_LIBS)))
 
@@ -102,31 +107,31 @@ CHECK_CORNER_INPUTS = \
 
 # 1. Flat timing in every mode at both corners
 check-flat-timing: $(CHECK_FLAT_INPUTS)
-	@mkdir -p $(CHECK_WORK)
+	@mkdir -p $(CHECK_LOGS)
 	@failed=0; \
 	for mode in $(CHECK_MODES); do \
 	  for corner in slow fast; do \
 	    $(CHECK_CORNER_INPUTS); \
-	    log=$(CHECK_WORK)/flat_$${mode}_$$corner.log; \
+	    log=$(CHECK_LOGS)/flat_$${mode}_$$corner.log; \
 	    $(call run-layout-script,scripts/checks/flat_timing.tcl,$$log,\
 	      $(CHECK_FLAT_ENV) CHECK_PART_SPEF=$$part_spef CHECK_POOL_SPEF=$$pool_spef CHECK_LIBS="$$libs" \
 	      CHECK_SDC=constraints/emt_pool/$$mode.sdc CHECK_MODE=$$mode CHECK_CORNER=$$corner) > /dev/null || failed=1; \
 	    grep -q "^FLAT $$mode $$corner " $$log || { echo "no result in $$log"; failed=1; }; \
 	  done; \
 	done; \
-	grep -h '^FLAT ' $(CHECK_WORK)/flat_*.log; \
-	grep -h '^FLAT .*FAIL' $(CHECK_WORK)/flat_*.log > /dev/null && failed=1; \
+	grep -h '^FLAT ' $(CHECK_LOGS)/flat_*.log; \
+	grep -h '^FLAT .*FAIL' $(CHECK_LOGS)/flat_*.log > /dev/null && failed=1; \
 	if [ $$failed -ne 0 ]; then echo "check-flat-timing: FAIL"; exit 1; fi; \
 	echo "check-flat-timing: PASS"
 
 # 2. Clock insertion delay and skew in every mode at both corners
 check-clock-tree: $(CHECK_FLAT_INPUTS)
-	@mkdir -p $(CHECK_WORK)
+	@mkdir -p $(CHECK_LOGS)
 	@failed=0; logs=; \
 	for mode in $(CHECK_MODES); do \
 	  for corner in slow fast; do \
 	    $(CHECK_CORNER_INPUTS); \
-	    log=$(CHECK_WORK)/tree_$${mode}_$$corner.log; logs="$$logs $$log"; \
+	    log=$(CHECK_LOGS)/tree_$${mode}_$$corner.log; logs="$$logs $$log"; \
 	    $(call run-layout-script,scripts/checks/clock_tree.tcl,$$log,\
 	      $(CHECK_FLAT_ENV) CHECK_PART_SPEF=$$part_spef CHECK_POOL_SPEF=$$pool_spef CHECK_LIBS="$$libs" \
 	      CHECK_SDC=constraints/emt_pool/$$mode.sdc CHECK_MODE=$$mode CHECK_CORNER=$$corner) > /dev/null || failed=1; \
@@ -144,11 +149,11 @@ CHECK_RING_EDGE ?= 6
 CHECK_RING_MARGIN ?= 909
 
 check-ring-select: $(CHECK_FLAT_INPUTS)
-	@mkdir -p $(CHECK_WORK)
+	@mkdir -p $(CHECK_LOGS)
 	@failed=0; logs=; mode=capture; \
 	for corner in slow fast; do \
 	  $(CHECK_CORNER_INPUTS); \
-	  log=$(CHECK_WORK)/ring_select_$$corner.log; logs="$$logs $$log"; \
+	  log=$(CHECK_LOGS)/ring_select_$$corner.log; logs="$$logs $$log"; \
 	  $(call run-layout-script,scripts/checks/ring_select.tcl,$$log,\
 	    $(CHECK_FLAT_ENV) CHECK_PART_SPEF=$$part_spef CHECK_POOL_SPEF=$$pool_spef CHECK_LIBS="$$libs" \
 	    CHECK_SDC=constraints/emt_pool/$$mode.sdc CHECK_MODE=$$mode CHECK_CORNER=$$corner \
@@ -165,14 +170,14 @@ check-ring-select: $(CHECK_FLAT_INPUTS)
 CHECK_EDIT ?=
 
 check-cells: $(CHECK_PART_ODB) $(CHECK_POOL_ODB)
-	@mkdir -p $(CHECK_WORK)
+	@mkdir -p $(CHECK_LOGS)
 	@failed=0; \
-	$(call run-layout-script,scripts/checks/cells.tcl,$(CHECK_WORK)/cells_part.log,\
+	$(call run-layout-script,scripts/checks/cells.tcl,$(CHECK_LOGS)/cells_part.log,\
 	  CHECK_ODB=$(CHECK_PART_ODB) CHECK_EDIT='$(CHECK_EDIT)') > /dev/null || failed=1; \
-	$(call run-layout-script,scripts/checks/cells.tcl,$(CHECK_WORK)/cells_pool.log,\
-	  CHECK_ODB=$(CHECK_POOL_ODB) CHECK_PART_LOG=$(CHECK_WORK)/cells_part.log) > /dev/null || failed=1; \
-	grep -h '^CELLS \|^SPLIT \|^POOL ' $(CHECK_WORK)/cells_part.log $(CHECK_WORK)/cells_pool.log; \
-	grep -q '^POOL ' $(CHECK_WORK)/cells_pool.log || failed=1; \
+	$(call run-layout-script,scripts/checks/cells.tcl,$(CHECK_LOGS)/cells_pool.log,\
+	  CHECK_ODB=$(CHECK_POOL_ODB) CHECK_PART_LOG=$(CHECK_LOGS)/cells_part.log) > /dev/null || failed=1; \
+	grep -h '^CELLS \|^SPLIT \|^POOL ' $(CHECK_LOGS)/cells_part.log $(CHECK_LOGS)/cells_pool.log; \
+	grep -q '^POOL ' $(CHECK_LOGS)/cells_pool.log || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "check-cells: FAIL"; exit 1; fi; \
 	echo "check-cells: PASS"
 
@@ -183,7 +188,7 @@ CHECK_SCAN_ROUNDS = 348
 # doc/clocking.rst allows
 CHECK_SCAN_LATE ?= -5
 CHECK_SCAN_EDIT ?=
-CHECK_SCAN_WORK = $(CHECK_WORK)/scan$(if $(CHECK_SCAN_EDIT),_$(basename $(notdir $(CHECK_SCAN_EDIT))))$(if \
+CHECK_SCAN_WORK = $(CHECK_LOGS)/scan$(if $(CHECK_SCAN_EDIT),_$(basename $(notdir $(CHECK_SCAN_EDIT))))$(if \
   $(filter-out -5,$(CHECK_SCAN_LATE)),_late$(CHECK_SCAN_LATE))
 CHECK_SCAN_PART = $(if $(CHECK_SCAN_EDIT),$(CHECK_SCAN_WORK)/emt_part.v,$(CHECK_PART_NETLIST))
 CHECK_CELL_MODELS = $(CHECK_BUILD)/cells.v
@@ -214,7 +219,7 @@ check-scan-shift: $(CHECK_CELL_MODELS) $(CHECK_SCAN_PART) $(CHECK_POOL_NETLIST) 
 # 5. Four-state run of the RTL from an unknown start. A case patches a copy
 # of the RTL (CHECK_RTL_PATCH).
 CHECK_RTL_PATCH ?=
-CHECK_FOUR_WORK = $(CHECK_BUILD)/four_state$(if $(CHECK_RTL_PATCH),_$(basename $(notdir $(CHECK_RTL_PATCH))))
+CHECK_FOUR_WORK = $(CHECK_OUT)/four_state$(if $(CHECK_RTL_PATCH),_$(basename $(notdir $(CHECK_RTL_PATCH))))
 
 check-four-state: $(CHECK_CELL_MODELS)
 	rm -rf $(CHECK_FOUR_WORK) && mkdir -p $(CHECK_FOUR_WORK)
@@ -256,14 +261,14 @@ CHECK_POOL_MACRO_MW = fakeregfile_64x64 1.5 emt_part 53.47
 CHECK_POOL_IR_LIMIT = 1.8
 
 check-pool-ir: $(CHECK_POOL_ODB)
-	@mkdir -p $(CHECK_BUILD)/pool-ir
+	@mkdir -p $(CHECK_OUT)/pool-ir
 	@test -f $(CHECK_POOL_POWER) || { echo "POOL-IR no power report $(CHECK_POOL_POWER) FAIL"; exit 1; }
 	@failed=0; \
 	for net in VDD VSS; do \
-	  log=$(CHECK_BUILD)/pool-ir/$$net.log; \
+	  log=$(CHECK_OUT)/pool-ir/$$net.log; \
 	  $(call run-layout-script,scripts/ir_trial.tcl,$$log,TRIAL_ODB=$(CHECK_POOL_ODB) TRIAL_PDN=$(CHECK_POOL_IR_PDN) \
 	    TRIAL_POWER=$(CHECK_POOL_POWER) TRIAL_MACRO='$(CHECK_POOL_MACRO_MW)' TRIAL_NET=$$net \
-	    TRIAL_OUT=$(CHECK_BUILD)/pool-ir/trial) > /dev/null; \
+	    TRIAL_OUT=$(CHECK_OUT)/pool-ir/trial) > /dev/null; \
 	  drop=$$(sed -n 's/^Percentage drop *: *\([0-9.]*\) %$$/\1/p' $$log); \
 	  if [ -z "$$drop" ]; then echo "POOL-IR $$net no result ($$log) FAIL"; failed=1; \
 	  elif awk "BEGIN{exit !($$drop <= $(CHECK_POOL_IR_LIMIT))}"; then echo "POOL-IR $$net $$drop% (at most $(CHECK_POOL_IR_LIMIT)%) PASS"; \
@@ -284,12 +289,12 @@ CHECK_CASES = \
   check-four-state:CHECK_RTL_PATCH=tests/cases/checks_four_state_no_reset.patch
 
 check-cases:
-	@mkdir -p $(CHECK_BUILD)
 	@failed=0; number=0; \
 	for case in $(CHECK_CASES); do \
 	  target=$${case%%:*}; setting=$${case#*:}; number=$$((number + 1)); \
-	  log=$(CHECK_BUILD)/case$${number}_$${target#check-}.log; \
-	  if $(MAKE) --no-print-directory $$target $$setting > $$log 2>&1; then \
+	  out=$(CHECK_BUILD)/cases/case$${number}_$${target#check-}; log=$$out/case.log; \
+	  rm -rf $$out && mkdir -p $$out; \
+	  if $(MAKE) --no-print-directory $$target $$setting CHECK_OUT=$$out > $$log 2>&1; then \
 	    echo "$$setting: not caught by $$target"; failed=1; \
 	  elif grep -Eq '^(FLAT|TREE|RING|SELECT|CELLS|POOL|FAIL|FOUR-STATE|scan shift:).*FAIL' $$log; then \
 	    echo "$$setting: caught by $$target"; \
