@@ -22,9 +22,16 @@ proc clock_rise_arrival {pin scene} {
   return ""
 }
 
-# Mean clock arrival of the registers that launch into a macro
+# Mean clock arrival of the registers that launch into a macro. The clock
+# pins are left out, since behind a clock gate they would bring in the
+# registers of the gate's enable.
 proc launch_mean {name scene} {
-  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set inputs {}
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ni $::env(TAP_MACRO_PINS)} {
+      lappend inputs $pin
+    }
+  }
   set launch {}
   foreach start [get_fanin -to $inputs -startpoints_only] {
     if {[string first / [get_full_name $start]] < 0} {
