@@ -67,19 +67,24 @@ if {[info exists ::env(TREE_TCL)]} {
 
 # Tap points: the inputs of tree cells that pass a rising edge, with their
 # arrival and place. A macro's buffer joins the net there, so the wire that
-# it adds to the tree stays short.
+# it adds to the tree stays short. A clock gate's input is a tap point too,
+# while the gated net below it is not.
 set taps {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp {^(BUF|HB)} $master]} {
+  if {[regexp {^(BUF|HB)} $master]} {
+    lassign {A Y} input_name output_name
+  } elseif {[regexp {^ICG} $master]} {
+    lassign {CLK GCLK} input_name output_name
+  } else {
     continue
   }
-  set output [get_pins [$inst getName]/Y]
+  set output [get_pins [$inst getName]/$output_name]
   if {[llength $output] == 0 || ![sta::is_clock $output]} {
     continue
   }
-  set input [$inst findITerm A]
-  set arrival [clock_rise_arrival [get_pins [$inst getName]/A] $scene]
+  set input [$inst findITerm $input_name]
+  set arrival [clock_rise_arrival [get_pins [$inst getName]/$input_name] $scene]
   # Nets that a level keeps as built, such as the pool's trunks, take no tap
   if {$arrival ne "" && [$input getNet] ne "NULL" && ![[$input getNet] isDoNotTouch]} {
     lassign [$inst getLocation] x y
@@ -246,7 +251,17 @@ for {set round 0} {$round < $tap_rounds} {incr round} {
       set best $standing
     }
     if {$best eq ""} {
-      error "clock taps: no tap point within $::env(TAP_REACH) um of $name"
+      set near 0
+      foreach tap $taps {
+        lassign $tap net arrival x y
+        if {[ord::dbu_to_microns [expr {abs($x - $bx) + abs($y - $py)}]] <= 2 * $::env(TAP_REACH)} {
+          incr near
+          puts [format "clock taps: near %s at %.1f ps, %s" [$net getName] $arrival \
+            [expr {[dict exists $allowed [$net getName]] ? "on the macro's tree" : "on another tree"}]]
+        }
+      }
+      error [format "clock taps: no tap point within %s um of %s for %.1f ps (%d points within twice that)" \
+        $::env(TAP_REACH) $name $target $near]
     }
     lassign $best miss net arrival x y
     if {$tap_place eq "tree"} {
