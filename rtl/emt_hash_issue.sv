@@ -66,7 +66,8 @@ module emt_hash_issue
   // the grant off the queue's pointers.
   emt_lookup_port_fifo #(
     .WIDTH (ID_W),
-    .DEPTH (INFLIGHT)
+    .DEPTH (INFLIGHT),
+    .GATED (1'b0)
   ) u_retry (
     .clk       (clk),
     .rst_n     (rst_n),
