@@ -724,8 +724,8 @@ Register file ``wclk``      6       ``wen`` after the BIST mux      low
 Register file ``rclk``      6       ``ren`` after the BIST mux      low
 Request queue entry         40 per  the entry is the free one at    ``scan_en``
                             part    ``write_ptr``
-Response slot, new-lookup   232     the entry is at ``write_ptr``   ``scan_enable_int``
-and retry queue entry
+Response slot and new-      104     the entry is at ``write_ptr``   ``scan_enable_int``
+lookup queue entry
 In-flight entry             128     init, hash, verify or retry     ``scan_enable_int``
                                     write of that entry
 Partition counters          4 per   increment, or reset             ``scan_en``
@@ -759,9 +759,13 @@ pick and the verify issue's credit test, so their slack at SS is read from
 sign-off's run. Where a group's data has a late valid (the response slots
 take ``rsp_valid`` straight from the partitions), the gate opens for the
 slot at ``write_ptr`` in every cycle and the slot keeps its load enable, so
-the other slots stop. The port's new-lookup and retry queues are built the
-same way. A request queue already loads the free entry in every cycle, so
-its gate needs only ``write_ptr`` and ``full``.
+the other slots stop. The port's new-lookup queue is built the same way. A
+request queue already loads the free entry in every cycle, so its gate needs
+only ``write_ptr`` and ``full``. The port's 64-deep retry queue stays
+ungated. Its head feeds a full cycle of logic into the hash issue's credits,
+and gated entries launched it about 70 ps after the top's other registers,
+because the top's tree builder does not balance the gated nets against the
+free ones. That made 50 of the 64 setup misses after the pool's tree.
 
 Sign-off times the enable into each gate as a setup and hold check at both
 corners and in every mode, the setup at SS being the binding one. Gated
@@ -791,9 +795,9 @@ Idle share  Flops to break even,        Flops to break even,
 
 A scan flop's clock pin takes about 1.25 fJ a cycle, and the gate's own
 clock pin (2.19 fF) costs 1.07 fJ before it gates anything. The smallest
-group above is a retry queue entry of six flops, clocked in about one cycle
-of 64, and every other group is larger or idle in more than half of the
-cycles, so each is above break-even. The
+group above is a response slot of 24 flops, clocked in about one cycle of
+three, and every other group is larger or idle in more of the cycles, so
+each is well above break-even. The
 memories need no such sum: one clock pin of either macro takes 1.35 pJ an
 edge, a thousand flops' worth.
 
