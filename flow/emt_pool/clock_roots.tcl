@@ -136,13 +136,24 @@ foreach pin [get_pins $::env(DIVIDER_MUX_PINS)] {
   }
 }
 
-# The ring mux, gate and sequencer go beside the ring_clk pin at the south
-# edge, by the ring node. Left where the placer put them, ring_clk reached
-# the mux over 300 um of bare wire, with a 376 ps slew at the slow corner,
-# and the mux drove the sequencer 400 um away.
+# The ring mux, gate and sequencer go north of the ring_clk pin at the south
+# edge, level with the middle of the ring node's registers. Left where the
+# placer put them, ring_clk reached the mux over 300 um of bare wire, with a
+# 376 ps slew at the slow corner, and the mux drove the sequencer 400 um
+# away. Beside the pin, 60 um south of the registers, their tree took 215 ps
+# behind the gate, and in shift the ring domain came later than the top's
+# registers even with its trunk from the controller unpadded.
 set ring_box [[$block findBTerm $::env(RING_CLOCK_PORT)] getBBox]
 set ring_x [$ring_box xMin]
-set ring_y [expr {[$ring_box yMax] + [ord::microns_to_dbu 5.0]}]
+set ring_sinks_y {}
+foreach iterm [[[[$block findInst $::env(RING_GATE)] findITerm GCLK] getNet] getITerms] {
+  if {![$iterm isOutputSignal]} {
+    lappend ring_sinks_y [lindex [[$iterm getInst] getLocation] 1]
+  }
+}
+set ring_y [expr {[tcl::mathop::+ {*}$ring_sinks_y] / [llength $ring_sinks_y]}]
+puts [format "clock roots: ring clock cells at %.1f um, level with %d ring registers" \
+  [ord::dbu_to_microns $ring_y] [llength $ring_sinks_y]]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[lsearch -exact [lmap pattern $::env(RING_CLOCK_CELLS) { string match $pattern $name }] 1] >= 0} {
