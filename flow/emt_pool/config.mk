@@ -57,6 +57,11 @@ export SCAN_CHAIN_TAIL = u_clock_ctrl.ring_sequence_q*
 export PLACE_DENSITY = 0.45
 export TNS_END_PERCENT = 100
 
+# Repair keeps 10% of slew in hand, since sign-off's extraction read a
+# 6-load net of test_mode's inverter at 324 ps against 320 ps where the
+# flow's estimate had it within the limit
+export SLEW_MARGIN = 10
+
 # Clock tree and routing
 include $(POOL_FLOW)/route.mk
 
