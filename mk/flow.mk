@@ -398,7 +398,7 @@ eco-part: $(PART_FINAL)/emt_part.gds
 # So its round loads the slow corner alone and repairs setup, and puts hold
 # buffers only at the endpoints that sign-off's own run finds short of hold
 # (flow/eco_hold_ends.tcl).
-eco-pool: ECO_EDITS = flow/eco_hold_ends.tcl
+eco-pool: ECO_EDITS = flow/eco_slew.tcl flow/eco_hold_ends.tcl
 # Its hold margin is 10 ps: on the layout of 4df28be the flat check timed a
 # lookup key input into its port register in shift 1.6 ps short of hold,
 # where sign-off's run, with the 5 ps margin, read it as met.
