@@ -608,9 +608,14 @@ signal that these registers send into the whole pool, so it has a register
 of its own (``scan_enable_out_q``) on a branch that is delayed to the
 registers' arrival. The core capture sequencer shares such a branch, because
 it sits on the top's chains and drives a scan output, whose registers
-sign-off holds within 45 ps of their mean clock. The ring node's mux, gate and sequencer stand beside the
-``ring_clk`` pin, and the ring domain's shift input comes from the
-controller on a trunk of its own.
+sign-off holds within 45 ps of their mean clock. The ring node's mux, gate
+and sequencer stand north of the ``ring_clk`` pin, level with the middle of
+the ring node's registers, which the placer puts some 270 um from the pin,
+and the ring domain's shift input comes from the controller on a trunk of
+its own. That trunk is padded so that in ``shift`` the ring domain meets the
+top's registers. With the cells beside the pin, the ring domain's own tree
+took 215 to 244 ps and the ring domain came 24 to 62 ps after the top's
+registers with the trunk unpadded.
 
 Trunks
 ^^^^^^
