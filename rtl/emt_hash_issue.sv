@@ -9,7 +9,6 @@ module emt_hash_issue
 ) (
   input  logic                clk,
   input  logic                rst_n,
-  input  logic                scan_en,
 
   // New lookups, in allocation order
   input  logic                new_push,
@@ -54,7 +53,6 @@ module emt_hash_issue
   ) u_new (
     .clk       (clk),
     .rst_n     (rst_n),
-    .scan_en   (scan_en),
     .push      (new_push),
     .push_data (new_fields),
     .pop       (new_pop),
@@ -66,12 +64,10 @@ module emt_hash_issue
   // the grant off the queue's pointers.
   emt_lookup_port_fifo #(
     .WIDTH (ID_W),
-    .DEPTH (INFLIGHT),
-    .GATED (1'b0)
+    .DEPTH (INFLIGHT)
   ) u_retry (
     .clk       (clk),
     .rst_n     (rst_n),
-    .scan_en   (scan_en),
     .push      (retry_push),
     .push_data (retry_push_id),
     .pop       (read_pending),

@@ -6,7 +6,6 @@ module emt_inflight
 (
   input  logic                clk,
   input  logic                rst_n,
-  input  logic                scan_en,
 
   input  logic                accept,
   output logic                room,
@@ -138,62 +137,26 @@ module emt_inflight
     end
   end
 
-  // Each entry is clocked only in the cycles that write it
-  for (genvar index = 0; index < INFLIGHT; index++) begin : g_entry
-    logic              init_this;
-    logic              hash_this;
-    logic              verify_this;
-    logic              missed_this;
-    logic              entry_clk;
-    logic [TAG_W-1:0]  entry_tag;
-    logic [PART_W-1:0] entry_part;
-    logic [SLOTS-1:0]  entry_mask;
-    logic [SLOT_W-1:0] entry_slot;
-    logic              entry_more;
-    logic              entry_hit;
-    logic              entry_error;
-
-    assign init_this   = init_valid && init_index == ID_W'(index);
-    assign hash_this   = hash_found && hash_found_id == ID_W'(index);
-    assign verify_this = verify_take && verify_id == ID_W'(index);
-    assign missed_this = verify_missed && verify_missed_id == ID_W'(index);
-
-    emt_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (init_this || hash_this || verify_this || missed_this),
-      .test_enable (scan_en),
-      .gclk        (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      if (init_this) begin
-        entry_tag   <= init_tag;
-        entry_part  <= init_part;
-        entry_mask  <= '0;
-        entry_hit   <= 1'b0;
-        entry_error <= 1'b0;
-      end
-      if (hash_this) begin
-        entry_slot <= hash_found_slot;
-        entry_more <= hash_found_more;
-      end
-      if (verify_this) begin
-        if (verify_hit)
-          entry_hit <= 1'b1;
-        if (verify_error)
-          entry_error <= 1'b1;
-      end
-      if (missed_this && verify_retry)
-        entry_mask[entry_slot] <= 1'b1;
+  always_ff @(posedge clk) begin
+    if (init_valid) begin
+      tag[init_index]   <= init_tag;
+      part[init_index]  <= init_part;
+      mask[init_index]  <= '0;
+      hit[init_index]   <= 1'b0;
+      error[init_index] <= 1'b0;
     end
-
-    assign tag[index]   = entry_tag;
-    assign part[index]  = entry_part;
-    assign mask[index]  = entry_mask;
-    assign slot[index]  = entry_slot;
-    assign more[index]  = entry_more;
-    assign hit[index]   = entry_hit;
-    assign error[index] = entry_error;
+    if (hash_found) begin
+      slot[hash_found_id] <= hash_found_slot;
+      more[hash_found_id] <= hash_found_more;
+    end
+    if (verify_take) begin
+      if (verify_hit)
+        hit[verify_id] <= 1'b1;
+      if (verify_error)
+        error[verify_id] <= 1'b1;
+    end
+    if (verify_retry)
+      mask[verify_missed_id][slot[verify_missed_id]] <= 1'b1;
   end
 
   // Retire: read the action, then the output register

@@ -7,7 +7,6 @@ module emt_lookup_port
 (
   input  logic                    clk,
   input  logic                    rst_n,
-  input  logic                    scan_en,
   input  logic                    ports_block,
 
   input  logic                    lkp_valid,
@@ -210,7 +209,6 @@ module emt_lookup_port
   ) u_hash_issue (
     .clk                (clk),
     .rst_n              (rst_n),
-    .scan_en            (scan_en),
     .new_push           (in_valid),
     .new_fields         (in_crc[28:0]),
     .new_pop            (new_pop),
@@ -259,7 +257,6 @@ module emt_lookup_port
   ) u_hash_sink (
     .clk         (clk),
     .rst_n       (rst_n),
-    .scan_en     (scan_en),
     .rsp_valid   (hrsp_valid),
     .rsp_data    (hash_rsp_data),
     .rsp_credit  (hrsp_credit),
@@ -318,7 +315,6 @@ module emt_lookup_port
   ) u_verify_sink (
     .clk         (clk),
     .rst_n       (rst_n),
-    .scan_en     (scan_en),
     .rsp_valid   (vrsp_valid),
     .rsp_data    (verify_rsp_data),
     .rsp_credit  (vrsp_credit),
@@ -337,7 +333,6 @@ module emt_lookup_port
   emt_inflight u_inflight (
     .clk           (clk),
     .rst_n         (rst_n),
-    .scan_en       (scan_en),
     .accept        (accept),
     .room          (inflight_room),
     .lkp_ready     (lkp_ready),

@@ -1,12 +1,10 @@
 // Small first-in first-out queue of flops
 module emt_lookup_port_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4,
-  parameter bit GATED = 1'b1
+  parameter int DEPTH = 4
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
-  input  logic                     scan_en,
   input  logic                     push,
   input  logic [WIDTH-1:0]         push_data,
   input  logic                     pop,
@@ -42,31 +40,9 @@ module emt_lookup_port_fifo #(
     end
   end
 
-  // Only the entry at write_ptr is clocked. Its gate does not wait for push,
-  // which can arrive late in the cycle, so the entry keeps its load enable.
-  // A queue whose head starts a full cycle of logic stays ungated, since a
-  // gated entry launches later by the gate's delay.
-  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
-    logic             entry_clk;
-    logic [WIDTH-1:0] value;
-
-    if (GATED) begin : g_gate
-      emt_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (write_ptr == PTR_W'(index)),
-        .test_enable (scan_en),
-        .gclk        (entry_clk)
-      );
-    end else begin : g_free
-      assign entry_clk = clk;
-    end
-
-    always_ff @(posedge entry_clk) begin
-      if (push && write_ptr == PTR_W'(index))
-        value <= push_data;
-    end
-
-    assign entry[index] = value;
+  always_ff @(posedge clk) begin
+    if (push)
+      entry[write_ptr] <= push_data;
   end
 
   // Select only existing entries, so a depth that is not a power of two

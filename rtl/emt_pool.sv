@@ -204,7 +204,6 @@ module emt_pool
   emt_lookup_port u_port0 (
     .clk            (group_clk[0]),
     .rst_n          (core_rst_n),
-    .scan_en        (scan_enable_int),
     .ports_block    (ports_block),
     .lkp_valid      (lkp0_valid),
     .lkp_ready      (lkp0_ready),
@@ -257,7 +256,6 @@ module emt_pool
   emt_lookup_port u_port1 (
     .clk            (group_clk[0]),
     .rst_n          (core_rst_n),
-    .scan_en        (scan_enable_int),
     .ports_block    (ports_block),
     .lkp_valid      (lkp1_valid),
     .lkp_ready      (lkp1_ready),

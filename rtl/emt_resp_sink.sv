@@ -6,7 +6,6 @@ module emt_resp_sink #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   scan_en,
   input  logic [PARTS-1:0]       rsp_valid,
   input  logic [PARTS*WIDTH-1:0] rsp_data,
   output logic [PARTS-1:0]       rsp_credit,
@@ -29,7 +28,6 @@ module emt_resp_sink #(
     ) u_slots (
       .clk       (clk),
       .rst_n     (rst_n),
-      .scan_en   (scan_en),
       .push      (rsp_valid[part]),
       .push_data (rsp_data[part*WIDTH +: WIDTH]),
       .pop       (grant[part]),
