@@ -729,10 +729,6 @@ Register file ``wclk``      6       ``wen`` after the BIST mux      low
 Register file ``rclk``      6       ``ren`` after the BIST mux      low
 Request queue entry         40 per  the entry is the free one at    ``scan_en``
                             part    ``write_ptr``
-Response slot and new-      104     the entry is at ``write_ptr``   ``scan_enable_int``
-lookup queue entry
-In-flight entry             128     init, hash, verify or retry     ``scan_enable_int``
-                                    write of that entry
 Partition counters          4 per   increment, or reset             ``scan_en``
                             part
 Partition staging           1 per   register write, or reset        ``scan_en``
@@ -746,31 +742,30 @@ going unknown, which nothing reads. The memory gates have no test enable:
 in ``shift`` the access registers shift with their chains and the macros
 take a few random accesses, which the tables do not survive anyway, and in
 ``capture`` the macros see exactly the accesses of a functional cycle. The
-flop groups' gates take the scan enable as their test enable (at the top
-the controller's ``scan_enable_int``, which the top's scan flops take too,
-not the ``scan_en`` pin), so every scan flop gets every shift edge, and in ``capture`` (scan enable low) each
+flop groups' gates take the partition's ``scan_en`` as their test enable,
+so every scan flop gets every shift edge, and in ``capture`` (scan enable low) each
 of the two pulses passes only where the functional enable is high, as it
 would in ``func``. The BIST runs in ``func`` and uses the macros' own gates.
 
 Every register has a synchronous reset, so a gate whose group has a reset
-value also opens while the reset is asserted. The queue entries, slots and
-in-flight entries have no reset and are written before they are read.
+value also opens while the reset is asserted. The request queue entries have
+no reset and are written before they are read.
 
 Each enable comes from registers through at most a decoder and the BIST
 multiplexer where it can, because the gate's clock arrives ahead of its
-registers by the gate's own delay. The in-flight entries' enables and the
-register files' read enables come through the response slots' round-robin
-pick and the verify issue's credit test, so their slack at SS is read from
-sign-off's run. Where a group's data has a late valid (the response slots
-take ``rsp_valid`` straight from the partitions), the gate opens for the
-slot at ``write_ptr`` in every cycle and the slot keeps its load enable, so
-the other slots stop. The port's new-lookup queue is built the same way. A
-request queue already loads the free entry in every cycle, so its gate needs
-only ``write_ptr`` and ``full``. The port's 64-deep retry queue stays
-ungated. Its head feeds a full cycle of logic into the hash issue's credits,
-and gated entries launched it about 70 ps after the top's other registers,
-because the top's tree builder does not balance the gated nets against the
-free ones. That made 50 of the 64 setup misses after the pool's tree.
+registers by the gate's own delay. The register files' read enables come through the verify issue's credit
+test, so their slack at SS is read from sign-off's run. A request queue already loads the free entry in every cycle, so its gate
+needs only ``write_ptr`` and ``full``.
+
+The top's flop groups stay ungated. The pool builds its tree net by net
+(``-clk_nets``), and the tree builder then does not balance a gated net
+against the free ones. With the top's response slots, new-lookup and retry
+queue entries and in-flight entries gated, the retry queue's head launched
+about 70 ps after the top's other registers (50 of the 64 setup misses after
+the tree), and without the retry queue the gated slots were still clocked up
+to 173 ps after the top's earliest register at SS, against the 100 ps skew
+limit (``runs/gating_547edbc.rst``). Only the register files are gated at
+the top, and their gates are tapped like the partition's SRAM gates.
 
 Sign-off times the enable into each gate as a setup and hold check at both
 corners and in every mode, the setup at SS being the binding one. Gated
@@ -779,10 +774,8 @@ The partition's tree is built through its gates and balanced by the tree
 builder. A memory gate stands beside its macro's clock pin in place of the
 tap buffer, and the tap step picks its tree point so that the macro pin
 keeps its lead over its launch registers (``TAP_LEAD``), so the SRAM lead and
-the skew budget above are unchanged. At the top the group gates hang on the
-top's register tree and add their delay to the top's registers, which lie
-about 40 ps ahead of the latest partition register on the layout of
-release 1.0, so the insertion and skew limits keep their margin.
+the skew budget above are unchanged. At the top only the register files' gates
+are added, in the place of their tap buffers.
 
 A gate costs the energy of its own clock pin in every cycle and saves that
 of its flops' clock pins in the cycles that it stays closed, plus the tree
@@ -800,9 +793,9 @@ Idle share  Flops to break even,        Flops to break even,
 
 A scan flop's clock pin takes about 1.25 fJ a cycle, and the gate's own
 clock pin (2.19 fF) costs 1.07 fJ before it gates anything. The smallest
-group above is a response slot of 24 flops, clocked in about one cycle of
-three, and every other group is larger or idle in more of the cycles, so
-each is well above break-even. The
+group above is a partition counter of 33 flops, clocked in about one cycle
+of four at most, and every other group is larger or idle in more of the
+cycles, so each is well above break-even. The
 memories need no such sum: one clock pin of either macro takes 1.35 pJ an
 edge, a thousand flops' worth.
 
@@ -862,8 +855,9 @@ Level           Target       Release 1.0 (``runs/power_c42612e.rst``)
 In release 1.0 a third of the partition's power (18.6 mW) went into the six
 SRAMs' clock pins and two thirds of the top's own into the register files'
 clock pins, on every edge whether the macro was accessed or not. The
-clock gates above take most of that, and the flop groups' gates take the
-clock pins of the queue, slot and entry flops that hold their value.
+clock gates above take most of that, and the partition's flop-group gates
+take the clock pins of its queue, counter and staging flops that hold their
+value.
 
 We leave the request buses free to switch while their valid is low. All of
 the top's logic outside the clock tree and the flops, every net's switching
