@@ -359,9 +359,12 @@ Bench runs are named by the testbench's ``+test=`` argument.
        passes the verify issue's credit test. The gate is clocked ahead of
        its registers, so these paths lose that lead.
      - medium
-     - Kept, with their slack read at SS in every mode from sign-off's run.
-       The in-flight entry's init takes the port's input register, not the
-       ``lkpN_valid`` pin.
+     - The in-flight entries were gated first, with their enables kept;
+       after the tree their gates met setup by 30 ps at SS, and the entry's
+       init takes the port's input register, not the ``lkpN_valid`` pin.
+       They are ungated again for row 31. The key file's read enable is
+       kept, and sign-off's slack check passes at SS in every mode on the
+       layout of 547edbc.
      - sign-off's slack check at SS on both levels, whose setup paths
        include each gate's enable
    * - 30
@@ -370,16 +373,22 @@ Bench runs are named by the testbench's ``+test=`` argument.
      - medium
      - The partition's tree is built through its gates and balanced by the
        tree builder, and the SRAM gates take the tap buffers' place, so the
-       level does not add to every path. Insertion is measured.
+       level does not add to every path. On the layout of 547edbc the
+       partition's mean register clock is 160.5 ps at SS (157.4 ps in
+       release 1.0), the latest ``clk`` sink of the pool 502.5 ps and the
+       latest shift clock sink 608.4 ps.
      - ``make check-clock-tree`` on the gated layout of both levels
    * - 31
      - If every partition sink moves 30 ps later and the top's sinks do not,
        the register files' clock pins, which lead the top's registers, could
        lie more than 100 ps ahead of the latest partition register.
      - medium
-     - The top's registers are balanced to the partitions' registers after
-       the tree (TOP_ROOT_PIN), so they follow the partitions. Skew is
-       measured.
+     - Measured, and it failed in another way: the pool builds its tree
+       net by net, so its gated nets were not balanced against the free
+       ones, and the gated response slots came up to 173 ps after the top's
+       earliest register (``clk`` skew 173.0 ps at SS on the layout of
+       38e5e3f). The top's flop groups are ungated again (547edbc), and the
+       skew is 88.3 ps on ``clk`` and 69.8 ps on ``shift_clk0``.
      - ``make check-clock-tree`` on the gated pool
    * - 32
      - The top's gated registers capture later than its free registers by
@@ -387,9 +396,11 @@ Bench runs are named by the testbench's ``+test=`` argument.
        gated registers lose that time from hold at FF, and paths out of
        gated registers lose it from setup at SS.
      - medium
-     - Repaired by the layout flow's and the ECO round's hold and setup
-       repair like any other clock offset. Hold buffers are counted against
-       their 8% limit.
+     - Shown at the pool: the gated retry queue launched its head 70 ps
+       late, for 50 of the 64 setup misses after the tree, and then row 31.
+       The top's flop groups are ungated again. In the partition, whose
+       tree balances its gates, the hold buffers rose from 2.31% to 5.96%
+       of its cell area, under the 8% limit.
      - sign-off's slack check in every mode at both corners, ``make
        check-cells`` (hold buffer area)
    * - 33
@@ -399,15 +410,17 @@ Bench runs are named by the testbench's ``+test=`` argument.
      - medium
      - None in the design. Sign-off's mutant check replaces a mutant that a
        proof shows to change no output, and one that only changes a RAM's
-       pins while idle, before it counts survivors.
+       pins while idle, before it counts survivors. It passed at both
+       levels on the gated RTL.
      - sign-off's mutant check on both levels
    * - 34
      - The plan named the top's test enable "scan enable". At the top the
        ``scan_en`` pin falls up to five cycles before the last shift edge,
        so a gate on the pin would stop its flops' last shift.
      - low
-     - The top's gates take ``scan_enable_int``, which the top's scan flops
-       take too, as the RTL already did. The plan now says so.
+     - The top's gates took ``scan_enable_int``, which the top's scan flops
+       take too, as the RTL already did. The top has no flop-group gate
+       since 547edbc.
      - ``make check-scan-shift``, which drops ``scan_en`` at S+8n-5
    * - 35
      - At 2.00 lookups a cycle the key and result files are read and
