@@ -262,13 +262,13 @@ Target                      Case                                              Se
                             source latency)                                   latest sink at 1,198.7 ps (SS) and
                                                                               1,014.6 ps (FF), shift_clk0 at
                                                                               1,337.6 ps (SS)
-``check-ring-select``       ``CHECK_RING_EDGE=5`` (the ``ring_clk`` rule one  the ring mux at 477.3 ps against
-                            edge earlier, which leaves 454.5 ps after the     454.5 ps at SS
+``check-ring-select``       ``CHECK_RING_EDGE=4`` (the ``ring_clk`` rule two  the ring mux at 328.6 ps against
+                            edges earlier, which leaves nothing after the     -454.5 ps at SS
                             margin)
 ``check-cells``             ``checks_cells_lost_macro.tcl`` (one SRAM         46 macros for 54
                             removed from the partition)
-``check-pool-ir``           ``checks_pool_ir_sparse_grid.tcl`` (the grid      VDD 2.72%, VSS 2.62% against 1.8%
-                            with M7 every 10.8 um and M8 every 25 um)
+``check-pool-ir``           ``checks_pool_ir_sparse_grid.tcl`` (the grid      VDD 4.13%, VSS 4.40% against 1.8%
+                            with M7 every 21.6 um and M8 every 50 um)
 ``check-pool-ir``           ``checks_pool_ir_short_power.tsv`` (a power       no result: the report lacks 53,179 of
                             report cut after two rows)                        53,179 instances
 ``check-scan-shift``        ``checks_scan_broken_chain.tcl`` (one scan flop   chain 2 of every partition keeps no
@@ -282,7 +282,13 @@ Target                      Case                                              Se
 Every case was caught by ``make check-cases`` at 164cf10 on the views of
 the layout of 72063f6, the short power report at the commit that added it,
 and every case again in the clean ``make signoff`` at e506f88
-(``runs/signoff_e506f88.rst``).
+(``runs/signoff_e506f88.rst``). On the clock-gated layouts of 547edbc two
+cases stopped failing, because the layouts had improved past them: the
+ring side now settles at F+3.86, so the rule at F+5 passes, and the grid of
+M7 every 10.8 um and M8 every 25 um read only 0.94% at the lower power. The
+cases now take the rule at F+4 and a grid of half that density, and the
+figures above for these two are from their runs on those layouts; the other
+seven were caught there too.
 The IR solve checks that the power report names every instance but fill
 and decap cells, because a run that read the report while sign-off was
 still writing it gave 0.82% for the sparse grid and let that case pass.
@@ -307,6 +313,91 @@ added line and with the file missing, and passed with the copy.
 
 Last figures
 ------------
+
+Layout of 547edbc, with clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These figures come from the scripts at 547edbc on the clock-gated layouts:
+the partition of d1e70cc's flow and the pool of 547edbc's flow, each with
+its ECO round, on sign-off's extraction from each level's whole run
+(``runs/gating_547edbc.rst``). Flat timing misses hold in ``shift`` at FF;
+every other check passes.
+
+Flat timing, in ps:
+
+=======  ======  =========  =========  ========  ========
+Mode     Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS
+=======  ======  =========  =========  ========  ========
+func     slow    19.7       0          19.4      0
+func     fast    219.6      0          10.0      0
+shift    slow    146.3      0          7.0       0
+shift    fast    248.0      0          -13.7     -13.7
+capture  slow    20.2       0          19.4      0
+capture  fast    219.8      0          10.0      0
+=======  ======  =========  =========  ========  ========
+
+The miss is ``scan_out[31]``, which the ring sequencer drives at the end of
+the ring domain's chain. The sequencer stays on the unpadded ring root and is
+clocked at 231.5 ps at FF in ``shift``, while the port's reference register
+here is clocked at 331.3 ps. With the ring clock cells moved north to the
+ring node's registers (``flow/emt_pool/clock_roots.tcl``), the sequencer
+now stands near the port, and its path to the pin is 80 ps long. Sign-off's
+own run of the pool, whose port reference is another register of the pool
+(``u_cfg_master.rdata_q[4]``), passes the same path. The ECO round repairs
+only what sign-off reports, so this miss stays open (``signoff/pending``).
+The release 1.0 figure, 1.3 ps at ``ring_in_data[20]``, came from the ring
+domain's registers lying late in ``shift``. They now meet the top's
+registers there. ``scan_out[31]`` is the only endpoint below zero (the
+total equals the worst), so the ring inputs keep a positive hold, but their
+own figure was not read.
+
+Clock tree, in ps:
+
+=======  ==========  ======  =========  =====  =====  ==========  ======
+Mode     Clock       Corner  Insertion  Limit  Skew   Controller  Result
+=======  ==========  ======  =========  =====  =====  ==========  ======
+func     clk         slow    502.5      600    88.3   41.8        pass
+func     clk         fast    307.0      600    67.1   23.3        pass
+func     ring_clk    slow    326.5      none   3.5    166.6       pass
+func     ring_clk    fast    204.7      none   2.4    113.3       pass
+shift    shift_clk0  slow    608.4      700    69.8   450.6       pass
+shift    shift_clk0  fast    374.7      700    66.7   266.5       pass
+shift    shift_clk1  slow    553.1      700    54.2               pass
+shift    shift_clk1  fast    333.2      700    33.2               pass
+shift    shift_clk2  slow    562.8      700    64.2               pass
+shift    shift_clk2  fast    334.3      700    35.7               pass
+shift    shift_clk3  slow    538.0      700    54.4               pass
+shift    shift_clk3  fast    335.9      700    32.3               pass
+shift    clk         slow    421.8      600    0      41.8        pass
+shift    clk         fast    255.1      600    0      23.3        pass
+=======  ==========  ======  =========  =====  =====  ==========  ======
+
+``capture`` gives the figures of ``func``. At SS the earliest sink of
+``clk`` is a register file's write clock behind its gate (414.3 ps) and the
+latest a partition's staging register behind its gate. The ring sequencer
+now reaches 450.6 ps on ``shift_clk0`` at SS, behind the padded trunk.
+
+The select flight passes at both corners, the ring side settling at F+3.86
+at SS with 1,363.5 ps left before the ``ring_clk`` rule of F+6.
+
+Cell mix, with each level's cells split by kind:
+
+==========  =======  =====  ============  =========  ======  ======  =========  =====
+Level       Cells    SLVT   Hold buffers  Hold area  Logic   Flops   Repeaters  Clock
+==========  =======  =====  ============  =========  ======  ======  =========  =====
+emt_part    18,889   1.8%   2,434         5.96%      9,139   5,236   1,808      272
+emt_pool    50,814   14.8%  2,911         3.34%      28,610  9,414   9,494      385
+Pool        201,926
+==========  =======  =====  ============  =========  ======  ======  =========  =====
+
+The scan shift passed, with 224 of 224 chains intact at lengths of 159 to
+298 and all 715 output changes at their group's shift edges, and so did the
+four-state run. The pool IR solve read 0.43% on VDD and 0.52% on VSS,
+against 1.19% and 1.43% in release 1.0. In shift, sign-off's ir check read
+0.08% on VDD and on VSS at the partition (28.9 mW) and 1.15% on VDD and
+0.95% on VSS at the pool (260.5 mW), both passes. The pool's shift run still
+counted each partition at release 1.0's 30.01 mW in shift; its
+configuration now gives the gated partition's 28.89 mW, which was not run.
 
 Layout of 72063f6
 ~~~~~~~~~~~~~~~~~
