@@ -38,6 +38,11 @@ a630705 (b7f9ddb)      emt_pool     whole sign-off      -54.3    -6,172   +7.3  
 9291f54                emt_pool     GDS, sign-off       -25.3    -46.8    -55.4     51        0      n/a         pool_routed_9291f54.rst
 9291f54, ECO 1a098e0   emt_pool     sign-off timing     -25.1    -38.2    +5.4      51        0      n/a         pool_routed_9291f54.rst
 9291f54, ECO 20d06f5   emt_pool     sign-off timing     -7.9     -16.7    +5.4      51        0      n/a         pool_routed_9291f54.rst
+d1e70cc, ECO, gated     emt_part     whole sign-off      +101.5   0        +8.0      0         0      n/a         gating_547edbc.rst
+2630a77, gated         emt_pool     clock tree          -50.4    -1,073   +5.2      n/a       n/a    n/a         gating_547edbc.rst
+928b93c, ECO           emt_pool     sign-off, stopped   n/a      n/a      n/a       99        n/a    n/a         gating_547edbc.rst
+38e5e3f, ECO           emt_pool     sign-off, stopped   n/a      n/a      n/a       136       n/a    n/a         gating_547edbc.rst
+547edbc, ECO           emt_pool     whole sign-off      +19.7    0        +10.0     55        0      n/a         gating_547edbc.rst
 4df28be                emt_pool     GDS, sign-off       +4.5     0        -274.1    57        0      n/a         pool_clock_4df28be.rst
 4df28be, ECO bf156e2   emt_pool     whole sign-off      +10.8    0        +5.1      57        0      n/a         pool_clock_4df28be.rst
 73ea808                emt_pool     GDS                 n/a      n/a      n/a       99        0      n/a         pool_clock_4df28be.rst
