@@ -115,8 +115,15 @@ y from 20 to 823 um. That is 71.1 um into each partition placed there, along
 the east edge of ``u_hash.g_sram[0]`` (placed flipped at 54.432 um, so that
 its M4 pins face east), where the partition's router reached the SRAM's
 pins. The partition's own run drew 49 of its 242 windows and found no M4.S.2
-marker. The cause was not found in this session. The SRAM sits where the
-narrower outline put it, and release 1.0's outline placed it elsewhere.
+marker. The cause was not confirmed in this session, but the geometry points
+to the partition's grid. Its M5 straps start 0.84 um into the die and repeat
+every 2.7 um, so one VDD strap spans 71.04 to 71.16 um. That strap crosses
+the flipped SRAM's east edge at 71.152 um, where its M4 pins begin. The
+SRAM's M4 rails meet the straps by vias (``flow/emt_part/pdn.tcl``), so a
+via on every rail would stand at the pin edge. The SRAMs are placed from
+the partition's east edge (``flow/emt_part/macros.tcl``). With the narrower
+outline the grid meets them at new offsets, and release 1.0's outline put
+no strap on an edge.
 
 The partition's outline follows its synthesized area at 53% (the
 floorplan script), so it narrowed from 224.64 to 215.84 um with the queue
