@@ -259,14 +259,16 @@ shift_clk0, so these paths are then synchronous.
 ==============================  ==============================  ===============================================
 Signal                          Scheme                          Where and why
 ==============================  ==============================  ===============================================
-``xreq`` ring to core           synchronizer                    ``u_cfg_master/u_request_sync``, two flops
+``xreq`` ring to core           synchronizer                    ``u_cfg_master/u_request_sync`` bit 0
 ``xaddr``, ``xwrite``,          qualified by ``xreq``           held while ``xreq`` is high, taken by the core
 ``xwdata`` ring to core                                         once its synchronized request is high
 ``xack`` core to ring           synchronizer                    ``u_ring_node/u_sync`` bit 1
 ``xrdata``, ``xstatus`` core    qualified by ``xack``           held while ``xack`` is high, taken by the ring
 to ring                                                         node once its synchronized acknowledge is high
-``core_rst_n`` core to ring     synchronizer                    ``u_ring_node/u_sync`` bit 0, tells the ring
-                                                                half that the core was reset
+``xreset`` core to ring         synchronizer                    ``u_ring_node/u_sync`` bit 0, the core's reset
+                                                                notice (``u_cfg_master.reset_notice_q``)
+``xreset_ack`` ring to core     synchronizer                    ``u_cfg_master/u_request_sync`` bit 1, the ring
+                                                                node's echo of the notice (``reset_ack_q``)
 ``rst_n`` port to ``clk``       reset, ``func`` only            ``u_reset_ctrl/u_core_sync``, then stretched
 ``ring_rst_n`` port to          reset, ``func`` only            ``u_reset_ctrl/u_ring_sync``
 ``ring_clk``
@@ -281,10 +283,12 @@ ring node's scan enables                                        node runs on shi
 ==============================  ==============================  ===============================================
 
 The handshake is four-phase. The ring half raises ``xreq`` only while the
-synchronized ``xack`` is low, and the core half takes a request only after it
-has seen ``xreq`` low since its reset or its last request, so a request is
-never executed twice. If ``xreq`` falls while the core is still working on it
-(a ring reset), the core finishes the access and sends no acknowledge. Both
-handshake synchronizers and the ring node's copy of ``core_rst_n`` run
-through their own domain's reset, so each half sees the other's real state as
-soon as its reset ends.
+synchronized ``xack`` is low and the synchronized ``xreset`` is low, and the
+core half takes a request only after it has seen ``xreq`` low since its last
+request. A core reset raises ``xreset``, and the core half takes no request
+until the ring half has echoed the notice on ``xreset_ack``, the notice has
+fallen after the reset and the echo has fallen too ("Crossing to the core"
+in doc/interface.rst). If ``xreq`` falls while the core is still working on
+it (a ring reset), the core finishes the access and sends no acknowledge.
+The handshake synchronizers, the notice and its echo run through both
+resets, so each half sees the other's real state as soon as its reset ends.

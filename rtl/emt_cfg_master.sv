@@ -14,6 +14,8 @@ module emt_cfg_master (
   output logic         xack,
   output logic [31:0]  xrdata,
   output logic [1:0]   xstatus,
+  output logic         xreset,
+  input  logic         xreset_ack,
   output logic         cfg_valid,
   output logic         cfg_write,
   output logic [15:0]  cfg_addr,
@@ -60,16 +62,52 @@ module emt_cfg_master (
   // closing cycles shows in port_idle before it is read
   localparam logic [2:0] DRAIN_GUARD = 3'd7;
 
-  // Request from the ring. It runs through the core reset, so that after the
-  // reset a request is taken only once it has been seen low.
+  // Request from the ring, and the ring half's echo of the reset notice. Both
+  // synchronizers run through the core reset.
   logic request_sync;
+  logic reset_ack_sync;
 
-  emt_sync u_request_sync (
+  emt_sync #(.WIDTH(2)) u_request_sync (
     .clk   (clk),
     .rst_n (1'b1),
-    .d     (xreq),
-    .q     (request_sync)
+    .d     ({xreset_ack, xreq}),
+    .q     ({reset_ack_sync, request_sync})
   );
+
+  // Reset notice to the ring half. It rises with a core reset and falls once
+  // the core has left reset and the ring half has echoed it, by which time
+  // the ring half has dropped every request raised before it saw the reset.
+  // Requests are taken again once the echo has fallen. A reset that meets a
+  // falling notice waits for the echo to fall before the notice rises again,
+  // so that no stale echo is taken for the new one. These registers have no
+  // reset: the core reset only moves them on.
+  typedef enum logic [1:0] {
+    LINK_NOTIFY,
+    LINK_RELEASE,
+    LINK_RENOTIFY,
+    LINK_UP
+  } link_state_t;
+
+  link_state_t link_q;
+  link_state_t link_d;
+  logic        reset_notice_q;
+
+  always_comb begin
+    case (link_q)
+      LINK_NOTIFY:   link_d = core_rst_n && reset_ack_sync ? LINK_RELEASE : LINK_NOTIFY;
+      LINK_RELEASE:  link_d = !core_rst_n ? LINK_RENOTIFY : !reset_ack_sync ? LINK_UP : LINK_RELEASE;
+      LINK_RENOTIFY: link_d = reset_ack_sync ? LINK_RENOTIFY : LINK_NOTIFY;
+      LINK_UP:       link_d = core_rst_n ? LINK_UP : LINK_NOTIFY;
+      default:       link_d = LINK_NOTIFY;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    link_q         <= link_d;
+    reset_notice_q <= link_d == LINK_NOTIFY;
+  end
+
+  assign xreset = reset_notice_q;
 
   // Ring access
   typedef enum logic [2:0] {
@@ -115,7 +153,7 @@ module emt_cfg_master (
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       access_q       <= ACCESS_IDLE;
-      armed_q        <= 1'b0;
+      armed_q        <= 1'b1;
       access_addr_q  <= '0;
       access_write_q <= 1'b0;
       access_wdata_q <= '0;
@@ -126,7 +164,7 @@ module emt_cfg_master (
       end
       case (access_q)
         ACCESS_IDLE: begin
-          if (request_sync && armed_q) begin
+          if (request_sync && armed_q && link_q == LINK_UP) begin
             armed_q        <= 1'b0;
             access_addr_q  <= xaddr;
             access_write_q <= xwrite;

@@ -79,6 +79,8 @@ module emt_pool
   logic          xack;
   logic [31:0]   xrdata;
   logic [1:0]    xstatus;
+  logic          xreset;
+  logic          xreset_ack;
 
   logic          cfg_valid;
   logic          cfg_write;
@@ -116,7 +118,8 @@ module emt_pool
     .xack           (xack),
     .xrdata         (xrdata),
     .xstatus        (xstatus),
-    .core_rst_n     (core_rst_n)
+    .xreset         (xreset),
+    .xreset_ack     (xreset_ack)
   );
 
   emt_cfg_master u_cfg_master (
@@ -129,6 +132,8 @@ module emt_pool
     .xack            (xack),
     .xrdata          (xrdata),
     .xstatus         (xstatus),
+    .xreset          (xreset),
+    .xreset_ack      (xreset_ack),
     .cfg_valid       (cfg_valid),
     .cfg_write       (cfg_write),
     .cfg_addr        (cfg_addr),

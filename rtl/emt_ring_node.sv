@@ -17,7 +17,8 @@ module emt_ring_node (
   input  logic        xack,
   input  logic [31:0] xrdata,
   input  logic [1:0]  xstatus,
-  input  logic        core_rst_n
+  input  logic        xreset,
+  output logic        xreset_ack
 );
 
   localparam logic [1:0] KIND_READ     = 2'd0;
@@ -26,17 +27,28 @@ module emt_ring_node (
   localparam logic [1:0] STATUS_OK     = 2'd0;
   localparam logic [1:0] STATUS_RESET  = 2'd1;
 
-  // Crossing inputs. Both synchronizers run through the ring reset, so the
-  // node sees the core's real state as soon as its own reset ends.
+  // Crossing inputs: the acknowledge, and the core's reset notice, which
+  // stays high from a core reset until the node has echoed it. Both
+  // synchronizers and the echo run through the ring reset, so the node sees
+  // the core's real state as soon as its own reset ends.
   logic ack_sync;
-  logic core_rst_sync;
+  logic core_reset_sync;
+  logic reset_ack_q;
 
   emt_sync #(.WIDTH(2)) u_sync (
     .clk   (ring_clk),
     .rst_n (1'b1),
-    .d     ({xack, core_rst_n}),
-    .q     ({ack_sync, core_rst_sync})
+    .d     ({xack, xreset}),
+    .q     ({ack_sync, core_reset_sync})
   );
+
+  // The echo follows the notice on the edge at which the request state acts
+  // on it, so by the time it rises any request raised before is down.
+  always_ff @(posedge ring_clk) begin
+    reset_ack_q <= core_reset_sync;
+  end
+
+  assign xreset_ack = reset_ack_q;
 
   // Input register and word count. After an idle cycle the next word is a
   // header, and headers and data words alternate from there.
@@ -123,7 +135,7 @@ module emt_ring_node (
           if (take_data && accept_frame_q) begin
             wdata_q  <= in_data_q;
             status_q <= STATUS_RESET;
-            if (!core_rst_sync) begin
+            if (core_reset_sync) begin
               state_q <= RESPOND;
             end else begin
               state_q <= WAIT_ACK_LOW;
@@ -135,7 +147,7 @@ module emt_ring_node (
           end
         end
         WAIT_ACK_LOW: begin
-          if (!core_rst_sync) begin
+          if (core_reset_sync) begin
             state_q <= RESPOND;
           end else if (!ack_sync) begin
             request_q <= 1'b1;
@@ -148,7 +160,7 @@ module emt_ring_node (
             status_q  <= xstatus;
             rdata_q   <= xrdata;
             state_q   <= RESPOND;
-          end else if (!core_rst_sync) begin
+          end else if (core_reset_sync) begin
             request_q <= 1'b0;
             state_q   <= RESPOND;
           end

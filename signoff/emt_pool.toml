@@ -104,8 +104,8 @@ plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4 +offset_step=3"]
 # Crossings between the ring and core clocks
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.request_q*"]
-reason = "ring request of the four-phase handshake, into a two-flop synchronizer on clk"
+from = ["u_ring_node.request_q*", "u_ring_node.reset_ack_q*"]
+reason = "ring request of the four-phase handshake, and the ring node's echo of the core's reset notice, into a two-flop synchronizer on clk"
 
 [[crossing]]
 scheme = "qualified"
@@ -114,8 +114,8 @@ reason = "held while the ring request is high, and taken on clk after the synchr
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_master.ack_q*", "u_reset_ctrl.core_rst_q*"]
-reason = "core acknowledge and core reset, into the ring node's two-flop synchronizer on ring_clk"
+from = ["u_cfg_master.ack_q*", "u_cfg_master.reset_notice_q*"]
+reason = "core acknowledge and the core's reset notice, into the ring node's two-flop synchronizer on ring_clk"
 
 [[crossing]]
 scheme = "qualified"
