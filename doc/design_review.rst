@@ -148,9 +148,16 @@ Bench runs are named by the testbench's ``+test=`` argument.
        or leaves the ring node waiting for an acknowledge that never comes.
      - medium
      - An access that meets a core reset ends with status 1. Both halves of
-       the crossing return to idle, and a request is never executed twice
-       ("Crossing to the core" in doc/interface.rst).
-     - bench run ``core_reset`` (ring accesses during a core reset)
+       the crossing return to idle. The core's reset notice stays up until
+       the ring half has echoed it, and the core half takes requests again
+       only after that, so a request raised before the ring half saw the
+       reset is never executed, and none is executed twice ("Crossing to
+       the core" in doc/interface.rst).
+     - bench run ``core_reset`` (reads of ``ID`` during and around core
+       resets); the reset-crossing bench ``emt_reset_xing_tb``
+       (``ERR_INJECT``, ``ENTRY_WRITE`` and table-clear writes met by a
+       one-edge core reset 0 to 15 cycles after the request, at every
+       eighth of the ``clk`` phase)
    * - 13
      - Slot 1 names an uncorrectable entry and slot 5 holds K. The retry finds
        K, and its verify hit writes the result without the error, so

@@ -218,21 +218,37 @@ Crossing to the core
 An access crosses to ``clk`` by a four-phase request and acknowledge
 handshake through two-flop synchronizers. The address, write flag and data
 are held stable while the request is asserted, and the read data and status
-while the acknowledge is asserted. Either reset returns its half of the
-handshake to idle, and the halves agree as follows:
+while the acknowledge is asserted. A core reset also raises a reset notice to
+the ring half, which the ring half echoes back through the same kind of
+synchronizers. The notice falls once the core half has left reset and has
+seen the echo, and the core half takes requests again only once the echo has
+fallen. Either reset returns its half of the handshake to idle, and the
+halves agree as follows:
 
-* A core reset while an access is pending or in flight ends it with status 1.
-  A write that had already reached its register may have taken effect. An
-  access that the core half had already acknowledged has completed, and may
-  instead end with its own status and read data, which the core half keeps
-  through the reset. The core half accepts a new request only after it has
-  seen the request line low once after its reset, so a request is never
-  executed twice.
-* The ring half learns of the core reset, and of its end, through a two-flop
-  synchronizer on ``ring_clk``. An access that reaches the node up to three
-  ``ring_clk`` cycles after the core has left reset (and so possibly after
-  ``lkpN_ready`` has risen) can therefore still end with status 1, and
-  changes nothing. Software repeats such an access.
+* While the ring half sees the notice, it answers every access that it takes
+  with status 1 without passing it on, and drops a request that the core half
+  has not acknowledged, also with status 1. It echoes the notice only from
+  the edge at which it has acted on it, so the core half never takes a
+  request raised before the ring half saw the reset, and never executes a
+  request twice. A write that had already reached its register before the
+  reset may have taken effect; nothing changes after the reset. An access
+  that the core half had acknowledged before the reset has completed, and
+  may instead end with its own status and read data, which the core half
+  keeps through the reset.
+* The core half leaves reset at the 13th rising edge after the one that
+  first samples ``rst_n`` high, one edge before ``lkpN_ready`` rises. The
+  notice falls at that edge, or two to three ``clk`` edges after the echo
+  arrives if that is later. The echo follows the notice's rise by three to
+  four ``ring_clk`` edges, and the ring half sees the notice fall two to
+  three ``ring_clk`` edges after it falls. An access that reaches the node
+  in that time ends with status 1 and changes nothing: at the rated clocks,
+  up to three ``ring_clk`` cycles after the core has left reset when the
+  echo arrived during the reset, and up to six after a reset short enough
+  that the echo arrives later (one low sample of ``rst_n`` gives 11 cycles
+  of core reset). Such an access can come after ``lkpN_ready`` has risen.
+  Software repeats it.
+* A core reset that meets a falling notice raises it again only after the
+  echo has fallen, so an old echo is never taken for the new one.
 * A ring reset while an access is in the core lets the core finish that
   access, whose answer is dropped. The ring half sends nothing until the core
   half has returned to idle.

@@ -24,6 +24,8 @@ File                           Contents
 ``tb/emt_tb_runs.svh``         the runs
 ``tests/cases/*.txt``          hand-typed vectors for the model
 ``tb/files.f``                 bench files, relative to the repository root
+``tb/emt_reset_xing_tb.sv``    the reset-crossing bench (see below), a bench
+                               of its own beside ``emt_tb``
 =============================  ===============================================
 
 The bench draws its keys from its own xorshift generator seeded by
@@ -69,8 +71,10 @@ A core reset is given a window of 8 cycles after the first low sample of
 ``rst_n``. Results that come out in that window must still match the
 oldest lookups in order. At its end every lookup still in flight is dropped
 from the scoreboard, and from then on any result is an error. The
-specification gives the two synchronizer flops but not the stages behind
-them, so we allow this many.
+specification ends results and ``lkpN_ready`` at the fourth edge after that
+sample ("Core reset" in doc/interface.rst), so the window is four edges
+wider than the specification: a result in those edges passes if it
+matches.
 
 The ring monitor checks the response header (kind 2, hops 0, reserved 0, the
 request's address), a data word of 0 for writes and for any status other than
@@ -261,6 +265,43 @@ with random contents.
      - Test mode with four scan loads, then a reset and lookups at full
        rate (see Shift run below).
      - scan protocol of doc/clocking.rst, shift activity for power
+
+Reset-crossing bench
+--------------------
+
+``tb/emt_reset_xing_tb.sv`` (top ``emt_reset_xing_tb``) is a second bench
+of the same ``dut``, listed under ``[[extra_bench]]`` in
+``signoff/emt_pool.toml``, so sign-off runs it for coverage and mutants but
+not in its bench check. It checks that a ring write answered with status 1
+leaves no effect made after a core reset ("Crossing to the core" in
+doc/interface.rst). Clocks run at their rated periods, 0.909 ns and 5 ns,
+and ``ring_rst_n`` stays high.
+
+* Three kinds of ring write whose effect can be read afterwards: ``ERR_INJECT``
+  of a random partition, ``ENTRY_WRITE`` after staging (between two known
+  contents of one entry, judged through ``ENTRY_READ``, ``RB_*`` and
+  lookups), and ``CONTROL`` = 2 (table clear, judged through ``STATUS``,
+  ``lkpN_ready`` and lookups of installed keys).
+* Each write is met by ``rst_n`` low on exactly one ``clk`` edge, 0 to 15
+  ``clk`` cycles after the data word reaches the ring (0 to 45 in steps of 3
+  in the fourth run). Before each request the ring period is stretched,
+  between 5.0 and 5.4 ns, so that the edge that samples the data word falls
+  in a chosen eighth of the ``clk`` period; every kind meets all eight in
+  every run. Each run starts the ring clock at its own phase.
+* Status 1 must leave nothing changed after the reset: ``ERR_INJECT`` reads
+  0, the entry holds the old or the new contents, and no clear has run or
+  closed the ports. Status 0 must show the write complete. A setup access
+  answered with status 1 is repeated, as software would.
+* A last probe sends six ``ERR_INJECT`` writes 0 to 35 cycles after a
+  one-edge reset and finds how late after ``lkpN_ready`` rises an access
+  still ends with status 1; the limit is six ``ring_clk`` cycles.
+* A kind with no status-1 answer at all fails, since the sweep then missed
+  the window.
+
+Runs: ``+seed=1``, ``+seed=2``, ``+seed=3`` and ``+seed=4 +offset_step=3``.
+Only the fourth reaches writes that complete (in the 0 to 15 window every
+write ends with status 1). In the simulator's four-state mode the first
+three pass too.
 
 Directed cases
 --------------
@@ -568,14 +609,17 @@ Not tested
   drives random ``scan_en`` and scan inputs in ``rewrite`` to show that they
   are ignored in functional mode.
 * Counter wrap. The counters would need 2^32 events.
-* Table writes across a core reset. The specification lets a write in
-  progress be lost, so the bench makes no table write near a core reset.
+* Table writes across a core reset in ``emt_tb``. The specification lets a
+  write in progress be lost, so ``emt_tb`` makes no table write near a core
+  reset. The reset-crossing bench does (see below).
 * Response timing on the ring. The bench checks that forwarded words leave
   exactly two cycles after they arrive and that a response is not split, but
   not that it leaves in the first two free output cycles, because the time at
   which the core finishes an access is not specified.
-* Staging registers after a core reset are not specified, so the bench writes
-  all four words before the first ``ENTRY_WRITE`` after a reset.
+* Staging registers after a core reset. A core reset sets them to 0, but
+  ``emt_tb`` writes all four words before the first ``ENTRY_WRITE`` after a
+  reset, and the reset-crossing bench accepts either content, so neither
+  checks the 0.
 * Other values of ``QUEUE_DEPTH`` than the one in ``emt_pkg``. The bench
   may not override parameters.
 
