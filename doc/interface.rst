@@ -205,12 +205,15 @@ Status values:
   changed after the reset.
 * **busy** (2): a partition-space access arrived while a BIST or table-clear
   command was pending or running. Nothing was read or written.
-* **refused** (3): a write to a partition's ``PCONTROL`` register. Only the
-  top's own command sequencer writes it.
+* **refused** (3): a write to a partition's ``PCONTROL`` register while no
+  command is busy. Only the top's own command sequencer writes it.
 
-While ``ring_rst_n`` is low, or its synchronized release is still in
-progress, the node ignores ``ring_in_valid`` and drives ``ring_out_valid``
-low. Frames on the ring at that time are lost.
+``ring_rst_n`` is synchronized on ``ring_clk``. A word sampled at the first
+``ring_clk`` edge with ``ring_rst_n`` low is still passed on. Words sampled
+from the next edge on are lost, ``ring_out_valid`` is 0 after the edge that
+follows, and a request whose header arrived before the first low sample may
+still be carried out, without a response. Words that arrive before the
+synchronized release has reached the node are lost too.
 
 Crossing to the core
 ~~~~~~~~~~~~~~~~~~~~
@@ -257,7 +260,8 @@ Register map
 ------------
 
 Addresses are 16-bit word addresses. Unlisted addresses read as 0 and ignore
-writes, with status 0.
+writes, with status 0. A read of a W register returns 0 and has no effect.
+Bits outside a register's fields read as 0 and ignore writes.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -283,8 +287,8 @@ Address    Name             Type  Contents
 =========  ===============  ====  ==========================================
 
 The top's register files are numbered ``3*N + k`` for port ``N``, with ``k``
-0 for key low, 1 for key high and 2 for results. Counters clear at core
-reset.
+0 for key low, 1 for key high and 2 for results. Counters and
+``BIST_INJECT`` clear at core reset.
 
 A ``CONTROL`` write while a command is busy is ignored. Done bits clear when
 their command starts again, and at core reset. A write with several bits set
@@ -346,10 +350,12 @@ An ``ENTRY_WRITE`` writes the whole row at once with check bits computed from
 the staged key and action. ``ERR_INJECT`` XORs its enabled bit positions
 (0 to 127 of the row) into every row that ``ENTRY_WRITE`` writes while the
 enable is set. It is meant for testing the code: one enabled position gives a
-correctable entry and two give an uncorrectable one. An ``ENTRY_READ``
-returns the corrected key and action with the status of the read. Staging
-registers keep their values after ``ENTRY_WRITE``. Counters and the injection
-register clear at core reset.
+correctable entry and two give an uncorrectable one. Two enables on the same
+position cancel. An ``ENTRY_READ`` returns the corrected key and action with
+the status of the read. For an uncorrectable entry they hold the stored bits
+unchanged. Staging registers keep their values after ``ENTRY_WRITE``. A core
+reset sets the counters, the staging registers, ``ERR_INJECT``,
+``PBIST_INJECT`` and the ``RB_*`` registers to 0.
 
 Table updates and ordering
 --------------------------
@@ -439,11 +445,15 @@ Core reset
 ~~~~~~~~~~
 
 ``rst_n`` is sampled on ``clk`` by a two-flop synchronizer. A low level on
-one rising edge is enough. The synchronized reset is stretched, so the
-partitions are held in reset for at least 8 cycles after ``rst_n`` returns
-high. The partitions leave reset first, and the top's own logic leaves reset
-4 cycles after them, which covers the partition's own reset register. After
-that, ``lkpN_ready`` rises when no command is pending.
+one rising edge is enough. ``lkpN_ready`` and ``resN_valid`` are 0 from the
+fourth rising edge after the one that first samples ``rst_n`` low. Every
+lookup that has not presented its result before that edge is cleared without
+one, including lookups accepted at the edges before it. The synchronized
+reset is stretched, so the partitions are held in reset for at least 8
+cycles after ``rst_n`` returns high. The partitions leave reset first, and
+the top's own logic leaves reset 4 cycles after them, which covers the
+partition's own reset register. ``lkpN_ready`` is 1 again from the 14th
+rising edge after the one that first samples ``rst_n`` high.
 
 A core reset clears every lookup in flight without a result, every queue,
 credit and response slot, the counters, the command state and the BIST
