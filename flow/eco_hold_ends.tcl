@@ -14,6 +14,23 @@
 set step_delay {FF 0.011 TT 0.015 SS 0.022}
 set hold_margin [expr {$::env(ECO_HOLD_MARGIN) / 1000.0}]
 
+# Ports that ECO_PORT_HOLD_PATTERN matches are repaired to ECO_PORT_HOLD_MARGIN
+# instead. The flat check times a port against a reference register of its
+# own, which can stand later on the clock than sign-off's (doc/checks.rst).
+set ::eco_hold_margin $hold_margin
+set ::eco_port_pattern [expr {[info exists ::env(ECO_PORT_HOLD_PATTERN)] ? $::env(ECO_PORT_HOLD_PATTERN) : ""}]
+set ::eco_port_margin $hold_margin
+if {$::eco_port_pattern ne ""} {
+  set ::eco_port_margin [expr {$::env(ECO_PORT_HOLD_MARGIN) / 1000.0}]
+}
+
+proc end_margin {end} {
+  if {$::eco_port_pattern ne "" && [string match $::eco_port_pattern $end]} {
+    return $::eco_port_margin
+  }
+  return $::eco_hold_margin
+}
+
 set need {}
 set setup_slack {}
 foreach tsv [glob -nocomplain $::env(ECO_SIGNOFF)/timing/*/*/sta.tsv] {
@@ -32,8 +49,8 @@ foreach tsv [glob -nocomplain $::env(ECO_SIGNOFF)/timing/*/*/sta.tsv] {
       if {![dict exists $setup_slack $end] || $slack < [dict get $setup_slack $end]} {
         dict set setup_slack $end $slack
       }
-    } elseif {$slack < $hold_margin} {
-      set steps [expr {int(ceil(($hold_margin - $slack) / [dict get $step_delay $corner]))}]
+    } elseif {$slack < [end_margin $end]} {
+      set steps [expr {int(ceil(([end_margin $end] - $slack) / [dict get $step_delay $corner]))}]
       if {![dict exists $need $end] || $steps > [dict get $need $end]} {
         dict set need $end $steps
       }
@@ -52,7 +69,10 @@ dict for {end steps} $need {
     puts [format "eco: hold at %s left alone: %d steps, setup slack %.1f ps" $end $steps [expr {$setup * 1000}]]
     continue
   }
-  set pin [get_pins [string map {[ \\[ ] \\]} $end]]
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $end]]
+  if {[llength $pin] == 0} {
+    set pin [get_ports -quiet [string map {[ \\[ ] \\]} $end]]
+  }
   if {[llength $pin] != 1} {
     error "eco: endpoint $end not found"
   }

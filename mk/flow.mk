@@ -365,6 +365,8 @@ HELP_TARGETS += cts-part route-part gds-part cts-pool route-pool gds-pool abstra
 # (insert_buffer and the like) run after the repair.
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 5
+ECO_PORT_HOLD_PATTERN ?=
+ECO_PORT_HOLD_MARGIN ?= $(ECO_HOLD_MARGIN)
 ECO_EDITS ?=
 PART_ECO := $(PART_BUILD)/results/asap7/emt_part/eco
 POOL_ECO := $(POOL_BUILD)/results/asap7/emt_pool/eco
@@ -375,6 +377,7 @@ define run-eco
 	$(call run-layout-script,flow/eco.tcl,$(3)/eco.log,\
 	  ECO_ODB=$(2) ECO_OUT=$(3) ECO_SIGNOFF=$(5) ECO_SDC='$(12)' ECO_SPEF_SLOW=$(5)/parasitics/SS.spef ECO_SPEF_FAST=$(5)/parasitics/FF.spef \
 	  ECO_SLOW_LIBS='$(6)' ECO_FAST_LIBS='$(7)' ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_PORT_HOLD_PATTERN='$(ECO_PORT_HOLD_PATTERN)' ECO_PORT_HOLD_MARGIN=$(ECO_PORT_HOLD_MARGIN) \
 	  ECO_EDITS='$(ECO_EDITS)' ECO_CORNERS='$(strip $(13))' ECO_HOOK=$(ECO_HOOK) FLOW_HOME=$(FLOW_HOME) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(8) MIN_CLK_ROUTING_LAYER=$(ECO_MIN_CLK_LAYER) \
 	  DONT_USE_CELLS='$(FLOW_DONT_USE)' FILL_CELLS='$(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))')
 	$(call run-layout,$(1),$(9),$(4),FLOW_VARIANT=eco $(10) do-6_report do-gds)
@@ -403,6 +406,12 @@ eco-pool: ECO_EDITS = flow/eco_slew.tcl flow/eco_hold_ends.tcl
 # lookup key input into its port register in shift 1.6 ps short of hold,
 # where sign-off's run, with the 5 ps margin, read it as met.
 eco-pool: ECO_HOLD_MARGIN = 10
+# The scan outputs are repaired to 100 ps. The ring domain's chain ends at
+# scan_out[31] on the unpadded ring root, and the flat check's port reference
+# register stands about 100 ps later on shift_clk0 than that root, where
+# sign-off's reference passed the path (doc/checks.rst).
+eco-pool: ECO_PORT_HOLD_PATTERN = scan_out*
+eco-pool: ECO_PORT_HOLD_MARGIN = 100
 # Clock nets above the leaves stay on the trunk layers at the pool
 ECO_MIN_CLK_LAYER ?= M4
 eco-pool: ECO_MIN_CLK_LAYER = M6
