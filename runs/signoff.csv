@@ -4,18 +4,18 @@ emt_part,bench_latency_cycles,24
 emt_part,bench_lookups_per_kcycle,2000
 emt_part,bench_shift_end_ns,2820
 emt_part,bench_shift_start_ns,1590
-emt_part,cell_area_um2,3509.01
-emt_part,core_area_um2,22212.9
-emt_part,die_area_um2,22562.8
+emt_part,cell_area_um2,3221.87
+emt_part,core_area_um2,21338.4
+emt_part,die_area_um2,21678.8
 emt_part,excepted_endpoints,0
 emt_part,exceptions,3
-emt_part,hold_slack_ns,0.01135
+emt_part,hold_slack_ns,0.00973
 emt_part,period_ns,0.909
-emt_part,power_mw,53.5879
-emt_part,setup_slack_ns,0.101014
-emt_part,synth_cells,20038
-emt_part,timed_endpoints,34431
-emt_part,wire_length_um,218551
+emt_part,power_mw,32.0732
+emt_part,setup_slack_ns,0.10109
+emt_part,synth_cells,14471
+emt_part,timed_endpoints,34584
+emt_part,wire_length_um,200774
 emt_pool,bench_cycles,8376
 emt_pool,bench_latency_cycles,24
 emt_pool,bench_lookups_per_kcycle,2000

@@ -165,11 +165,11 @@ reason = "scan flops are swapped in and the top's 32 chains stitched by the layo
 [power]
 mode = "func"
 workload = "test=workload +ring_ns=5"
-# Each partition draws its own run's power through the pool's grid: 32.12 mW
-# (the partition's whole run on the workload at TT, layout of d1e70cc's
+# Each partition draws its own run's power through the pool's grid: 32.07 mW
+# (the partition's whole run on the workload at TT, layout of 91cedce's
 # flow). Without this key the partitions were counted at 0 W in the pool's
 # power and IR drop.
-macro_mw.emt_part = 32.12
+macro_mw.emt_part = 32.07
 
 # Power at the workload run, the target of release 1.1 (doc/spec.rst,
 # "Power at the workload"); not a limit of the specification
