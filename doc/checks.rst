@@ -314,6 +314,76 @@ added line and with the file missing, and passed with the copy.
 Last figures
 ------------
 
+Layout of fdbba2e's flow
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+These figures come from the scripts at fdbba2e on the partition of
+91cedce's flow and the pool of fdbba2e's flow (RTL of 30d0e40), each with
+its ECO round, on sign-off's extraction from each level's whole run
+(``runs/reset_crossing_fdbba2e.rst``). Every check passes.
+
+Flat timing, in ps:
+
+=======  ======  =========  =========  ========  ========
+Mode     Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS
+=======  ======  =========  =========  ========  ========
+func     slow    60.6       0          28.6      0
+func     fast    251.6      0          9.7       0
+shift    slow    180.1      0          28.4      0
+shift    fast    293.1      0          2.4       0
+capture  slow    61.2       0          28.6      0
+capture  fast    251.8      0          9.7       0
+=======  ======  =========  =========  ========  ========
+
+The least hold, 2.4 ps in ``shift`` at FF, is at lookup key inputs of port
+1 (``lkp1_key[61]`` into ``u_port1.in_key[61]``), whose port reference here
+is ``cfg_stage_addr_q[12]``. ``scan_out[31]``, which missed by 13.7 ps on
+the layouts of 547edbc, is no longer among the three worst: the pool's ECO
+round now repairs the scan outputs to 100 ps of hold against sign-off's
+reference, which put 4 steps there.
+
+Clock tree, in ps:
+
+=======  ==========  ======  =========  =====  =====  ==========  ======
+Mode     Clock       Corner  Insertion  Limit  Skew   Controller  Result
+=======  ==========  ======  =========  =====  =====  ==========  ======
+func     clk         slow    500.7      600    78.5   40.2        pass
+func     clk         fast    302.3      600    58.6   22.1        pass
+func     ring_clk    slow    263.3      none   5.3    150.5       pass
+func     ring_clk    fast    165.8      none   10.4   99.5        pass
+shift    shift_clk0  slow    605.3      700    57.4   494.1       pass
+shift    shift_clk0  fast    368.3      700    55.1   290.4       pass
+shift    shift_clk1  slow    557.8      700    56.1               pass
+shift    shift_clk1  fast    327.1      700    28.9               pass
+shift    shift_clk2  slow    561.1      700    59.3               pass
+shift    shift_clk2  fast    329.9      700    31.0               pass
+shift    shift_clk3  slow    535.8      700    51.1               pass
+shift    shift_clk3  fast    330.3      700    26.3               pass
+shift    clk         slow    485.0      600    0      40.2        pass
+shift    clk         fast    283.0      600    0      22.1        pass
+=======  ==========  ======  =========  =====  =====  ==========  ======
+
+``capture`` gives the figures of ``func``. The select flight passes at both
+corners, the ring side settling at F+3.91 at SS with 1,363.5 ps left before
+the ``ring_clk`` rule of F+6.
+
+Cell mix:
+
+==========  =======  =====  ============  =========  ======  ======  =========  =====
+Level       Cells    SLVT   Hold buffers  Hold area  Logic   Flops   Repeaters  Clock
+==========  =======  =====  ============  =========  ======  ======  =========  =====
+emt_part    18,605   2.1%   2,399         5.92%      8,903   5,236   1,795      272
+emt_pool    52,641   22.4%  2,410         2.71%      28,559  9,420   11,759     493
+Pool        201,481
+==========  =======  =====  ============  =========  ======  ======  =========  =====
+
+The scan shift passed, with 224 of 224 chains intact at lengths of 160 to
+298 and all 661 output changes at their group's shift edges, and so did the
+four-state run. The pool IR solve read 0.44% on VDD and 0.52% on VSS. In
+shift, sign-off's ir check read 0.077% on VDD and 0.076% on VSS at the
+partition (28.83 mW) and 1.10% on VDD and 0.91% on VSS at the pool
+(250.9 mW), both passes. All nine bad-input cases were caught.
+
 Layout of 547edbc, with clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -343,8 +413,9 @@ here is clocked at 331.3 ps. With the ring clock cells moved north to the
 ring node's registers (``flow/emt_pool/clock_roots.tcl``), the sequencer
 now stands near the port, and its path to the pin is 80 ps long. Sign-off's
 own run of the pool, whose port reference is another register of the pool
-(``u_cfg_master.rdata_q[4]``), passes the same path. The ECO round repairs
-only what sign-off reports, so this miss stays open (``signoff/pending``).
+(``u_cfg_master.rdata_q[4]``), passes the same path. The ECO round then
+repaired only what sign-off reported, so the miss stayed open on that
+layout.
 The release 1.0 figure, 1.3 ps at ``ring_in_data[20]``, came from the ring
 domain's registers lying late in ``shift``. They now meet the top's
 registers there. ``scan_out[31]`` is the only endpoint below zero (the
@@ -656,11 +727,12 @@ case was caught on these views, the pool IR case at 2.75% and 2.64%.
 Open
 ----
 
-* Every own check passes on the layout of 72063f6. The select flight missed
-  by up to 217 ps on the layout of 0dd4569, flat timing missed hold by
-  1.6 ps on that of 4df28be, and the clock tree missed its skew limit there,
-  as above.
-* Flat timing keeps 1.3 ps of hold in shift at FF on a ring input port,
+* Every own check passes on the layouts of fdbba2e's flow. Flat timing
+  missed hold by 13.7 ps at ``scan_out[31]`` on the layouts of 547edbc, the
+  select flight missed by up to 217 ps on the layout of 0dd4569, flat timing
+  missed hold by 1.6 ps on that of 4df28be, and the clock tree missed its
+  skew limit there, as above.
+* Flat timing keeps 2.4 ps of hold in shift at FF at lookup key inputs,
   against the 10 ps to which the pool's ECO round repairs sign-off's hold.
-* The pool holds 228,928 cells against the plan's 176,000, because the top's
-  own logic is 53,384 cells after routing where 20,000 were expected.
+* The pool holds 201,481 cells against the plan's 176,000, because the top's
+  own logic is 52,641 cells after routing where 20,000 were expected.

@@ -160,6 +160,6 @@ reason = "scan flops are swapped in and the top's 32 chains stitched by the layo
 mode = "shift"
 workload = "+test=shift_power +ring_ns=5"
 # Each partition draws its own power in shift through the pool's grid:
-# 28.89 mW, by signoff/emt_part-shift-ir.toml on the bench's shift_power run
-# (clock-gated partition of d1e70cc's flow; 30.01 mW in release 1.0)
-macro_mw.emt_part = 28.89
+# 28.83 mW, by signoff/emt_part-shift-ir.toml on the bench's shift_power run
+# (partition of 91cedce's flow; 30.01 mW in release 1.0)
+macro_mw.emt_part = 28.83
