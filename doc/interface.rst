@@ -251,7 +251,9 @@ halves agree as follows:
   of core reset). Such an access can come after ``lkpN_ready`` has risen.
   Software repeats it.
 * A core reset that meets a falling notice raises it again only after the
-  echo has fallen, so an old echo is never taken for the new one.
+  echo has fallen, so an old echo is never taken for the new one. The node
+  then answers status 1 for longer: at the rated clocks, up to twelve
+  ``ring_clk`` cycles after the core has left the second reset.
 * A ring reset while an access is in the core lets the core finish that
   access, whose answer is dropped. The ring half sends nothing until the core
   half has returned to idle.

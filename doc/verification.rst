@@ -298,10 +298,32 @@ and ``ring_rst_n`` stays high.
 * A kind with no status-1 answer at all fails, since the sweep then missed
   the window.
 
-Runs: ``+seed=1``, ``+seed=2``, ``+seed=3`` and ``+seed=4 +offset_step=3``.
-Only the fourth reaches writes that complete (in the 0 to 15 window every
-write ends with status 1). In the simulator's four-state mode the first
-three pass too.
+* With ``+double=1`` the run instead puts a second one-edge reset 10 to 60
+  ``clk`` cycles after the first, one cycle at a time, with four
+  ``ERR_INJECT`` writes for each gap whose data words reach the node 0 to
+  19 ring cycles after the first reset, at every eighth of the ``clk``
+  phase. The same rule holds for each answer, a write answered before the
+  second reset must read 0 after it, ``ID`` must read with status 0 after
+  both, and the run needs both outcomes. Gaps of about 16 to 33 cycles put
+  the second reset on the falling notice (``LINK_RELEASE`` and
+  ``LINK_RENOTIFY`` in ``emt_cfg_master``), which no other run reaches.
+
+Runs: ``+seed=1``, ``+seed=2``, ``+seed=3``, ``+seed=4 +offset_step=3`` and
+``+seed=1 +double=1``. In the 0 to 15 window of the single-reset runs every
+write ends with status 1, so only the fourth run reaches writes that
+complete. The first three runs and the double run pass in the simulator's
+four-state mode too.
+
+What this bench cannot show: a crossing that took the old echo after a
+reset met the falling notice (``LINK_RELEASE`` going straight to
+``LINK_NOTIFY``) acts on no write at the rated clocks. For the core to take
+a request on the old echo, the node must see the short low notice on two
+ring edges while the core has already left the second reset, which needs
+nine ``clk`` periods to be shorter than one ``ring_clk`` period. A copy of
+the RTL with that fault passes the double run at 0.909 ns; a denser copy of
+the run caught it with ``clk`` at 0.5 ns and at 0.4 ns, and passed on the
+real RTL at all three periods. Sign-off's mutant check therefore may leave
+such a mutant alive.
 
 Directed cases
 --------------

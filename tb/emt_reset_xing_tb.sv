@@ -1,4 +1,4 @@
-// Ring writes met by a one-edge core reset, swept against the phase of the ring clock
+// Ring writes met by one or two one-edge core resets, swept against the phase of the ring clock
 `timescale 1ns/1ps
 module emt_reset_xing_tb;
   import emt_model_pkg::*;
@@ -335,6 +335,7 @@ module emt_reset_xing_tb;
   // Software's rule: an access answered with status 1 is repeated, and one
   // answered busy waits for the command to end.
   int unsigned busy_answers = 0;
+  int unsigned repeats = 0;
 
   task automatic wait_command_done();
     logic [1:0] status;
@@ -355,6 +356,8 @@ module emt_reset_xing_tb;
       ring_access(write, address, wdata, status, rdata);
       if (status == 2'd0)
         return;
+      if (status == 2'd1)
+        repeats++;
       if (status == 2'd3)
         stop($sformatf("ring: %s of %04h refused", write ? "write" : "read", address));
       if (status == 2'd2) begin
@@ -573,10 +576,10 @@ module emt_reset_xing_tb;
   // Three idle words go ahead of a steered request, and the stretch is
   // spread over their cycles, at most 400 ps each. The data word is then
   // sampled 27.5 ring periods plus the stretch after the falling edge at
-  // which the steer is set.
+  // which the steer is set, or one more period for each further idle word.
   localparam int STEER_IDLE = 3;
 
-  task automatic steer_to(int target_ps);
+  task automatic steer_to(int target_ps, int unsigned idle_words = STEER_IDLE);
     int clk_ps;
     int rise_ps;
     int start_ps;
@@ -591,10 +594,10 @@ module emt_reset_xing_tb;
     #0.1;
     clk_ps = int'((last_clk_rise - clk_rise_before) * 1000.0);
     rise_ps = int'(last_clk_rise * 1000.0);
-    guess_ps = start_ps + int'(ring_ns * 1000.0) * (STEER_IDLE + 2) + int'(ring_ns * 500.0);
+    guess_ps = start_ps + int'(ring_ns * 1000.0) * (idle_words + 2) + int'(ring_ns * 500.0);
     stretch_ps = (target_ps - (guess_ps - rise_ps) % clk_ps + 2 * clk_ps) % clk_ps;
     steer_ps = stretch_ps & ~1;
-    ring_idle(STEER_IDLE);
+    ring_idle(idle_words);
   endtask
 
   string       kind_names [KINDS] = '{"ERR_INJECT", "ENTRY_WRITE", "CONTROL clear"};
@@ -828,6 +831,137 @@ module emt_reset_xing_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // Two resets
+  // -------------------------------------------------------------------------
+
+  // The second reset's first low sample comes 10 to 60 clk cycles after the
+  // first one's, which places its core reset anywhere from inside the first
+  // one to well after the node has seen the notice fall. Each gap takes one
+  // ERR_INJECT write whose data word reaches the node LEAD ring cycles after
+  // the first reset, for every fifth lead from a start that moves with the
+  // gap and the seed.
+  localparam int GAP_FIRST = 10;
+  localparam int GAP_LAST = 60;
+  localparam int LEADS = 20;
+  localparam int LEAD_STEP = 5;
+
+  // Watchdog allowance for each pair
+  localparam int PAIR_CYCLES = 3000;
+
+  bit          double_run = 1'b0;
+  int unsigned pairs = 0;
+  int unsigned pairs_met = 0;
+  int unsigned pairs_completed = 0;
+  int unsigned pairs_landed = 0;
+  int unsigned pairs_acted = 0;
+  int unsigned pairs_early = 0;
+  int unsigned pair_phases = 0;
+  int unsigned id_repeats = 0;
+
+  task automatic run_pair(int unsigned gap, int unsigned lead, int clk_ps, int target_ps);
+    logic [1:0]  status;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic [31:0] id;
+    int          part = random_below(8);
+    logic [15:0] address = part_address(part, ERR_INJECT);
+    logic [31:0] wdata = {16'(random32()), 16'(random32()) | 16'h0080};
+    int unsigned first_edge;
+    int unsigned first_cycle = 0;
+    int unsigned second_cycle = 0;
+    bit          second_started = 1'b0;
+    bit          answered_early = 1'b0;
+    int          phase_ps;
+    string       what;
+
+    // The first reset follows the third idle word, after the steer's
+    // stretch, so the data word reaches the node exactly LEAD ring cycles
+    // after the ring edge that starts it.
+    steer_to(target_ps, STEER_IDLE + lead);
+    first_edge = ring_edges + STEER_IDLE + 3;
+    fork
+      begin
+        wait (ring_edges >= first_edge);
+        core_pulse();
+        first_cycle = reset_cycle;
+        repeat (gap - 2)
+          @(negedge clk);
+        second_started = 1'b1;
+        core_pulse();
+        second_cycle = reset_cycle;
+      end
+      begin
+        ring_access(1'b1, address, wdata, status, rdata);
+        answered_early = !second_started;
+      end
+    join
+
+    // A ring edge that meets a clk rise in the same time step may be
+    // measured a whole clk period late
+    phase_ps = reach_phase_ps;
+    if ((phase_ps - target_ps + clk_ps + 4) % clk_ps > 8)
+      stop($sformatf("bench: ring phase %0d ps, steered to %0d ps", phase_ps, target_ps));
+    if (second_cycle - first_cycle != gap || reach_edge - first_edge != lead)
+      stop($sformatf("bench: resets %0d clk cycles apart and data word %0d ring cycles after the first, not %0d and %0d",
+                     second_cycle - first_cycle, reach_edge - first_edge, gap, lead));
+    what = $sformatf("ERR_INJECT write %08h to %04h, resets %0d clk cycles apart, data word %0d ring cycles after the first, ring phase %0d ps, status %0d",
+                     wdata, address, gap, lead, phase_ps, status);
+    pairs++;
+    pair_phases |= 1 << phase_eighth(phase_ps);
+
+    // Software's first access after the resets
+    repeats = 0;
+    read_register(ID, id);
+    id_repeats += repeats;
+    if (id != ID_VALUE)
+      violation($sformatf("%s: ID reads %08h", what, id));
+
+    // The second reset clears whatever the write did before it, and the
+    // next pair's resets clear what it did after. A write answered before
+    // the second reset must therefore read 0, and one answered with status 1
+    // must too, or it acted after a reset.
+    wait_ports_open();
+    read_register(address, value);
+    if (status == 2'd1) begin
+      pairs_met++;
+      if (value[15:0] != 0) begin
+        pairs_acted++;
+        violation($sformatf("%s: ERR_INJECT reads %04h after the second reset", what, value[15:0]));
+      end
+    end else if (status == 2'd0) begin
+      pairs_completed++;
+      if (answered_early)
+        pairs_early++;
+      if (value[15:0] == wdata[15:0] && !answered_early)
+        pairs_landed++;
+      else if (value[15:0] != 0)
+        violation($sformatf("%s%s: ERR_INJECT reads %04h after the second reset", what,
+                            answered_early ? ", answered before the second reset" : "", value[15:0]));
+    end else begin
+      violation({what, ": status not 0 or 1"});
+    end
+    if (busy_answers != 0)
+      violation($sformatf("%s: %0d accesses answered busy with no command started", what, busy_answers));
+    busy_answers = 0;
+  endtask
+
+  task automatic run_pairs(int clk_ps, output bit stopped_early);
+    stopped_early = 1'b0;
+    for (int gap = GAP_FIRST; gap <= GAP_LAST && !stopped_early; gap++)
+      for (int lead = (gap + int'(seed)) % LEAD_STEP; lead < LEADS && !stopped_early; lead += LEAD_STEP) begin
+        int eighth = (3 * gap + 5 * (lead / LEAD_STEP) + 7 * int'(seed)) % 8;
+        run_pair(gap, lead, clk_ps, (eighth * clk_ps + int'(random_below(clk_ps))) / 8);
+        stopped_early = (violations >= 30);
+      end
+
+    $display("CHECK two resets %0d to %0d clk cycles apart: %0d pairs, %0d writes ended with status 1, %0d with status 0 (%0d answered before the second reset), %0d took effect, %0d caught acting after a reset; ID read with status 0 after every pair, %0d repeats for status 1; ring phases in %0d of 8 eighths of clk",
+             GAP_FIRST, GAP_LAST, pairs, pairs_met, pairs_completed, pairs_early, pairs_landed, pairs_acted,
+             id_repeats, bits_set(pair_phases));
+    if (pairs_met == 0 || pairs_completed == 0)
+      violation("two resets: the writes did not end with both status 0 and status 1");
+  endtask
+
+  // -------------------------------------------------------------------------
   // Run
   // -------------------------------------------------------------------------
 
@@ -854,6 +988,7 @@ module emt_reset_xing_tb;
     void'($value$plusargs("rounds=%d", rounds));
     void'($value$plusargs("offset_step=%d", offset_step));
     void'($value$plusargs("jitter_ps=%d", jitter_ps));
+    void'($value$plusargs("double=%d", double_run));
     if (jitter_ps > STRETCH_MAX_PS)
       stop($sformatf("bench: jitter_ps %0d above %0d", jitter_ps, STRETCH_MAX_PS));
     seed_random(seed);
@@ -863,49 +998,63 @@ module emt_reset_xing_tb;
     start_up();
     clk_ps = int'((last_clk_rise - clk_rise_before) * 1000.0);
 
-    // Table: resident keys, and one entry that the ENTRY_WRITE cases swap
-    // between two contents, each key with a slot naming it
-    for (int i = 0; i < TABLE_KEYS; i++)
-      resident[i] = '{middle_key(2 * i), 24'(random32() | 1), middle_ptr(2 * i + 1, i)};
-    swap_ptr = middle_ptr(7, 2);
-    swap[0] = '{middle_key(3), 24'(random32() | 1), swap_ptr};
-    swap[1] = '{middle_key(5), 24'(random32() | 1), swap_ptr};
-    swap_current = 0;
-    install_all();
-    run_release_probe();
+    if (double_run) begin
+      watchdog_cycles += PAIR_CYCLES * (GAP_LAST - GAP_FIRST + 1) * (LEADS / LEAD_STEP);
+      run_pairs(clk_ps, stopped_early);
+    end else begin
+      // Table: resident keys, and one entry that the ENTRY_WRITE cases swap
+      // between two contents, each key with a slot naming it
+      for (int i = 0; i < TABLE_KEYS; i++)
+        resident[i] = '{middle_key(2 * i), 24'(random32() | 1), middle_ptr(2 * i + 1, i)};
+      swap_ptr = middle_ptr(7, 2);
+      swap[0] = '{middle_key(3), 24'(random32() | 1), swap_ptr};
+      swap[1] = '{middle_key(5), 24'(random32() | 1), swap_ptr};
+      swap_current = 0;
+      install_all();
+      run_release_probe();
 
-    // Every offset meets each kind at a ring phase in another eighth of clk,
-    // and the offsets of one round cover all eight eighths twice.
-    for (int round = 0; round < rounds && !stopped_early; round++)
-      for (int offset = 0; offset < OFFSETS && !stopped_early; offset++)
-        for (int kind = 0; kind < KINDS && !stopped_early; kind++) begin
-          eighth = (3 * offset + 5 * round + 7 * int'(seed) + 2 * kind) % 8;
-          run_case(kind, offset * offset_step, (eighth * clk_ps + int'(random_below(clk_ps))) / 8);
-          stopped_early = (violations >= 30);
-        end
+      // Every offset meets each kind at a ring phase in another eighth of clk,
+      // and the offsets of one round cover all eight eighths twice.
+      for (int round = 0; round < rounds && !stopped_early; round++)
+        for (int offset = 0; offset < OFFSETS && !stopped_early; offset++)
+          for (int kind = 0; kind < KINDS && !stopped_early; kind++) begin
+            eighth = (3 * offset + 5 * round + 7 * int'(seed) + 2 * kind) % 8;
+            run_case(kind, offset * offset_step, (eighth * clk_ps + int'(random_below(clk_ps))) / 8);
+            stopped_early = (violations >= 30);
+          end
 
-    for (int kind = 0; kind < KINDS; kind++) begin
-      $display("CHECK %s: %0d writes, %0d ended with status 1, %0d with status 0, %0d took effect, %0d caught acting after the reset; ring phases in %0d of 8 eighths of clk",
-               kind_names[kind], cases[kind], met[kind], completed[kind], landed[kind], acted[kind],
-               bits_set(phase_bins[kind]));
-      if (met[kind] == 0)
-        violation($sformatf("%s: no write ended with status 1, so the sweep missed the reset window",
-                            kind_names[kind]));
+      for (int kind = 0; kind < KINDS; kind++) begin
+        $display("CHECK %s: %0d writes, %0d ended with status 1, %0d with status 0, %0d took effect, %0d caught acting after the reset; ring phases in %0d of 8 eighths of clk",
+                 kind_names[kind], cases[kind], met[kind], completed[kind], landed[kind], acted[kind],
+                 bits_set(phase_bins[kind]));
+        if (met[kind] == 0)
+          violation($sformatf("%s: no write ended with status 1, so the sweep missed the reset window",
+                              kind_names[kind]));
+      end
+      $display("CHECK end of reset: %0d ERR_INJECT writes, %0d ended with status 1 and changed nothing%s, %0d completed%s",
+               release_writes, release_met,
+               release_met == 0 ? "" : $sformatf(" (the latest reached the node %0d ring cycles after lkpN_ready rose)",
+                                                 release_latest_met),
+               release_writes - release_met,
+               release_met == release_writes ? "" : $sformatf(" (the earliest %0d ring cycles after)",
+                                                              release_earliest_done));
+      if (release_met == 0 || release_met == release_writes)
+        violation("end of reset: the writes did not fall on both sides of the release");
     end
-    $display("CHECK end of reset: %0d ERR_INJECT writes, %0d ended with status 1 and changed nothing%s, %0d completed%s",
-             release_writes, release_met,
-             release_met == 0 ? "" : $sformatf(" (the latest reached the node %0d ring cycles after lkpN_ready rose)",
-                                               release_latest_met),
-             release_writes - release_met,
-             release_met == release_writes ? "" : $sformatf(" (the earliest %0d ring cycles after)",
-                                                            release_earliest_done));
-    if (release_met == 0 || release_met == release_writes)
-      violation("end of reset: the writes did not fall on both sides of the release");
-    $display("CHECK status 1 after lkpN_ready rose: %0d accesses, the latest reached the node %0d ring cycles after it (limit %0d); %0d table restores",
-             late_answers, latest_late, LATE_RING_CYCLES, restores);
-    if (too_late != 0)
-      violation($sformatf("%0d accesses reaching the node more than %0d ring cycles after lkpN_ready rose ended with status 1",
-                          too_late, LATE_RING_CYCLES));
+
+    // The limit is for one reset. A second reset that meets the falling
+    // notice raises it again only after the old echo has fallen, which keeps
+    // the node answering status 1 for longer, so two resets only report it.
+    if (double_run) begin
+      $display("CHECK status 1 after lkpN_ready rose: %0d accesses, the latest reached the node %0d ring cycles after it (no limit for two resets)",
+               late_answers, latest_late);
+    end else begin
+      $display("CHECK status 1 after lkpN_ready rose: %0d accesses, the latest reached the node %0d ring cycles after it (limit %0d); %0d table restores",
+               late_answers, latest_late, LATE_RING_CYCLES, restores);
+      if (too_late != 0)
+        violation($sformatf("%0d accesses reaching the node more than %0d ring cycles after lkpN_ready rose ended with status 1",
+                            too_late, LATE_RING_CYCLES));
+    end
     if (stopped_early)
       $display("BENCH FAIL sweep stopped after %0d violations", violations);
     if (violations == 0)
