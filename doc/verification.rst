@@ -26,6 +26,7 @@ File                           Contents
 ``tb/files.f``                 bench files, relative to the repository root
 ``tb/emt_reset_xing_tb.sv``    the reset-crossing bench (see below), a bench
                                of its own beside ``emt_tb``
+``tb/emt_regs_tb.sv``          the counter and full-queue bench (see below)
 =============================  ===============================================
 
 The bench draws its keys from its own xorshift generator seeded by
@@ -324,6 +325,40 @@ the RTL with that fault passes the double run at 0.909 ns; a denser copy of
 the run caught it with ``clk`` at 0.5 ns and at 0.4 ns, and passed on the
 real RTL at all three periods. Sign-off's mutant check therefore may leave
 such a mutant alive.
+
+Counter and full-queue bench
+----------------------------
+
+``tb/emt_regs_tb.sv`` (top ``emt_regs_tb``) is a third bench of the same
+``dut``, also under ``[[extra_bench]]``, written against survivors of
+sign-off's mutant draw on the pool at 30d0e40. Each partition gets an
+uncorrectable entry with its clean copy behind it, a corrected entry, a
+miss and a hot key. In four rounds each port sends 200 lookups of hot keys
+to one pair of hash partitions whose entries lie in one key-store
+partition, the two ports on different pairs, so that a hash request queue
+stays full; every result is checked against the model. Then two rounds of
+50-lookup bursts go to each partition in turn, and ``CNT_HASH``,
+``CNT_VERIFY``, ``CNT_CORRECTED`` and ``CNT_UNCORR`` of all eight
+partitions are compared with the model's counts after each round (40 and
+80 corrected and uncorrectable reads, so every counter passes 32 and 64).
+Runs: ``+seed=1`` and ``+seed=2``, which change the keys but not the
+traffic pattern.
+
+Of the seven survivors it catches two: a bit of a partition's
+uncorrectable counter inverted on increment (``CNT_UNCORR`` read 0x68 for
+0x28) and a full queue's entry-0 clock gate that opens when full (a port
+never gets one result). The other five change no port value under legal
+stimulus, as far as the bench's author found: a comparison in the clock
+controller whose mutant holds for the same counts (2 to 5); a shift group
+mux input that matters only in shift, where the RTL's scan outputs are
+tied low; extra idle reads of a hash SRAM whose output is sampled only in
+the cycle after its own access; a slot access restarted while its request
+is held, which rewrites the same row and only delays lookups; and an
+``ENTRY_READ`` completing three cycles before ``RB_*`` load, a window no
+ring access can reach. The full queue is reached only by that traffic
+pattern, which depends on the present credit timing; the bench cannot see
+queue fullness at the ports, so a change there could leave it filling no
+queue without failing.
 
 Directed cases
 --------------

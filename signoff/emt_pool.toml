@@ -101,6 +101,12 @@ top = "emt_reset_xing_tb"
 files = ["model/emt_model_pkg.sv", "tb/emt_tb_pkg.sv", "tb/emt_reset_xing_tb.sv"]
 plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4 +offset_step=3", "+seed=1 +double=1"]
 
+# Partition counters past 32 and 64 events, and hash request queues held full, in every partition
+[[extra_bench]]
+top = "emt_regs_tb"
+files = ["model/emt_model_pkg.sv", "tb/emt_tb_pkg.sv", "tb/emt_regs_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # Crossings between the ring and core clocks
 [[crossing]]
 scheme = "synchroniser"
