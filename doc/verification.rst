@@ -610,7 +610,12 @@ Sign-off's coverage check ran with all twelve runs at both levels, with
 ``emt_part``. The pool's rows at ``bf156e2`` and ``4002f00`` come from
 ``--only bench,coverage``, into ``build/signoff/tb-pool-before`` and
 ``build/signoff/tb-pool``, and the rows at ``6d9890f`` from CI's function
-checks.
+checks. From ``fdbba2e`` on the pool's rows include the extra benches
+(``[[extra_bench]]``): the row at ``fdbba2e`` comes from the pool's first
+whole run on its layouts, with the reset-crossing bench's single-reset
+runs, and the row at ``dfc1cca`` from CI's function checks and the pool's
+second whole run, with its double-reset run and the counter and full-queue
+bench. The partition's row at ``91cedce`` comes from its whole run.
 
 =============  ===========  =======================  =====================
 Level          Commit       Lines                    Branches
@@ -620,8 +625,11 @@ Level          Commit       Lines                    Branches
 ``emt_pool``   ``bf156e2``  99.0% (1,023 of 1,033)   98.8% (485 of 491)
 ``emt_pool``   ``4002f00``  99.2% (1,025 of 1,033)   99.0% (486 of 491)
 ``emt_pool``   ``6d9890f``  99.2% (1,025 of 1,033)   99.0% (486 of 491)
+``emt_pool``   ``fdbba2e``  99.1% (1,034 of 1,043)   97.8% (492 of 503)
+``emt_pool``   ``dfc1cca``  99.2% (1,035 of 1,043)   98.6% (496 of 503)
 ``emt_part``   ``c578798``  99.6% (467 of 469)       99.5% (213 of 214)
 ``emt_part``   ``6d9890f``  99.6% (467 of 469)       99.5% (213 of 214)
+``emt_part``   ``91cedce``  99.6% (466 of 468)       98.6% (209 of 212)
 =============  ===========  =======================  =====================
 
 The ``shift`` run brought in the clock controller's and reset controller's
@@ -633,16 +641,19 @@ exclusion:
 ==================================  ========================================
 Not reached                         Reason
 ==================================  ========================================
-``emt_cfg_master.sv:179`` and       ``default`` of a case statement, which we
-``:310``, ``emt_ring_node.sv:164``  take to be state codes that no
+``emt_cfg_master.sv:217`` and       ``default`` of a case statement, which we
+``:348``, ``emt_ring_node.sv:176``  take to be state codes that no
                                     transition produces (the RTL owner
                                     should confirm)
-``emt_cfg_master.sv:298``, else     the top's BIST finishing after the
+``emt_cfg_master.sv:336``, else     the top's BIST finishing after the
                                     partitions'. Its register files have 64
                                     rows against 256 in the partitions'
                                     SRAMs, so it always finishes first.
-``emt_part_counter.sv:28`` and      the carry into a counter's upper half,
-``:29``                             which needs 65,536 events of one counter
+``emt_part_counter.sv:39``          the carry into a counter's upper half,
+                                    which needs 65,536 events of one counter
+``emt_part_counter.sv:36`` and      a gated clock edge with neither reset nor
+``emt_part_cfg.sv:139``, else       event (register write), which the
+                                    gate's enable does not let through
 ==================================  ========================================
 
 From ``9d849f0`` on, a partition access takes one more cycle, and the core
@@ -750,11 +761,14 @@ Level          Commit       All drawn           Control logic
 ``emt_pool``   ``c578798``  28 of 30            17 of 20
 ``emt_pool``   ``2359b00``  28 of 30            17 of 20
 ``emt_pool``   ``6d9890f``  28 of 30            17 of 20
+``emt_pool``   ``fdbba2e``  26 of 30            17 of 20
+``emt_pool``   ``dfc1cca``  27 of 30            18 of 20
 ``emt_part``   ``882fb6f``  25 of 30, failed    16 of 20
 ``emt_part``   ``62baedb``  27 of 30            17 of 20
 ``emt_part``   ``d9dfb66``  29 of 30            17 of 20
 ``emt_part``   ``c578798``  29 of 30            17 of 20
 ``emt_part``   ``6d9890f``  29 of 30            17 of 20
+``emt_part``   ``91cedce``  29 of 30            17 of 20
 =============  ===========  ==================  ==================
 
 The runs with no mutant on pass at both levels. They last failed on the

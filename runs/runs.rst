@@ -53,6 +53,9 @@ e506f88, clean         emt_part     whole, PASS         +101.0   0        +11.4 
 e506f88, clean         emt_pool     whole, OPEN (ir)    +14.9    0        +10.0     130       0      n/a         signoff_e506f88.rst
 c42612e, release 1.0   emt_part     whole, PASS         +101.0   0        +11.4     0         0      n/a         signoff_c42612e.rst
 c42612e, release 1.0   emt_pool     whole, OPEN (ir)    +14.9    0        +10.0     130       0      n/a         signoff_c42612e.rst
+91cedce, ECO           emt_part     whole, PASS         +101.1   0        +9.7      0         0      n/a         reset_crossing_fdbba2e.rst
+fdbba2e, ECO           emt_pool     whole, FAIL (row)   +60.2    0        +10.1     91        0      n/a         reset_crossing_fdbba2e.rst
+fdbba2e, ECO, dfc1cca  emt_pool     whole, PASS         +60.2    0        +10.1     91        0      n/a         reset_crossing_fdbba2e.rst
 =====================  ===========  ==================  =======  =======  =======  ========  =====  ==========  ========================
 
 The pool's rows give sign-off's functional setup at SS and its worst hold
