@@ -193,19 +193,28 @@ Each clock domain has its own active-low reset, and each can be asserted
 alone (``doc/interface.rst``, "Resets").
 
 ``rst_n`` is sampled on ``clk`` by a two-flop synchronizer, and a low level
-on one rising edge is enough. The partitions stay in reset for at least 8
-cycles after ``rst_n`` returns high, and the top's logic leaves reset 4
-cycles after them. ``lkpN_ready`` then rises once no command is pending. A
-core reset clears every lookup in flight, the queues, counters and BIST
-results. SRAM contents are kept, except a slot or entry write in progress.
+on one rising edge is enough. ``lkpN_ready`` and ``resN_valid`` are 0 from
+the fourth rising edge after the one that first samples ``rst_n`` low, and
+every lookup not presented by then is cleared without a result.
+``lkpN_ready`` is 1 again from the 14th rising edge after the one that first
+samples ``rst_n`` high. A core reset clears the queues, counters, command
+state and BIST results. SRAM contents are kept, except a slot or entry write
+in progress.
 
 ``ring_rst_n`` is synchronized on ``ring_clk`` the same way and resets only
-the ring node and its half of the crossing, so lookups continue. While it is
-low or being released the node ignores ``ring_in_valid`` and drives
-``ring_out_valid`` low, and frames on the ring are lost.
+the ring node and its half of the crossing, so lookups continue. A word
+sampled at the first ``ring_clk`` edge with ``ring_rst_n`` low is still
+passed on. Words sampled from the next edge on, until the synchronized
+release reaches the node, are lost, and ``ring_out_valid`` is 0 after the
+edge that follows. A request whose header arrived before the first low
+sample may still be carried out, without a response.
 
-A ring access that meets a core reset ends with status 1 (core in reset), and
-software repeats it. The clock controller has no reset. It clears on every
+A ring access that meets a core reset ends with status 1 (core in reset) and
+changes nothing after the reset, and software repeats it. Such an answer can
+still come a few ``ring_clk`` cycles after ``lkpN_ready`` has risen: up to
+six after a one-edge reset at the rated clocks, and up to twelve after a
+second reset that meets the first one's end (``doc/interface.rst``,
+"Crossing to the core"). The clock controller has no reset. It clears on every
 ``clk`` edge at which ``test_mode`` is 0. In ``shift`` and ``capture`` both
 resets bypass their synchronizers and drive the reset nets straight from the
 pins, so the tester holds them high through a test. After ``test_mode``
