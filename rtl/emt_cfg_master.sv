@@ -16,6 +16,7 @@ module emt_cfg_master (
   output logic [1:0]   xstatus,
   output logic         xreset,
   input  logic         xreset_ack,
+  input  logic         xring_up,
   output logic         cfg_valid,
   output logic         cfg_write,
   output logic [15:0]  cfg_addr,
@@ -62,16 +63,18 @@ module emt_cfg_master (
   // closing cycles shows in port_idle before it is read
   localparam logic [2:0] DRAIN_GUARD = 3'd7;
 
-  // Request from the ring, and the ring half's echo of the reset notice. Both
-  // synchronizers run through the core reset.
+  // Request from the ring, the ring half's echo of the reset notice, and
+  // whether the ring half is out of reset. The synchronizer runs through the
+  // core reset.
   logic request_sync;
   logic reset_ack_sync;
+  logic ring_up_sync;
 
-  emt_sync #(.WIDTH(2)) u_request_sync (
+  emt_sync #(.WIDTH(3)) u_request_sync (
     .clk   (clk),
     .rst_n (1'b1),
-    .d     ({xreset_ack, xreq}),
-    .q     ({reset_ack_sync, request_sync})
+    .d     ({xring_up, xreset_ack, xreq}),
+    .q     ({ring_up_sync, reset_ack_sync, request_sync})
   );
 
   // Reset notice to the ring half. It rises with a core reset and falls once
@@ -79,8 +82,11 @@ module emt_cfg_master (
   // the ring half has dropped every request raised before it saw the reset.
   // Requests are taken again once the echo has fallen. A reset that meets a
   // falling notice waits for the echo to fall before the notice rises again,
-  // so that no stale echo is taken for the new one. These registers have no
-  // reset: the core reset only moves them on.
+  // so that no stale echo is taken for the new one. While the core is in
+  // reset and sees the ring half in reset, the notice rises whatever the
+  // state was: a ring half in reset holds no request, and decides after its
+  // reset only on samples of the notice taken after it. That gives the state
+  // a known value after both resets, without a reset value.
   typedef enum logic [1:0] {
     LINK_NOTIFY,
     LINK_RELEASE,
@@ -93,13 +99,18 @@ module emt_cfg_master (
   logic        reset_notice_q;
 
   always_comb begin
-    case (link_q)
-      LINK_NOTIFY:   link_d = core_rst_n && reset_ack_sync ? LINK_RELEASE : LINK_NOTIFY;
-      LINK_RELEASE:  link_d = !core_rst_n ? LINK_RENOTIFY : !reset_ack_sync ? LINK_UP : LINK_RELEASE;
-      LINK_RENOTIFY: link_d = reset_ack_sync ? LINK_RENOTIFY : LINK_NOTIFY;
-      LINK_UP:       link_d = core_rst_n ? LINK_UP : LINK_NOTIFY;
-      default:       link_d = LINK_NOTIFY;
-    endcase
+    if (!core_rst_n) begin
+      link_d = ring_up_sync && reset_ack_sync
+               && (link_q == LINK_RELEASE || link_q == LINK_RENOTIFY) ? LINK_RENOTIFY : LINK_NOTIFY;
+    end else begin
+      case (link_q)
+        LINK_NOTIFY:   link_d = reset_ack_sync ? LINK_RELEASE : LINK_NOTIFY;
+        LINK_RELEASE:  link_d = reset_ack_sync ? LINK_RELEASE : LINK_UP;
+        LINK_RENOTIFY: link_d = reset_ack_sync ? LINK_RENOTIFY : LINK_NOTIFY;
+        LINK_UP:       link_d = LINK_UP;
+        default:       link_d = LINK_NOTIFY;
+      endcase
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -81,6 +81,7 @@ module emt_pool
   logic [1:0]    xstatus;
   logic          xreset;
   logic          xreset_ack;
+  logic          xring_up;
 
   logic          cfg_valid;
   logic          cfg_write;
@@ -119,7 +120,8 @@ module emt_pool
     .xrdata         (xrdata),
     .xstatus        (xstatus),
     .xreset         (xreset),
-    .xreset_ack     (xreset_ack)
+    .xreset_ack     (xreset_ack),
+    .xring_up       (xring_up)
   );
 
   emt_cfg_master u_cfg_master (
@@ -134,6 +136,7 @@ module emt_pool
     .xstatus         (xstatus),
     .xreset          (xreset),
     .xreset_ack      (xreset_ack),
+    .xring_up        (xring_up),
     .cfg_valid       (cfg_valid),
     .cfg_write       (cfg_write),
     .cfg_addr        (cfg_addr),

@@ -18,7 +18,8 @@ module emt_ring_node (
   input  logic [31:0] xrdata,
   input  logic [1:0]  xstatus,
   input  logic        xreset,
-  output logic        xreset_ack
+  output logic        xreset_ack,
+  output logic        xring_up
 );
 
   localparam logic [1:0] KIND_READ     = 2'd0;
@@ -49,6 +50,20 @@ module emt_ring_node (
   end
 
   assign xreset_ack = reset_ack_q;
+
+  // Low while the node is in reset, for the core half: a node in reset holds
+  // no request.
+  logic ring_up_q;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_up_q <= 1'b0;
+    end else begin
+      ring_up_q <= 1'b1;
+    end
+  end
+
+  assign xring_up = ring_up_q;
 
   // Input register and word count. After an idle cycle the next word is a
   // header, and headers and data words alternate from there.

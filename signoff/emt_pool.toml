@@ -110,8 +110,8 @@ plusargs = ["+seed=1", "+seed=2"]
 # Crossings between the ring and core clocks
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.request_q*", "u_ring_node.reset_ack_q*"]
-reason = "ring request of the four-phase handshake, and the ring node's echo of the core's reset notice, into a two-flop synchronizer on clk"
+from = ["u_ring_node.request_q*", "u_ring_node.reset_ack_q*", "u_ring_node.ring_up_q*"]
+reason = "ring request of the four-phase handshake, the ring node's echo of the core's reset notice and its out-of-reset flag, into a two-flop synchronizer on clk"
 
 [[crossing]]
 scheme = "qualified"
