@@ -19,7 +19,7 @@ instead, and write their netlists and parasitics estimated from placement.
 
 The logs go to ``build/checks/final`` (``build/checks/placed`` with
 ``CHECK_STAGE=placed``, beside the placed views), except those of the
-four-state run and the pool IR solve, which go to ``build/checks/four_state``
+four-state runs and the pool IR solve, which go to ``build/checks/four_state``
 and ``build/checks/pool-ir``.
 
 Checks
@@ -47,8 +47,10 @@ Target                      Reads                           Limit               
 ``check-scan-shift``        both netlists, the flow's       300 flops per chain, every       a chain that loses the
                             ``scan_chains.tsv`` per level   chain as long as stitched, each  pattern, a length, or a
                                                             group at its own shift edges     change off its group's edges
-``check-four-state``        the RTL of ``emt_pool``         no unknown control output once   any unknown value
-                                                            its reset has acted
+``check-four-state``        the RTL of ``emt_pool``, and    no unknown control output once   any unknown value, a wrong
+                            the final netlists of both      its reset has acted, every ring  or missing response, or a
+                            levels with the kit's cell      response as expected             missing netlist
+                            models
 ``check-shift-ir``          signoff/\*-shift-ir.toml        3% per rail at 1.25 times the    sign-off's power or ir check
                                                             shift power (sign-off's split)
 ``check-pool-ir``           the pool's database, its grid   1.8% per rail at the pool, with  a rail above 1.8%, or no
@@ -176,18 +178,45 @@ models with all three threshold names (``cell_models.py``).
 Four-state reset
 ~~~~~~~~~~~~~~~~
 
-``four_state_tb.sv`` runs the RTL pool in four states from an unknown start.
-Each reset is low on exactly one rising edge of its clock, which
-doc/interface.rst allows. The test then sends a ring read, a second read with
-a ring reset while it is in the core, a third read, a core reset and a fourth
-read. ``lkpN_ready`` and ``resN_valid`` are checked on every ``clk`` edge from
-the fourth edge after the core reset, and the partitions' credit and valid
-outputs (``hreqN_credit``, ``hrspN_valid``, ``vreqN_credit``, ``vrspN_valid``,
-``cfg_rvalid``) from the tenth, which covers the synchronizer, the stretch
-and the partition's own reset register. ``ring_out_valid``, and
-``ring_out_data`` while it is valid, are checked on every ``ring_clk`` edge
-from the third after the ring reset. At least three responses must come back,
-since the one met by the ring reset is dropped.
+``four_state_tb.sv`` runs the pool in four states from an unknown start,
+once on the RTL and once on the final netlists of both levels
+(``CHECK_POOL_NETLIST`` and ``CHECK_PART_NETLIST``) with the kit's cell
+models, ``sim/fakeram_256x128.v`` and ``sim/fakeregfile_64x64.v``. In the
+netlists every register starts unknown, and the cell models' delays and
+timing limits are all zero, as in the scan shift run. ``make
+check-four-state`` runs both and fails when either fails, and
+``check-four-state-rtl`` and ``check-four-state-netlist`` run one each. Each
+run ends with a ``FOUR-STATE rtl`` or ``FOUR-STATE netlist`` line with PASS or
+FAIL, and it fails without its PASS line, on an error of the simulator and
+when a netlist is missing.
+
+The clocks run at their rated periods (``clk`` 909 ps, ``ring_clk`` 5 ns),
+with ``test_mode``, ``scan_en``, the scan inputs and the lookup inputs at 0.
+``rst_n`` and ``ring_rst_n`` are low together from time 0 for 30 ns. The
+bench then reads ``ID``, starts a table clear (0x2 into ``CONTROL``) and reads
+``STATUS`` until bit 0 falls, does the same for a BIST (0x1), and reads
+``BIST_FAIL``. A read follows with a one-edge ring reset while it is in the
+core, then a read, a one-edge core reset and a read. Last, both resets are
+low together for 30 ns again before a final ``ID`` read. Every access must be
+answered within 60 ``ring_clk`` cycles with its own address, status 0 and the
+expected data (``0x454D5401`` for ``ID``, 0 for writes and ``BIST_FAIL``, and
+done without a fail in the last ``STATUS`` of each command). The read met by
+the ring reset must get no answer, and the one just after the core reset may
+get status 1 once, as doc/interface.rst allows, and is then repeated.
+``lkpN_ready`` must be 1 at the 14th ``clk`` edge after each release of both
+resets.
+
+The control outputs are sampled between the edges of their clock, and one
+unknown sample fails the run. ``lkpN_ready`` and ``resN_valid`` count from
+the fourth ``clk`` edge after the first low sample of ``rst_n``. The
+partitions' ``hreqN_credit``, ``hrspN_valid``, ``vreqN_credit``,
+``vrspN_valid`` and ``cfg_rvalid`` are read at the ports of the ``u_partN``
+instances, which the netlist keeps, and count from the tenth edge, which
+covers the synchronizer, the stretch and the partition's own reset register.
+``ring_out_valid``, and ``ring_out_data`` while it is valid, count from the
+second ``ring_clk`` edge after the first low sample of ``ring_rst_n``. The
+checks stay on through the later resets. Data outputs still unknown at the
+end are named in a note line and not judged.
 
 Shift IR drop
 ~~~~~~~~~~~~~
@@ -253,31 +282,35 @@ Each case writes everything into a folder of its own,
 so the logs of the real checks are left as they were. With
 ``CHECK_STAGE=placed`` the cases read the placed views of the real checks.
 
-==========================  ================================================  ==========================================
-Target                      Case                                              Seen
-==========================  ================================================  ==========================================
-``check-flat-timing``       ``checks_flat_timing_uncertainty.sdc`` (227 ps    func, capture and shift at the slow
-                            setup uncertainty on ``clk``)                     corner, setup WNS -181.8 ps in func
-``check-clock-tree``        ``checks_clock_tree_latency.sdc`` (700 ps of      every clock at both corners: ``clk``
-                            source latency)                                   latest sink at 1,198.7 ps (SS) and
-                                                                              1,014.6 ps (FF), shift_clk0 at
-                                                                              1,337.6 ps (SS)
-``check-ring-select``       ``CHECK_RING_EDGE=4`` (the ``ring_clk`` rule two  the ring mux at 328.6 ps against
-                            edges earlier, which leaves nothing after the     -454.5 ps at SS
-                            margin)
-``check-cells``             ``checks_cells_lost_macro.tcl`` (one SRAM         46 macros for 54
-                            removed from the partition)
-``check-pool-ir``           ``checks_pool_ir_sparse_grid.tcl`` (the grid      VDD 4.13%, VSS 4.40% against 1.8%
-                            with M7 every 21.6 um and M8 every 50 um)
-``check-pool-ir``           ``checks_pool_ir_short_power.tsv`` (a power       no result: the report lacks 53,179 of
-                            report cut after two rows)                        53,179 instances
-``check-scan-shift``        ``checks_scan_broken_chain.tcl`` (one scan flop   chain 2 of every partition keeps no
-                            of the partition loses its scan input)            pattern, 8 misses
-``check-scan-shift``        ``CHECK_SCAN_LATE=-6`` (``scan_en`` first low     118 misses: the last round is cut short
-                            one edge before the allowed window)
-``check-four-state``        ``checks_four_state_no_reset.patch`` (the         a core control unknown
-                            in-flight store's retire index loses its reset)
-==========================  ================================================  ==========================================
+============================  ================================================  ==========================================
+Target                        Case                                              Seen
+============================  ================================================  ==========================================
+``check-flat-timing``         ``checks_flat_timing_uncertainty.sdc`` (227 ps    func, capture and shift at the slow
+                              setup uncertainty on ``clk``)                     corner, setup WNS -181.8 ps in func
+``check-clock-tree``          ``checks_clock_tree_latency.sdc`` (700 ps of      every clock at both corners: ``clk``
+                              source latency)                                   latest sink at 1,198.7 ps (SS) and
+                                                                                1,014.6 ps (FF), shift_clk0 at
+                                                                                1,337.6 ps (SS)
+``check-ring-select``         ``CHECK_RING_EDGE=4`` (the ``ring_clk`` rule two  the ring mux at 328.6 ps against
+                              edges earlier, which leaves nothing after the     -454.5 ps at SS
+                              margin)
+``check-cells``               ``checks_cells_lost_macro.tcl`` (one SRAM         46 macros for 54
+                              removed from the partition)
+``check-pool-ir``             ``checks_pool_ir_sparse_grid.tcl`` (the grid      VDD 4.13%, VSS 4.40% against 1.8%
+                              with M7 every 21.6 um and M8 every 50 um)
+``check-pool-ir``             ``checks_pool_ir_short_power.tsv`` (a power       no result: the report lacks 53,179 of
+                              report cut after two rows)                        53,179 instances
+``check-scan-shift``          ``checks_scan_broken_chain.tcl`` (one scan flop   chain 2 of every partition keeps no
+                              of the partition loses its scan input)            pattern, 8 misses
+``check-scan-shift``          ``CHECK_SCAN_LATE=-6`` (``scan_en`` first low     118 misses: the last round is cut short
+                              one edge before the allowed window)
+``check-four-state-rtl``      ``checks_four_state_no_reset.patch`` (the         a core control unknown
+                              in-flight store's retire index loses its reset)
+``check-four-state-netlist``  ``checks_four_state_ring_up_high.py`` (a copy of  ``ring_out_valid`` unknown from the first
+                              the pool netlist with the core half's             ring access, then ``lkpN_ready`` and the
+                              synchronized ``ring_up`` tied high, which undoes  partitions' controls, and no response
+                              the reset-crossing repair)
+============================  ================================================  ==========================================
 
 Every case was caught by ``make check-cases`` at 164cf10 on the views of
 the layout of 72063f6, the short power report at the commit that added it,
@@ -289,6 +322,9 @@ M7 every 10.8 um and M8 every 25 um read only 0.94% at the lower power. The
 cases now take the rule at F+4 and a grid of half that density, and the
 figures above for these two are from their runs on those layouts; the other
 seven were caught there too.
+The two four-state cases were last caught in a run of ``make check-cases``
+limited to them, on the final netlists of the repaired pool
+(``/var/cache/jubail-emt/s10/benchB/build/checks/cases``).
 The IR solve checks that the power report names every instance but fill
 and decap cells, because a run that read the report while sign-off was
 still writing it gave 0.82% for the sparse grid and let that case pass.

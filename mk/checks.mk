@@ -48,9 +48,9 @@ $(error CHECK_STAGE is final or placed)
 endif
 
 HELP_TARGETS += check-flat-timing check-clock-tree check-ring-select check-cells check-scan-shift \
-  check-four-state check-shift-ir check-pool-ir check-cases
+  check-four-state check-four-state-rtl check-four-state-netlist check-shift-ir check-pool-ir check-cases
 .PHONY: check-flat-timing check-clock-tree check-ring-select check-cells check-scan-shift \
-  check-four-state check-shift-ir check-pool-ir check-cases
+  check-four-state check-four-state-rtl check-four-state-netlist check-shift-ir check-pool-ir check-cases
 
 # Libraries. The kit's ICGx1 passes no rising edge in the timer while its SE
 # or ENA is held at 1, because of a condition on its falling arc, so the
@@ -216,22 +216,66 @@ check-scan-shift: $(CHECK_CELL_MODELS) $(CHECK_SCAN_PART) $(CHECK_POOL_NETLIST) 
 	  status=$$?; grep -v -e '^CHAIN .* pass$$' -e '^scan shift:' $(CHECK_SCAN_WORK)/judge.log | head -40; \
 	  grep '^scan shift:' $(CHECK_SCAN_WORK)/judge.log; exit $$status
 
-# 5. Four-state run of the RTL from an unknown start. A case patches a copy
-# of the RTL (CHECK_RTL_PATCH).
+# 5. Four-state runs of the pool from an unknown start, on the RTL and on
+# the netlists of both levels, with the same bench. A case patches a copy of
+# the RTL (CHECK_RTL_PATCH), or writes an edited copy of the pool netlist
+# with a script that takes the netlist and the copy (CHECK_NETLIST_EDIT).
 CHECK_RTL_PATCH ?=
-CHECK_FOUR_WORK = $(CHECK_OUT)/four_state$(if $(CHECK_RTL_PATCH),_$(basename $(notdir $(CHECK_RTL_PATCH))))
+CHECK_NETLIST_EDIT ?=
+CHECK_FOUR_WORK = $(CHECK_OUT)/four_state$(foreach case,$(CHECK_RTL_PATCH) $(CHECK_NETLIST_EDIT),_$(basename $(notdir $(case))))
+CHECK_FOUR_POOL = $(if $(CHECK_NETLIST_EDIT),$(CHECK_FOUR_WORK)/emt_pool.v,$(CHECK_POOL_NETLIST))
+CHECK_FOUR_VIEWS = $(if $(filter placed,$(CHECK_STAGE)),$(CHECK_PART_NETLIST) $(CHECK_POOL_NETLIST))
 
-check-four-state: $(CHECK_CELL_MODELS)
-	rm -rf $(CHECK_FOUR_WORK) && mkdir -p $(CHECK_FOUR_WORK)
-	cp -r $(RTL_DIR) $(CHECK_FOUR_WORK)/rtl
-	$(if $(CHECK_RTL_PATCH),patch -d $(CHECK_FOUR_WORK) -p1 < $(CHECK_RTL_PATCH))
-	{ echo $(CHECK_CELL_MODELS); \
-	  python3 -c 'import json; print("\n".join(json.load(open("designs/emt_pool.json"))["files"]))' \
-	    | sed 's#^rtl/#$(CHECK_FOUR_WORK)/rtl/#'; \
-	  echo sim/fakeram_256x128.v; echo sim/fakeregfile_64x64.v; \
-	  echo scripts/checks/four_state_tb.sv; } > $(CHECK_FOUR_WORK)/files.f
-	$(call run-simulation,$(CHECK_FOUR_WORK)/files.f,checks_four_state_tb,1,$(CHECK_FOUR_WORK)/sim.log,)
-	grep -q '^FOUR-STATE PASS' $(CHECK_FOUR_WORK)/sim.log
+# One run, $(1) rtl or netlist, from the file list $(1).f into $(1).log. It
+# fails without the bench's own PASS line and a clean exit.
+define four-state-run
+rm -f $(CHECK_FOUR_WORK)/$(1).log; \
+( $(call run-simulation,$(CHECK_FOUR_WORK)/$(1).f,checks_four_state_tb,1,$(CHECK_FOUR_WORK)/$(1).log,+run=$(1)) ) \
+  > /dev/null; status=$$?; \
+grep '^FOUR-STATE $(1) ' $(CHECK_FOUR_WORK)/$(1).log; \
+if [ $$status -eq 0 ] && grep -q '^FOUR-STATE $(1) PASS$$' $(CHECK_FOUR_WORK)/$(1).log; then :; \
+elif grep -q '^FOUR-STATE $(1) FAIL$$' $(CHECK_FOUR_WORK)/$(1).log; then \
+  echo "FOUR-STATE $(1) log $(CHECK_FOUR_WORK)/$(1).log"; false; \
+else echo "FOUR-STATE $(1) FAIL (simulator exit status $$status, $(CHECK_FOUR_WORK)/$(1).log)"; false; fi
+endef
+
+define four-state-rtl
+( rm -rf $(CHECK_FOUR_WORK)/rtl && cp -r $(RTL_DIR) $(CHECK_FOUR_WORK)/rtl \
+  $(if $(CHECK_RTL_PATCH),&& patch -d $(CHECK_FOUR_WORK) -p1 < $(CHECK_RTL_PATCH)) \
+  || { echo "FOUR-STATE rtl FAIL (no copy of the RTL)"; exit 1; }; \
+{ echo $(CHECK_CELL_MODELS); \
+  python3 -c 'import json; print("\n".join(json.load(open("designs/emt_pool.json"))["files"]))' \
+    | sed 's#^rtl/#$(CHECK_FOUR_WORK)/rtl/#'; \
+  echo sim/fakeram_256x128.v; echo sim/fakeregfile_64x64.v; \
+  echo scripts/checks/four_state_tb.sv; } > $(CHECK_FOUR_WORK)/rtl.f; \
+$(call four-state-run,rtl) )
+endef
+
+define four-state-netlist
+( for netlist in $(CHECK_PART_NETLIST) $(CHECK_POOL_NETLIST); do \
+  test -f $$netlist || { echo "FOUR-STATE netlist FAIL (no netlist $$netlist)"; exit 1; }; \
+done; \
+$(if $(CHECK_NETLIST_EDIT),python3 $(CHECK_NETLIST_EDIT) $(CHECK_POOL_NETLIST) $(CHECK_FOUR_POOL) \
+  || { echo "FOUR-STATE netlist FAIL (no edited netlist)"; exit 1; };) \
+printf '%s\n' $(CHECK_CELL_MODELS) sim/fakeram_256x128.v sim/fakeregfile_64x64.v \
+  $(CHECK_PART_NETLIST) $(CHECK_FOUR_POOL) scripts/checks/four_state_tb.sv > $(CHECK_FOUR_WORK)/netlist.f; \
+$(call four-state-run,netlist) )
+endef
+
+check-four-state: $(CHECK_CELL_MODELS) $(CHECK_FOUR_VIEWS)
+	@mkdir -p $(CHECK_FOUR_WORK)
+	@failed=0; \
+	$(four-state-rtl) || failed=1; \
+	$(four-state-netlist) || failed=1; \
+	test $$failed -eq 0
+
+check-four-state-rtl: $(CHECK_CELL_MODELS)
+	@mkdir -p $(CHECK_FOUR_WORK)
+	@$(four-state-rtl)
+
+check-four-state-netlist: $(CHECK_CELL_MODELS) $(CHECK_FOUR_VIEWS)
+	@mkdir -p $(CHECK_FOUR_WORK)
+	@$(four-state-netlist)
 
 # 6. Static IR drop in shift, by sign-off's power and ir checks on a variant
 # of each level's configuration with a shift workload
@@ -286,7 +330,8 @@ CHECK_CASES = \
   check-cells:CHECK_EDIT=tests/cases/checks_cells_lost_macro.tcl \
   check-scan-shift:CHECK_SCAN_EDIT=tests/cases/checks_scan_broken_chain.tcl \
   check-scan-shift:CHECK_SCAN_LATE=-6 \
-  check-four-state:CHECK_RTL_PATCH=tests/cases/checks_four_state_no_reset.patch
+  check-four-state-rtl:CHECK_RTL_PATCH=tests/cases/checks_four_state_no_reset.patch \
+  check-four-state-netlist:CHECK_NETLIST_EDIT=tests/cases/checks_four_state_ring_up_high.py
 
 check-cases:
 	@failed=0; number=0; \
