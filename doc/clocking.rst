@@ -269,6 +269,8 @@ to ring                                                         node once its sy
                                                                 notice (``u_cfg_master.reset_notice_q``)
 ``xreset_ack`` ring to core     synchronizer                    ``u_cfg_master/u_request_sync`` bit 1, the ring
                                                                 node's echo of the notice (``reset_ack_q``)
+``xring_up`` ring to core       synchronizer                    ``u_cfg_master/u_request_sync`` bit 2, low
+                                                                while the ring node is in reset (``ring_up_q``)
 ``rst_n`` port to ``clk``       reset, ``func`` only            ``u_reset_ctrl/u_core_sync``, then stretched
 ``ring_rst_n`` port to          reset, ``func`` only            ``u_reset_ctrl/u_ring_sync``
 ``ring_clk``
@@ -292,3 +294,7 @@ in doc/interface.rst). If ``xreq`` falls while the core is still working on
 it (a ring reset), the core finishes the access and sends no acknowledge.
 The handshake synchronizers, the notice and its echo run through both
 resets, so each half sees the other's real state as soon as its reset ends.
+The core half's link state and the notice have no reset value either. A
+core reset that sees ``xring_up`` low raises the notice whatever the link
+state was, and with the echo low it raises it at once, so after both resets
+every register of the crossing is known, in a four-state simulation too.

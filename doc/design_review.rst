@@ -152,12 +152,16 @@ Bench runs are named by the testbench's ``+test=`` argument.
        the ring half has echoed it, and the core half takes requests again
        only after that, so a request raised before the ring half saw the
        reset is never executed, and none is executed twice ("Crossing to
-       the core" in doc/interface.rst).
+       the core" in doc/interface.rst). The crossing's registers have no
+       reset value. A core reset that sees the ring half in reset raises
+       the notice whatever their state, so they are known after both
+       resets in a four-state simulation of the netlist too.
      - bench run ``core_reset`` (reads of ``ID`` during and around core
        resets); the reset-crossing bench ``emt_reset_xing_tb``
        (``ERR_INJECT``, ``ENTRY_WRITE`` and table-clear writes met by a
        one-edge core reset 0 to 15 cycles after the request, at every
-       eighth of the ``clk`` phase)
+       eighth of the ``clk`` phase, and by ring resets); ``make
+       check-four-state`` on the RTL and on both final netlists
    * - 13
      - Slot 1 names an uncorrectable entry and slot 5 holds K. The retry finds
        K, and its verify hit writes the result without the error, so

@@ -214,7 +214,13 @@ changes nothing after the reset, and software repeats it. Such an answer can
 still come a few ``ring_clk`` cycles after ``lkpN_ready`` has risen: up to
 six after a one-edge reset at the rated clocks, and up to twelve after a
 second reset that meets the first one's end (``doc/interface.rst``,
-"Crossing to the core"). The clock controller has no reset. It clears on every
+"Crossing to the core"). At power-up both resets must be low together for
+at least three ``ring_clk`` cycles (15 ns at the rated clocks). That leaves
+every register of the crossing known, in a four-state gate-level simulation
+too, although they have no reset value.
+The crossing's rules for a core reset that meets a ring reset assume a
+``ring_clk`` period of at least four ``clk`` periods (5.5 at the rated
+clocks). The clock controller has no reset. It clears on every
 ``clk`` edge at which ``test_mode`` is 0. In ``shift`` and ``capture`` both
 resets bypass their synchronizers and drive the reset nets straight from the
 pins, so the tester holds them high through a test. After ``test_mode``

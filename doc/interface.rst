@@ -254,6 +254,16 @@ halves agree as follows:
   echo has fallen, so an old echo is never taken for the new one. The node
   then answers status 1 for longer: at the rated clocks, up to twelve
   ``ring_clk`` cycles after the core has left the second reset.
+* While the core half is in reset and sees the ring half in reset, it
+  raises the notice whatever the state of the handshake, so the handshake
+  has a known state after both resets although its registers have no reset
+  value. This skips the wait for a falling echo, which is safe because a ring
+  half in reset holds no request, and after its reset decides only on
+  samples of the notice taken after it. When the core reset begins in the
+  few ``clk`` cycles before the core half sees the ring reset end, the
+  notice must still reach the ring half's second sample, which holds while
+  the ``ring_clk`` period is at least four ``clk`` periods (5.5 at the
+  rated clocks).
 * A ring reset while an access is in the core lets the core finish that
   access, whose answer is dropped. The ring half sends nothing until the core
   half has returned to idle.
@@ -441,7 +451,12 @@ bit inverts the expected word of that memory's compares.
 Resets
 ------
 
-Each clock domain has its own reset, and each can be asserted alone.
+Each clock domain has its own reset, and each can be asserted alone. At
+power-up both must be low together for at least three ``ring_clk`` cycles
+(15 ns at the rated clocks). The ring crossing's handshake registers have no
+reset value, and this overlap is what lets the core half set them ("Crossing
+to the core"). Silicon settles from any state without it, but a four-state
+simulation would keep the crossing unknown.
 
 Core reset
 ~~~~~~~~~~
