@@ -275,8 +275,8 @@ of the same ``dut``, listed under ``[[extra_bench]]`` in
 ``signoff/emt_pool.toml``, so sign-off runs it for coverage and mutants but
 not in its bench check. It checks that a ring write answered with status 1
 leaves no effect made after a core reset ("Crossing to the core" in
-doc/interface.rst). Clocks run at their rated periods, 0.909 ns and 5 ns,
-and ``ring_rst_n`` stays high.
+doc/interface.rst). Clocks run at their rated periods, 0.909 ns and 5 ns.
+``ring_rst_n`` stays high except in the ring-reset and both-resets runs.
 
 * Three kinds of ring write whose effect can be read afterwards: ``ERR_INJECT``
   of a random partition, ``ENTRY_WRITE`` after staging (between two known
@@ -309,11 +309,47 @@ and ``ring_rst_n`` stays high.
   the second reset on the falling notice (``LINK_RELEASE`` and
   ``LINK_RENOTIFY`` in ``emt_cfg_master``), which no other run reaches.
 
-Runs: ``+seed=1``, ``+seed=2``, ``+seed=3``, ``+seed=4 +offset_step=3`` and
-``+seed=1 +double=1``. In the 0 to 15 window of the single-reset runs every
-write ends with status 1, so only the fourth run reaches writes that
-complete. The first three runs and the double run pass in the simulator's
-four-state mode too.
+* With ``+ring_reset=1`` the run sends 52 writes, ``ERR_INJECT`` and
+  ``ENTRY_WRITE`` in turn. Some meet a one-edge ring reset alone, from the
+  header to 8 ring cycles after the data word, while 96 lookups a port run
+  and are checked against the table. The rest meet a one-edge ring reset
+  placed 3 ring edges before to 12 after a one-edge core reset, every
+  offset in that range. Status 1 must leave nothing changed, status 0 must
+  show the write done, no response may follow the ring reset, and a write
+  whose response was lost is read back to find whether it acted, once. No
+  write may act after the core reset, the node must answer again, and
+  ``lkpN_ready`` must fall and rise at the documented edges. The sweep
+  fails if it misses either outcome.
+* With ``+both_resets=1`` the run applies both resets together in 36
+  cases, one edge each or 30 ns each, with ``rst_n`` falling 4.3 ``clk``
+  cycles before to 4.1 after ``ring_rst_n``, a write in flight each time.
+  ``ID`` is then read until answered, and a read that reaches the node after
+  the status-1 window must come back with status 0 and the ID value.
+* Every run ends with an ``ID`` read that must return status 0.
+
+Runs: ``+seed=1``, ``+seed=2``, ``+seed=3``, ``+seed=4 +offset_step=3``,
+``+seed=1 +double=1``, ``+seed=1 +ring_reset=1``, ``+seed=2 +ring_reset=1``,
+``+seed=1 +both_resets=1`` and ``+seed=2 +both_resets=1``. In the 0 to 15
+window of the single-reset runs every write ends with status 1, so only the
+fourth run reaches writes that complete. Every run passes in the
+simulator's four-state mode too (RTL of ebb193f). The longest status-1
+windows seen: with a ring reset around a core reset, 2 ring cycles after
+``lkpN_ready`` rose (4 after ``ring_rst_n`` was first sampled high), and 5 in
+the four-state mode; after both resets for 30 ns, 1 and 3; after one-edge
+pulses of both, no status-1 answer at all. A ring reset alone never gave
+status 1.
+
+Copies of the RTL with a fault show what the new runs catch. A ring half
+that keeps an unacknowledged request when it sees the notice fails the
+ring-reset runs (``ERR_INJECT`` nonzero after the core reset) and the
+single-reset runs. A node whose state the ring reset does not clear, and a
+ring release one edge late, fail both new modes. A node that sees a stale
+notice for six edges after its reset fails the ring-reset runs, and an echo
+held 30 ``clk`` cycles fails both. The both-resets runs cannot see the first
+fault, since the ring reset clears the request before the notice acts on
+it. The RTL of 30d0e40 passes every run: its fault, a crossing left unknown
+after both resets, shows only in a four-state simulation of the netlist
+(``make check-four-state``).
 
 What this bench cannot show: a crossing that took the old echo after a
 reset met the falling notice (``LINK_RELEASE`` going straight to

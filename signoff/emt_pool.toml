@@ -95,11 +95,11 @@ lef = "$part_views/emt_part.lef"
 gds = "build/flow/emt_part/final/emt_part.gds"
 lib = { slow = "$part_views/emt_part_slow.lib", typical = "$part_views/emt_part_typical.lib", fast = "$part_views/emt_part_fast.lib" }
 
-# Ring writes met by one or two one-edge core resets; each seed steers the ring clock's phase its own way
+# Ring writes met by one or two one-edge core resets, by ring resets, and by both resets together; each seed steers the ring clock's phase its own way
 [[extra_bench]]
 top = "emt_reset_xing_tb"
 files = ["model/emt_model_pkg.sv", "tb/emt_tb_pkg.sv", "tb/emt_reset_xing_tb.sv"]
-plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4 +offset_step=3", "+seed=1 +double=1"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4 +offset_step=3", "+seed=1 +double=1", "+seed=1 +ring_reset=1", "+seed=2 +ring_reset=1", "+seed=1 +both_resets=1", "+seed=2 +both_resets=1"]
 
 # Partition counters past 32 and 64 events, and hash request queues held full, in every partition
 [[extra_bench]]
