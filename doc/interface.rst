@@ -485,7 +485,8 @@ Ring reset
 ``ring_rst_n`` is synchronized on ``ring_clk`` the same way. It resets only
 the ring node and the ring half of the crossing. Lookups continue unaffected.
 An access in the core when the ring reset arrives completes, but its response
-is not sent.
+is not sent. A response whose header has already left can lose its data
+word, so the next node may see a header alone.
 
 Partition ports
 ---------------
