@@ -350,6 +350,73 @@ added line and with the file missing, and passed with the copy.
 Last figures
 ------------
 
+Layout of ebb193f's flow
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+These figures come from the scripts at d4e9396 on the partition of
+91cedce's flow and the pool of ebb193f's flow, each with its ECO round, on
+sign-off's extraction from the pool's whole run
+(``runs/reset_crossing_ebb193f.rst``). Every check passes.
+
+Flat timing, in ps:
+
+=======  ======  =========  =========  ========  ========
+Mode     Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS
+=======  ======  =========  =========  ========  ========
+func     slow    49.6       0          26.6      0
+func     fast    261.3      0          9.7       0
+shift    slow    225.0      0          26.6      0
+shift    fast    306.2      0          5.9       0
+capture  slow    49.6       0          26.6      0
+capture  fast    261.3      0          9.7       0
+=======  ======  =========  =========  ========  ========
+
+The least hold, 5.9 ps in ``shift`` at FF, is at the lookup tag input
+``lkp1_tag[4]`` into ``u_port1.in_tag[4]``.
+
+Clock tree, in ps:
+
+=======  ==========  ======  =========  =====  =====  ==========  ======
+Mode     Clock       Corner  Insertion  Limit  Skew   Controller  Result
+=======  ==========  ======  =========  =====  =====  ==========  ======
+func     clk         slow    496.7      600    89.2   42.5        pass
+func     clk         fast    301.7      600    59.1   23.7        pass
+func     ring_clk    slow    303.1      none   2.6    149.0       pass
+func     ring_clk    fast    190.1      none   3.1    99.5        pass
+shift    shift_clk0  slow    602.5      700    70.2   445.6       pass
+shift    shift_clk0  fast    369.3      700    57.9   264.6       pass
+shift    shift_clk1  slow    556.1      700    52.0               pass
+shift    shift_clk1  fast    329.6      700    29.5               pass
+shift    shift_clk2  slow    557.0      700    52.8               pass
+shift    shift_clk2  fast    329.7      700    29.8               pass
+shift    shift_clk3  slow    534.7      700    51.2               pass
+shift    shift_clk3  fast    329.1      700    26.0               pass
+shift    clk         slow    440.2      600    0      42.5        pass
+shift    clk         fast    263.7      600    0      23.7        pass
+=======  ==========  ======  =========  =====  =====  ==========  ======
+
+``capture`` gives the figures of ``func``. The select flight passes at both
+corners, the ring side settling at F+3.89 at SS with 1,363.5 ps left before
+the ``ring_clk`` rule of F+6.
+
+Cell mix:
+
+==========  =======  =====  ============  =========  ======  ======  =========  =====
+Level       Cells    SLVT   Hold buffers  Hold area  Logic   Flops   Repeaters  Clock
+==========  =======  =====  ============  =========  ======  ======  =========  =====
+emt_part    18,605   2.1%   2,399         5.92%      8,903   5,236   1,795      272
+emt_pool    51,091   17.1%  2,672         3.12%      28,574  9,423   10,013     409
+Pool        199,931
+==========  =======  =====  ============  =========  ======  ======  =========  =====
+
+The scan shift passed, with 224 of 224 chains intact at lengths of 161 to
+298 and all 699 output changes at their group's shift edges. The
+four-state runs passed on the RTL and on both final netlists, 26 responses
+each and no unknown control sample. The pool IR solve read 0.43% on VDD and
+0.52% on VSS. In shift, sign-off's ir check read 0.08% on both rails at the
+partition and 1.10% on VDD and 0.91% on VSS at the pool, both passes. All
+ten bad-input cases were caught.
+
 Layout of fdbba2e's flow
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -763,12 +830,18 @@ case was caught on these views, the pool IR case at 2.75% and 2.64%.
 Open
 ----
 
-* Every own check passes on the layouts of fdbba2e's flow. Flat timing
+* Every own check passes on the layouts of ebb193f's flow. Flat timing
   missed hold by 13.7 ps at ``scan_out[31]`` on the layouts of 547edbc, the
   select flight missed by up to 217 ps on the layout of 0dd4569, flat timing
   missed hold by 1.6 ps on that of 4df28be, and the clock tree missed its
   skew limit there, as above.
-* Flat timing keeps 2.4 ps of hold in shift at FF at lookup key inputs,
+* Flat timing keeps 5.9 ps of hold in shift at FF at a lookup tag input,
   against the 10 ps to which the pool's ECO round repairs sign-off's hold.
-* The pool holds 201,481 cells against the plan's 176,000, because the top's
-  own logic is 52,641 cells after routing where 20,000 were expected.
+* The pool holds 199,931 cells against the plan's 176,000, because the top's
+  own logic is 51,091 cells after routing where 20,000 were expected.
+* The four-state netlist run judges control outputs only. At its end 34,808
+  of the 51,311 flops of the final netlists are still unknown, all data
+  registers without reset (queue, in-flight, staging and response
+  registers), and the data outputs named in its note line. Started with
+  one-edge resets that do not overlap, against the power-up rule of
+  doc/interface.rst ("Resets"), the netlist run fails.
