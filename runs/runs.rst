@@ -56,6 +56,9 @@ c42612e, release 1.0   emt_pool     whole, OPEN (ir)    +14.9    0        +10.0 
 91cedce, ECO           emt_part     whole, PASS         +101.1   0        +9.7      0         0      n/a         reset_crossing_fdbba2e.rst
 fdbba2e, ECO           emt_pool     whole, FAIL (row)   +60.2    0        +10.1     91        0      n/a         reset_crossing_fdbba2e.rst
 fdbba2e, ECO, dfc1cca  emt_pool     whole, PASS         +60.2    0        +10.1     91        0      n/a         reset_crossing_fdbba2e.rst
+91cedce, ECO, d4e9396  emt_part     whole, PASS         +101.1   0        +9.7      0         0      n/a         reset_crossing_ebb193f.rst
+ebb193f, ECO           emt_pool     whole, FAIL (rows)  +49.6    0        +10.1     89        0      n/a         reset_crossing_ebb193f.rst
+ebb193f, ECO, 26d7b56  emt_pool     whole, PASS         +49.6    0        +10.1     89        0      n/a         reset_crossing_ebb193f.rst
 =====================  ===========  ==================  =======  =======  =======  ========  =====  ==========  ========================
 
 The pool's rows give sign-off's functional setup at SS and its worst hold

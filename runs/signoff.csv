@@ -21,16 +21,16 @@ emt_pool,bench_latency_cycles,24
 emt_pool,bench_lookups_per_kcycle,2000
 emt_pool,bench_shift_end_ns,2820
 emt_pool,bench_shift_start_ns,1590
-emt_pool,cell_area_um2,7395.95
+emt_pool,cell_area_um2,7437.72
 emt_pool,core_area_um2,255563
 emt_pool,die_area_um2,258107
-emt_pool,excepted_endpoints,1014
+emt_pool,excepted_endpoints,1022
 emt_pool,exceptions,26
-emt_pool,hold_slack_ns,0.01009
+emt_pool,hold_slack_ns,0.010077
 emt_pool,max_delays_ns,5.909
 emt_pool,period_ns,0.909
-emt_pool,power_mw,295.864
-emt_pool,setup_slack_ns,0.060219
-emt_pool,synth_cells,37568
-emt_pool,timed_endpoints,87191
-emt_pool,wire_length_um,997002
+emt_pool,power_mw,296.03
+emt_pool,setup_slack_ns,0.049631
+emt_pool,synth_cells,37546
+emt_pool,timed_endpoints,87203
+emt_pool,wire_length_um,1.00209e+06
