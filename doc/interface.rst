@@ -278,25 +278,25 @@ Bits outside a register's fields read as 0 and ignore writes.
 Top registers
 ~~~~~~~~~~~~~
 
-=========  ===============  ====  ==========================================
-Address    Name             Type  Contents
-=========  ===============  ====  ==========================================
-``0x0000`` ``ID``           R     ``0x454D5401``
-``0x0001`` ``CONTROL``      W     bit 0: start BIST; bit 1: start table
-                                  clear; bit 2: start fence
-``0x0002`` ``STATUS``       R     bit 0: command busy; bit 1: BIST done;
-                                  bit 2: BIST fail (any memory); bit 3: clear
-                                  done; bit 4: fence pending; bit 5: lookup
-                                  ports open
-``0x0003`` ``BIST_FAIL``    R     bits 5:0: fail of each top register file
-``0x0004`` ``BIST_INJECT``  RW    bits 5:0: corrupt the BIST compare of each
-                                  top register file
-``0x0008`` ``LKP_COUNT0``   R     Lookups accepted on port 0 (wraps)
-``0x0009`` ``LKP_COUNT1``   R     Lookups accepted on port 1 (wraps)
-``0x000A`` ``HIT_COUNT0``   R     Results with hit on port 0 (wraps)
-``0x000B`` ``HIT_COUNT1``   R     Results with hit on port 1 (wraps)
-``0x000C`` ``ERR_COUNT``    R     Results with error, both ports (wraps)
-=========  ===============  ====  ==========================================
+==========  ===============  ====  ==========================================
+Address     Name             Type  Contents
+==========  ===============  ====  ==========================================
+``0x0000``  ``ID``           R     ``0x454D5401``
+``0x0001``  ``CONTROL``      W     bit 0: start BIST; bit 1: start table
+                                   clear; bit 2: start fence
+``0x0002``  ``STATUS``       R     bit 0: command busy; bit 1: BIST done;
+                                   bit 2: BIST fail (any memory); bit 3: clear
+                                   done; bit 4: fence pending; bit 5: lookup
+                                   ports open
+``0x0003``  ``BIST_FAIL``    R     bits 5:0: fail of each top register file
+``0x0004``  ``BIST_INJECT``  RW    bits 5:0: corrupt the BIST compare of each
+                                   top register file
+``0x0008``  ``LKP_COUNT0``   R     Lookups accepted on port 0 (wraps)
+``0x0009``  ``LKP_COUNT1``   R     Lookups accepted on port 1 (wraps)
+``0x000A``  ``HIT_COUNT0``   R     Results with hit on port 0 (wraps)
+``0x000B``  ``HIT_COUNT1``   R     Results with hit on port 1 (wraps)
+``0x000C``  ``ERR_COUNT``    R     Results with error, both ports (wraps)
+==========  ===============  ====  ==========================================
 
 The top's register files are numbered ``3*N + k`` for port ``N``, with ``k``
 0 for key low, 1 for key high and 2 for results. Counters and
