@@ -151,6 +151,11 @@ Excepted endpoints     1,014                   1,022
 
 The excepted endpoints rose by the new crossing bit's synchronizer.
 
+Further DRC on the pool's GDS: ``signoff run signoff/emt_pool.toml --only drc
+--seed 2 -j 12`` passes on another 534 windows, and the flow deck's M4.S.2
+rule alone, run by KLayout over the whole GDS (2,543,283 M4 shapes), finds
+no marker.
+
 Own checks
 ----------
 
