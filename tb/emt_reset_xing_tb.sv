@@ -649,6 +649,29 @@ module emt_reset_xing_tb;
     violation(text);
   endfunction
 
+  // Lookups agree with the entry read back, and the old contents are
+  // written again where the write left neither
+  task automatic check_swap_lookups(string what, int found);
+    lookup_keys[0] = '{swap[0].key};
+    lookup_keys[1] = '{swap[1].key};
+    run_lookups();
+    for (int i = 0; i < 2; i++) begin
+      outcome_t expected = '0;
+      if (found == i)
+        expected = '{1'b1, 1'b0, swap[i].action};
+      if (lookup_results[i][0] != expected)
+        violation($sformatf("%s: lookup of key %0d gave hit %0d error %0d action %06h, expected hit %0d",
+                            what, i, lookup_results[i][0].hit, lookup_results[i][0].error,
+                            lookup_results[i][0].action, found == i));
+    end
+    if (found < 0) begin
+      write_entry(swap_ptr, swap[swap_current].key, swap[swap_current].action);
+      restores++;
+    end else begin
+      swap_current = found;
+    end
+  endtask
+
   task automatic run_case(int kind, int unsigned offset, int target_ps);
     logic [15:0] address;
     logic [31:0] wdata;
@@ -747,26 +770,7 @@ module emt_reset_xing_tb;
           landed[kind]++;
         end
 
-        // Lookups agree with the read-back
-        lookup_keys[0] = '{swap[0].key};
-        lookup_keys[1] = '{swap[1].key};
-        run_lookups();
-        for (int i = 0; i < 2; i++) begin
-          outcome_t expected = '0;
-          if (found == i)
-            expected = '{1'b1, 1'b0, swap[i].action};
-          if (lookup_results[i][0] != expected)
-            violation($sformatf("%s: lookup of key %0d gave hit %0d error %0d action %06h, expected hit %0d",
-                                what, i, lookup_results[i][0].hit, lookup_results[i][0].error,
-                                lookup_results[i][0].action, found == i));
-        end
-
-        if (found < 0) begin
-          write_entry(swap_ptr, swap[swap_current].key, swap[swap_current].action);
-          restores++;
-        end else begin
-          swap_current = found;
-        end
+        check_swap_lookups(what, found);
       end
 
       default: begin
@@ -1278,25 +1282,7 @@ module emt_reset_xing_tb;
                             what, key_low, flags[9:0]));
       end
 
-      // Lookups agree with the read-back
-      lookup_keys[0] = '{swap[0].key};
-      lookup_keys[1] = '{swap[1].key};
-      run_lookups();
-      for (int i = 0; i < 2; i++) begin
-        outcome_t expected = '0;
-        if (found == i)
-          expected = '{1'b1, 1'b0, swap[i].action};
-        if (lookup_results[i][0] != expected)
-          violation($sformatf("%s: lookup of key %0d gave hit %0d error %0d action %06h, expected hit %0d",
-                              what, i, lookup_results[i][0].hit, lookup_results[i][0].error,
-                              lookup_results[i][0].action, found == i));
-      end
-      if (found < 0) begin
-        write_entry(swap_ptr, swap[swap_current].key, swap[swap_current].action);
-        restores++;
-      end else begin
-        swap_current = found;
-      end
+      check_swap_lookups(what, found);
     end
 
     if (answered && status == 2'd0 && effect == 0)
